@@ -1,0 +1,66 @@
+Masbaton-SEQ design review
+==========================
+
+The plan was reviewed before any design work, against the requirements and the plan alone. Each finding was worked through as a concrete case, step by step, and only faults that a case could show were kept. The plan was then fixed, and no requirement was eased. The table gives each finding with its failing case, its severity, the fix, and the testbench run or flow run that covers it.
+
+.. list-table:: Review findings
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The scratch was single-port with one context area, and a swap held it for 32 cycles, so the firmware could work on no context meanwhile. A command then took 96 + 32 = 128 cycles, and three tiles asked for 3 x 140 / 128 = 3.28 M swaps/s, short of 4.375. A measurement with tiles requesting swaps back to back would still have printed 4.375.
+     - high
+     - Two context areas in a two-port scratch (``RM_IHPSG13_2P_256x32_c2_bm_bist``), with the DMA on port B. Macro area rises from 1.049 to 1.189 mm2, still 13 macros. The workload runs the 96-cycle loop on every tile and fails if a tile waits for a swap.
+     - ``test=workload`` and its swap-rate figure
+   * - R2
+     - The receive writer published its Gray write pointer once per frame, so a 9-word frame with its header moved it from 0000000 to 0001111. A core edge during the change could capture 0001000, which decodes to 15, and read stale words as a frame. The returned read pointer jumped in the same way.
+     - high
+     - A published Gray pointer steps by one count per source clock cycle toward its committed value.
+     - ``test=frames`` (back-to-back frames of every length from 1 to 63 words on all PHYs, both clocks at their periods), and the constraint check that every pointer bit has its 7.0 ns bound
+   * - R3
+     - A probe whose key sat one bucket past home compared in cycle 5 and returned in cycle 6, a miss over an 8-bucket window returned in cycle 12, and a load after reset waited 256 cycles for the clear, all beyond the 5-cycle load limit. Tags 0x0000, 0x0101 and so on to 0x0808 fold to one bucket, so the ninth insert failed with 9 of 64 slots in use.
+     - high
+     - Posted commands with a result register for each tile that a load reads within 5 cycles, a done event, probing until an empty bucket, and delete that moves the following entries back.
+     - ``test=tag`` (colliding keys up to 64 entries, delete in mid-chain, a command during the clear) and the crossbar's latency assertion
+   * - R4
+     - A tile waiting on its event register closed its gate over the scratch, the command FIFO and the event register. A command accepted for that tile, a frame event or a swap was lost, and the tile never woke.
+     - high
+     - The wait gate stops only the pipeline and register file. The event register, the FIFOs, the cycle counter and scratch port B have their own gates, opened by their own traffic.
+     - ``test=idle`` (commands, frame events and swaps aimed at waiting tiles) and ``test=workload``
+   * - R5
+     - After an odd number of transfers both AHB toggles were 1, so a reset of the hclk domain alone made the core see request and acknowledge unequal and run a phantom access. A reset of the core domain alone replayed the last access. An extra synchronizer on ``hresetn`` lost a transfer in the first cycle after reset.
+     - high
+     - A four-phase handshake whose flops at both ends are reset by either reset, ERROR for an access in flight when the core domain resets, and ``hresetn`` taken directly.
+     - ``test=reset_host`` and ``test=reset_core`` (each reset alone in mid-transfer, and an access in the first cycle after it)
+   * - R6
+     - A tile posted a store to slot 5 and then asked for a swap that loads slot 5. The DMA's read could win the bank ahead of the store, and the loaded context missed the update.
+     - medium
+     - A swap request waits until the tile's input buffer is empty, swap-done follows the granted store writes, and direct reads of a swapped-out slot wait for swap-done.
+     - ``test=swap_order`` (a store followed at once by a swap of the same slot, under contention) and the protocol model
+   * - R7
+     - After a core reset ``rx_ready`` stayed high for 2 or 3 link cycles, a flushed writer published the second half of a frame as a new frame, and a transmit frame stopped without ``tx_last``. After a link reset a stale read pointer made a ring read as over-full.
+     - medium
+     - Ring flops reset asynchronously by either reset, the receive side discards up to ``rx_last``, the transmit side finishes a started frame, and stale pointers are ignored after a flush.
+     - ``test=reset_core`` and ``test=reset_link`` (each reset alone in mid-frame, in both directions)
+   * - R8
+     - The plan gave 0.85 ns and 0.34 ns of SRAM input hold. The kit's 256x64 needs 1.05 ns on data and masks at the slow corner (1.22 ns, and 1.38 ns on the address, at 0.6 ns of clock slew) and 0.41 ns at the fast corner. With the SRAM clocked 0.2 ns early, 0.33 ns of clock-to-output and 0.1 ns of wire, a store-bank input is 0.45 ns short in B. About 980 nets need a delay cell, and with a 20 ps margin in A the B stepping would reopen about 2.7% of the instances. The two-port clock-to-output is up to 5.57 ns, and ``MEN``, ``WEN`` and ``REN`` setup is positive.
+     - medium
+     - Figures corrected. The A flow repairs hold with at least 50 ps over its 40 ps uncertainty, and the clock tree meets the sign-off's clock-pin slew.
+     - A and B sign-off hold at the slow and fast corners, and the ECO's instance count
+   * - R9
+     - With 3.6 ns of input and 3.6 ns of output budget in a 6.94 ns cycle (7.142 ns less 0.2 ns of uncertainty), ``cmd_ready`` cannot depend on the arriving port field. A registered ``cmd_ready`` lags by one cycle, so a descriptor for a full FIFO had nowhere to go. ``cpl_ready`` had the same lag.
+     - medium
+     - Two-entry skid buffers behind every registered valid/ready port, and head-of-line blocking stated in the Masbaton-SEQ interface specification.
+     - ``test=contention`` (a full FIFO for one tile with commands for the others behind it, and ``cpl_ready`` toggling every cycle)
+   * - R10
+     - Four two-port frame buffers need 4 x 702.83 = 2,811 um in a row, against a core about 2,770 um wide. Both ports' pins are on one edge, so the upper buffer's readers could not sit in a blocked channel.
+     - medium
+     - Two rows. The transmit buffers stand above the south logic strip with pins facing south, and the receive buffers above them face north onto a strip of at least 100 um that serves both their ports.
+     - the floorplan script, and the placed design and floorplan check
+
+The review also worked through the macro area and the outline at 52%, the pin counts and pitches on every edge, the one-cycle request and grant path over the planned distances, the port budgets, the idle-power share of the ungated clock trunk (about 6% of the clock load), the current density in the straps, and the DMA's share of 8 cycles in 32 on each bank, and found them sound.

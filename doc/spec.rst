@@ -1,0 +1,646 @@
+Masbaton-SEQ specification
+==========================
+
+Masbaton-SEQ is the protocol sequencer array of an eight-PHY 3 Gb/s SAS/SATA I/O controller. Three RV32E sequencers run the protocol firmware, each for the PHYs that the PHY-to-port map gives it. Frame headers and command and response frames pass through four two-port frame buffers, which are also where the link clock meets the core clock. Data payload bypasses the block. Command contexts live in a shared context store, and a DMA swaps them into and out of the sequencers' scratch memories. A tag lookup table maps a tag and port to a context slot. A crossbar joins the sequencers and the DMA to these shared targets.
+
+The block is built flat on IHP SG13G2 at 140 MHz, with 13 SRAM macros and about 31,000 standard cells. The specification's limits are kept in ``signoff/masbaton_seq.limits.toml``. What you see at every port and register, the firmware's address map and the descriptor and frame formats are given in the Masbaton-SEQ interface specification, which this page does not repeat. Context residency and the swap pipeline are model-checked, and the Masbaton-SEQ protocol model describes the models and what they leave out.
+
+Units
+-----
+
+The top module is ``masbaton_seq``. Its parameter ``SEQUENCERS`` sets the number of sequencer tiles (2 to 4, default 3, see Sizing). Every unit below is one module in its own file.
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Instance
+     - Clock
+     - Macros
+     - Cells (estimate)
+   * - sequencer tile, one per sequencer
+     - ``seq_tile``
+     - ``g_seq[i].u_tile``
+     - core_clk
+     - ``u_imem`` (1P 256x64), ``u_scratch`` (2P 256x32)
+     - 6,000 each
+   * - context-swap DMA
+     - ``swap_dma``
+     - ``u_dma``
+     - core_clk
+     -
+     - 1,200
+   * - context store
+     - ``ctx_store``
+     - ``u_ctx``
+     - core_clk
+     - ``u_bank0``, ``u_bank1`` (1P 256x64)
+     - 600
+   * - tag lookup
+     - ``tag_lookup``
+     - ``u_tag``
+     - core_clk
+     - ``u_table`` (1P 256x32)
+     - 1,000
+   * - crossbar
+     - ``xbar``
+     - ``u_xbar``
+     - core_clk
+     -
+     - 3,000
+   * - receive frame path, PHYs 0 to 3 and 4 to 7
+     - ``frame_rx``
+     - ``u_rx0``, ``u_rx1``
+     - link_clk, core_clk
+     - ``u_buffer`` (2P 256x32)
+     - 1,000 each
+   * - transmit frame path, PHYs 0 to 3 and 4 to 7
+     - ``frame_tx``
+     - ``u_tx0``, ``u_tx1``
+     - link_clk, core_clk
+     - ``u_buffer`` (2P 256x32)
+     - 1,000 each
+   * - host command and completion ports
+     - ``host_if``
+     - ``u_host``
+     - core_clk
+     -
+     - 2,000
+   * - AHB-Lite slave and control registers
+     - ``ahb_slave``, ``ctrl_regs``
+     - ``u_ahb``, ``u_ctrl``
+     - hclk, core_clk
+     -
+     - 1,500
+
+Every SRAM, clock gate and synchronizer sits behind a wrapper: ``sram_1p_256x64``, ``sram_1p_256x32`` and ``sram_2p_256x32`` (each holding the kit macro as ``u_macro``), ``clock_gate``, ``sync_2ff`` and ``reset_sync``. The SRAM wrappers tie the ``*_DLY`` pins to 1 and the BIST pins to 0, hold ``MEN`` low while ``test_mode`` is high, and drive each byte's eight mask pins from one byte-enable net.
+
+With three tiles the block holds 13 macros. Their sizes are the ``SIZE`` statements of the kit's LEF files.
+
+.. list-table:: SRAM macros
+   :header-rows: 1
+
+   * - Kit macro
+     - Count
+     - Used for
+     - Size (um)
+     - Area (um2)
+   * - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - 5
+     - three instruction memories, two store banks
+     - 784.48 x 118.78
+     - 5 x 93,181 = 465,903
+   * - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+     - 1
+     - tag table
+     - 416.64 x 118.78
+     - 49,488
+   * - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - 7
+     - three scratch memories, four frame buffers
+     - 702.83 x 136.97
+     - 7 x 96,267 = 673,866
+   * - total
+     - 13
+     -
+     -
+     - 1,189,257 (1.189 mm2)
+
+The scratch memory is two-port so that the DMA can swap one context area through port B while the firmware works on the other through port A.
+
+Data flow
+---------
+
+**Commands.** The queue manager sends fixed-length descriptors on ``cmd``. ``u_host`` registers them at the pins, reads the port field of the first word, and writes the descriptor into the command FIFO of the tile that serves that port. A descriptor for a full FIFO waits in the skid buffer with ``cmd_ready`` low, so the descriptors behind it wait as well. Completions and descriptors that the tiles write are merged round-robin onto ``cpl``.
+
+**Frames.** A frame received from PHY p is written by ``u_rx0`` (PHYs 0 to 3) or ``u_rx1`` (PHYs 4 to 7) into that PHY's ring in the receive buffer, and raises an event at the tile that the PHY-to-port map names. The tile reads the header and the frame through the crossbar and then returns the read pointer. To send a frame, a tile writes a header word and the frame into a ring of ``u_tx0`` or ``u_tx1`` through the crossbar and publishes it, and the link side streams it out on lane p.
+
+**Contexts.** A context is 64 bytes, one of the two context areas of a tile's scratch (words 0 to 15 and 16 to 31). The firmware works on one area while the DMA saves the other into the store and loads the next command's context in its place. The store holds 64 slots in its two banks.
+
+**Tags.** A tile posts insert, probe and delete operations to ``u_tag``, which executes them one at a time, and the tile later loads its result register to learn the slot.
+
+The crossbar connects these initiators and targets:
+
+.. list-table:: Crossbar targets
+   :header-rows: 1
+
+   * - Target
+     - Initiators
+     - Behind it
+   * - ``rx0``, ``rx1``
+     - tiles
+     - core side of the receive buffers
+   * - ``tx0``, ``tx1``
+     - tiles
+     - core side of the transmit buffers
+   * - ``tag``
+     - tiles
+     - command and result registers of ``u_tag``
+   * - ``ctx0``, ``ctx1``
+     - tiles, and the DMA port of that bank
+     - store banks ``u_bank0``, ``u_bank1``
+
+The DMA reaches only the store, because swaps are its only job. It has its own input buffer and response path for each bank, so a busy bank never blocks the other.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+     - Setup uncertainty
+     - Hold uncertainty (A, B)
+   * - ``core_clk``
+     - 7.142 ns (140 MHz)
+     - chip PLL
+     - 0.20 ns
+     - 0.04 ns, 0.06 ns
+   * - ``link_clk``
+     - 13.333 ns (75 MHz)
+     - PHYs
+     - 0.40 ns
+     - 0.04 ns, 0.06 ns
+   * - ``hclk``
+     - 10.0 ns (100 MHz)
+     - fabric
+     - 0.30 ns
+     - 0.04 ns, 0.06 ns
+
+The three clocks are asynchronous to one another. No clock is divided or generated inside the block. Data crosses between them only through the frame-buffer SRAMs and through two-flop synchronizers, which carry the Gray ring pointers, the four-phase request and acknowledge of the AHB bridge, and reset state. The data held behind the AHB request is stable while the request is up.
+
+Every crossing path is bounded with ``set_max_delay -ignore_clock_latency`` of 7.0 ns and ``set_false_path -hold``. The bound must be shorter than the period of the fastest clock that steps a Gray pointer, which is core_clk at 7.142 ns. Consecutive steps change different bits one source period apart, so with every bit arriving within 7.0 ns the bits still arrive in the order in which they changed, and a sampled pointer is always a value that the source held. The remaining 0.14 ns covers clock skew between the source flops.
+
+.. list-table:: Resets
+   :header-rows: 1
+
+   * - Reset
+     - Domain
+     - Asserted
+     - Released
+   * - ``core_rst_n``
+     - core_clk
+     - asynchronously
+     - through a two-flop reset synchronizer
+   * - ``link_rst_n``
+     - link_clk
+     - asynchronously
+     - through a two-flop reset synchronizer
+   * - ``hresetn``
+     - hclk
+     - asynchronously
+     - taken directly, because the fabric already releases it synchronously to hclk
+
+Each domain's reset state is also synchronized into the other domains. A port keeps its ready or valid low while its own logic, or the logic across the crossing behind it, is in reset. The flops at both ends of a crossing (the ring pointers and the AHB handshake) are reset by either domain's reset, asserted asynchronously and released by each side's own synchronizer. No reset clears an SRAM except the tag table, which is cleared after a core reset.
+
+A reset of the core domain alone returns the tiles, the DMA, the store, the tag unit, the crossbar and the host ports to their reset state, and the tiles are halted. ``cmd_ready`` and ``cpl_valid`` stay low until the core domain leaves reset. Every frame ring is flushed, and ``rx_ready`` falls in the cycle in which ``core_rst_n`` is asserted. The receive side discards the rest of a frame in progress up to its ``rx_last``. The transmit side finishes a frame that it has already started, from the buffer and with ``tx_last`` on its final word, and flushes the ring only then. The AHB slave answers ERROR for core-domain addresses while the core domain is in reset, and an access in flight when the reset arrives ends with ERROR and is dropped. After the release the tag table is cleared in 256 cycles.
+
+A reset of the link domain alone resets the link side of the four frame paths and flushes every ring. A frame crossing a port at that moment is cut, which is the only case in which the block cuts or merges a frame at a port. The core side then sees every ring empty and ignores the pointers left over from before the flush. The tiles, the host ports and the AHB slave run on.
+
+A reset of the hclk domain alone resets the AHB slave and its end of the bridge. Because both ends of the handshake are reset by either reset, the core domain neither runs a phantom access nor repeats the last one, and an access in the first hclk cycle after the release is served normally. The core and link domains run on.
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - Mode
+     - Constraints
+     - Clocks
+     - Case analysis
+   * - ``func``
+     - ``constraints/func.sdc``
+     - as above
+     - ``scan_en`` = 0, ``test_mode`` = 0
+   * - ``shift``
+     - ``constraints/shift.sdc``
+     - all three at 40 ns (25 MHz)
+     - ``scan_en`` = 1, ``test_mode`` = 1
+
+Pipelines and latencies
+-----------------------
+
+SRAM read path
+~~~~~~~~~~~~~~
+
+At the slow corner the clock-to-output is 5.08 to 5.45 ns on the single-port macros and 5.25 to 5.57 ns on the two-port one. Taking 5% late derate on it, 0.2 ns of uncertainty and about 0.25 ns of register setup out of the 7.142 ns period leaves about 1.0 ns for a single-port and 0.8 ns for a two-port macro, before the credit of the early SRAM clock (see Clock gating). Every SRAM output therefore goes straight into a register placed at the macro's pins, with at most one 2:1 mux in between, and nothing else reads DOUT in that cycle.
+
+The SRAM inputs need up to 1.05 ns of hold on data and masks at the slow corner (1.22 ns, and 1.38 ns on the address, at 0.6 ns of clock slew) and 0.41 ns at the fast corner. Address setup is negative, so an address may come from logic, but ``MEN``, ``WEN`` and ``REN`` need up to 0.97 ns of setup. The kit's fast SRAM view is characterized at 1.32 V and -55 C, and hold at the fast corner uses it beside the standard cells' -40 C view.
+
+Sequencer
+~~~~~~~~~
+
+The RV32E pipeline has six stages. Branches are predicted not taken.
+
+.. list-table:: Sequencer pipeline
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - fetch address
+     - the next PC drives the instruction SRAM
+   * - fetch data
+     - DOUT, half select by PC[2], instruction register
+   * - decode
+     - decode and register read
+   * - execute
+     - ALU, branch resolution, load and store address, scratch SRAM driven
+   * - memory
+     - scratch DOUT registered, shared loads wait here for their response
+   * - writeback
+     - register file write
+
+A shared-target access puts a request into the tile's two-entry crossbar input buffer. Loads hold the pipeline in the memory stage until their response arrives, and stores are posted. Requests from one initiator leave in order, and a target serves them in order. The register file is 15 x 32 flip-flops with a clock gate on each register.
+
+Firmware waits for work with a load from its event register, which stalls until an enabled event is pending. While it stalls, the gate of the pipeline and register file is closed. The event register, the command and completion FIFOs, the cycle counter and the scratch's port B have their own gates, opened by their own traffic, so a command, an event, a swap or an AHB access to a waiting tile is never lost. The pipeline's gate opens when an enabled event is pending or AHB accesses the tile.
+
+Crossbar
+~~~~~~~~
+
+The crossbar follows the input-buffered router scheme of *Performance Evaluation of Adaptive Routers Based on the Number of Virtual Channels and Operating Frequencies* (section 3.1), with a round-robin arbiter at each output in place of its fixed priority. Each initiator's input buffer decodes the target of its head request and raises that target's request line. In one cycle a target's arbiter grants one request, the grant pops the winner's buffer, and the grant selects the payload mux into the target's request register. Every target answers with a fixed latency, so an initiator never receives two responses in one cycle. A response carries the initiator's number and returns through that initiator's response mux into its response register. The tag target's loads read result registers, which answer with the same latency as an SRAM.
+
+Without contention a shared load takes the cycles below, counting the execute cycle that issues it as cycle 0.
+
+.. list-table:: Shared-target load
+   :header-rows: 1
+
+   * - Cycle
+     - Action
+   * - 0
+     - the execute stage writes the request into the input buffer
+   * - 1
+     - arbitration and grant, payload into the target's request register
+   * - 2
+     - the request register drives the SRAM (or selects a result register)
+   * - 3
+     - the SRAM reads, and DOUT is registered in the target's response register
+   * - 4
+     - the response mux loads the initiator's response register
+
+The data is therefore in the initiator's response register within 5 core cycles. An assertion in the crossbar checks that no uncontended load takes longer.
+
+Context swap
+~~~~~~~~~~~~
+
+Word k of slot s (eight 64-bit words) lies in bank k[0] at row 4s + k[2:1], so each slot has four words in each bank. A swap request names the context area and an outgoing slot, an incoming slot, or both. The DMA serves waiting requests round-robin over the tiles.
+
+.. list-table:: Swap schedule
+   :header-rows: 1
+
+   * - Cycles of a swap
+     - Scratch port B
+     - Store banks
+   * - 0 to 15
+     - 16 reads that save the outgoing area
+     - 4 writes of the outgoing slot and 4 reads of the incoming slot on each bank
+   * - 16 to 31
+     - 16 writes that load the incoming area
+     - the next swap's first accesses
+
+The store reads for the incoming slot are issued while the save runs, and the next swap's start overlaps the previous swap's tail. A swap thus holds port B of its tile for 32 cycles, and the DMA completes one swap every 32 cycles, 140 MHz / 32 = 4.375 M swaps/s. Each bank is busy 8 cycles in 32, which equals the DMA's round-robin share of a bank when three tiles contend for it as well. A tile whose firmware takes 96 cycles per command asks for one swap per 96 cycles, so three tiles ask for 3 x 140 / 96 = 4.375 M swaps/s, which is the whole of the DMA's rate. The demand has no margin: a tile that stretches a command to 97 cycles lowers the rate to 4.33 M swaps/s.
+
+Ordering follows three rules. A tile's swap request goes to the DMA only when the tile's own input buffer is empty, so its posted stores to the store are granted first. Swap-done is raised only after the DMA's store writes have been granted and the area has been loaded. Firmware reads a swapped-out slot directly only after swap-done. The bank buffers are in order, which orders a write and a later read of one slot across overlapped swaps. The DMA keeps a residency table of the 64 slots and refuses a load of a slot that is resident in another tile, with an error status. It counts completed swaps in a register that AHB can read.
+
+The residency rules and this schedule, with its tables and the bank buffers, are the subject of the Masbaton-SEQ protocol model, which checks that a slot has one owner, that its data survives a save and a load, that swaps complete in order and that nothing deadlocks.
+
+Tag lookup
+~~~~~~~~~~
+
+The key is tag[15:0] and port[1:0], the result a slot[5:0], and the hash folds the key into a home bucket among 256. Probing is linear until an empty bucket, and delete moves the following entries of the chain back, so there are no tombstones and any 64 keys fit. Probe and insert take 4 cycles plus one for each bucket after the first. Delete takes the same plus one cycle for each entry that it moves back, because the single-port table cannot read the next bucket in the cycle in which it writes the previous one. With the 64 keys that the 64 slots need, the worst probe passes a chain of all 64 and ends on the 65th bucket, 4 + 64 = 68 cycles.
+
+Operations are posted. A tile writes its command register, the unit executes the tiles' commands one at a time in round-robin order, and the tile loads its result register (done bit, outcome and slot) within the 5-cycle load latency. Completion also raises an event. After a core reset the table is cleared in 256 cycles. A command written during the clear waits in its register, and the result register reads busy.
+
+Frame paths
+~~~~~~~~~~~
+
+Each receive buffer holds four rings of 64 words, one per PHY. Its link-side port is shared round-robin by its four PHYs, one word per link cycle, so ``rx_ready`` holds a PHY back while the others write. The writer reserves a header word at the start of a frame, fills it at ``rx_last`` with the length and status, and then publishes the write pointer to the core side. A frame is at most 63 words, which with its header fills a ring. A longer frame is cut at 63 words and flagged in its header.
+
+Each pointer is a 7-bit Gray count. A published pointer steps by one count per source clock cycle toward its committed value, so exactly one bit changes between any two values that the other side can sample. A frame of n words therefore becomes fully visible n + 1 source cycles after its commit, plus two destination cycles of synchronizer. The reader can see a count that lies inside a frame, so it takes a frame only when the count covers the header and all its words. The tiles read through the crossbar and return the read pointer, which steps in the same way on core_clk.
+
+Transmit is the mirror image. A tile writes a header word and the frame, then publishes. The link side streams each word once the count covers it and raises ``tx_last`` on the final one.
+
+Host ports and AHB
+~~~~~~~~~~~~~~~~~~
+
+Every port is registered at the pins. A two-entry skid buffer behind each valid/ready port lets ready be registered as well, so ready follows the state behind it one cycle late. The AHB slave serves one transfer at a time. ``hreadyout`` stays low while the four-phase request and acknowledge carry the access to the core domain and back. Its 64 KB window holds the instruction and scratch memories (written while the tile is halted), tile control, the PHY-to-port map, DMA status and the swap counter, and frame status.
+
+Clock gating, idle power and scan
+---------------------------------
+
+Each unit has one clock gate (``sg13g2_slgcp_1`` behind ``clock_gate``, with its test enable on ``scan_en``) at the first level of its clock tree, so an idle unit stops its whole subtree. Register banks with enables get finer gates below it. Only the synchronizers, the gates' enable registers and the tiles' cycle counters stay on the ungated trunk, about 6% of the clock load.
+
+Idle standard-cell power must be at most 15% of full load, with every tile waiting on its event register, no frames, and the clock tree's own switching included.
+
+An SRAM clock pin hangs on its unit's gated branch right after the gate, shallower than the unit's flops. The SRAMs are thereby clocked 0.2 to 0.4 ns before the flops that drive and capture them at the slow corner. This skew adds hold margin at the SRAM inputs, which the B stepping tightens, and setup room on the read path. It is built into the first clock tree, because the tree is frozen for the B ECO. The tree is built to the sign-off's 150 ps clock-pin slew at the typical corner.
+
+Scan is full, with eight chains. No chain crosses a clock domain, so no lockup latch is needed, and no chain ends on a synchronizer's first stage. ``test_mode`` bypasses the reset synchronizers and holds every SRAM's ``MEN`` low. Chains are stitched in placement order after the first global placement. The scan ports are declared in the RTL with the outputs tied low until then.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Ports
+   * - 0 to 5
+     - core_clk
+     - ``scan_in[5:0]``, ``scan_out[5:0]``
+   * - 6
+     - link_clk
+     - ``scan_in[6]``, ``scan_out[6]``
+   * - 7
+     - hclk
+     - ``scan_in[7]``, ``scan_out[7]``
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+Utilization is standard-cell area plus macro area over core area, measured at the floorplan after scan replacement and before any buffering. Until the first synthesis gives the cell area, take it as 0.80 mm2: 31,000 cells, of which about 8,500 are scan flip-flops (``sg13g2_sdfrbp_1``, 68.9 um2) and 22,500 are other cells of 9.5 um2 on average. With the 1.189 mm2 of macros, a starting utilization of 52% needs (0.800 + 1.189) / 0.52 = 3.825 mm2 of core. A 2:1 rectangle of that area is 2,766 by 1,383 um. Rounded up to whole sites (0.48 um) and rows (3.78 um), the core is 2,770.56 by 1,383.48 um (5,772 sites by 366 rows), at 51.9%. The first synthesis replaces the assumed cell area, and the outline is frozen at RTL freeze.
+
+Four two-port buffers side by side need 4 x 702.83 = 2,811 um, more than the core's width, so the frame band has two rows of macros.
+
+Bands
+~~~~~
+
+The floorplan follows the data flow in bands from north to south. The five macro rows take 118.78 + 136.97 + 118.78 + 136.97 + 136.97 = 648.47 um of the height, and the remaining 735 um is shared by the logic each band holds. At about 60% local density and 26 um2 per cell, a tile's 6,000 cells need about 260,000 um2, which a 260 um band across the tile's 923.5 um width (240,000 um2) and the room beside its scratch (30,000 um2) provide. The hub's 5,800 cells need about 250,000 um2, and a 120 um band across the core gives 332,000 um2, with the spare taken by the crossbar's wiring. The receive strip must be at least 100 um, and 120 um is used. The strips at the north and south edges take the rest.
+
+.. list-table:: Bands, with y measured from the core's south edge
+   :header-rows: 1
+
+   * - Band
+     - y (um)
+     - Height (um)
+     - Contents
+   * - host strip
+     - 1,323.47 to 1,383.48
+     - 60.01
+     - host pins, ``u_host``, core_clk root
+   * - instruction memory row
+     - 1,204.69 to 1,323.47
+     - 118.78
+     - three ``u_imem``, pins facing south
+   * - tile logic
+     - 944.69 to 1,204.69
+     - 260.00
+     - pipelines, register files, FIFOs, the DMA's port-B capture registers
+   * - scratch row
+     - 807.72 to 944.69
+     - 136.97
+     - three ``u_scratch``, pins facing north, each tile's crossbar port beside it toward the hub
+   * - hub
+     - 687.72 to 807.72
+     - 120.00
+     - crossbar arbiters, ``u_dma``, ``u_tag`` and ``u_ctx`` logic
+   * - hub row
+     - 568.94 to 687.72
+     - 118.78
+     - ``u_bank0``, ``u_table``, ``u_bank1``, pins facing north
+   * - receive strip
+     - 448.94 to 568.94
+     - 120.00
+     - both ports of each receive buffer: link-side writer and core-side reader
+   * - receive row
+     - 311.97 to 448.94
+     - 136.97
+     - ``u_rx0``, ``u_rx1``, pins facing north
+   * - channel
+     - 271.97 to 311.97
+     - 40.00
+     - routing
+   * - transmit row
+     - 135.00 to 271.97
+     - 136.97
+     - ``u_tx0``, ``u_tx1``, pins facing south
+   * - south strip
+     - 0 to 135.00
+     - 135.00
+     - frame pins, pin registers and skid buffers, link side of the transmit paths
+
+The tiles are 2,770.56 / 3 = 923.52 um wide, tile 0 at the west. Each macro is centred in its tile, its half of the frame band, or its place in the hub row. The floorplan script finds the macros by query, places them at these origins and snaps them to the row and site grid.
+
+.. list-table:: Macro placement (lower-left origin, before snapping)
+   :header-rows: 1
+
+   * - Instance
+     - Orientation
+     - x (um)
+     - y (um)
+   * - ``g_seq[i].u_tile.u_imem``
+     - R0
+     - 69.52 + 923.52 i
+     - 1,204.69
+   * - ``g_seq[i].u_tile.u_scratch``
+     - MX
+     - 110.35 + 923.52 i
+     - 807.72
+   * - ``u_ctx.u_bank0``
+     - MX
+     - 312.48
+     - 568.94
+   * - ``u_tag.u_table``
+     - MX
+     - 1,176.96
+     - 568.94
+   * - ``u_ctx.u_bank1``
+     - MX
+     - 1,673.60
+     - 568.94
+   * - ``u_rx0.u_buffer``
+     - MX
+     - 341.23
+     - 311.97
+   * - ``u_rx1.u_buffer``
+     - MX
+     - 1,726.51
+     - 311.97
+   * - ``u_tx0.u_buffer``
+     - R0
+     - 341.23
+     - 135.00
+   * - ``u_tx1.u_buffer``
+     - R0
+     - 1,726.51
+     - 135.00
+
+All signal pins of the kit's SRAMs lie on the edge at y = 0 of the LEF, so R0 puts them on the south side and MX on the north side. Every SRAM's pin edge faces the logic that captures its DOUT, within 100 um. The scratch faces north so that both its ports face the tile logic, and the DMA's capture registers for port B are placed there beside the tile's own. The DMA's other port-B nets reach the scratch past the macro's ends. ``u_ahb`` and ``u_ctrl`` lie at the centre of the west edge, beside the west end of the hub row.
+
+Channels
+~~~~~~~~
+
+.. list-table:: Gaps beside the macros
+   :header-rows: 1
+
+   * - Where
+     - Width (um)
+   * - between instruction memories, and to the core edge
+     - 139.04, 69.52
+   * - between scratch memories, and to the core edge
+     - 220.69, 110.35
+   * - between macros of the hub row, and at its ends
+     - 80.00, 312.48
+   * - between the west and east frame buffers, and at the ends
+     - 682.45, 341.23
+   * - between the receive and transmit rows
+     - 40.00
+
+Every gap is at least 40 um wide, and every macro is at least 14 um from the core edge. The 40 um channel between the frame rows and the 80 um gaps of the hub row carry soft placement blockages. The wider gaps hold logic. Over a macro only Metal5, which runs east to west, is free for signals, so every north-south route passes through these gaps. The receive lanes reach the receive strip through the 1,365 um of gaps in the frame rows, which hold about 2,800 tracks on each vertical layer for 272 lane inputs.
+
+Pins
+~~~~
+
+Pins are placed by a script that finds the ports by name. The south edge carries the frame lanes in PHY order with PHY 0 at the west end, each PHY's 70 pins within its eighth of the edge, and ``link_clk`` and ``link_rst_n`` between PHY 3 and PHY 4. The host pins are grouped at the centre of the north edge, command pins west of ``core_clk`` and ``core_rst_n`` and completion pins east of them. The AHB pins, ``hclk`` and ``hresetn`` are centred on the west edge, and the scan pins on the east edge. North and south pins are on Metal4, west and east pins on Metal3.
+
+Power grid
+~~~~~~~~~~
+
+Standard-cell rails are on Metal1 (0.44 um, the cells' own rails). Vertical straps on TopMetal1 cross the whole core and are the block's supply pins. They feed the rails through via stacks at every crossing. Horizontal straps on Metal5 form a macro grid over each SRAM, crossing its Metal4 supply pins (``VDD!`` and ``VDDARRAY!`` on VDD, ``VSS!`` on VSS) and joining the TopMetal1 straps of their net where they cross. The chip's TopMetal2 straps join the TopMetal1 straps at the pitch assumed in the Masbaton-SEQ integration notes (100 um for each net), and those crossings are the sign-off's power sources. Signal routing stays on Metal1 to Metal5, and TopMetal2 is left to the chip.
+
+The grid is sized from an estimate of the full-load current, because no power run exists yet. At the typical corner the workload is estimated at about 70 mW. About 36 mW is in standard cells, mostly the 8,500 flip-flops at 22 fJ of clock-pin energy per cycle (26 mW at 140 MHz), and about 34 mW in the SRAMs, mostly the three instruction memories read every cycle at the kit's typical 50 pJ per read (21 mW). That is 58 mA at 1.2 V, and the grid is sized for 60 mA on each rail. For the standard cells the densest local current is taken as 40 mA/mm2 of row area, which allows for 1.8 times the average activity in a tile placed at 60% density. All current figures in this section are estimates.
+
+The static drop budget is 3% of 1.2 V, 36 mV on each rail. The drop and the technology LEF's DC current densities (Metal1 1 mA/um, Metal5 2 mA/um, TopMetal1 15 mA/um, Via1 to Via4 0.4, TopVia1 1.4) give these limits:
+
+* Rails. A VDD rail feeds two rows (7.56 um), so it carries 0.30 uA per um. Between straps of its net at pitch P it drops 0.30 uA/um x 0.31 ohm/um x P\ :sup:`2` / 8, which is 0.04 mV at 60 um and reaches 36 mV only at about 1.8 mm. At a strap the rail hands over 18 uA at 60 um, against 0.44 mA for the 0.44 um rail.
+* Via stacks. Read cautiously as mA per um2 of cut, the LEF's 0.4 allows 14 uA through one 0.19 um cut. Every level of a stack from a rail to a strap therefore has three cuts in a row along the rail (1.25 um), which carry 43 uA, 2.4 times the 18 uA. With 20 ohm per cut on Via1 to Via4 and 4 ohm on TopVia1, such a stack is 28 ohm and drops 0.5 mV.
+* TopMetal1 straps. The width is 2.2 um, which fits two TopVia1 cuts (0.42 um, 0.42 um apart) inside the 0.42 um enclosure (2.10 um). A strap segment between sources 100 um apart collects about 0.25 mA from the cells beside it, and under 1 mA where it also crosses an instruction memory, against 33 mA allowed. It drops less than 0.1 mV.
+* Metal5 macro straps. The width is 1.6 um, which fits two TopVia1 cuts inside the 0.1 um enclosure below (1.46 um). The largest SRAM current, an instruction memory read every cycle, is about 5.8 mA. A strap over an instruction memory crosses its 68 ``VDD!`` stripes (2.81 um wide) with a Via4 array of more than ten cuts at each, which carries several times that current even at 14 uA per cut.
+
+The worst drop in the block is thus about 1 mV on each rail. The DC current densities hold with a margin of more than ten on every metal layer, and of at least 2.4 on the vias at their cautious reading. Neither limit sets the pitch. It is set by the gaps beside the macros instead, because a row between two macros, or between a macro and the core edge, is fed only if a strap of each net crosses it. That needs the gap to be at least one pitch plus one strap width. The narrowest such gap is 69.52 um, so the pitch of each net must be at most 67 um. TopMetal1 straps of each net are placed every 60 um, VSS 30 um from VDD, and their via stacks block about 4% of the vertical tracks (two stacks of 1.25 um in every 60 um).
+
+The peripheral ``VDD!`` pins of an SRAM cover only the 38.8 um next to its pin edge (47.0 um on the two-port macro), and ``VDDARRAY!`` the rest. Metal5 straps of each net are therefore placed every 30 um over every SRAM, VSS 15 um from VDD, which puts at least one VDD strap on each region in either orientation (30 + 1.6 < 38.8). They take about 11% of the Metal5 tracks over the macros. Metal5 straps are not placed over the rows, where they would run beside the Metal1 rails without feeding them and take horizontal tracks that the routes over the macros need.
+
+Timing budgets
+--------------
+
+All budgets are at the slow corner (1.08 V, 125 C) with 5% OCV.
+
+.. list-table:: Timing budgets
+   :header-rows: 1
+
+   * - Path
+     - Budget
+     - Basis
+   * - SRAM DOUT to its register
+     - about 1.0 ns (single-port), 0.8 ns (two-port), plus the 0.2 to 0.4 ns by which the SRAM is clocked early
+     - register at the pins, at most one 2:1 mux
+   * - into an SRAM
+     - ``MEN``, ``WEN`` and ``REN`` setup up to 0.97 ns, address setup negative
+     - request and control registers one hop from the pins
+   * - request, arbitration, grant and mux into a target's request register
+     - 7.142 ns less 0.2 ns uncertainty and 5% derate, about 6.6 ns of path
+     - longest request route 1.3 mm, from tile 0's port to the arbiter of ``u_bank1``
+   * - frame ports
+     - 5.3 ns outside, 8.0 ns inside
+     - registered at the pins
+   * - host ports
+     - 3.6 ns outside, 3.5 ns inside
+     - registered at the pins, skid buffers behind
+   * - AHB
+     - 4.5 ns outside, 5.5 ns inside
+     - registered at the pins
+   * - crossings
+     - at most 7.0 ns
+     - ``set_max_delay -ignore_clock_latency``, ``set_false_path -hold``
+
+The request route is measured from tile 0's crossbar port, at the east end of its scratch (x about 850 um, y about 870 um), to the arbiter of ``u_bank1`` in the hub above that bank (x about 2,065 um, y about 740 um). The payload for a frame target travels on to the target's request register in the receive strip or the south strip, in parallel with the arbitration.
+
+Before the RTL is frozen, the worst setup slack at placement, with scan flops, clock gates, OCV and uncertainty, must be within 5% of the period (0.36 ns) at the slow corner. Long paths are fixed in the RTL until then.
+
+B stepping
+----------
+
+The B stepping serves extended-temperature qualification. It brings two tighter targets, and A parts ship without them, so both databases are delivered.
+
+.. list-table:: A and B targets
+   :header-rows: 1
+
+   * - Target
+     - A
+     - B
+   * - hold uncertainty
+     - 40 ps
+     - 60 ps
+   * - maximum transition on core nets
+     - 1.0 ns
+     - 0.75 ns
+   * - setup uncertainty
+     - as above
+     - unchanged
+   * - hold buffers
+     -
+     - under 10% of cell area
+   * - instances added, resized or moved
+     -
+     - at most 4%
+
+B is a timing ECO on the routed A database, proved equivalent to the A netlist. The RTL, macro placement, pins and clock tree are frozen. The ECO is a script on that database with its own sign-off configuration, which holds the same limits, its own targets and a ``[frozen]`` table.
+
+The ECO's 4% allowance is why the A flow must carry margin. About 980 SRAM input nets need a delay cell for hold at the slow corner. Counted per macro, a single-port 256x64 has 83 driven inputs (``MEN``, ``WEN``, ``REN``, 8 address, 64 data and 8 byte-mask nets), the tag table 47, a scratch 94 over its two ports, and a frame buffer 58 (its read port has no data or mask). That gives 5 x 83 + 47 + 3 x 94 + 4 x 58 = 976 nets. With the SRAM clocked 0.2 ns early, 0.33 ns of clock-to-output and 0.1 ns of wire, a store-bank data input is about 0.45 ns short of its 1.05 ns hold at 60 ps. One ``sg13g2_dlygate4sd3_1`` (16.3 um2) on each such net is about 16,000 um2, 2% of the cell area. If A repaired hold only to its own 40 ps, the repair would leave most of these nets within 20 ps of zero slack, and B would reopen them, close to 3% of the instances before any slew repair. The A flow therefore repairs hold at both corners with a margin of at least 50 ps over its 40 ps uncertainty, and slew with a margin below its 1.0 ns limit. Its clock tree meets 0.75 ns everywhere, since the tree cannot change in B. The B ECO fixes what remains.
+
+Verification
+------------
+
+The self-checking testbench ``masbaton_seq_tb`` drives every port and checks the block against the reference model and this specification. It has twelve runs:
+
+.. list-table:: Testbench runs
+   :header-rows: 1
+
+   * - Run
+     - What it shows
+   * - ``test=workload``
+     - Every tile runs a firmware loop paced by its cycle counter to 96 cycles per command and asks for one swap per command. The tiles start 32 cycles apart, so their requests fall in the DMA's period. The run prints ``FIGURE swap_rate_msps``, the completed swaps per microsecond between swap-done events over the steady-state window, which must be at least 4.375, and it fails if any tile waits for a swap in that window. It gives the full-load activity for power.
+   * - ``test=idle``
+     - Every tile waits on its event register with no frames, which gives the idle activity. Then commands, frame events and swaps aimed at waiting tiles must each wake their tile.
+   * - ``test=reset_core``
+     - ``core_rst_n`` alone, asserted in mid-traffic with frames in both directions, an AHB access in flight and commands queued, and an access on every port in the first cycle after the release.
+   * - ``test=reset_link``
+     - ``link_rst_n`` alone in mid-frame in both directions, and a frame in the first cycle after the release.
+   * - ``test=reset_host``
+     - ``hresetn`` alone in mid-transfer, after both odd and even numbers of transfers, and an access in the first cycle after the release.
+   * - ``test=contention``
+     - All tiles and the DMA on one target, round-robin order, one tile's command FIFO full with commands for the other tiles behind it, and ``cpl_ready`` toggling every cycle.
+   * - ``test=tag``
+     - Colliding keys up to 64 entries, delete in mid-chain, duplicate insert, a command during the clear, and result loads within 5 cycles.
+   * - ``test=frames``
+     - Back-to-back frames of every length from 1 to 63 words on all PHYs with both clocks at their periods, gaps inside frames, an over-long frame cut and flagged, and backpressure.
+   * - ``test=ahb``
+     - Every register and both memories of each tile over AHB, firmware loading, and the error responses.
+   * - ``test=swap_order``
+     - A store followed at once by a swap of the same slot under contention, a refused load of a slot resident in another tile, and each counterexample of the protocol model.
+   * - ``test=random +seed=1``
+     - Random traffic on every port against the reference model.
+   * - ``test=random +seed=2``
+     - The same with another seed.
+
+The crossbar's latency assertion is active in every run. Together the runs must reach 90% of the RTL's lines and 90% of its branches. The sign-off draws 30 mutants over all modules and 20 more in control logic, and the runs must catch at least 26 and 14 of them.
+
+The sign-off command does not measure every target. The project's own scripts cover the rest:
+
+.. list-table:: Project checks
+   :header-rows: 1
+
+   * - Check
+     - Limit
+   * - scan shift simulation
+     - a pattern shifts from ``scan_in`` to ``scan_out`` through each of the eight chains at 25 MHz
+   * - four-state reset simulation
+     - no control output is unknown after each reset
+   * - utilization
+     - 52% at the floorplan, measured as above
+   * - idle-to-full power
+     - idle standard-cell power at most 15% of full load, from the idle and workload activity
+   * - DC current density
+     - every grid segment and via within the technology LEF's DC density, from the sign-off's current files
+   * - hold-buffer share
+     - hold buffers under 10% of cell area after the B ECO
+   * - ECO share
+     - instances added, resized or moved by the ECO at most 4%
+
+In CI a placed-design check also holds the layout and the flow's settings to this floorplan: utilization, keep-outs, pin sides, macro orientation, scan chains and routing layers.
+
+Sizing
+------
+
+``SEQUENCERS`` is set at the first synthesis to the value, from 2 to 4, whose cell count comes nearest 31,000. The estimate above is 31,300 cells with three tiles. The choice fixes the macro count (each tile brings one ``RM_IHPSG13_1P_256x64_c2_bm_bist`` and one ``RM_IHPSG13_2P_256x32_c2_bm_bist``), the tile width and the outline. Note that the swap rate ties the workload to three tiles. At 96 cycles per command, two tiles would ask for 2.92 M swaps/s and four for 5.83 M swaps/s, against the DMA's 4.375.
