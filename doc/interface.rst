@@ -362,7 +362,7 @@ A tile writes its ``TAG_CMD`` to post an operation. This clears its ``done`` and
      - never
      - never
 
-Probing is linear from the home bucket until the key or an empty bucket is found. Delete shifts the following entries of the chain back, so the table has no tombstones and any 256 keys fit. An operation takes 4 core cycles plus one for each bucket visited after the first. After a core reset the table is cleared in 256 core cycles. Operations posted during the clear wait, and ``TAG_RESULT.busy`` reads 1 until they are done. Two tiles posting operations on the same key are executed in the round-robin order, and each gets the outcome of its own operation against the table as the previous one left it.
+Probing is linear from the home bucket until the key or an empty bucket is found, over at most 256 buckets. Delete shifts the following entries of the chain back, so the table has no tombstones and any 256 keys fit. An operation's result and ``tag_done`` come 4 core cycles after it starts, plus one for each bucket visited after the first. A delete then moves the chain's later entries back, one core cycle for each entry moved and one more, and the next operation of any tile starts after that (``TAG_STATUS`` bit 1 stays set meanwhile). A miss and a full insert report slot 0. A ``TAG_CMD`` write with ``op`` 0 is ignored, and a read of ``TAG_CMD`` returns 0. After a core reset the table is cleared in 256 core cycles. Operations posted during the clear wait, and ``TAG_RESULT.busy`` reads 1 until they are done. Two tiles posting operations on the same key are executed in the round-robin order, and each gets the outcome of its own operation against the table as the previous one left it.
 
 AHB registers
 -------------
