@@ -8,7 +8,7 @@ Throughout, ``S`` is the number of sequencer tiles (the ``SEQUENCERS`` parameter
 Ports
 -----
 
-Every port is registered at the pins. Each valid/ready port has a two-entry skid buffer behind it, so its ready output is a register and follows the state behind it one cycle late. A transfer takes place on a rising clock edge at which valid and ready are both high.
+Every port is registered at the pins. Each valid/ready port has a two-entry skid buffer behind it, so its ready output is a register and follows the state behind it one cycle late. A transfer takes place on a rising clock edge at which valid and ready are both high. The logic behind an idle input port is clock-gated, so its ready (``cmd_ready``, ``rx_ready``, ``cpl_valid`` aside) can stay low until valid has been offered for one cycle. A source must therefore never wait for ready before it raises valid.
 
 .. list-table:: Ports
    :header-rows: 1
@@ -472,10 +472,10 @@ Each clock domain has its own asynchronous active-low reset. ``core_rst_n`` and 
    * - Reset
      - Effect
    * - ``core_rst_n``
-     - Tiles halt and lose their state, FIFOs empty, the DMA, tag table (cleared again), store and crossbar restart, and every frame ring is flushed. A receive frame in progress on the link side is discarded up to its ``rx_last``. A transmit frame that the link side has started is finished from the buffer, and the ring is flushed after it. The AHB slave answers ERROR for core-domain addresses, and a transfer in flight ends with ERROR.
+     - Tiles halt and lose their state, FIFOs empty, the DMA, tag table (cleared again), store and crossbar restart, and every frame ring is flushed. A receive frame in progress on the link side is discarded up to its ``rx_last``. A transmit frame whose header the link side has read is finished from the buffer, and the ring is flushed after it. Until that flush has crossed back, a transmit ring reads full to the core side (``RD_COUNT`` = ``WR_COUNT`` + 64), writes to its ``WR_COUNT`` are ignored, and its ``FRAME_STATUS`` bit reads 0. The AHB slave answers ERROR for core-domain addresses while ``AHB_STATUS`` bit 0 is set, which lasts up to four ``hclk`` cycles after the core domain leaves reset. A transfer in flight whose acknowledge had not yet reached the AHB side ends with ERROR.
    * - ``link_rst_n``
      - Link-side state and every frame ring are flushed. A frame on ``tx`` is cut. Receive words are refused until the link side is out of reset. The core side sees every ring empty (counts equal) once the flush has crossed.
    * - ``hresetn``
-     - The AHB slave and its side of the bridge restart. A transfer in flight is dropped, and the core side completes or drops its half without side effects on later transfers.
+     - The AHB slave and its side of the bridge restart. A transfer in flight is dropped on the AHB side. The core side still completes an access that it had started (a write lands), but sends no answer, and later transfers are unaffected.
 
-The first transfer after a reset ends is accepted on the first edge at which its port's ready (or ``hreadyout``) is high.
+The first transfer after a reset ends is accepted on the first edge at which its port's ready (or ``hreadyout``) is high. For AHB after a core reset, that is the first transfer issued once ``AHB_STATUS`` bit 0 reads 0.
