@@ -1,0 +1,57 @@
+# Masbaton-SEQ layout settings
+
+BLOCK_ROOT := $(realpath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+BLOCK_FLOW := $(BLOCK_ROOT)/flow
+SRAM_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+export DESIGN_NAME     = masbaton_seq
+export DESIGN_NICKNAME = masbaton_seq
+export PLATFORM        = ihp-sg13g2
+
+# Netlist and constraints
+export SYNTH_NETLIST_FILES ?= $(BLOCK_ROOT)/build/synth/masbaton_seq.v
+export SDC_FILE            ?= $(BLOCK_ROOT)/constraints/func.sdc
+
+# SRAM views
+SRAM_MACROS = RM_IHPSG13_1P_256x64_c2_bm_bist \
+              RM_IHPSG13_1P_256x32_c2_bm_bist \
+              RM_IHPSG13_2P_256x32_c2_bm_bist
+export ADDITIONAL_LEFS      = $(foreach m,$(SRAM_MACROS),$(SRAM_VIEWS)/lef/$(m).lef)
+export ADDITIONAL_GDS       = $(foreach m,$(SRAM_MACROS),$(SRAM_VIEWS)/gds/$(m).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_VIEWS)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_VIEWS)/lib/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS  = $(foreach m,$(SRAM_MACROS),$(SRAM_VIEWS)/lib/$(m)_typ_1p20V_25C.lib)
+export CORNERS = slow fast
+
+# Floorplan
+# The outline hook sizes the core from these two and the scan flops' area.
+export CORE_UTILIZATION  = 52
+export CORE_ASPECT_RATIO = 0.5
+export PRE_FLOORPLAN_TCL  = $(BLOCK_FLOW)/outline.tcl
+export MAKE_TRACKS        = $(BLOCK_FLOW)/tracks.tcl
+export FASTROUTE_TCL      = $(BLOCK_FLOW)/routing_layers.tcl
+export POST_FLOORPLAN_TCL = $(BLOCK_FLOW)/scan_replace.tcl
+export IO_CONSTRAINTS     = $(BLOCK_FLOW)/pins.tcl
+
+# Macros, rows and grid
+export MACRO_PLACE_HALO    = 10 10
+export MACRO_PLACEMENT_TCL = $(BLOCK_FLOW)/macros.tcl
+export TAPCELL_TCL         = $(BLOCK_FLOW)/rows.tcl
+export PDN_TCL             = $(BLOCK_FLOW)/pdn.tcl
+
+# Placement
+export PLACE_DENSITY          = 0.60
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL  = $(BLOCK_FLOW)/scan_stitch.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# Repair margins
+# Hold is repaired 0.1 ns beyond the 40 ps uncertainty, so the B stepping's 60 ps reopens few SRAM inputs.
+# Slew is repaired 20% inside the 1.0 ns limit, toward the B stepping's 0.75 ns.
+export HOLD_SLACK_MARGIN = 0.1
+export SLEW_MARGIN       = 20
+export CAP_MARGIN        = 10
