@@ -1,0 +1,334 @@
+// Receive frame path
+
+module frame_rx
+  import masbaton_pkg::*;
+(
+  input  logic             link_clk,
+  input  logic             link_rst_n,
+  input  logic             core_clk,
+  input  logic             core_rst_n,
+  input  logic             scan_en,
+  input  logic             test_mode,
+  input  logic [3:0]       rx_valid,
+  output logic [3:0]       rx_ready,
+  input  logic [3:0]       rx_last,
+  input  logic [127:0]     rx_data,
+  input  target_request_t  request,
+  output target_response_t response,
+  output logic [3:0]       ring_pending
+);
+
+  logic        ring_reset_n;
+  logic        link_reset_n;
+  logic        link_ring_reset_n;
+  logic        core_reset_n;
+  logic        core_ring_reset_n;
+
+  logic        link_gclk;
+  logic        link_wake;
+  logic        link_busy;
+  logic [3:0]  frame_open;
+  logic [3:0]  word_valid;
+  logic [3:0]  word_continues;
+  logic [3:0]  word_last;
+  logic [31:0] word_data [4];
+  logic [3:0]  word_taken;
+  logic [3:0]  active;
+  logic [3:0]  header_pending;
+  logic [3:0]  truncated;
+  logic [5:0]  length [4];
+  logic [6:0]  commit [4];
+  logic [6:0]  position [4];
+  logic [6:0]  read_count [4];
+  logic [3:0]  orphan;
+  logic [3:0]  overflow;
+  logic [3:0]  room;
+  logic [3:0]  writes;
+  logic [3:0]  write_request;
+  logic [3:0]  grant;
+  logic [6:0]  write_gray [4];
+  logic [3:0]  write_behind;
+  logic        write_valid;
+  logic [7:0]  write_address;
+  logic [31:0] write_data;
+
+  logic        core_gclk;
+  logic        core_busy;
+  logic [6:0]  write_count [4];
+  logic [6:0]  read_committed [4];
+  logic [6:0]  read_gray [4];
+  logic [3:0]  read_behind;
+  logic [1:0]  ring;
+  logic        count_write;
+  logic        stage_valid;
+  logic [INITIATOR_BITS-1:0] stage_initiator;
+  logic        stage_from_buffer;
+  logic [6:0]  stage_count;
+  logic        response_valid;
+  logic [INITIATOR_BITS-1:0] response_initiator;
+  logic [31:0] response_data;
+  logic [31:0] buffer_read_data;
+
+  // Synchronize the resets
+  // The ring state at both ends is cleared by either pin, so rx_ready falls as soon as either
+  // side enters reset and no count survives a flush. Frame tracking at the pins follows the
+  // link reset alone, so that the rest of a frame cut by a core reset is recognized and dropped.
+  assign ring_reset_n = link_rst_n & core_rst_n;
+
+  reset_sync u_link_reset (
+    .clk         (link_clk),
+    .async_rst_n (link_rst_n),
+    .test_mode   (test_mode),
+    .rst_n       (link_reset_n)
+  );
+
+  reset_sync u_link_ring_reset (
+    .clk         (link_clk),
+    .async_rst_n (ring_reset_n),
+    .test_mode   (test_mode),
+    .rst_n       (link_ring_reset_n)
+  );
+
+  reset_sync u_core_reset (
+    .clk         (core_clk),
+    .async_rst_n (core_rst_n),
+    .test_mode   (test_mode),
+    .rst_n       (core_reset_n)
+  );
+
+  reset_sync u_core_ring_reset (
+    .clk         (core_clk),
+    .async_rst_n (ring_reset_n),
+    .test_mode   (test_mode),
+    .rst_n       (core_ring_reset_n)
+  );
+
+  // Gate the link clock
+  always_ff @(posedge link_clk or negedge link_reset_n) begin
+    if (!link_reset_n) begin
+      link_wake <= 1'b0;
+    end else begin
+      link_wake <= |rx_valid;
+    end
+  end
+
+  assign link_busy = (|word_valid) | (|header_pending) | write_valid | (|write_behind);
+
+  clock_gate u_link_gate (
+    .clk         (link_clk),
+    .enable      (link_wake | link_busy),
+    .test_enable (scan_en),
+    .gated_clk   (link_gclk)
+  );
+
+  // Write each PHY's frames into its ring
+  for (genvar phy = 0; phy < 4; phy++) begin : g_phy
+    logic [6:0] used;
+
+    // Track frame boundaries at the pins
+    always_ff @(posedge link_gclk or negedge link_reset_n) begin
+      if (!link_reset_n) begin
+        frame_open[phy] <= 1'b0;
+      end else if (rx_valid[phy] & rx_ready[phy]) begin
+        frame_open[phy] <= ~rx_last[phy];
+      end
+    end
+
+    skid_buffer #(
+      .WIDTH (34)
+    ) u_skid (
+      .clk       (link_gclk),
+      .rst_n     (link_ring_reset_n),
+      .wake      (rx_valid[phy]),
+      .in_valid  (rx_valid[phy]),
+      .in_ready  (rx_ready[phy]),
+      .in_data   ({frame_open[phy], rx_last[phy], rx_data[32*phy +: 32]}),
+      .out_valid (word_valid[phy]),
+      .out_ready (word_taken[phy]),
+      .out_data  ({word_continues[phy], word_last[phy], word_data[phy]})
+    );
+
+    // Classify the head word
+    assign position[phy] = commit[phy] + 7'd1 + {1'b0, length[phy]};
+    assign used = position[phy] - read_count[phy];
+    assign room[phy] = ~used[6];
+    assign orphan[phy] = word_continues[phy] & ~active[phy];
+    assign overflow[phy] = active[phy] & (length[phy] == 6'd63);
+    assign writes[phy] = header_pending[phy] | ~(orphan[phy] | overflow[phy]);
+    assign write_request[phy] = header_pending[phy] | (word_valid[phy] & (~writes[phy] | room[phy]));
+    assign word_taken[phy] = grant[phy] & ~header_pending[phy];
+
+    // Track the frame in progress
+    always_ff @(posedge link_gclk or negedge link_ring_reset_n) begin
+      if (!link_ring_reset_n) begin
+        active[phy] <= 1'b0;
+        header_pending[phy] <= 1'b0;
+        truncated[phy] <= 1'b0;
+        length[phy] <= 6'd0;
+        commit[phy] <= 7'd0;
+      end else if (grant[phy] & header_pending[phy]) begin
+        header_pending[phy] <= 1'b0;
+        truncated[phy] <= 1'b0;
+        length[phy] <= 6'd0;
+        commit[phy] <= position[phy];
+      end else if (grant[phy] & ~orphan[phy]) begin
+        if (overflow[phy]) begin
+          truncated[phy] <= 1'b1;
+        end else begin
+          length[phy] <= length[phy] + 6'd1;
+        end
+        active[phy] <= ~word_last[phy];
+        header_pending[phy] <= word_last[phy];
+      end
+    end
+
+    // Publish committed frames
+    gray_publisher u_write_publisher (
+      .clk       (link_gclk),
+      .rst_n     (link_ring_reset_n),
+      .committed (commit[phy]),
+      .gray      (write_gray[phy]),
+      .behind    (write_behind[phy])
+    );
+
+    gray_receiver u_read_receiver (
+      .clk   (link_clk),
+      .rst_n (link_ring_reset_n),
+      .gray  (read_gray[phy]),
+      .count (read_count[phy])
+    );
+  end
+
+  // Share the write port
+  round_robin_arbiter #(
+    .N (4)
+  ) u_arbiter (
+    .clk     (link_gclk),
+    .rst_n   (link_ring_reset_n),
+    .request (write_request),
+    .advance (1'b1),
+    .grant   (grant)
+  );
+
+  // Register the write
+  always_ff @(posedge link_gclk or negedge link_ring_reset_n) begin
+    if (!link_ring_reset_n) begin
+      write_valid <= 1'b0;
+      write_address <= 8'd0;
+      write_data <= 32'd0;
+    end else begin
+      write_valid <= |(grant & writes);
+      for (int phy = 0; phy < 4; phy++) begin
+        if (grant[phy] & header_pending[phy]) begin
+          write_address <= {2'(phy), commit[phy][5:0]};
+          write_data <= {23'd0, truncated[phy], 2'd0, length[phy]};
+        end else if (grant[phy]) begin
+          write_address <= {2'(phy), position[phy][5:0]};
+          write_data <= word_data[phy];
+        end
+      end
+    end
+  end
+
+  // Write on port A, read on port B
+  sram_2p_256x32 u_buffer (
+    .test_mode     (test_mode),
+    .a_clk         (link_gclk),
+    .a_select      (write_valid),
+    .a_write       (1'b1),
+    .a_address     (write_address),
+    .a_write_data  (write_data),
+    .a_byte_enable (4'hF),
+    .a_read_data   (),
+    .b_clk         (core_gclk),
+    .b_select      (request.valid & ~request.write & ~request.address[10]),
+    .b_write       (1'b0),
+    .b_address     (request.address[9:2]),
+    .b_write_data  (32'd0),
+    .b_byte_enable (4'h0),
+    .b_read_data   (buffer_read_data)
+  );
+
+  // Gate the core clock
+  assign core_busy = stage_valid | response_valid | (|read_behind);
+
+  clock_gate u_core_gate (
+    .clk         (core_clk),
+    .enable      (request.valid | core_busy),
+    .test_enable (scan_en),
+    .gated_clk   (core_gclk)
+  );
+
+  // Keep the core side counts
+  assign ring = request.address[5:4];
+  assign count_write = request.valid & request.write & request.address[10] & request.address[2];
+
+  for (genvar r = 0; r < 4; r++) begin : g_ring
+    gray_receiver u_write_receiver (
+      .clk   (core_clk),
+      .rst_n (core_ring_reset_n),
+      .gray  (write_gray[r]),
+      .count (write_count[r])
+    );
+
+    always_ff @(posedge core_gclk or negedge core_ring_reset_n) begin
+      if (!core_ring_reset_n) begin
+        read_committed[r] <= 7'd0;
+      end else if (count_write && ring == 2'(r)) begin
+        read_committed[r] <= request.write_data[6:0];
+      end
+    end
+
+    gray_publisher u_read_publisher (
+      .clk       (core_gclk),
+      .rst_n     (core_ring_reset_n),
+      .committed (read_committed[r]),
+      .gray      (read_gray[r]),
+      .behind    (read_behind[r])
+    );
+
+    // Register the event, because its tile may sit across the die
+    always_ff @(posedge core_clk or negedge core_ring_reset_n) begin
+      if (!core_ring_reset_n) begin
+        ring_pending[r] <= 1'b0;
+      end else begin
+        ring_pending[r] <= write_count[r] != read_committed[r];
+      end
+    end
+  end
+
+  // Stage register reads to match the buffer latency
+  always_ff @(posedge core_gclk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      stage_valid <= 1'b0;
+      stage_initiator <= '0;
+      stage_from_buffer <= 1'b0;
+      stage_count <= 7'd0;
+    end else begin
+      stage_valid <= request.valid & ~request.write;
+      if (request.valid) begin
+        stage_initiator <= request.initiator;
+        stage_from_buffer <= ~request.address[10];
+        stage_count <= request.address[2] ? read_committed[ring] : write_count[ring];
+      end
+    end
+  end
+
+  // Capture DOUT through one mux
+  always_ff @(posedge core_gclk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      response_valid <= 1'b0;
+      response_initiator <= '0;
+      response_data <= 32'd0;
+    end else begin
+      response_valid <= stage_valid;
+      response_initiator <= stage_initiator;
+      response_data <= stage_from_buffer ? buffer_read_data : {25'd0, stage_count};
+    end
+  end
+
+  assign response.valid = response_valid;
+  assign response.initiator = response_initiator;
+  assign response.read_data = {32'd0, response_data};
+
+endmodule
