@@ -1,0 +1,95 @@
+# Masbaton-SEQ build
+
+TOP := masbaton_seq
+SEQUENCERS ?= 3
+THREADS ?= 4
+PLATFORM := ihp-sg13g2
+PYTHON ?= python3
+SIGNOFF ?= signoff
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+SDC_HELPER_DIR ?= /opt/signoff
+export PDK_ROOT
+
+DESIGN_JSON ?= design.json
+RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+RTL = $(RTL_FILES)
+BENCH_TOP := $(TOP)_tb
+CORE_PERIOD := 7.142
+MACROS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+
+FUNC_SDC := constraints/func.sdc
+SHIFT_SDC := constraints/shift.sdc
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+
+# Synthesis settings
+SYNTH_DIR ?= build/synth
+CLOCK_GATE_CELL ?= sg13g2_lgcp_1
+
+# Flow settings
+FLOW_CONFIG ?= flow/config.mk
+FLOW_WORK := $(CURDIR)/build/flow
+FLOW_RESULTS := $(FLOW_WORK)/results/$(PLATFORM)/$(TOP)/base
+
+include tools/tools.mk
+
+all: synth
+
+synth: $(SYNTH_DIR)/$(TOP).v
+
+floorplan: flow-floorplan
+
+place: flow-place build/placed/$(TOP).def
+
+cts: flow-cts
+
+route: flow-route
+
+final: flow-final build/final/$(TOP).def
+
+# Floorplan and scan targets of the placed design
+floorplan-check: build/placed/$(TOP).def
+	PLACED_DEF=build/placed/$(TOP).def SYNTH_NETLIST=$(SYNTH_DIR)/$(TOP).v FLOW_CONFIG=$(FLOW_CONFIG) \
+	  openroad -exit -no_init -no_splash checks/floorplan_check.tcl
+
+# Sign-off on the placed layout: constraints, then macros and supplies
+early: build/placed/$(TOP).def
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early build/placed/$(TOP).def
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only macros,grid -D layout=placed
+
+# Checks of every landing
+ci:
+	@echo "ci: lock, design and bench"
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench
+	@echo "ci: synthesis and placement"
+	$(MAKE) --no-print-directory place
+	@echo "ci: equivalence of the placed netlist"
+	$(MAKE) --no-print-directory equivalence
+	@echo "ci: constraints, macros and supplies of the placed layout"
+	$(MAKE) --no-print-directory early
+	@echo "ci: floorplan and scan targets"
+	$(MAKE) --no-print-directory floorplan-check
+
+# Whole sign-off from a clean build
+signoff:
+	rm -rf build/synth build/flow build/placed build/final
+	$(MAKE) --no-print-directory final
+	$(SIGNOFF) run $(SIGNOFF_CONFIG)
+
+# Protocol models, outside CI
+model:
+	@ls model/*.m > /dev/null 2>&1 || { echo "model: no Murphi model in model/"; exit 1; }
+	@mkdir -p build/model
+	@for source in model/*.m; do \
+	  name=$$(basename $$source .m); echo "model: $$name"; \
+	  rumur --threads $(THREADS) --output build/model/$$name.c $$source || exit 1; \
+	  cc -O2 -mcx16 -o build/model/$$name build/model/$$name.c -lpthread || exit 1; \
+	  timeout 300 build/model/$$name > build/model/$$name.log 2>&1; status=$$?; tail -5 build/model/$$name.log; \
+	  [ $$status -ne 124 ] || echo "model: $$name ran past five minutes"; \
+	  [ $$status -eq 0 ] || exit 1; \
+	done
+
+clean:
+	rm -rf build/synth build/synth-* build/flow build/placed build/final build/equivalence build/bench build/model
+
+.PHONY: all synth floorplan place cts route final floorplan-check early ci signoff model clean

@@ -1,0 +1,80 @@
+# Masbaton-SEQ sign-off configuration
+
+include = "signoff/masbaton_seq.limits.toml"
+design = "design.json"
+
+# The layout judged: final, or placed for the checks of every landing
+[vars]
+layout = "final"
+
+[files]
+synth = "build/synth/masbaton_seq.v"
+def = "build/$layout/masbaton_seq.def"
+gds = "build/$layout/masbaton_seq.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# SRAM macros
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are stitched after the first global placement, and the RTL ties scan_out low until then"
+
+# Resets
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["core_rst_n", "link_rst_n", "hresetn"]
+reason = "test_mode takes every reset pin past its synchronizer to the clear pins, and the tester holds the resets inactive through shift"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n", "link_rst_n"]
+reason = "asserted at once and released through each domain's two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["hresetn"]
+reason = "the fabric releases hresetn synchronously to hclk, so the AHB flops take it without a synchronizer"
+
+# Frame rings
+[[crossing]]
+scheme = "synchroniser"
+from = ["*.u_write_publisher.gray", "*.u_read_publisher.gray"]
+reason = "Gray ring pointers, published one count per source clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tx0.core_alive", "u_tx1.core_alive", "u_tx0.link_ready", "u_tx1.link_ready"]
+reason = "each side's state of a transmit ring, seen by the other side"
+
+# AHB bridge
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.bridge_request", "u_ctrl.bridge_acknowledge"]
+reason = "four-phase request and acknowledge between hclk and core_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.bridge_write", "u_ahb.bridge_address", "u_ahb.bridge_write_data", "u_ctrl.bridge_error", "u_ctrl.bridge_read_data"]
+reason = "held while the synchronized request or acknowledge that qualifies them is up"
