@@ -1,0 +1,119 @@
+# Tool invocations, included by the Makefile
+
+GATESYN ?= gatesyn
+LAYPNR ?= $(shell command -v laypnr)
+EQCHECK ?= eqcheck
+POPPY ?= poppy
+
+STDCELL_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SRAM_LIBS := $(foreach macro,$(MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+SRAM_MODELS := $(foreach macro,$(MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/$(macro).v)
+STDCELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+
+# Synthesis
+$(SYNTH_DIR)/$(TOP).v: $(DESIGN_JSON) $(RTL) $(FUNC_SDC) tools/synth.tcl
+	@echo "synth: $(TOP), SEQUENCERS=$(SEQUENCERS), into $(SYNTH_DIR)"
+	@mkdir -p $(SYNTH_DIR)
+	DESIGN_JSON=$(DESIGN_JSON) SYNTH_TOP=$(TOP) SEQUENCERS=$(SEQUENCERS) SYNTH_SDC=$(FUNC_SDC) \
+	SYNTH_DIR=$(SYNTH_DIR) SDC_HELPER_DIR=$(SDC_HELPER_DIR) SYNTH_THREADS=$(THREADS) \
+	CLOCK_GATE_CELL=$(CLOCK_GATE_CELL) PDK_ROOT=$(PDK_ROOT) \
+	$(GATESYN) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -E "FLOW-040|OUT-012|MAP-008|SEQ-011" $(SYNTH_DIR)/synth.log || true
+
+# Logic cells for each size, buffers and ties left out
+cell-counts:
+	@for count in 2 3 4; do \
+	  $(MAKE) --no-print-directory synth SEQUENCERS=$$count SYNTH_DIR=build/synth-$$count || exit 1; \
+	done
+	@for count in 2 3 4; do \
+	  awk -v count=$$count ' \
+	    $$3 ~ /^sg13g2_/ { cells += $$1; \
+	      if ($$3 ~ /^sg13g2_buf_/) buffers += $$1; \
+	      else if ($$3 ~ /^sg13g2_tie(hi|lo)$$/) ties += $$1; \
+	      else if ($$3 ~ /^sg13g2_s?df/) registers += $$1 } \
+	    $$3 ~ /^RM_IHPSG13_/ { macros += $$1 } \
+	    END { printf "SEQUENCERS=%d: %d logic cells (%d registers), %d buffers and %d ties left out, %d macros\n", \
+	      count, cells - buffers - ties, registers, buffers, ties, macros }' \
+	    build/synth-$$count/reports/cells.txt; \
+	done
+
+# Flow steps, with laypnr standing in for OpenROAD
+FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(FLOW_WORK) FLOW_HOME=$(FLOW_HOME) \
+	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
+	SYNTH_NETLIST_FILES=$(abspath $(SYNTH_DIR)/$(TOP).v) \
+	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
+
+# Hand the netlist to the flow. The flow's own synthesis step would run again on every call, so the
+# netlist and constraints are copied here, make is told they are old, and the flow's first database is
+# removed so that a new netlist is read.
+$(FLOW_RESULTS)/1_2_yosys.v: $(SYNTH_DIR)/$(TOP).v $(FUNC_SDC)
+	@mkdir -p $(FLOW_RESULTS)
+	cp $(SYNTH_DIR)/$(TOP).v $@
+	cp $(FUNC_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
+	rm -f $(FLOW_RESULTS)/1_synth.odb $(FLOW_RESULTS)/1_synth.sdc
+
+flow-floorplan: $(FLOW_RESULTS)/1_2_yosys.v
+	$(FLOW_MAKE) floorplan
+
+flow-place: $(FLOW_RESULTS)/1_2_yosys.v
+	$(FLOW_MAKE) place
+
+flow-cts: $(FLOW_RESULTS)/1_2_yosys.v
+	$(FLOW_MAKE) cts
+
+flow-route: $(FLOW_RESULTS)/1_2_yosys.v
+	$(FLOW_MAKE) route
+
+flow-final: $(FLOW_RESULTS)/1_2_yosys.v
+	$(FLOW_MAKE) finish
+
+# Layout export as DEF and netlist
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/1_2_yosys.v
+	$(FLOW_MAKE) place
+
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/1_2_yosys.v
+	$(FLOW_MAKE) finish
+
+build/placed/$(TOP).def: $(FLOW_RESULTS)/3_place.odb tools/export_layout.tcl
+	@mkdir -p build/placed
+	LAYOUT_DB=$(FLOW_RESULTS)/3_place.odb LAYOUT_DEF=build/placed/$(TOP).def LAYOUT_NETLIST=build/placed/$(TOP).v \
+	$(LAYPNR) -exit -no_splash -threads $(THREADS) -log build/placed/export.log tools/export_layout.tcl
+
+build/final/$(TOP).def: $(FLOW_RESULTS)/6_final.odb tools/export_layout.tcl
+	@mkdir -p build/final
+	LAYOUT_DB=$(FLOW_RESULTS)/6_final.odb LAYOUT_DEF=build/final/$(TOP).def LAYOUT_NETLIST=build/final/$(TOP).v \
+	$(LAYPNR) -exit -no_splash -threads $(THREADS) -log build/final/export.log tools/export_layout.tcl
+	cp $(FLOW_RESULTS)/6_final.gds build/final/$(TOP).gds
+
+# Equivalence of the placed netlist with the RTL, scan held off
+EQCHECK_DIR := build/equivalence
+
+equivalence: build/placed/$(TOP).def $(SYNTH_DIR)/$(TOP).v tools/eqcheck_job.py
+	@echo "equivalence: placed netlist against the RTL"
+	rm -rf $(EQCHECK_DIR) && mkdir -p $(EQCHECK_DIR)/in
+	$(GATESYN) ref --top $(TOP) $(addprefix --lib ,$(STDCELL_LIB) $(SRAM_LIBS)) --ignore-assertions \
+	  --remove-port scan_out -G SEQUENCERS=$(SEQUENCERS) --findings $(EQCHECK_DIR)/in/ref.findings \
+	  -o $(EQCHECK_DIR)/in/ref.v $(RTL_FILES) > $(EQCHECK_DIR)/ref.log 2>&1 || { cat $(EQCHECK_DIR)/ref.log; exit 1; }
+	$(PYTHON) tools/eqcheck_job.py --work $(EQCHECK_DIR) --netlist build/placed/$(TOP).v \
+	  --hints $(SYNTH_DIR)/hints --findings $(EQCHECK_DIR)/in/ref.findings --top $(TOP) $(addprefix --lib ,$(STDCELL_LIB) $(SRAM_LIBS)) \
+	  --clock core_clk --clock link_clk --clock hclk --constant scan_en=0 --remove-port scan_out \
+	  --threads $(THREADS)
+	cd $$(realpath $(EQCHECK_DIR)) && { $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
+	  grep -h "Verdict" run.log | cut -c1-400; exit $$status; }
+
+# Testbench runs in the simulator, one for each entry of the bench's plusargs
+bench:
+	@mkdir -p build/bench
+	$(PYTHON) -c 'import json; d = json.load(open("$(DESIGN_JSON)")); \
+	  print("\n".join(d["files"] + d["bench"]["files"]))' > build/bench/files.f
+	@$(PYTHON) -c 'import json; d = json.load(open("$(DESIGN_JSON)")); \
+	  print("\n".join(d["bench"]["plusargs"] or [""]))' > build/bench/runs.txt
+	@failed=0; run=0; while read -r plusargs; do \
+	  run=$$((run + 1)); echo "bench: run $$run '$$plusargs'"; \
+	  $(POPPY) sim -f build/bench/files.f $(STDCELL_MODELS) $(SRAM_MODELS) --top $(BENCH_TOP) \
+	    $$plusargs +period_ns=$(CORE_PERIOD) > build/bench/run$$run.log 2>&1 || failed=1; \
+	  tail -3 build/bench/run$$run.log; \
+	done < build/bench/runs.txt; exit $$failed
+
+.PHONY: cell-counts flow-floorplan flow-place flow-cts flow-route flow-final equivalence bench
