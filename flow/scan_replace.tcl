@@ -35,6 +35,32 @@ foreach inst [$block getInsts] {
 }
 puts "Scan: $replaced flops replaced, scan data pins left open for stitching"
 
+# Give synthesis's clock gates a test enable, so every register behind them shifts
+set plain_gate [[ord::get_db] findMaster sg13g2_lgcp_1]
+set test_gate [[ord::get_db] findMaster sg13g2_slgcp_1]
+set regated 0
+foreach inst [$block getInsts] {
+  if { [$inst getMaster] != $plain_gate } {
+    continue
+  }
+  set name [$inst getName]
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net != "NULL" && [$net getSigType] ni {POWER GROUND} } {
+      lappend pins [[$iterm getMTerm] getName] $net
+    }
+  }
+  odb::dbInst_destroy $inst
+  set gate [odb::dbInst_create $block $test_gate $name]
+  foreach {pin net} $pins {
+    [$gate findITerm $pin] connect $net
+  }
+  [$gate findITerm SCE] connect $scan_enable
+  incr regated
+}
+puts "Scan: $regated clock gates given a test enable"
+
 # Report the utilization, and what the floorplan step's tie and timing repair changed since the outline was sized
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
