@@ -31,7 +31,32 @@ FLOW_CONFIG ?= flow/config.mk
 FLOW_WORK := $(CURDIR)/build/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/$(PLATFORM)/$(TOP)/base
 
+STAMPS := build/stamps
+STAMP := sh flow/content_stamp.sh
+
 include tools/tools.mk
+
+# Content stamps
+# A stamp's date moves only when the content behind it changes, so a stage is redone when its inputs
+# change, not when they are touched or checked out anew.
+FLOORPLAN_INPUTS := $(FLOW_CONFIG) flow/outline.tcl flow/tracks.tcl flow/scan_cells.tcl flow/scan_replace.tcl \
+	flow/pins.tcl flow/macros.tcl flow/rows.tcl flow/pdn.tcl
+PLACE_INPUTS := flow/routing_layers.tcl flow/scan_stitch.tcl
+
+$(STAMPS)/synth.sha: FORCE
+	@$(STAMP) $@ $(DESIGN_JSON) $(RTL) $(FUNC_SDC) tools/synth.tcl
+
+$(STAMPS)/constraints.sha: FORCE
+	@$(STAMP) $@ $(FUNC_SDC) $(SHIFT_SDC)
+
+# Remove the saved stages behind a changed group of flow inputs
+flow-inputs:
+	@$(STAMP) $(STAMPS)/floorplan.sha $(FLOORPLAN_INPUTS) | grep -q changed && \
+	  rm -f $(FLOW_RESULTS)/2_* $(FLOW_RESULTS)/3_* $(FLOW_RESULTS)/4_* $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_* || true
+	@$(STAMP) $(STAMPS)/place.sha $(PLACE_INPUTS) | grep -q changed && \
+	  rm -f $(FLOW_RESULTS)/3_* $(FLOW_RESULTS)/4_* $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_* || true
+
+FORCE:
 
 all: synth
 
@@ -92,4 +117,4 @@ model:
 clean:
 	rm -rf build/synth build/synth-* build/flow build/placed build/final build/equivalence build/bench build/model
 
-.PHONY: all synth floorplan place cts route final floorplan-check early ci signoff model clean
+.PHONY: all synth floorplan place cts route final floorplan-check early ci signoff model clean flow-inputs FORCE

@@ -643,4 +643,32 @@ In CI a placed-design check also holds the layout and the flow's settings to thi
 Sizing
 ------
 
-``SEQUENCERS`` is set at the first synthesis to the value, from 2 to 4, whose cell count comes nearest 31,000. The estimate above is 31,300 cells with three tiles. The choice fixes the macro count (each tile brings one ``RM_IHPSG13_1P_256x64_c2_bm_bist`` and one ``RM_IHPSG13_2P_256x32_c2_bm_bist``), the tile width and the outline. Note that the swap rate ties the workload to three tiles. At 96 cycles per command, two tiles would ask for 2.92 M swaps/s and four for 5.83 M swaps/s, against the DMA's 4.375.
+``SEQUENCERS`` is set at the first synthesis to the value, from 2 to 4, whose cell count comes nearest 31,000, unless that value misses a target. The first synthesis (``make cell-counts``, slow corner, registers kept by name, fine clock gates inferred) gave these counts. Logic cells leave out buffers and tie cells.
+
+.. list-table:: Cells at the first synthesis
+   :header-rows: 1
+
+   * - ``SEQUENCERS``
+     - Logic cells
+     - Registers
+     - Buffers
+     - Macros
+   * - 2
+     - 36,653
+     - 8,034
+     - 2,667
+     - 11
+   * - 3
+     - 46,173
+     - 9,687
+     - 3,898
+     - 13
+   * - 4
+     - 56,639
+     - 11,339
+     - 4,601
+     - 15
+
+Two tiles come nearest 31,000, but ``SEQUENCERS`` is set to 3. At 96 firmware cycles per command, two tiles ask for 2 x 140 / 96 = 2.92 M swaps/s, which misses the specification's sustained rate of 4.375 M swaps/s however fast the DMA is, and they leave 11 macros against the 13 that the requirements fix. Three tiles meet the rate exactly, with the DMA at one swap every 32 cycles. Four would ask for 5.83 M swaps/s, more than the DMA gives.
+
+The block is about 49% larger than the unit estimates above. Most of the difference is in the edge units (about 13,000 cells against 7,500), where every valid/ready lane has a two-entry skid buffer and the frame paths hold eight rings' counts and synchronizers on both sides, and in the crossbar (about 6,700 cells against 3,000), whose seven target request registers and seven initiator buffers carry 64-bit data. Nothing was padded or removed to approach the figure. The outline follows the synthesized area at 52% starting utilization, so the larger netlist gives a larger die than the plan's first estimate.
