@@ -11,7 +11,7 @@ SRAM_MODELS := $(foreach macro,$(MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_
 STDCELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 
 # Synthesis
-$(SYNTH_DIR)/$(TOP).v: $(DESIGN_JSON) $(RTL) $(FUNC_SDC) tools/synth.tcl
+$(SYNTH_DIR)/$(TOP).v: $(STAMPS)/synth.sha
 	@echo "synth: $(TOP), SEQUENCERS=$(SEQUENCERS), into $(SYNTH_DIR)"
 	@mkdir -p $(SYNTH_DIR)
 	DESIGN_JSON=$(DESIGN_JSON) SYNTH_TOP=$(TOP) SEQUENCERS=$(SEQUENCERS) SYNTH_SDC=$(FUNC_SDC) \
@@ -47,25 +47,25 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # Hand the netlist to the flow. The flow's own synthesis step would run again on every call, so the
 # netlist and constraints are copied here, make is told they are old, and the flow's first database is
 # removed so that a new netlist is read.
-$(FLOW_RESULTS)/1_2_yosys.v: $(SYNTH_DIR)/$(TOP).v $(FUNC_SDC)
+$(FLOW_RESULTS)/1_2_yosys.v: $(SYNTH_DIR)/$(TOP).v $(STAMPS)/constraints.sha
 	@mkdir -p $(FLOW_RESULTS)
 	cp $(SYNTH_DIR)/$(TOP).v $@
 	cp $(FUNC_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
 	rm -f $(FLOW_RESULTS)/1_synth.odb $(FLOW_RESULTS)/1_synth.sdc
 
-flow-floorplan: $(FLOW_RESULTS)/1_2_yosys.v
+flow-floorplan: $(FLOW_RESULTS)/1_2_yosys.v flow-inputs
 	$(FLOW_MAKE) floorplan
 
-flow-place: $(FLOW_RESULTS)/1_2_yosys.v
+flow-place: $(FLOW_RESULTS)/1_2_yosys.v flow-inputs
 	$(FLOW_MAKE) place
 
-flow-cts: $(FLOW_RESULTS)/1_2_yosys.v
+flow-cts: $(FLOW_RESULTS)/1_2_yosys.v flow-inputs
 	$(FLOW_MAKE) cts
 
-flow-route: $(FLOW_RESULTS)/1_2_yosys.v
+flow-route: $(FLOW_RESULTS)/1_2_yosys.v flow-inputs
 	$(FLOW_MAKE) route
 
-flow-final: $(FLOW_RESULTS)/1_2_yosys.v
+flow-final: $(FLOW_RESULTS)/1_2_yosys.v flow-inputs
 	$(FLOW_MAKE) finish
 
 # Layout export as DEF and netlist
