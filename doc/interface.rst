@@ -260,7 +260,7 @@ Offsets from ``0x1000``. All are word registers. Writes to read-only registers a
    * - ``0x14``
      - ``RX_PENDING``
      - read
-     - bit ``p``: PHY ``p`` is mapped to this tile and its receive ring is not empty
+     - bit ``p``: PHY ``p`` is mapped to this tile and its receive ring is not empty. It follows the ring's counts a few core cycles late, so after a ``RD_COUNT`` write the firmware judges the ring by its counts.
    * - ``0x20``, ``0x24``
      - ``CMD_WORD0_LO``, ``CMD_WORD0_HI``
      - read
