@@ -1,0 +1,35 @@
+Runs
+====
+
+Each row is one run of the flow on the full design (three tiles, 13 macros). Setup figures are at the slow corner (1.08 V, 125 C) with the specification's 5% derates and uncertainty; before the clock tree they use ideal clocks. Hold before the clock tree is not meaningful and is left out. A record of each run that decided something is linked from the first column.
+
+.. list-table:: Runs
+   :header-rows: 1
+
+   * - Run
+     - Netlist
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - `trial-place <trial-place.rst>`_
+     - first synthesis, incomplete tile RTL
+     - detailed placement
+     - -0.14
+     - -1.03
+     -
+     - 0.2% (trial global route)
+     -
+     - 973,101
+   * - `first-place <first-place.rst>`_
+     - full RTL, ``a1f72b0``
+     - detailed placement
+     - +0.31
+     - 0.00
+     -
+     -
+     -
+     - 996,037
