@@ -72,12 +72,33 @@
     "top": "masbaton_seq_tb",
     "files": [
       "tb/ref_model.sv",
+      "tb/ahb_master.sv",
+      "tb/host_port.sv",
+      "tb/frame_lanes.sv",
       "tb/masbaton_seq_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/interp.hex",
+      "tests/cases/workload.hex",
+      "tests/cases/tag_clear.hex"
+    ],
     "seconds": 40,
-    "plusargs": []
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=idle",
+      "+test=reset_core",
+      "+test=reset_link",
+      "+test=reset_host",
+      "+test=contention",
+      "+test=tag",
+      "+test=frames",
+      "+test=ahb",
+      "+test=swap_order",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "tb/ref_model.sv",

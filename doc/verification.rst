@@ -1,0 +1,201 @@
+Masbaton-SEQ verification
+=========================
+
+The testbench ``masbaton_seq_tb`` drives every port of ``masbaton_seq`` and checks what comes out against a reference model written from the Masbaton-SEQ interface specification. The tiles run small RV32E programs that the testbench loads over AHB, and commands on ``cmd`` tell them what to do. Each command's completion on ``cpl`` carries a result that the reference model predicts, so tag lookups, context swaps and memory accesses inside the block are checked through the ports. Frames sent on the receive lanes come back on the transmit lanes of the same PHY and are compared word for word.
+
+Running the testbench
+---------------------
+
+The sign-off builds the testbench with Verilator and runs it once for each entry of the run table below, from the project root, with ``+period_ns=7.142`` added. To run it yourself against the RTL, assemble the firmware, then build with the RTL files, the kit's functional SRAM models and a behavioural model of the ``sg13g2_slgcp_1`` clock-gate cell, kept outside the repository:
+
+.. code-block:: sh
+
+   tests/cases/build_firmware.sh
+   M=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+   verilator --binary --timing -Wno-fatal +define+FUNCTIONAL --top-module masbaton_seq_tb \
+       rtl/masbaton_pkg.sv rtl/*.sv \
+       $M/RM_IHPSG13_1P_256x64_c2_bm_bist.v $M/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+       $M/RM_IHPSG13_2P_256x32_c2_bm_bist.v $M/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+       $M/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v path/to/sg13g2_slgcp_1.v \
+       tb/ref_model.sv tb/ahb_master.sv tb/host_port.sv tb/frame_lanes.sv tb/masbaton_seq_tb.sv
+   obj_dir/Vmasbaton_seq_tb +test=workload +period_ns=7.142
+
+The same file list runs in the four-state simulator (see ``tools/README.rst``). Every run prints its progress, and its last line is ``BENCH PASS`` or ``BENCH FAIL``. A watchdog ends a run that has not finished after 3 ms of simulated time.
+
+The clocks run at 7.142 ns (``core_clk``), 13.333 ns (``link_clk``) and 10.0 ns (``hclk``), with different phase offsets, so that their edges drift against each other. Every reset is asserted at 0.5 ns, before the first clock edge. ``core_rst_n`` and ``link_rst_n`` are released between clock edges and ``hresetn`` on an ``hclk`` edge.
+
+.. list-table:: Testbench files
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``tb/ref_model.sv``
+     - reference model: tag table, context store and residency table, frame scoreboard and ring counts, descriptor routing and completion merge, AHB map and errors
+   * - ``tb/ahb_master.sv``
+     - AHB-Lite master with single transfers, incrementing bursts, IDLE and BUSY cycles, and a response-protocol monitor
+   * - ``tb/host_port.sv``
+     - command driver and completion monitor, with the reset and hold rules of both ports
+   * - ``tb/frame_lanes.sv``
+     - receive drivers and transmit monitors for the eight PHYs, with gaps, backpressure and the reset rules of both lanes
+   * - ``tb/masbaton_seq_tb.sv``
+     - clocks, resets, the block and the runs
+   * - ``tests/cases/*.S``
+     - firmware, assembled into ``tests/cases/*.hex`` by ``tests/cases/build_firmware.sh``
+
+Firmware
+--------
+
+Three programs run on the tiles. ``interp`` is a command interpreter used by every run except ``workload``. It waits on ``EVENT_WAIT`` for a command, a received frame or a doorbell. A received frame that is complete in its ring is copied to the transmit ring of the same PHY, with its first word inverted when the receive header flags it as truncated. A doorbell is answered with a completion whose low word is ``0xF0`` plus the tile number. ``workload`` runs the timed loop described below. ``tag_clear`` posts one tag insert as soon as it starts, for the run that checks the table clear after a core reset.
+
+An interpreter command is one descriptor. Word 0 holds the port in bits 1:0, the operation in bits 7:4, its argument in bits 15:8 and a sequence number in bits 31:16, with operand A in its high half. Word 1 holds operand B in its low half and operand C in its high half. The completion returns the low half of word 0 and then the result.
+
+.. list-table:: Interpreter operations
+   :header-rows: 1
+
+   * - Op
+     - Name
+     - Action and result
+   * - 0
+     - echo
+     - A xor B xor C
+   * - 1
+     - tag
+     - writes A to ``TAG_CMD``, then returns ``TAG_RESULT`` once its done bit is set
+   * - 2
+     - swap
+     - writes A to ``SWAP_REQ`` and returns ``SWAP_SYNC``. Argument bit 0 first stores B at address C, bit 1 returns 0 at once without waiting
+   * - 3
+     - store
+     - stores B at address A, as a byte, halfword or word (argument 0, 1 or 2)
+   * - 4
+     - load
+     - loads from address A with ``lb``, ``lh``, ``lw``, ``lbu`` or ``lhu`` (argument 0, 1, 2, 4 or 5)
+   * - 5
+     - fill
+     - scratch words A to A+C-1 take B, B+1 and so on
+   * - 6
+     - hash
+     - hash of scratch words A to A+C-1
+   * - 7
+     - store fill
+     - C words from address A, the argument in words apart, take B, B+1 and so on
+   * - 8
+     - store hash
+     - hash of C words from address A, the argument in words apart
+   * - 9
+     - fault
+     - jumps to faulting instruction number ``arg`` at address ``0x700 + 4 arg``
+   * - 10
+     - wait event
+     - sets ``EVENT_ENABLE`` to A, returns ``EVENT_WAIT``, then clears the events in B
+   * - 11
+     - spin
+     - stays busy for A core cycles
+   * - 12
+     - registers
+     - the OR of x1 to x15 as they were when the program started
+   * - 13
+     - timed load
+     - core cycles between two ``CYCLE_COUNT`` reads around a load from A
+   * - 14
+     - sync
+     - ``SWAP_SYNC``
+
+The hash starts at 0 and, for each word, rotates left by 3 bits and then takes the exclusive OR with the word.
+
+Runs
+----
+
+.. list-table:: Runs
+   :header-rows: 1
+
+   * - Run
+     - Drives
+     - Checks
+     - Finding
+   * - ``test=workload``
+     - the 96-cycle loop on every tile, commands for all tiles, frames on all eight PHYs
+     - every completion against the model's context data, every echoed frame header, no tile waiting for a swap in the window, the swap rate
+     - R1, R4
+   * - ``test=idle``
+     - tiles in ``EVENT_WAIT`` for 40 us with all clocks running, then a doorbell, a command, a frame and two swaps aimed at each waiting tile
+     - no output moves, ``TILE_STATUS``, ``TILE_PC``, ``EVENT_STATUS``, ``SWAP_COUNT``, ``FRAME_STATUS``, ``DMA_STATUS`` and ``TAG_STATUS`` stay put, ``CYCLE_COUNT`` advances, every event wakes its tile and every swap lands
+     - R4
+   * - ``test=reset_core``
+     - random commands, frames both ways and AHB reads, a core reset under an AHB read in flight and half-sent frames, a command and receive words waiting at the release, AHB accesses in the first cycle after the release and once ``AHB_STATUS`` clears
+     - ``cmd_ready``, ``cpl_valid`` and ``rx_ready`` low in reset, ERROR for the access in flight and for core addresses in reset, frames never cut or merged, receive frames discarded up to ``rx_last``, started transmit frames finished, all traffic after the release
+     - R5, R7
+   * - ``test=reset_link``
+     - the same traffic and a link reset in mid-frame on both lanes
+     - ``rx_ready`` and ``tx_valid`` low in reset, no cut or merged frame after the release, every frame sent after the release looped back, commands and AHB undisturbed
+     - R7
+   * - ``test=reset_host``
+     - traffic on tiles 0 and 1, six ``hresetn`` pulses under a write in flight at different points of the handshake and after odd and even numbers of transfers, a write in the first cycle after each release
+     - the first write lands, no replayed or phantom write overtakes it, at most one doorbell per dropped doorbell write, commands and frames undisturbed
+     - R5
+   * - ``test=contention``
+     - all tiles storing to bank 0 and posting tag operations while the DMA swaps, a full command FIFO for tile 0 with commands for tiles 1 and 2 behind it, ``cpl_ready`` toggling every cycle
+     - all results, no command accepted while the head descriptor waits, the blocked tiles' completions after tile 0 frees its FIFO, completions held while ``cpl_ready`` is low
+     - R6, R9
+   * - ``test=tag``
+     - 64 keys in one chain, a duplicate, probes that hit and miss, deletes at the head, middle and end of the chain, two tiles on one key, a full table, an op 0 write, an insert posted during the clear after a core reset
+     - every outcome and slot, one serial order for the two tiles, full and miss on a full table, the insert waits for the clear with ``TAG_RESULT.busy`` set
+     - R3
+   * - ``test=frames``
+     - every length from 1 to 63 words on every PHY in a shuffled order, frames of 64, 70 and 100 words, pace changes between back-to-back, gappy and stalled transmit
+     - every frame looped back whole and in order, over-length frames cut at 63 and flagged, ``FRAME_STATUS`` empty at the end
+     - R2
+   * - ``test=ahb``
+     - every register and both memories of each tile, wrong sizes, misaligned and unmapped addresses, IDLE, BUSY, ``hsel`` low, a held ``hready``, bursts, memories while running, a bad port, a doorbell to a halted tile, each halt cause, a frame for an unmapped PHY
+     - reset values, read-back values, ERROR answers with no effect, ``HOST_STATUS`` set and cleared, ``TILE_STATUS`` cause and ``TILE_PC``, registers zero after reset, ``SWAP_COUNT`` and ``SWAP_WAIT_CYCLES``, ``FRAME_STATUS`` bits
+     - R5
+   * - ``test=swap_order``
+     - 24 stores each followed at once by a swap loading the same slot and 8 by a swap saving into it, while tiles 1 and 2 load and store both banks, then refused swaps and swaps with only out, only in, or the same slot both ways
+     - the loaded context holds the store, the saved slot holds the area, refusals change nothing and leave ``SWAP_COUNT`` alone, a released slot can be loaded elsewhere
+     - R6
+   * - ``test=random +seed=1``, ``test=random +seed=2``
+     - random commands on every tile, random frames, AHB reads and doorbells from the seed, with random ready and valid gaps on every port
+     - every result, frame and register value against the model
+     -
+
+Swap-rate measurement
+---------------------
+
+In the ``workload`` run each tile's loop waits for a deadline from ``CYCLE_COUNT`` at its top, so one pass takes exactly 96 core cycles. The deadlines of tile t fall on 96 n + 32 t, so the three tiles ask for swaps in turn. A pass first waits with ``SWAP_SYNC`` for the swap asked for in the previous pass, takes the next descriptor and asks for the swap of the other area, which saves the previous command's slot and loads the next one. It then works on the current command in its own area. The work reads two words of the context, adds operand A to one and XORs it into the other, and returns the old values in the completion, so the model checks every word that a swap moved. If time is left, the pass takes one complete frame off a receive ring or echoes the header of the last one as a one-word frame. A pass that starts 24 or more cycles late, or a refused swap, halts the tile.
+
+The window starts after every tile has completed 40 commands. The testbench holds the AHB bus from the first ``SWAP_COUNT`` read to the second, and starts the two reads exactly 42,852 ``hclk`` cycles apart. That is 428.52 us, or exactly 60,000 core cycles and 625 passes. Both reads therefore see the same phase of the two clocks and of every loop, and the count difference has no error at the window's ends. The figure is that difference divided by 428.52 us, printed with four decimals as ``FIGURE swap_rate_msps``. Its resolution is one swap in the window, 0.0023 M swaps/s. Three tiles at one swap per 96 cycles give 1,875 swaps and 4.3755. ``SWAP_WAIT_CYCLES`` of each tile is read just before the first read and just after the second, and the run fails if it grew. The run also prints ``window_start_ns`` and ``window_end_ns``, which bound the full-load activity for power. The ``idle`` run prints ``idle_start_ns`` and ``idle_end_ns`` around its 40 us of waiting.
+
+Results
+-------
+
+Against the RTL as first committed, every run passes in the four-state simulator, from the resets asserted as above. The ``workload`` run measures 1,875 swaps in the window, 4.3755 M swaps/s, with no tile waiting.
+
+.. list-table:: Failing runs
+   :header-rows: 1
+
+   * - Runs
+     - First failure
+     - Rule broken
+   * - all, in Verilator
+     - In ``ahb`` at 369 ns, a ``PHY_MAP`` read two ``hclk`` cycles after the previous read ends gets a zero-wait OKAY with the previous read's data. Firmware loading fails the same way in every run.
+     - ``hreadyout`` stays low while the transfer is carried to the core domain and back
+   * - ``ahb`` from a random start (four-state simulator, block's flops random)
+     - ``rx_ready`` and ``tx_valid`` high at 9 ns, 8.5 ns after every reset was asserted, and completions on ``cpl`` at 226 ns that no firmware wrote
+     - ``rx_ready`` low while either domain is in reset, ``tx_valid`` low while the link domain is in reset, completions only from the firmware
+
+A bare sequence of AHB reads and writes, with nothing else driven, also fails in Verilator and passes in the four-state simulator. In Verilator that sequence passes when the clock-gate cell is modelled as always open, although the full runs still fail then, and the outcome of the runs changes with Verilator's optimization level. This points to an evaluation-order race in the AHB path of the RTL rather than to the testbench.
+
+Known misses and weaknesses
+---------------------------
+
+* The run that posts a tag command during the clear loads ``tag_clear`` before the core reset and starts the tile as soon as ``AHB_STATUS`` clears, because reloading over AHB takes longer than the 256-cycle clear. It relies on the instruction memory keeping its contents over a core reset, which the interface specification does not state.
+* After a link reset the firmware may be copying a frame whose rings are flushed under it. The interpreter checks the counts again before it publishes, but a flush in the last few cycles can still send stale words. The ``reset_link`` run therefore accepts unexpected transmit frames for 20 us after the release and reports how many it saw.
+* The load latency of shared targets is bounded, not measured. A tag result load without contention may take at most 6 cycles more than a local register load, which allows one cycle between the execute stage and arbitration. The crossbar's assertion gives the exact check. Tag operation times are not checked.
+* Round-robin order in the crossbar, the DMA and the tag unit is not checked directly, only that every request is served. ``DMA_STATUS`` and ``TAG_STATUS`` are checked for their idle values and for reserved bits only.
+* A write to a read-only AHB register is not sent, because the specification does not say whether it is ignored or answered with ERROR.
+* ``hreadyout`` high and ``hresp`` low during ``hresetn`` are checked as AHB-Lite asks, although the interface specification does not state it.
+* In the ``reset_host`` run the testbench cannot tell whether a write in flight landed, only that the write after the release wins and that nothing else changed.
+* The workload echoes only frame headers. Payload is checked in the other runs, where the interpreter copies whole frames.
+* The random runs keep each tile on its own slots and its own tag port, so that results do not depend on the order between tiles. Races between tiles on one slot or key are covered only by the ``tag``, ``contention`` and ``swap_order`` runs.
+* The scan ports are checked only for ``scan_out`` low in functional mode.
+* The ``swap_order`` run does not yet replay the counterexamples of the protocol model, whose list is still to be written. It avoids the one case that the residency rules leave open, a save into a free slot from an area that holds another resident slot.
