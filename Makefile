@@ -82,6 +82,12 @@ early: build/placed/$(TOP).def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early build/placed/$(TOP).def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only macros,grid -D layout=placed
 
+# Layout picture for the README, from the latest layout
+LAYOUT_FOR_PICTURE ?= build/placed/$(TOP).def
+picture: $(LAYOUT_FOR_PICTURE)
+	LAYOUT_DEF=$(LAYOUT_FOR_PICTURE) LAYOUT_PICTURE=$(CURDIR)/doc/layout.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init -no_splash flow/layout_picture.tcl
+
 # Checks of every landing
 ci:
 	@echo "ci: lock, design and bench"
@@ -117,4 +123,4 @@ model:
 clean:
 	rm -rf build/synth build/synth-* build/flow build/placed build/final build/equivalence build/bench build/model
 
-.PHONY: all synth floorplan place cts route final floorplan-check early ci signoff model clean flow-inputs FORCE
+.PHONY: all synth floorplan place cts route final floorplan-check early ci signoff model clean flow-inputs picture FORCE
