@@ -79,8 +79,8 @@ floorplan-check: build/placed/$(TOP).def
 
 # Sign-off on the placed layout: constraints, then macros and supplies
 early: build/placed/$(TOP).def
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early build/placed/$(TOP).def
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only macros,grid -D layout=placed
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --early build/placed/$(TOP).def
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --only macros,grid -D layout=placed --out build/signoff/placed
 
 # Layout picture for the README, from the latest layout
 LAYOUT_FOR_PICTURE ?= build/placed/$(TOP).def
@@ -91,7 +91,7 @@ picture: $(LAYOUT_FOR_PICTURE)
 # Checks of every landing
 ci:
 	@echo "ci: lock, design and bench"
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out build/signoff/bench
 	@echo "ci: synthesis and placement"
 	$(MAKE) --no-print-directory place
 	@echo "ci: equivalence of the placed netlist"
