@@ -42,12 +42,14 @@ include tools/tools.mk
 FLOORPLAN_INPUTS := $(FLOW_CONFIG) flow/outline.tcl flow/tracks.tcl flow/scan_cells.tcl flow/scan_replace.tcl \
 	flow/pins.tcl flow/macros.tcl flow/rows.tcl flow/pdn.tcl
 PLACE_INPUTS := flow/routing_layers.tcl flow/scan_stitch.tcl
+CTS_INPUTS := flow/clock_queries.tcl flow/clock_tree.tcl flow/post_cts.tcl flow/clock_report.tcl
+ROUTE_INPUTS := flow/antenna.tcl flow/route.tcl flow/fill.tcl flow/final_report.tcl
 
 $(STAMPS)/synth.sha: FORCE
 	@$(STAMP) $@ $(DESIGN_JSON) $(RTL) $(FUNC_SDC) tools/synth.tcl
 
 $(STAMPS)/constraints.sha: FORCE
-	@$(STAMP) $@ $(FUNC_SDC) $(SHIFT_SDC)
+	@$(STAMP) $@ $(FUNC_SDC) $(SHIFT_SDC) constraints/flow.sdc
 
 # Remove the saved stages behind a changed group of flow inputs
 flow-inputs:
@@ -55,6 +57,10 @@ flow-inputs:
 	  rm -f $(FLOW_RESULTS)/2_* $(FLOW_RESULTS)/3_* $(FLOW_RESULTS)/4_* $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_* || true
 	@$(STAMP) $(STAMPS)/place.sha $(PLACE_INPUTS) | grep -q changed && \
 	  rm -f $(FLOW_RESULTS)/3_* $(FLOW_RESULTS)/4_* $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_* || true
+	@$(STAMP) $(STAMPS)/cts.sha $(CTS_INPUTS) | grep -q changed && \
+	  rm -f $(FLOW_RESULTS)/4_* $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_* || true
+	@$(STAMP) $(STAMPS)/route.sha $(ROUTE_INPUTS) | grep -q changed && \
+	  rm -f $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_* || true
 
 FORCE:
 

@@ -20,8 +20,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-# Hold scan shift off in functional operation
-set_case_analysis 0 [get_ports scan_en]
+# Hold scan shift off in functional operation. The layout flow sets scan_shift_timed, so that it times
+# the shift paths too and repairs their hold.
+if {![info exists ::scan_shift_timed]} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 # Keep the reset synchronizers and SRAM enables on their functional path
 set_case_analysis 0 [get_ports test_mode]
 

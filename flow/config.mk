@@ -10,7 +10,7 @@ export PLATFORM        = ihp-sg13g2
 
 # Netlist and constraints
 export SYNTH_NETLIST_FILES ?= $(BLOCK_ROOT)/build/synth/masbaton_seq.v
-export SDC_FILE            ?= $(BLOCK_ROOT)/constraints/func.sdc
+export SDC_FILE            ?= $(BLOCK_ROOT)/constraints/flow.sdc
 
 # SRAM views
 SRAM_MACROS = RM_IHPSG13_1P_256x64_c2_bm_bist \
@@ -55,3 +55,31 @@ export MAX_ROUTING_LAYER = Metal5
 export HOLD_SLACK_MARGIN = 0.1
 export SLEW_MARGIN       = 20
 export CAP_MARGIN        = 10
+
+# Clock trees
+# clock_tree.tcl appends the list of nets to build on, one tree for each port and gate.
+# The fanout limit of 8 binds the clock pins too.
+export PRE_CTS_TCL            = $(BLOCK_FLOW)/clock_tree.tcl
+export CTS_ARGS               = -sink_clustering_size 8
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(BLOCK_FLOW)/post_cts.tcl
+export BLOCK_SDC             ?= $(BLOCK_ROOT)/constraints/flow.sdc
+export BLOCK_ROOT
+
+# Global routing
+# Hold is repaired again on the global routes: the repair after the tree left SRAM inputs up to
+# 0.08 ns short once the wires were extracted.
+export PRE_GLOBAL_ROUTE_TCL    = $(BLOCK_FLOW)/routing_layers.tcl
+export SKIP_ANTENNA_REPAIR     = 1
+export POST_GLOBAL_ROUTE_TCL   = $(BLOCK_FLOW)/antenna.tcl
+
+# Detailed routing
+export POST_DETAIL_ROUTE_TCL = $(BLOCK_FLOW)/route.tcl
+
+# Fill
+# Decap cells break the Metal1 spacing rule M1.b, so the rows get plain fill alone.
+export FILL_CELLS        = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+export POST_FILLCELL_TCL = $(BLOCK_FLOW)/fill.tcl
+
+# Final report
+export POST_FINAL_REPORT_TCL = $(BLOCK_FLOW)/final_report.tcl
