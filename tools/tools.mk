@@ -50,7 +50,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 $(FLOW_RESULTS)/1_2_yosys.v: $(SYNTH_DIR)/$(TOP).v $(STAMPS)/constraints.sha
 	@mkdir -p $(FLOW_RESULTS)
 	cp $(SYNTH_DIR)/$(TOP).v $@
-	cp $(FUNC_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
+	cp constraints/flow.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
 	rm -f $(FLOW_RESULTS)/1_synth.odb $(FLOW_RESULTS)/1_synth.sdc
 
 flow-floorplan: $(FLOW_RESULTS)/1_2_yosys.v flow-inputs
