@@ -22,7 +22,9 @@ The sign-off builds the testbench with Verilator and runs it once for each entry
 
 The same file list runs in the four-state simulator (see ``tools/README.rst``). Every run prints its progress, and its last line is ``BENCH PASS`` or ``BENCH FAIL``. A watchdog ends a run that has not finished after 3 ms of simulated time.
 
-The clocks run at 7.142 ns (``core_clk``), 13.333 ns (``link_clk``) and 10.0 ns (``hclk``), with different phase offsets, so that their edges drift against each other. Every reset is asserted at 0.5 ns, before the first clock edge. ``core_rst_n`` and ``link_rst_n`` are released between clock edges and ``hresetn`` on an ``hclk`` edge.
+The clocks run at 7.142 ns (``core_clk``), 13.333 ns (``link_clk``) and 10.0 ns (``hclk``), with different phase offsets, so that their edges drift against each other. Every reset is asserted at 0.5 ns, before the first clock edge. ``core_rst_n`` and ``link_rst_n`` are released between clock edges and ``hresetn`` 1 ns after an ``hclk`` edge.
+
+Every other input also changes 1 ns after the rising edge of its clock, and every output is sampled at the edge. The drivers set the values for the next cycle at the edge, and a process of their own module applies them 1 ns later. Keep to this when you add stimulus, for two reasons. A value driven at the edge itself races with the block's gated clocks. Verilator also does not re-evaluate the block's combinational logic after a write made from a class method, such as the tasks of the ``bench`` class, so a port written there directly is not seen by the clock gates and decoders behind it.
 
 .. list-table:: Testbench files
    :header-rows: 1
@@ -168,7 +170,7 @@ The window starts after every tile has completed 40 commands. The testbench hold
 Results
 -------
 
-Against the RTL as first committed, every run passes in the four-state simulator, from the resets asserted as above. The ``workload`` run measures 1,875 swaps in the window, 4.3755 M swaps/s, with no tile waiting.
+Every run passes in Verilator, as the sign-off builds it, and in the four-state simulator, from the resets asserted as above. The twelve runs take about 15 s of simulation in the sign-off. The ``workload`` run measures 1,875 swaps in the window, 4.3755 M swaps/s, with no tile waiting.
 
 .. list-table:: Failing runs
    :header-rows: 1
@@ -176,14 +178,9 @@ Against the RTL as first committed, every run passes in the four-state simulator
    * - Runs
      - First failure
      - Rule broken
-   * - all, in Verilator
-     - In ``ahb`` at 369 ns, a ``PHY_MAP`` read two ``hclk`` cycles after the previous read ends gets a zero-wait OKAY with the previous read's data. Firmware loading fails the same way in every run.
-     - ``hreadyout`` stays low while the transfer is carried to the core domain and back
    * - ``ahb`` from a random start (four-state simulator, block's flops random)
      - ``rx_ready`` and ``tx_valid`` high at 9 ns, 8.5 ns after every reset was asserted, and completions on ``cpl`` at 226 ns that no firmware wrote
      - ``rx_ready`` low while either domain is in reset, ``tx_valid`` low while the link domain is in reset, completions only from the firmware
-
-A bare sequence of AHB reads and writes, with nothing else driven, also fails in Verilator and passes in the four-state simulator. In Verilator that sequence passes when the clock-gate cell is modelled as always open, although the full runs still fail then, and the outcome of the runs changes with Verilator's optimization level. This points to an evaluation-order race in the AHB path of the RTL rather than to the testbench.
 
 Known misses and weaknesses
 ---------------------------
