@@ -97,7 +97,7 @@ picture: $(LAYOUT_FOR_PICTURE)
 # Checks of every landing
 ci:
 	@echo "ci: lock, design and bench"
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out build/signoff/bench
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/bench
 	@echo "ci: synthesis and placement"
 	$(MAKE) --no-print-directory place
 	@echo "ci: equivalence of the placed netlist"
