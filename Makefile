@@ -35,6 +35,7 @@ STAMPS := build/stamps
 STAMP := sh flow/content_stamp.sh
 
 include tools/tools.mk
+include tools/checks.mk
 
 # Content stamps
 # A stamp's date moves only when the content behind it changes, so a stage is redone when its inputs
@@ -111,7 +112,8 @@ ci:
 signoff:
 	rm -rf build/synth build/flow build/placed build/final
 	$(MAKE) --no-print-directory final
-	$(SIGNOFF) run $(SIGNOFF_CONFIG)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS); status=$$?; \
+	  $(MAKE) --no-print-directory check-all || status=1; exit $$status
 
 # Protocol models, outside CI
 model:
