@@ -1,0 +1,117 @@
+# Project checks, included by the Makefile
+
+OPENROAD ?= openroad
+CHECK_WORK ?= build/checks
+
+# Layout under check, the final one once it exists and the placed one until then
+CHECK_LAYOUT ?= $(if $(wildcard build/final/$(TOP).def),final,placed)
+CHECK_DEF ?= build/$(CHECK_LAYOUT)/$(TOP).def
+CHECK_NETLIST ?= build/$(CHECK_LAYOUT)/$(TOP).v
+
+# Kit views for simulation and for reading netlists
+CHECK_CELL_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
+CHECK_SRAM_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+CHECK_MODELS = $(CHECK_CELL_VIEWS)/verilog/sg13g2_udp.v $(CHECK_CELL_VIEWS)/verilog/sg13g2_stdcell.v $(SRAM_MODELS) \
+	$(CHECK_SRAM_VIEWS)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(CHECK_SRAM_VIEWS)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+CHECK_LIBERTY = $(CHECK_CELL_VIEWS)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	$(foreach macro,$(MACROS),$(CHECK_SRAM_VIEWS)/lib/$(macro)_typ_1p20V_25C.lib)
+CHECK_BENCH_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))')
+
+# Four-state simulation with the SRAMs' functional models, netlists without timing
+CHECK_SIMULATE = $(POPPY) sim --threads $(THREADS) +define+FUNCTIONAL
+CHECK_SIMULATE_NETLIST = $(CHECK_SIMULATE) -nospecify
+CHECK_TIMER = $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS)
+
+# Scan shift through every chain of the netlist
+check-scan:
+	@echo "check-scan: $(CHECK_NETLIST)"
+	$(PYTHON) checks/scan_check.py --netlist $(CHECK_NETLIST) $(addprefix --liberty ,$(CHECK_LIBERTY)) \
+	  --work $(CHECK_WORK)/scan \
+	  --simulate "$(CHECK_SIMULATE_NETLIST) --top scan_shift_tb checks/scan_shift_tb.sv {netlist} $(CHECK_MODELS) {plusargs}"
+
+# Known control outputs after reset, in the RTL and the netlist
+check-reset:
+	@echo "check-reset: RTL and $(CHECK_NETLIST)"
+	$(PYTHON) checks/reset_check.py --work $(CHECK_WORK)/reset \
+	  --top rtl=rtl/$(TOP).sv \
+	  --run "rtl=$(CHECK_SIMULATE) --top reset_tb checks/reset_tb.sv $(RTL_FILES) $(CHECK_MODELS)" \
+	  --top netlist=$(CHECK_NETLIST) \
+	  --run "netlist=$(CHECK_SIMULATE_NETLIST) --top reset_tb checks/reset_tb.sv $(CHECK_NETLIST) $(CHECK_MODELS)"
+
+# Idle standard-cell power over full load, from the testbench's idle and workload runs
+POWER_SPEF ?=
+POWER_WINDOW_US ?= 60
+POWER_IDLE_ACTIVITY ?=
+POWER_FULL_ACTIVITY ?=
+check-power:
+	@echo "check-power: $(CHECK_NETLIST) on $(CHECK_DEF)"
+	$(PYTHON) checks/power_check.py --netlist $(CHECK_NETLIST) --layout $(CHECK_DEF) \
+	  $(addprefix --liberty ,$(CHECK_LIBERTY)) --work $(CHECK_WORK)/power \
+	  --rtl-simulate "$(CHECK_SIMULATE) --top $(BENCH_TOP) --top power_window checks/power_window.sv $(RTL_FILES) \
+	    $(CHECK_BENCH_FILES) $(CHECK_MODELS) {plusargs}" \
+	  --netlist-simulate "$(CHECK_SIMULATE_NETLIST) --top $(BENCH_TOP) --top power_window checks/power_window.sv {netlist} \
+	    $(CHECK_BENCH_FILES) $(CHECK_MODELS) {plusargs}" \
+	  --timer "$(CHECK_TIMER) checks/power_check.tcl" --sdc $(FUNC_SDC) --spef "$(POWER_SPEF)" \
+	  --period-ns $(CORE_PERIOD) --window-us $(POWER_WINDOW_US) \
+	  $(if $(POWER_IDLE_ACTIVITY),--idle-activity $(POWER_IDLE_ACTIVITY)) \
+	  $(if $(POWER_FULL_ACTIVITY),--full-activity $(POWER_FULL_ACTIVITY))
+
+# DC current density of every grid segment and via, from the sign-off's current files
+EM_DEF ?= $(CHECK_DEF)
+EM_CURRENTS ?= VDD=build/signoff/$(TOP)/ir/VDD.current.csv VSS=build/signoff/$(TOP)/ir/VSS.current.csv
+check-em:
+	@echo "check-em: $(EM_CURRENTS) on $(EM_DEF)"
+	$(PYTHON) checks/em_check.py --def $(EM_DEF) --tech-lef $(CHECK_CELL_VIEWS)/lef/sg13g2_tech.lef \
+	  --cell-lef $(CHECK_CELL_VIEWS)/lef/sg13g2_stdcell.lef $(foreach macro,$(MACROS),--macro-lef $(CHECK_SRAM_VIEWS)/lef/$(macro).lef) \
+	  $(addprefix --current ,$(EM_CURRENTS))
+
+# Hold buffer share of the standard-cell area; a database is read in the router's own session
+HOLD_LAYOUT ?= $(CHECK_DEF)
+check-hold-buffers:
+	@echo "check-hold-buffers: $(HOLD_LAYOUT)"
+	HOLD_LAYOUT=$(HOLD_LAYOUT) $(if $(filter %.odb,$(HOLD_LAYOUT)),$(LAYPNR) -exit -no_splash,$(CHECK_TIMER)) \
+	  checks/hold_buffer_check.tcl
+
+# Every check, each run even when an earlier one fails
+check-all:
+	@failed=""; \
+	for check in scan reset power em hold-buffers; do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-$$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "check-all: failed:$$failed"; exit 1; fi; echo "check-all: all passed"
+
+# Bad inputs, each of which its check must fail
+check-scan-bad:
+	$(PYTHON) tests/cases/scan_cut_link.py $(CHECK_NETLIST) $(CHECK_WORK)/cases/scan_cut.v 7 $(CHECK_LIBERTY)
+	tests/cases/expect_failure.sh $(CHECK_WORK)/cases/scan.log "chain 7 trace" \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-scan CHECK_NETLIST=$(CHECK_WORK)/cases/scan_cut.v CHECK_WORK=$(CHECK_WORK)/cases
+
+check-reset-bad:
+	$(PYTHON) tests/cases/reset_unreset_flop.py $(CHECK_NETLIST) $(CHECK_WORK)/cases/reset_unreset.v $(CHECK_LIBERTY)
+	tests/cases/expect_failure.sh $(CHECK_WORK)/cases/reset.log "netlist cmd_ready" \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-reset CHECK_NETLIST=$(CHECK_WORK)/cases/reset_unreset.v CHECK_WORK=$(CHECK_WORK)/cases
+
+check-power-bad:
+	tests/cases/expect_failure.sh $(CHECK_WORK)/cases/power.log "idle share" \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-power CHECK_WORK=$(CHECK_WORK)/cases \
+	  POWER_IDLE_ACTIVITY=$(CHECK_WORK)/power/workload.saif POWER_FULL_ACTIVITY=$(CHECK_WORK)/power/workload.saif
+
+check-em-bad:
+	tests/cases/expect_failure.sh $(CHECK_WORK)/cases/em.log "VDD Metal1" \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-em EM_DEF=tests/cases/em_grid.def \
+	  EM_CURRENTS="VDD=tests/cases/em_grid_VDD_over.current.csv VSS=tests/cases/em_grid_VSS.current.csv"
+
+check-hold-buffers-bad:
+	tests/cases/expect_failure.sh $(CHECK_WORK)/cases/hold.log "hold buffer share" \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-hold-buffers HOLD_LAYOUT=tests/cases/hold_buffers_over.def
+
+check-bad:
+	@failed=""; \
+	for check in scan reset power em hold-buffers; do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-$$check-bad || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "check-bad: not caught:$$failed"; exit 1; fi; echo "check-bad: every bad input caught"
+
+.PHONY: check-scan check-reset check-power check-em check-hold-buffers check-all \
+	check-scan-bad check-reset-bad check-power-bad check-em-bad check-hold-buffers-bad check-bad
