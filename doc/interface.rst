@@ -8,7 +8,7 @@ Throughout, ``S`` is the number of sequencer tiles (the ``SEQUENCERS`` parameter
 Ports
 -----
 
-Every port is registered at the pins. Each valid/ready port has a two-entry skid buffer behind it, so its ready output is a register and follows the state behind it one cycle late. A transfer takes place on a rising clock edge at which valid and ready are both high. The logic behind an idle input port is clock-gated, so its ready output (``cmd_ready``, ``rx_ready``) can stay low until valid has been offered for one cycle. A source must therefore never wait for ready before it raises valid.
+Every port is registered at the pins. Each valid/ready port has a two-entry skid buffer behind it, so its ready output comes from a register, held low by its domain's reset, and follows the state behind it one cycle late. A transfer takes place on a rising clock edge at which valid and ready are both high. The logic behind an idle input port is clock-gated, so its ready output (``cmd_ready``, ``rx_ready``) can stay low until valid has been offered for one cycle. A source must therefore never wait for ready before it raises valid.
 
 .. list-table:: Ports
    :header-rows: 1

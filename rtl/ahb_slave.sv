@@ -88,7 +88,7 @@ module ahb_slave
   // hsel opens the gate directly, because an address phase must be sampled on the edge it is offered.
   clock_gate u_gate (
     .clk         (hclk),
-    .enable      (hsel | (state != AHB_IDLE)),
+    .enable      (hsel | (state != AHB_IDLE) | ~(bridge_reset_n & hresetn)),
     .test_enable (scan_en),
     .gated_clk   (gclk)
   );

@@ -80,7 +80,7 @@ module ctrl_regs
   // Gate the clock
   clock_gate u_gate (
     .clk         (clk),
-    .enable      (request_sync | request_seen | (state != ACCESS_IDLE) | bad_port),
+    .enable      (request_sync | request_seen | (state != ACCESS_IDLE) | bad_port | ~(rst_n & bridge_reset_n)),
     .test_enable (scan_en),
     .gated_clk   (gclk)
   );

@@ -28,6 +28,7 @@ module frame_rx
   logic        link_wake;
   logic        link_busy;
   logic [3:0]  frame_open;
+  logic [3:0]  skid_ready;
   logic [3:0]  word_valid;
   logic [3:0]  word_continues;
   logic [3:0]  word_last;
@@ -114,9 +115,11 @@ module frame_rx
 
   assign link_busy = (|word_valid) | (|header_pending) | write_valid | (|write_behind);
 
+  // Keep the gate open in reset
+  // A flop that comes up set under a reset that starts low is cleared in simulation only by a clock edge.
   clock_gate u_link_gate (
     .clk         (link_clk),
-    .enable      (link_wake | link_busy),
+    .enable      (link_wake | link_busy | ~(link_reset_n & link_ring_reset_n)),
     .test_enable (scan_en),
     .gated_clk   (link_gclk)
   );
@@ -141,7 +144,7 @@ module frame_rx
       .rst_n     (link_ring_reset_n),
       .wake      (rx_valid[phy]),
       .in_valid  (rx_valid[phy]),
-      .in_ready  (rx_ready[phy]),
+      .in_ready  (skid_ready[phy]),
       .in_data   ({frame_open[phy], rx_last[phy], rx_data[32*phy +: 32]}),
       .out_valid (word_valid[phy]),
       .out_ready (word_taken[phy]),
@@ -198,6 +201,11 @@ module frame_rx
       .count (read_count[phy])
     );
   end
+
+  // Hold rx_ready low in reset
+  // The clear pins already do this in silicon. The port is also gated with the reset because a simulation
+  // from a random start clears a flop only on an edge of its reset, and a reset that starts low shows none.
+  assign rx_ready = skid_ready & {4{link_ring_reset_n}};
 
   // Share the write port
   round_robin_arbiter #(

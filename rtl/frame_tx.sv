@@ -42,6 +42,8 @@ module frame_tx
   logic [6:0]  read_position [4];
   logic [5:0]  remaining [4];
   logic [1:0]  occupancy [4];
+  logic [3:0]  lane_valid;
+  logic [3:0]  lane_last;
   logic [3:0]  skid_valid;
   logic [3:0]  skid_last;
   logic [31:0] skid_data [4];
@@ -128,7 +130,7 @@ module frame_tx
     end
   end
 
-  assign link_busy = (|(~idle)) | fetch_valid | capture_valid | (|tx_valid) | (|read_behind);
+  assign link_busy = (|(~idle)) | fetch_valid | capture_valid | (|lane_valid) | (|read_behind);
 
   clock_gate u_link_gate (
     .clk         (link_clk),
@@ -219,8 +221,8 @@ module frame_tx
 
     // Buffer the words, credited at the fetch
     assign push = capture_valid & ~capture_header & (capture_ring == 2'(r));
-    assign pop = tx_valid[r] & tx_ready[r];
-    assign main_free = ~tx_valid[r] | tx_ready[r];
+    assign pop = lane_valid[r] & tx_ready[r];
+    assign main_free = ~lane_valid[r] | tx_ready[r];
 
     always_ff @(posedge link_gclk or negedge link_reset_n) begin
       if (!link_reset_n) begin
@@ -232,13 +234,13 @@ module frame_tx
 
     always_ff @(posedge link_gclk or negedge link_reset_n) begin
       if (!link_reset_n) begin
-        tx_valid[r] <= 1'b0;
-        tx_last[r] <= 1'b0;
+        lane_valid[r] <= 1'b0;
+        lane_last[r] <= 1'b0;
         tx_data[32*r +: 32] <= 32'd0;
       end else if (main_free) begin
-        tx_valid[r] <= skid_valid[r] | push;
+        lane_valid[r] <= skid_valid[r] | push;
         if (skid_valid[r] | push) begin
-          tx_last[r] <= skid_valid[r] ? skid_last[r] : capture_last;
+          lane_last[r] <= skid_valid[r] ? skid_last[r] : capture_last;
           tx_data[32*r +: 32] <= skid_valid[r] ? skid_data[r] : buffer_word;
         end
       end
@@ -258,6 +260,12 @@ module frame_tx
       end
     end
   end
+
+  // Hold the lanes low in reset
+  // The clear pins already do this in silicon. The outputs are also gated with the reset because a simulation
+  // from a random start clears a flop only on an edge of its reset, and a reset that starts low shows none.
+  assign tx_valid = lane_valid & {4{link_reset_n}};
+  assign tx_last = lane_last & {4{link_reset_n}};
 
   // Share the read port
   round_robin_arbiter #(

@@ -4,6 +4,7 @@ module host_if #(
   parameter int SEQUENCERS = 3
 ) (
   input  logic                  clk,
+  input  logic                  core_rst_n,
   input  logic                  rst_n,
   input  logic                  scan_en,
   input  logic                  cmd_valid,
@@ -24,6 +25,9 @@ module host_if #(
   logic                  gclk;
   logic                  wake;
   logic                  busy;
+  logic                  command_skid_ready;
+  logic                  completion_skid_valid;
+  logic                  port_reset_n;
   logic                  word_valid;
   logic [63:0]           word;
   logic                  word_taken;
@@ -46,11 +50,13 @@ module host_if #(
     end
   end
 
-  assign busy = word_valid | (|command_valid) | bad_port | cpl_valid | (|grant);
+  assign busy = word_valid | (|command_valid) | bad_port | completion_skid_valid | (|grant);
 
+  // Keep the gate open in reset
+  // A flop that comes up set under a reset that starts low is cleared in simulation only by a clock edge.
   clock_gate u_gate (
     .clk         (clk),
-    .enable      (wake | busy),
+    .enable      (wake | busy | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (gclk)
   );
@@ -63,7 +69,7 @@ module host_if #(
     .rst_n     (rst_n),
     .wake      (cmd_valid),
     .in_valid  (cmd_valid),
-    .in_ready  (cmd_ready),
+    .in_ready  (command_skid_ready),
     .in_data   (cmd_data),
     .out_valid (word_valid),
     .out_ready (word_taken),
@@ -143,9 +149,24 @@ module host_if #(
     .in_valid  (|transfer),
     .in_ready  (room),
     .in_data   (merged),
-    .out_valid (cpl_valid),
+    .out_valid (completion_skid_valid),
     .out_ready (cpl_ready),
     .out_data  (cpl_data)
   );
+
+  // Hold the handshakes low in reset
+  // The clear pins already do this in silicon. The ports are also gated with a reset of their own,
+  // because a simulation from a random start clears a flop only on an edge of its reset, and a
+  // synchronized reset that starts low shows none. That synchronizer has no scan bypass, so the
+  // reset pin reaches the ports only through clear pins.
+  reset_sync u_port_reset (
+    .clk         (clk),
+    .async_rst_n (core_rst_n),
+    .test_mode   (1'b0),
+    .rst_n       (port_reset_n)
+  );
+
+  assign cmd_ready = command_skid_ready & port_reset_n;
+  assign cpl_valid = completion_skid_valid & port_reset_n;
 
 endmodule

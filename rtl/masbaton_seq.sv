@@ -300,6 +300,7 @@ module masbaton_seq
     .SEQUENCERS (SEQUENCERS)
   ) u_host (
     .clk              (core_clk),
+    .core_rst_n       (core_rst_n),
     .rst_n            (core_reset_n),
     .scan_en          (scan_en),
     .cmd_valid        (cmd_valid),

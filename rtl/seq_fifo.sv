@@ -30,7 +30,7 @@ module seq_fifo #(
   // Clock the FIFO only on traffic
   clock_gate u_gate (
     .clk         (clk),
-    .enable      (push || remove),
+    .enable      (push || remove | ~(rst_n)),
     .test_enable (scan_en),
     .gated_clk   (fifo_clk)
   );

@@ -142,7 +142,7 @@ module seq_local_regs (
 
   clock_gate u_event_gate (
     .clk         (clk),
-    .enable      (event_traffic),
+    .enable      (event_traffic | ~(rst_n)),
     .test_enable (scan_en),
     .gated_clk   (event_clk)
   );

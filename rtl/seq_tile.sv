@@ -85,7 +85,7 @@ module seq_tile (
 
   clock_gate u_pipe_gate (
     .clk         (clk),
-    .enable      (pipe_enable),
+    .enable      (pipe_enable | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (pipe_clk)
   );
