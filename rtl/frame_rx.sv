@@ -21,6 +21,7 @@ module frame_rx
   logic        ring_reset_n;
   logic        link_reset_n;
   logic        link_ring_reset_n;
+  logic        port_reset_n;
   logic        core_reset_n;
   logic        core_ring_reset_n;
 
@@ -205,7 +206,16 @@ module frame_rx
   // Hold rx_ready low in reset
   // The clear pins already do this in silicon. The port is also gated with the reset because a simulation
   // from a random start clears a flop only on an edge of its reset, and a reset that starts low shows none.
-  assign rx_ready = skid_ready & {4{link_ring_reset_n}};
+  // Mask ready with a ring reset that has no scan bypass, so that in test mode the reset pins
+  // reach rx_ready only through clear pins and no pin-to-pin path appears
+  reset_sync u_port_reset (
+    .clk         (link_clk),
+    .async_rst_n (ring_reset_n),
+    .test_mode   (1'b0),
+    .rst_n       (port_reset_n)
+  );
+
+  assign rx_ready = skid_ready & {4{port_reset_n}};
 
   // Share the write port
   round_robin_arbiter #(

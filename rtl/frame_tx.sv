@@ -26,6 +26,7 @@ module frame_tx
 
   logic        ring_reset_n;
   logic        link_reset_n;
+  logic        port_reset_n;
   logic        core_reset_n;
   logic        core_ring_reset_n;
 
@@ -264,8 +265,17 @@ module frame_tx
   // Hold the lanes low in reset
   // The clear pins already do this in silicon. The outputs are also gated with the reset because a simulation
   // from a random start clears a flop only on an edge of its reset, and a reset that starts low shows none.
-  assign tx_valid = lane_valid & {4{link_reset_n}};
-  assign tx_last = lane_last & {4{link_reset_n}};
+  // Mask the lanes with a link reset that has no scan bypass, so that in test mode the reset pin
+  // reaches them only through clear pins and no pin-to-pin path appears
+  reset_sync u_port_reset (
+    .clk         (link_clk),
+    .async_rst_n (link_rst_n),
+    .test_mode   (1'b0),
+    .rst_n       (port_reset_n)
+  );
+
+  assign tx_valid = lane_valid & {4{port_reset_n}};
+  assign tx_last = lane_last & {4{port_reset_n}};
 
   // Share the read port
   round_robin_arbiter #(
