@@ -478,7 +478,8 @@ proc scan_loads { net } {
   return $loads
 }
 
-# Return the scan_out ports that a net reaches, through buffers
+# Return the scan_out ports that a net reaches, through buffers and the AND gate that holds each
+# scan_out low outside shift (the chain enters it on pin A)
 proc scan_outputs { net } {
   set ports {}
   set pending [list $net]
@@ -491,7 +492,10 @@ proc scan_outputs { net } {
     }
     foreach pin [$net getITerms] {
       set inst [$pin getInst]
-      if { [$pin isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]] } {
+      set master [[$inst getMaster] getName]
+      if { [$pin isInputSignal] && [string match sg13g2_buf_* $master] } {
+        lappend pending [[$inst findITerm X] getNet]
+      } elseif { [string match sg13g2_and2_* $master] && [[$pin getMTerm] getName] == "A" } {
         lappend pending [[$inst findITerm X] getNet]
       }
     }

@@ -20,13 +20,14 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-# Hold scan shift off in functional operation. The layout flow sets scan_shift_timed, so that it times
-# the shift paths too and repairs their hold.
+# Hold scan shift off in functional operation, and keep the reset synchronizers and SRAM enables on
+# their functional path. The layout flow sets scan_shift_timed and leaves both free, so that it also
+# repairs the shift paths' hold, the slew of the test_mode net and the reset pins' paths through the
+# synchronizers' bypass, which shift mode bounds at 7.0 ns.
 if {![info exists ::scan_shift_timed]} {
   set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
 }
-# Keep the reset synchronizers and SRAM enables on their functional path
-set_case_analysis 0 [get_ports test_mode]
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay

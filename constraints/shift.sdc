@@ -3,7 +3,7 @@
 source /opt/signoff/sdc.tcl
 
 # Clocks
-# The tester drives all three clocks in phase at 25 MHz, so shift times them together and has no crossings
+# The tester drives each clock at 25 MHz. No chain crosses a domain, so the crossings keep their functional bounds
 create_clock -name core_clk -period 40.0 [get_ports core_clk]
 set_clock_uncertainty -setup 0.4 [get_clocks core_clk]
 set_clock_uncertainty -hold 0.04 [get_clocks core_clk]
@@ -106,3 +106,22 @@ set_false_path -hold -from [get_ports link_rst_n]
 set_max_delay 7.0 -ignore_clock_latency -from [get_ports hresetn]
 # Removal is left to the tester, which releases the reset long before the first shift edge
 set_false_path -hold -from [get_ports hresetn]
+
+# Crossings
+# Functional paths between domains carry nothing while the chains shift, and the trees of the three
+# clocks differ by up to 2 ns, so these paths keep the functional bound without a hold check
+set_max_delay 7.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks link_clk]
+# No hold relation is needed between domains through shift
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks link_clk]
+# Functional link_clk to core_clk paths keep their bound through shift
+set_max_delay 7.0 -ignore_clock_latency -from [get_clocks link_clk] -to [get_clocks core_clk]
+# No hold relation is needed between domains through shift
+set_false_path -hold -from [get_clocks link_clk] -to [get_clocks core_clk]
+# Functional hclk to core_clk paths keep their bound through shift
+set_max_delay 7.0 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks core_clk]
+# No hold relation is needed between domains through shift
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
+# Functional core_clk to hclk paths keep their bound through shift
+set_max_delay 7.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]
+# No hold relation is needed between domains through shift
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]

@@ -51,10 +51,12 @@ export MAX_ROUTING_LAYER = Metal5
 
 # Repair margins
 # Hold is repaired 0.1 ns beyond the 40 ps uncertainty, so the B stepping's 60 ps reopens few SRAM inputs.
-# Slew is repaired 20% inside the 1.0 ns limit, toward the B stepping's 0.75 ns.
+# Slew and capacitance are repaired 40% and 25% inside the limits. The flow's wire estimate read a
+# worst slew of 0.85 ns where the sign-off's extraction read 1.08 ns, so a 0.6 ns aim keeps the 1.0 ns
+# limit and leaves the B stepping's 0.75 ns to few pins.
 export HOLD_SLACK_MARGIN = 0.1
-export SLEW_MARGIN       = 20
-export CAP_MARGIN        = 10
+export SLEW_MARGIN       = 40
+export CAP_MARGIN        = 25
 
 # Clock trees
 # clock_tree.tcl appends the list of nets to build on, one tree for each port and gate.

@@ -220,11 +220,20 @@ foreach entry $chains {
   if { $in_port == "NULL" || $out_port == "NULL" } {
     error "Scan: ports of chain $index are missing"
   }
-  set previous [$in_port getNet]
-  if { $previous == "NULL" } {
-    set previous [odb::dbNet_create $block "scan_in\[$index\]"]
-    $in_port connect $previous
+  set port_net [$in_port getNet]
+  if { $port_net == "NULL" } {
+    set port_net [odb::dbNet_create $block "scan_in\[$index\]"]
+    $in_port connect $port_net
   }
+
+  # Buffer the chain's input at its pin, so that the port meets a cell of its own
+  set in_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] "scan_in_buffer_$index"]
+  [$in_buffer findITerm A] connect $port_net
+  set previous [odb::dbNet_create $block "scan_in_$index"]
+  [$in_buffer findITerm X] connect $previous
+  set first_box [[lindex $chain 0] getBBox]
+  $in_buffer setLocation [$first_box xMin] [$first_box yMin]
+  $in_buffer setPlacementStatus PLACED
   foreach inst $chain {
     set scan_data [$inst findITerm SCD]
     if { [$scan_data getNet] != "NULL" } {
@@ -244,7 +253,16 @@ foreach entry $chains {
       odb::dbNet_destroy $tie_net
     }
   }
-  $out_port connect $previous
+  # Gate the chain's end with scan_en, so that scan_out stays low in functional operation
+  set out_gate [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_and2_1] "scan_out_gate_$index"]
+  [$out_gate findITerm A] connect $previous
+  [$out_gate findITerm B] connect [[$block findBTerm scan_en] getNet]
+  set out_net [odb::dbNet_create $block "scan_out_$index"]
+  [$out_gate findITerm X] connect $out_net
+  $out_port connect $out_net
+  set last_box [[lindex $chain end] getBBox]
+  $out_gate setLocation [$last_box xMin] [$last_box yMin]
+  $out_gate setPlacementStatus PLACED
   puts "Scan: chain $index on $port, [llength $chain] flops, last [[lindex $chain end] getName]"
   incr index
 }

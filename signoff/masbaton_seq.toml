@@ -38,6 +38,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are stitched after the first global placement, and the RTL ties scan_out low until then"
 
+# AHB inputs that the slave does not need
+[[allow]]
+what = "unread_input"
+names = ["hburst", "hprot", "htrans[0]"]
+reason = "the slave serves every transfer as a single one, so the burst type, the protection bits and the SEQ/NONSEQ distinction change nothing"
+
 # Resets
 [[crossing]]
 scheme = "other"
