@@ -95,6 +95,11 @@ picture: $(LAYOUT_FOR_PICTURE)
 	LAYOUT_DEF=$(LAYOUT_FOR_PICTURE) LAYOUT_PICTURE=$(CURDIR)/doc/layout.png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init -no_splash flow/layout_picture.tcl
 
+# Supply sources of the IR analysis, from the final layout's straps
+power-sources: build/final/$(TOP).def
+	LAYOUT_DEF=build/final/$(TOP).def SOURCES_FILE=$(CURDIR)/signoff/power_sources.toml \
+	  openroad -exit -no_init -no_splash flow/power_sources.tcl
+
 # Checks of every landing
 ci:
 	@echo "ci: lock, design and bench"
@@ -131,4 +136,4 @@ model:
 clean:
 	rm -rf build/synth build/synth-* build/flow build/placed build/final build/equivalence build/bench build/model
 
-.PHONY: all synth floorplan place cts route final floorplan-check early ci signoff model clean flow-inputs picture FORCE
+.PHONY: all synth floorplan place cts route final floorplan-check early ci signoff model clean flow-inputs picture power-sources FORCE

@@ -1,6 +1,6 @@
 # Masbaton-SEQ sign-off configuration
 
-include = "signoff/masbaton_seq.limits.toml"
+include = ["signoff/masbaton_seq.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 # The layout judged: final, or placed for the checks of every landing
@@ -84,3 +84,13 @@ reason = "four-phase request and acknowledge between hclk and core_clk"
 scheme = "qualified"
 from = ["u_ahb.bridge_write", "u_ahb.bridge_address", "u_ahb.bridge_write_data", "u_ctrl.bridge_error", "u_ctrl.bridge_read_data"]
 reason = "held while the synchronized request or acknowledge that qualifies them is up"
+
+# Power from the workload's steady window, fed at the chip's TopMetal2 crossings
+[power]
+workload = "test=workload"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
+
+# The main rules run in full; the extra rules are left out above 10,000 cells, as at a release
+[decks]
+extra_rules = false
