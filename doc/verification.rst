@@ -68,7 +68,7 @@ An interpreter command is one descriptor. Word 0 holds the port in bits 1:0, the
      - writes A to ``SWAP_REQ`` and returns ``SWAP_SYNC``. Argument bit 0 first stores B at address C, bit 1 returns 0 at once without waiting
    * - 3
      - store
-     - stores B at address A, as a byte, halfword or word (argument 0, 1 or 2)
+     - stores B at address A, as a byte, halfword or word (argument 0, 1 or 2). Argument 3 issues eight word stores back to back, 16 bytes apart, which take B to B+7
    * - 4
      - load
      - loads from address A with ``lb``, ``lh``, ``lw``, ``lbu`` or ``lhu`` (argument 0, 1, 2, 4 or 5)
@@ -102,6 +102,9 @@ An interpreter command is one descriptor. Word 0 holds the port in bits 1:0, the
    * - 14
      - sync
      - ``SWAP_SYNC``
+   * - 15
+     - upper
+     - the result of ``AUIPC`` with the upper immediate ``0xABCDE``, less the address of the next instruction, which is always ``0xABCDDFFC``
 
 The hash starts at 0 and, for each word, rotates left by 3 bits and then takes the exclusive OR with the word.
 
@@ -124,8 +127,8 @@ Runs
      - no output moves, ``TILE_STATUS``, ``TILE_PC``, ``EVENT_STATUS``, ``SWAP_COUNT``, ``FRAME_STATUS``, ``DMA_STATUS`` and ``TAG_STATUS`` stay put, ``CYCLE_COUNT`` advances, every event wakes its tile and every swap lands
      - R4
    * - ``test=reset_core``
-     - random commands, frames both ways and AHB reads, a core reset under an AHB read in flight and half-sent frames, a command and receive words waiting at the release, AHB accesses in the first cycle after the release and once ``AHB_STATUS`` clears
-     - ``cmd_ready``, ``cpl_valid`` and ``rx_ready`` low in reset, ERROR for the access in flight and for core addresses in reset, frames never cut or merged, receive frames discarded up to ``rx_last``, started transmit frames finished, all traffic after the release
+     - random commands, frames both ways and AHB reads, a core reset under an AHB read in flight and half-sent frames, a command and receive words waiting at the release, AHB accesses in the first cycle after the release and once ``AHB_STATUS`` clears. Then a second core reset with a frame started on every PHY of transmit buffer 0 and held there by ``tx_ready`` low, and with tile 0's completion FIFO full behind a low ``cpl_ready``
+     - ``cmd_ready``, ``cpl_valid`` and ``rx_ready`` low in reset, ERROR for the access in flight and for core addresses in reset, frames never cut or merged, receive frames discarded up to ``rx_last``, started transmit frames finished, all traffic after the release. While the held frames wait, each ring of buffer 0 reads ``RD_COUNT`` = ``WR_COUNT`` + 64 and ignores a ``WR_COUNT`` write, the idle rings of buffer 1 read equal counts and ``FRAME_STATUS`` reads 0. Once the frames have left, the counts are equal, and frames and tile 0's completions flow again
      - R5, R7
    * - ``test=reset_link``
      - the same traffic and a link reset in mid-frame on both lanes
@@ -136,8 +139,8 @@ Runs
      - the first write lands, no replayed or phantom write overtakes it, at most one doorbell per dropped doorbell write, commands and frames undisturbed
      - R5
    * - ``test=contention``
-     - all tiles storing to bank 0 and posting tag operations while the DMA swaps, a full command FIFO for tile 0 with commands for tiles 1 and 2 behind it, ``cpl_ready`` toggling every cycle
-     - all results, no command accepted while the head descriptor waits, the blocked tiles' completions after tile 0 frees its FIFO, completions held while ``cpl_ready`` is low
+     - all tiles storing to bank 0 and posting tag operations while the DMA swaps, bursts of eight back-to-back stores from every tile into bank 0 while the DMA swaps, so that each tile's crossbar input buffer fills, a full command FIFO for tile 0 with commands for tiles 1 and 2 behind it, ``cpl_ready`` toggling every cycle
+     - all results, every word of the burst slots after each round, no command accepted while the head descriptor waits, the blocked tiles' completions after tile 0 frees its FIFO, completions held while ``cpl_ready`` is low
      - R6, R9
    * - ``test=tag``
      - 64 keys in one chain, a duplicate, probes that hit and miss, deletes at the head, middle and end of the chain, two tiles on one key, a full table, an op 0 write, an insert posted during the clear after a core reset
@@ -148,12 +151,12 @@ Runs
      - every frame looped back whole and in order, over-length frames cut at 63 and flagged, ``FRAME_STATUS`` empty at the end
      - R2
    * - ``test=ahb``
-     - every register and both memories of each tile, wrong sizes, misaligned and unmapped addresses, IDLE, BUSY, ``hsel`` low, a held ``hready``, bursts, memories while running, a bad port, a doorbell to a halted tile, each halt cause, a frame for an unmapped PHY
-     - reset values, read-back values, ERROR answers with no effect, ``HOST_STATUS`` set and cleared, ``TILE_STATUS`` cause and ``TILE_PC``, registers zero after reset, ``SWAP_COUNT`` and ``SWAP_WAIT_CYCLES``, ``FRAME_STATUS`` bits
+     - every register and both memories of each tile, wrong sizes, misaligned and unmapped addresses, IDLE, BUSY, ``hsel`` low, a held ``hready``, bursts, a frame waiting on every PHY while the tiles are halted, with each PHY mapped in turn to each tile and to 3 and the others to 3, memories while running, a bad port, a doorbell to a halted tile, each halt cause, a frame for an unmapped PHY
+     - reset values, read-back values, ERROR answers with no effect, ``EVENT_STATUS.rx`` at the mapped tile alone, the ``upper`` result on each tile, ``HOST_STATUS`` set and cleared, ``TILE_STATUS`` cause and ``TILE_PC``, registers zero after reset, ``SWAP_COUNT`` and ``SWAP_WAIT_CYCLES``, ``FRAME_STATUS`` bits
      - R5
    * - ``test=swap_order``
-     - 24 stores each followed at once by a swap loading the same slot and 8 by a swap saving into it, while tiles 1 and 2 load and store both banks, then refused swaps and swaps with only out, only in, or the same slot both ways
-     - the loaded context holds the store, the saved slot holds the area, refusals change nothing and leave ``SWAP_COUNT`` alone, a released slot can be loaded elsewhere
+     - from a fresh reset, the first load, a save and a second load of tile 0's area 0 between loads of tiles 1 and 2 that the residency rules refuse, then 24 stores each followed at once by a swap loading the same slot and 8 by a swap saving into it, while tiles 1 and 2 load and store both banks, then refused swaps and swaps with only out, only in, or the same slot both ways
+     - every ``SWAP_STATUS``, the loaded context holds the store, the saved slot holds the area, refusals change nothing and leave ``SWAP_COUNT`` alone, a released slot can be loaded elsewhere
      - R6
    * - ``test=random +seed=1``, ``test=random +seed=2``
      - random commands on every tile, random frames, AHB reads and doorbells from the seed, with random ready and valid gaps on every port
@@ -170,17 +173,48 @@ The window starts after every tile has completed 40 commands. The testbench hold
 Results
 -------
 
-Every run passes in Verilator, as the sign-off builds it, and in the four-state simulator, from the resets asserted as above. The twelve runs take about 15 s of simulation in the sign-off. The ``workload`` run measures 1,875 swaps in the window, 4.3755 M swaps/s, with no tile waiting.
+Every run passes in Verilator, as the sign-off builds it, and in the four-state simulator, from the resets asserted as above. The twelve runs take about 17 s of simulation in the sign-off, of which ``frames`` takes 4 s and ``workload`` and ``reset_core`` between 2 and 3 s each. The ``workload`` run measures 1,875 swaps in the window, 4.3755 M swaps/s, with no tile waiting.
 
-.. list-table:: Failing runs
+The ``ahb`` run also passes in the four-state simulator with the block's flops started at random, from two seeds.
+
+Mutants
+~~~~~~~
+
+With its default draw the sign-off's mutant check catches 23 of the 30 mutants drawn over all modules, against a bar of 26, and 18 of the 20 drawn in control logic, against a bar of 14. One mutant of each draw is proved equivalent and one is set aside by rule. The remaining survivors change nothing that the interface specification fixes at the ports, so no test written from it can catch them. The table gives them with the numbers of the check's ``mutants.csv``.
+
+.. list-table:: Surviving mutants
    :header-rows: 1
 
-   * - Runs
-     - First failure
-     - Rule broken
-   * - ``ahb`` from a random start (four-state simulator, block's flops random)
-     - ``rx_ready`` and ``tx_valid`` high at 9 ns, 8.5 ns after every reset was asserted, and completions on ``cpl`` at 226 ns that no firmware wrote
-     - ``rx_ready`` low while either domain is in reset, ``tx_valid`` low while the link domain is in reset, completions only from the firmware
+   * - Mutant
+     - Change
+     - Why no port shows it
+   * - 16
+     - link-side clock gate of ``u_tx0`` always enabled
+     - The link side's registers only change earlier, so a published count is taken one link cycle sooner. No latency from a ``WR_COUNT`` write to ``tx_valid`` is specified.
+   * - 28
+     - pipeline clock gate of tile 1 always enabled
+     - Every stage holds in ``EVENT_WAIT`` with the clock running, and the tile resumes one cycle sooner after an event. No wake-up latency is specified.
+   * - 105 (control)
+     - core-side clock gate of ``u_rx0`` always enabled
+     - As for 16, on the core side of receive buffer 0.
+   * - 109 (control)
+     - a term of the link-side gate enable of ``u_tx0`` inverted
+     - The gate closes while a frame waits for its count, and the wake term opens it again when the count arrives. Only the timing of the frame changes.
+   * - 21
+     - read pointer of tile 0's completion FIFO not reset
+     - A reset clears both entries and the count, and the two entries are used alike, so the FIFO gives the same head and count from either pointer value. The mutant is equivalent, but its proof does not finish.
+   * - 23
+     - core-side reset of ``u_tx0`` never asserted
+     - That reset clears only the read staging registers of transmit buffer 0. They empty within two core cycles, while the crossbar is still held in reset, so no stale response reaches a tile. The counts and the flush use the ring reset, which the ``reset_core`` run checks.
+   * - 24
+     - one bit of the priority pointer of ``u_tx0``'s link-side arbiter
+     - The grant still goes to one requesting ring, so every word leaves on its own PHY and in order. Only the order in which the four PHYs are served changes, and no order or rate is specified for the transmit read port.
+   * - 25
+     - ``A_REN`` high during writes to tile 2's instruction memory
+     - The SRAM then writes through to its output, but every use of that output follows a new read.
+   * - 26
+     - ``u_rx0`` buffer enabled in test mode
+     - It differs only with ``test_mode`` high, which is held low in functional mode.
 
 Known misses and weaknesses
 ---------------------------
@@ -188,7 +222,7 @@ Known misses and weaknesses
 * The run that posts a tag command during the clear loads ``tag_clear`` before the core reset and starts the tile as soon as ``AHB_STATUS`` clears, because reloading over AHB takes longer than the 256-cycle clear. It relies on the instruction memory keeping its contents over a core reset, which the interface specification does not state.
 * After a link reset the firmware may be copying a frame whose rings are flushed under it. The interpreter checks the counts again before it publishes, but a flush in the last few cycles can still send stale words. The ``reset_link`` run therefore accepts unexpected transmit frames for 20 us after the release and reports how many it saw.
 * The load latency of shared targets is bounded, not measured. A tag result load without contention may take at most 6 cycles more than a local register load, which allows one cycle between the execute stage and arbitration. The crossbar's assertion gives the exact check. Tag operation times are not checked.
-* Round-robin order in the crossbar, the DMA and the tag unit is not checked directly, only that every request is served. ``DMA_STATUS`` and ``TAG_STATUS`` are checked for their idle values and for reserved bits only.
+* Round-robin order in the crossbar, the DMA and the tag unit is not checked directly, only that every request is served. The service order of the transmit read port, the latency from a published count to ``tx_valid`` and the wake-up latency of a waiting tile are not checked, because the interface specification gives none of them. ``DMA_STATUS`` and ``TAG_STATUS`` are checked for their idle values and for reserved bits only.
 * A write to a read-only AHB register is not sent, because the specification does not say whether it is ignored or answered with ERROR.
 * ``hreadyout`` high and ``hresp`` low during ``hresetn`` are checked as AHB-Lite asks, although the interface specification does not state it.
 * In the ``reset_host`` run the testbench cannot tell whether a write in flight landed, only that the write after the release wins and that nothing else changed.
