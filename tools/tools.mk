@@ -111,7 +111,7 @@ bench:
 	  print("\n".join(d["bench"]["plusargs"] or [""]))' > build/bench/runs.txt
 	@failed=0; run=0; while read -r plusargs; do \
 	  run=$$((run + 1)); echo "bench: run $$run '$$plusargs'"; \
-	  $(POPPY) sim -f build/bench/files.f $(STDCELL_MODELS) $(SRAM_MODELS) --top $(BENCH_TOP) \
+	  $(POPPY) sim +define+FUNCTIONAL -f build/bench/files.f $(CHECK_MODELS) --top $(BENCH_TOP) \
 	    $$plusargs +period_ns=$(CORE_PERIOD) > build/bench/run$$run.log 2>&1 || failed=1; \
 	  tail -3 build/bench/run$$run.log; \
 	done < build/bench/runs.txt; exit $$failed
