@@ -33,3 +33,22 @@ Each row is one run of the flow on the full design (three tiles, 13 macros). Set
      -
      -
      - 996,037
+   * - `first-route <first-route.rst>`_
+     - full RTL, ``6aeea33``
+     - routed, GDS
+     - +0.63 (sign-off: met)
+     - 0.00
+     - +0.05 (fast)
+     - none left after detailed routing
+     - 0 router, 0 KLayout main rules
+     - 1,121,263
+   * - `test-paths <test-paths.rst>`_
+     - RTL ``587f63f``, flow ``dfd36f9``
+     - routed, GDS
+     - +0.70
+     - 0.00
+     - met in func; shift output paths -11.8
+     - none left after detailed routing
+     - 0 router
+     - not recorded
+
