@@ -23,8 +23,9 @@ add_pdn_stripe -grid core -layer Metal5 -width 1.4 -pitch [expr { 26 * $row_heig
 # Put a strap of each net within every 50 um, so that short rows between SRAMs reach both
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 50.0 -offset 10.0
 
-# Drop the rails' via stacks two cuts wide, which is ample and spares tracks on Metal2 to Metal4
-add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2
+# Drop the rails' via stacks four cuts wide. Read per um2 of cut, the LEF's 0.4 allows 14.4 uA through
+# a Via1 to Via4 cut, and the sign-off's currents put up to 41.6 uA on one stack, which two cuts did not carry.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 4
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # Cross each SRAM's Metal4 supply pins with Metal5 straps
