@@ -103,7 +103,7 @@ power-sources: build/final/$(TOP).def
 # Checks of every landing
 ci:
 	@echo "ci: lock, design and bench"
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/bench
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 	@echo "ci: synthesis and placement"
 	$(MAKE) --no-print-directory place
 	@echo "ci: equivalence of the placed netlist"
