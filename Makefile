@@ -122,16 +122,7 @@ signoff:
 
 # Protocol models, outside CI
 model:
-	@ls model/*.m > /dev/null 2>&1 || { echo "model: no Murphi model in model/"; exit 1; }
-	@mkdir -p build/model
-	@for source in model/*.m; do \
-	  name=$$(basename $$source .m); echo "model: $$name"; \
-	  rumur --threads $(THREADS) --output build/model/$$name.c $$source || exit 1; \
-	  cc -O2 -mcx16 -o build/model/$$name build/model/$$name.c -lpthread || exit 1; \
-	  timeout 300 build/model/$$name > build/model/$$name.log 2>&1; status=$$?; tail -5 build/model/$$name.log; \
-	  [ $$status -ne 124 ] || echo "model: $$name ran past five minutes"; \
-	  [ $$status -eq 0 ] || exit 1; \
-	done
+	sh model/run_models.sh
 
 clean:
 	rm -rf build/synth build/synth-* build/flow build/placed build/final build/equivalence build/bench build/model
