@@ -318,14 +318,14 @@ Firmware waits for work with a load from ``EVENT_WAIT``. A command, a frame, a f
 Context swaps
 -------------
 
-A tile asks for a swap with one write to ``SWAP_REQ``. The request names a context area of the tile, an outgoing slot to save the area into, an incoming slot to load the area from, or both. The request is passed to the DMA only when the tile's crossbar input buffer is empty, so every store that the tile issued before the request reaches the store first. A tile has at most one swap busy.
+A tile asks for a swap with one write to ``SWAP_REQ``. The request names a context area of the tile, an outgoing slot to save the area into, an incoming slot to load the area from, or both. The request is passed to the DMA only when the tile's crossbar input buffer is empty, so every store that the tile issued before the request reaches the store first. Until the DMA has taken the request, the tile holds every later load and store to a shared target, so the buffer drains and the request cannot wait for ever. A tile has at most one swap busy.
 
 The DMA serves waiting requests round-robin over the tiles and completes one swap every 32 core cycles when requests are waiting. It keeps a residency table of the 64 slots. When it takes a request it checks:
 
 * ``out_slot`` must not be resident, or must be the slot that is resident in this same tile and area.
 * ``in_slot`` must not be resident once the save has been applied, so ``in_slot`` = ``out_slot`` is allowed.
 
-If either check fails, the request is refused: nothing is copied, the table is unchanged, ``SWAP_STATUS.error`` is set and the ``swap_done`` event is raised. Otherwise the save copies the area into ``out_slot`` and marks that slot not resident, and the load copies ``in_slot`` into the area and marks it resident in this tile and area. A load into an area that holds a resident slot, without a save, releases that slot without saving it. A request with only ``out_valid`` leaves the area's contents as they were.
+If either check fails, the request is refused: nothing is copied, the table is unchanged, ``SWAP_STATUS.error`` is set and the ``swap_done`` event is raised. Otherwise the save copies the area into ``out_slot`` and marks that slot not resident, and the load copies ``in_slot`` into the area and marks it resident in this tile and area. A save into the slot that the area holds leaves the area holding no slot. A save into another slot leaves the area holding its slot, which stays resident, so ``out_slot`` receives a copy. A load releases the slot that the area held, saved or not, and a load without a save releases it without saving it. A request with only ``out_valid`` leaves the area's contents as they were. Under contention on a store bank the load waits for its words, so a swap can hold the scratch's port B for more than 32 cycles.
 
 ``swap_done`` is raised, and ``busy`` falls, only after the DMA's store writes have been granted and the area has been loaded. The firmware must not touch the area from the ``SWAP_REQ`` write until ``busy`` falls, and reads a saved slot through the store window only after ``swap_done``. ``SWAP_COUNT`` counts swaps that completed without error.
 
