@@ -51,4 +51,13 @@ Each row is one run of the flow on the full design (three tiles, 13 macros). Set
      - none left after detailed routing
      - 0 router
      - not recorded
+   * - `signoff-1 <signoff-1.rst>`_
+     - ``ad744e7``
+     - whole sign-off
+     - +0.143 (sign-off)
+     - 0.00
+     - +0.052 (fast)
+     - none
+     - 0 (main rules), LVS clean
+     - 1,143,495
 
