@@ -8,22 +8,24 @@ The picture shows the first placement of the full RTL (run `first-place`, commit
 
 ## Status
 
-The design is not signed off. The RTL, testbench, constraints and flow through placement are in place, and the placed design meets the specification's pre-freeze timing. The flow after placement (clock trees, routing, GDS) and the first whole sign-off run are still to come, and the twelve testbench runs do not yet pass in the sign-off's simulator (they pass in the four-state simulator). Open items with their figures are in `signoff/pending` once a whole run has been made.
+The design is not signed off. The RTL is frozen at commit `f6b1211`; since then an RTL change needs a reason from a report, a review or a failing test. A whole sign-off (run `signoff-1`, commit `ad744e7`) passes timing in both modes at every corner, gate-level simulation, equivalence, crossings, power, IR drop, routing, antennas, DRC and LVS. What is still open stands in `signoff/pending` with its figure.
 
 | Target (the specification's) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, slow corner, placed, ideal clocks | worst slack above -0.36 ns before RTL freeze | +0.31 ns | first-place, `a1f72b0` |
+| Setup, slow corner, func and shift | met with 0.2 ns (core_clk) uncertainty | +0.143 ns | signoff-1, `ad744e7` |
+| Hold, every corner | met with 40 ps uncertainty | +0.052 ns (fast) | signoff-1, `ad744e7` |
+| Maximum transition | 1.0 ns (A) | 1.027 ns on one net | signoff-1, `ad744e7` |
+| Static IR drop | 3% per rail | 0.15% (1.84 mV) | signoff-1, `ad744e7` |
+| DC current density of the grid | within the technology LEF | 144% on two-cut rail stacks; stacks widened to four cuts | signoff-1, `ad744e7` |
+| Sustained swap rate | at least 4.375 M swaps/s | 4.3755, no tile waits | signoff-1, `ad744e7` |
 | Starting utilization | 52% | 52.02% | first-place, `a1f72b0` |
-| Outline | about 2:1 | 2,888.6 x 1,444.0 um core (0.500) | first-place, `a1f72b0` |
-| Scan chains | 8: six core_clk, one link_clk, one hclk | 8 chains, 1,278 to 1,924 flops | first-place, `a1f72b0` |
-| Placed netlist equal to the RTL | proved | equivalent | first-place, `a1f72b0` |
-| Sustained swap rate | at least 4.375 M swaps/s | 4.3755 in the four-state simulator; not yet in the sign-off's | testbench, `workload` run |
-| Setup and hold, both corners, routed | met with the specification's uncertainty | not run | |
-| Idle standard-cell power | at most 15% of full load | not run | |
-| Static IR drop | 3% per rail | not run | |
-| Maximum transition | 1.0 ns (A), 0.75 ns (B) | not run | |
-| Hold buffers after the B ECO | under 10% of cell area | not run | |
-| DRC, LVS | clean | not run | |
+| Outline | about 2:1 | core 2,889.12 x 1,443.96 um, die 2,904.48 x 1,459.08 um | signoff-1, `ad744e7` |
+| Scan chains | 8: six core_clk, one link_clk, one hclk | 8 chains of 1,278 to 1,932 flops, each shifted end to end | signoff-1, `ad744e7` |
+| Idle standard-cell power | at most 15% of full load | 12.3% (estimate, placed layout) | project check on first-place |
+| Hold buffers | under 10% of cell area (B stepping) | 0.97% | first-route, `6aeea33` |
+| Coverage | 90% of lines and branches | 99.6% lines, 99.0% branches | signoff-1, `ad744e7` |
+| Mutants | 85% caught | 76.7% (23 of 30) | testbench at `7728739` |
+| DRC, LVS | clean | 0 markers (main rules), LVS clean | signoff-1, `ad744e7` |
 
 ## Building
 
