@@ -672,3 +672,26 @@ Sizing
 Two tiles come nearest 31,000, but ``SEQUENCERS`` is set to 3. At 96 firmware cycles per command, two tiles ask for 2 x 140 / 96 = 2.92 M swaps/s, which misses the specification's sustained rate of 4.375 M swaps/s however fast the DMA is, and they leave 11 macros against the 13 that the requirements fix. Three tiles meet the rate exactly, with the DMA at one swap every 32 cycles. Four would ask for 5.83 M swaps/s, more than the DMA gives.
 
 The block is about 49% larger than the unit estimates above. Most of the difference is in the edge units (about 13,000 cells against 7,500), where every valid/ready lane has a two-entry skid buffer and the frame paths hold eight rings' counts and synchronizers on both sides, and in the crossbar (about 6,700 cells against 3,000), whose seven target request registers and seven initiator buffers carry 64-bit data. Nothing was padded or removed to approach the figure. The outline follows the synthesized area at 52% starting utilization, so the larger netlist gives a larger die than the plan's first estimate.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``f6b1211``. From there on, a change to ``rtl/`` needs a reason from a report, a review or a failing test, named in its commit. The 52% starting utilization of that netlist fixes the outline, which joins the specification's limits:
+
+.. list-table:: Frozen outline
+   :header-rows: 1
+
+   * - Figure
+     - Core
+     - Die
+   * - width
+     - 2,889.12 um
+     - 2,904.48 um
+   * - height
+     - 1,443.96 um
+     - 1,459.08 um
+   * - area
+     - 4.172 mm2
+     - 4.238 mm2
+
+These are the figures of the whole sign-off run ``signoff-1``. The core is 0.500 as high as it is wide.
