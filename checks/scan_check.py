@@ -25,7 +25,8 @@ def verdict(ok, name, detail):
     print(f"{'PASS' if ok else 'FAIL'} {name}: {detail}", flush=True)
 
 
-# Find the scan inputs and scan_out ports that a net reaches through buffers and inverters
+# Find the scan inputs and scan_out ports that a net reaches through buffers and inverters, and
+# through the AND that holds each scan_out low outside shift (the chain enters it on pin A)
 def scan_sinks(netlist, net, inverted):
     flops = []
     outputs = []
@@ -42,6 +43,9 @@ def scan_sinks(netlist, net, inverted):
             elif is_buffer(cell) or is_inverter(cell):
                 for output in netlist.outputs(name).values():
                     pending.append((output, inverted ^ is_inverter(cell)))
+            elif re.match(r"sg13g2_and2_\d+$", cell) and pin == "A":
+                for output in netlist.outputs(name).values():
+                    pending.append((output, inverted))
     return flops, outputs
 
 
