@@ -65,13 +65,13 @@ An interpreter command is one descriptor. Word 0 holds the port in bits 1:0, the
      - writes A to ``TAG_CMD``, then returns ``TAG_RESULT`` once its done bit is set
    * - 2
      - swap
-     - writes A to ``SWAP_REQ`` and returns ``SWAP_SYNC``. Argument bit 0 first stores B at address C, bit 1 returns 0 at once without waiting
+     - writes A to ``SWAP_REQ`` and returns ``SWAP_SYNC``. Argument bit 0 first stores B at address C, bit 1 returns 0 at once without waiting. Bit 2 stores B at address C and B+1 at C+48 just before the write, then issues 64 word stores in consecutive cycles to words 0 to 63 of transmit buffer 1, word w taking B+2+(w mod 4), and returns ``SWAP_STATUS`` as read after the last store in bits 5:4 and ``SWAP_SYNC`` in bits 1:0
    * - 3
      - store
-     - stores B at address A, as a byte, halfword or word (argument 0, 1 or 2). Argument 3 issues eight word stores back to back, 16 bytes apart, which take B to B+7
+     - stores B at address A, as a byte, halfword or word (argument 0, 1 or 2). Argument 3 issues eight word stores back to back, 16 bytes apart, which take B to B+7, and repeats them C more times
    * - 4
      - load
-     - loads from address A with ``lb``, ``lh``, ``lw``, ``lbu`` or ``lhu`` (argument 0, 1, 2, 4 or 5)
+     - loads from address A with ``lb``, ``lh``, ``lw``, ``lbu`` or ``lhu`` (argument 0, 1, 2, 4 or 5). Argument 3 issues eight word loads back to back, 16 bytes apart, repeats them C more times and returns the XOR of the eight words
    * - 5
      - fill
      - scratch words A to A+C-1 take B, B+1 and so on
@@ -155,13 +155,39 @@ Runs
      - reset values, read-back values, ERROR answers with no effect, ``EVENT_STATUS.rx`` at the mapped tile alone, the ``upper`` result on each tile, ``HOST_STATUS`` set and cleared, ``TILE_STATUS`` cause and ``TILE_PC``, registers zero after reset, ``SWAP_COUNT`` and ``SWAP_WAIT_CYCLES``, ``FRAME_STATUS`` bits
      - R5
    * - ``test=swap_order``
-     - from a fresh reset, the first load, a save and a second load of tile 0's area 0 between loads of tiles 1 and 2 that the residency rules refuse, then 24 stores each followed at once by a swap loading the same slot and 8 by a swap saving into it, while tiles 1 and 2 load and store both banks, then refused swaps and swaps with only out, only in, or the same slot both ways
-     - every ``SWAP_STATUS``, the loaded context holds the store, the saved slot holds the area, refusals change nothing and leave ``SWAP_COUNT`` alone, a released slot can be loaded elsewhere
+     - from a fresh reset, the first load, a save and a second load of tile 0's area 0 between loads of tiles 1 and 2 that the residency rules refuse, then 24 stores each followed at once by a swap loading the same slot and 8 by a swap saving into it, while tiles 1 and 2 load and store both banks, then refused swaps and swaps with only out, only in, or the same slot both ways. Then the cases from the protocol models given below
+     - every ``SWAP_STATUS``, the loaded context holds the store, the saved slot holds the area, refusals change nothing and leave ``SWAP_COUNT`` alone, a released slot can be loaded elsewhere, and the checks of each case below
      - R6
    * - ``test=random +seed=1``, ``test=random +seed=2``
      - random commands on every tile, random frames, AHB reads and doorbells from the seed, with random ready and valid gaps on every port
      - every result, frame and register value against the model
      -
+
+Tests from the protocol models
+------------------------------
+
+Each counterexample of the protocol models is replayed at the end of the ``swap_order`` run, with the outcome that the context swap rules of the interface specification give. Every swap result, area word and slot is checked against the reference model, and each case also checks the points below. The cases run in this order, each after the previous one has drained.
+
+.. list-table:: Cases from the protocol models
+   :header-rows: 1
+
+   * - Case
+     - Stimulus
+     - Checks
+   * - save into another slot
+     - Tile 0 loads slot 5 into area 0 with a load-only swap, writes new data into the area and saves it into slot 6 with a save-only swap. Tile 1 then asks to load slot 5. Tile 0 loads slot 7 into area 0 with a load-only swap, and tile 1 asks for slot 5 again.
+     - The save succeeds and ``SWAP_COUNT`` rises by 1. Slot 6 equals the area, and the area is unchanged. Tile 1's first load is refused. The second load succeeds with slot 5's contents from before the load, because the slot was released without a save.
+   * - stores after a swap request
+     - Tile 0 stores two words to bank 1 of slot 9, writes ``SWAP_REQ`` to save area 1 and load slot 9, and then stores to transmit buffer 1 in 64 consecutive cycles. Meanwhile tiles 1 and 2 issue 128 loads each from bank 1, back to back. The case is repeated on slot 10 with tiles 1 and 2 storing to bank 1 in every cycle instead, so that the two stores are still queued when ``SWAP_REQ`` is written.
+     - The swap completes without error and has finished when the firmware reads ``SWAP_STATUS`` after the 64th store, so the request was taken while the later stores waited. The loaded area shows both stores, and all 64 later stores are in the buffer. Tiles 1 and 2 finish after tile 0's swap.
+   * - load under bank contention
+     - Tiles 1 and 2 each issue 192 stores to bank 1 in every cycle while tile 0 saves area 0 and loads a slot with known data into it. The case is repeated with the stores on bank 0.
+     - Each of the 16 words of area 0, word 15 included, equals the slot. Tiles 1 and 2 finish after tile 0's swap, and their stores are all in the store.
+   * - read data waiting
+     - Tile 0 asks for a load-only swap of area 1 with no other traffic. Then tiles 0 and 1 each ask for a swap with a load part at the same time, so that the DMA takes them back to back.
+     - Each loaded area equals its slot, word by word.
+
+In the second case the firmware's ``SWAP_STATUS`` read gives the bound. A request that was held until the later stores had gone would still be busy when they end, because a save and load moves 32 words through the scratch's port B after the DMA takes the request. Only the repeat with stores on bank 1 keeps the two earlier stores queued at the request, because a load from each of tiles 1 and 2 at a time leaves bank 1 free often enough to grant them at once.
 
 Swap-rate measurement
 ---------------------
@@ -229,4 +255,4 @@ Known misses and weaknesses
 * The workload echoes only frame headers. Payload is checked in the other runs, where the interpreter copies whole frames.
 * The random runs keep each tile on its own slots and its own tag port, so that results do not depend on the order between tiles. Races between tiles on one slot or key are covered only by the ``tag``, ``contention`` and ``swap_order`` runs.
 * The scan ports are checked only for ``scan_out`` low in functional mode.
-* The ``swap_order`` run does not yet replay the counterexamples of the protocol model, whose list is still to be written. It avoids the one case that the residency rules leave open, a save into a free slot from an area that holds another resident slot.
+* The depth of the DMA's response queues is not visible at the ports. The read-data case checks only that no loaded word is lost or taken out of order.
