@@ -90,7 +90,8 @@ def activity_of(test, options):
             + (f", {len(missing)} nets not dumped (such as {missing[0]})" if missing else ""))
     if missing:
         return None
-    os.remove(vcd)
+    if os.path.exists(vcd):
+        os.remove(vcd)
     return saif
 
 
