@@ -60,4 +60,13 @@ Each row is one run of the flow on the full design (three tiles, 13 macros). Set
      - none
      - 0 (main rules), LVS clean
      - 1,143,495
+   * - `grid-cuts <grid-cuts.rst>`_
+     - ``0565d33``
+     - routed, partial sign-off
+     - met
+     - 0.00
+     - met
+     - none
+     - 0 router
+     - not recorded
 
