@@ -49,6 +49,9 @@ ROUTE_INPUTS := flow/antenna.tcl flow/route.tcl flow/fill.tcl flow/final_report.
 $(STAMPS)/synth.sha: FORCE
 	@$(STAMP) $@ $(DESIGN_JSON) $(RTL) $(FUNC_SDC) tools/synth.tcl
 
+$(STAMPS)/eco.sha: FORCE
+	@$(STAMP) $@ flow/eco.tcl $(FLOW_CONFIG)
+
 $(STAMPS)/constraints.sha: FORCE
 	@$(STAMP) $@ $(FUNC_SDC) $(SHIFT_SDC) constraints/flow.sdc
 
@@ -79,6 +82,8 @@ route: flow-route
 
 final: flow-final build/final/$(TOP).def
 
+eco: final build/eco/$(TOP).def
+
 # Floorplan and scan targets of the placed design
 floorplan-check: build/placed/$(TOP).def
 	PLACED_DEF=build/placed/$(TOP).def SYNTH_NETLIST=$(SYNTH_DIR)/$(TOP).v FLOW_CONFIG=$(FLOW_CONFIG) \
@@ -95,9 +100,9 @@ picture: $(LAYOUT_FOR_PICTURE)
 	LAYOUT_DEF=$(LAYOUT_FOR_PICTURE) LAYOUT_PICTURE=$(CURDIR)/doc/layout.png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init -no_splash flow/layout_picture.tcl
 
-# Supply sources of the IR analysis, from the final layout's straps
-power-sources: build/final/$(TOP).def
-	LAYOUT_DEF=build/final/$(TOP).def SOURCES_FILE=$(CURDIR)/signoff/power_sources.toml \
+# Supply sources of the IR analysis, from the signed-off layout's straps
+power-sources: build/eco/$(TOP).def
+	LAYOUT_DEF=build/eco/$(TOP).def SOURCES_FILE=$(CURDIR)/signoff/power_sources.toml \
 	  openroad -exit -no_init -no_splash flow/power_sources.tcl
 
 # Checks of every landing
@@ -115,8 +120,8 @@ ci:
 
 # Whole sign-off from a clean build
 signoff:
-	rm -rf build/synth build/flow build/placed build/final
-	$(MAKE) --no-print-directory final
+	rm -rf build/synth build/flow build/placed build/final build/eco
+	$(MAKE) --no-print-directory eco
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS); status=$$?; \
 	  $(MAKE) --no-print-directory check-all || status=1; exit $$status
 
@@ -125,6 +130,6 @@ model:
 	sh model/run_models.sh
 
 clean:
-	rm -rf build/synth build/synth-* build/flow build/placed build/final build/equivalence build/bench build/model
+	rm -rf build/synth build/synth-* build/flow build/placed build/final build/eco build/equivalence build/bench build/model
 
-.PHONY: all synth floorplan place cts route final floorplan-check early ci signoff model clean flow-inputs picture power-sources FORCE
+.PHONY: all synth floorplan place cts route final eco floorplan-check early ci signoff model clean flow-inputs picture power-sources FORCE

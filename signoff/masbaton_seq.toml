@@ -3,9 +3,9 @@
 include = ["signoff/masbaton_seq.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
-# The layout judged: final, or placed for the checks of every landing
+# The layout judged: eco (the routed layout after its slew ECO), or placed for the checks of every landing
 [vars]
-layout = "final"
+layout = "eco"
 
 [files]
 synth = "build/synth/masbaton_seq.v"
