@@ -117,3 +117,28 @@ bench:
 	done < build/bench/runs.txt; exit $$failed
 
 .PHONY: cell-counts flow-floorplan flow-place flow-cts flow-route flow-final equivalence bench
+
+# Post-route ECO for the last slew misses, as a flow variant of its own
+ECO_RESULTS := $(FLOW_WORK)/results/$(PLATFORM)/$(TOP)/eco
+
+$(FLOW_RESULTS)/6_final.sdc: $(FLOW_RESULTS)/6_final.odb
+	test -f $@
+
+# The flow's run target pipes its log through tee, so a failing script shows only as a missing database
+$(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc $(STAMPS)/eco.sha
+	@mkdir -p $(ECO_RESULTS)
+	rm -f $@
+	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_routed.odb
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_routed.sdc
+	$(FLOW_MAKE) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	test -f $@
+
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
+	$(FLOW_MAKE) FLOW_VARIANT=eco do-6_report do-gds
+
+build/eco/$(TOP).def: $(ECO_RESULTS)/6_final.odb tools/export_layout.tcl
+	@mkdir -p build/eco
+	LAYOUT_DB=$(ECO_RESULTS)/6_final.odb LAYOUT_DEF=build/eco/$(TOP).def LAYOUT_NETLIST=build/eco/$(TOP).v \
+	$(LAYPNR) -exit -no_splash -threads $(THREADS) -log build/eco/export.log tools/export_layout.tcl
+	cp $(ECO_RESULTS)/6_final.gds build/eco/$(TOP).gds
+
