@@ -100,7 +100,7 @@ Scan
 Power
 -----
 
-The block's supply pins are its TopMetal1 straps, 2.2 um wide, one strap of each net every 60 um and VSS 30 um from VDD, running over the whole core height. The chip joins them from TopMetal2 straps, which run east to west across the block. The block is signed off with this assumed chip grid: one TopMetal2 strap of each net every 100 um, VDD and VSS 50 um apart, with a TopVia2 array at every crossing with a block strap of the same net. Those crossings are the power sources of the block's static IR analysis. A chip grid that is sparser must be given back to the block for a new sign-off, because the drop along the TopMetal1 straps grows with the square of the distance between sources.
+The block's supply pins are its TopMetal1 straps, 4.0 um wide, one strap of each net every 50 um and VSS 25 um from VDD, running over the whole core height. The chip joins them from TopMetal2 straps, which run east to west across the block. The block is signed off with this assumed chip grid: one TopMetal2 strap of each net every 100 um, VDD at 25 um and VSS at 75 um above the die's south edge and every 100 um from there, with a TopVia2 array at every crossing with a block strap of the same net. Those crossings are the power sources of the block's static IR analysis. A chip grid that is sparser must be given back to the block for a new sign-off, because the drop along the TopMetal1 straps grows with the square of the distance between sources.
 
 The full-load current is estimated at about 60 mA on each rail at the typical corner, of which about half is drawn by the SRAMs. This is an estimate from the kit's typical access energies and the cells' clock-pin energy, and the block's power report replaces it.
 

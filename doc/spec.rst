@@ -507,9 +507,16 @@ The static drop budget is 3% of 1.2 V, 36 mV on each rail. The drop and the tech
 * TopMetal1 straps. The width is 2.2 um, which fits two TopVia1 cuts (0.42 um, 0.42 um apart) inside the 0.42 um enclosure (2.10 um). A strap segment between sources 100 um apart collects about 0.25 mA from the cells beside it, and under 1 mA where it also crosses an instruction memory, against 33 mA allowed. It drops less than 0.1 mV.
 * Metal5 macro straps. The width is 1.6 um, which fits two TopVia1 cuts inside the 0.1 um enclosure below (1.46 um). The largest SRAM current, an instruction memory read every cycle, is about 5.8 mA. A strap over an instruction memory crosses its 68 ``VDD!`` stripes (2.81 um wide) with a Via4 array of more than ten cuts at each, which carries several times that current even at 14 uA per cut.
 
-The worst drop in the block is thus about 1 mV on each rail. The DC current densities hold with a margin of more than ten on every metal layer, and of at least 2.4 on the vias at their cautious reading. Neither limit sets the pitch. It is set by the gaps beside the macros instead, because a row between two macros, or between a macro and the core edge, is fed only if a strap of each net crosses it. That needs the gap to be at least one pitch plus one strap width. The narrowest such gap is 69.52 um, so the pitch of each net must be at most 67 um. TopMetal1 straps of each net are placed every 60 um, VSS 30 um from VDD, and their via stacks block about 4% of the vertical tracks (two stacks of 1.25 um in every 60 um).
+The worst drop in the block is thus about 1 mV on each rail, and neither the drop nor the metal current densities set the pitch. It is set by the gaps beside the macros instead, because a row between two macros, or between a macro and the core edge, is fed only if a strap of each net crosses it.
 
-The peripheral ``VDD!`` pins of an SRAM cover only the 38.8 um next to its pin edge (47.0 um on the two-port macro), and ``VDDARRAY!`` the rest. Metal5 straps of each net are therefore placed every 30 um over every SRAM, VSS 15 um from VDD, which puts at least one VDD strap on each region in either orientation (30 + 1.6 < 38.8). They take about 11% of the Metal5 tracks over the macros. Metal5 straps are not placed over the rows, where they would run beside the Metal1 rails without feeding them and take horizontal tracks that the routes over the macros need.
+As built (``flow/pdn.tcl``), the grid differs from this first sizing in four points, each for a reason that a run showed:
+
+* TopMetal1 straps are 4.0 um wide, one of each net every 50 um, VSS 25 um from VDD, so that every row between the hub macros meets a strap of each net.
+* Metal5 straps 1.4 um wide run along the middle of a row, one of each net every 26 rows, and join the TopMetal1 straps. A wider strap, or one over a rail, kept the grid tool from dropping the rails' via stacks beside it.
+* The via stacks from the rails to TopMetal1 have four cuts in a row along the rail. The sign-off's currents put up to 41.6 uA on one stack, which two cuts did not carry at 14.4 uA each (run ``grid-cuts``). The worst cut now carries 12.9 uA, 89% of the LEF's density.
+* Metal5 straps over the SRAMs are 2.0 um wide, one of each net every 25 um.
+
+The first whole sign-off measured a static drop of 1.84 mV (0.15%) with the sources at the assumed TopMetal2 crossings (run ``signoff-1``).
 
 Timing budgets
 --------------
