@@ -9,8 +9,12 @@ const
   NOT_RESIDENT: TILE_COUNT;
   NO_SLOT: SLOT_COUNT;
 
-  -- Set to true to check the out_slot rule without the empty-area condition.
-  OUT_RULE_AS_WRITTEN: false;
+  -- Set to true for a save that leaves the area empty whichever slot it names.
+  SAVE_EMPTIES_AREA: false;
+
+  -- Set to false for a tile that keeps issuing stores and loads while its
+  -- swap request waits.
+  HOLD_LATER_REQUESTS: true;
 
 type
   tile_t: 0..TILE_COUNT-1;
@@ -244,6 +248,13 @@ begin
   return true;
 end;
 
+-- The tile holds later stores and loads until the DMA takes its request.
+function request_waiting(t: tile_t): boolean;
+begin
+  return HOLD_LATER_REQUESTS
+    & (tiles[t].swap_state = HELD | tiles[t].swap_state = PENDING);
+end;
+
 function request_allowed(t: tile_t; out_valid: boolean; out_slot: slot_t; in_valid: boolean; in_slot: slot_t): boolean;
 begin
   for u: tile_t do
@@ -263,13 +274,7 @@ begin
   if !r.out_valid then
     return true;
   end;
-  if area_slot[t] = r.out_slot then
-    return true;
-  end;
-  if OUT_RULE_AS_WRITTEN then
-    return slot_owner[r.out_slot] = NOT_RESIDENT;
-  end;
-  return slot_owner[r.out_slot] = NOT_RESIDENT & area_slot[t] = NO_SLOT;
+  return slot_owner[r.out_slot] = NOT_RESIDENT | area_slot[t] = r.out_slot;
 end;
 
 function in_legal(r: request_t): boolean;
@@ -375,7 +380,7 @@ ruleset t: tile_t do
   ruleset s: slot_t do
     rule "firmware posts a store"
       !quiet & !tiles[t].load_busy & tile_buffer[t].fill < BUFFER_DEPTH
-      & direct_access_allowed(t, s)
+      & !request_waiting(t) & direct_access_allowed(t, s)
     ==>
     begin
       expected_store[s] := !expected_store[s];
@@ -384,7 +389,7 @@ ruleset t: tile_t do
 
     rule "firmware issues a load"
       !quiet & !tiles[t].load_busy & tile_buffer[t].fill < BUFFER_DEPTH
-      & direct_access_allowed(t, s)
+      & !request_waiting(t) & direct_access_allowed(t, s)
     ==>
     begin
       push_tile_access(t, false, s, false);
@@ -478,7 +483,9 @@ ruleset t: tile_t do
         -- apply the save
         if r.out_valid then
           slot_owner[r.out_slot] := NOT_RESIDENT;
-          area_slot[t] := NO_SLOT;
+          if SAVE_EMPTIES_AREA | area_slot[t] = r.out_slot then
+            area_slot[t] := NO_SLOT;
+          end;
           n.writes_left := WORD_COUNT;
           expected_store[r.out_slot] := area[t];
         end;

@@ -5,7 +5,7 @@ set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 model_dir=$root/model
-out=$root/build/model
+out=${MODEL_BUILD:-$root/build/model}
 threads=4
 limit=600
 failures=0
@@ -39,7 +39,7 @@ build() {
 # Run one verifier and print its verdict
 check() {
     name=$1
-    echo "model: checking $name (log in build/model/$name.log)"
+    echo "model: checking $name (log in $out/$name.log)"
     timeout "$limit" "$out/$name" > "$out/$name.log" 2>&1
     status=$?
     awk '/error trace for the error/ { found = 1; next }
@@ -90,17 +90,17 @@ expect_pass swap_pipeline_timing swap_pipeline.m stuttering "$timing"
 
 # Counterexamples on request
 if [ "${1:-}" = counterexamples ]; then
-    expect_error residency_out_rule "slot owner holds the slot" residency.m stuck \
-        's/^  OUT_RULE_AS_WRITTEN: false;/  OUT_RULE_AS_WRITTEN: true;/'
+    expect_error residency_save_empties_area "slot owner holds the slot" residency.m stuck \
+        's/^  SAVE_EMPTIES_AREA: false;/  SAVE_EMPTIES_AREA: true;/'
     expect_error swap_pipeline_empty_buffer "swap request waits behind a later store" \
         swap_pipeline.m stuttering "$timing" \
-        's/^  REQUEST_WAITS_FOR_EMPTY_BUFFER: false;/  REQUEST_WAITS_FOR_EMPTY_BUFFER: true;/'
+        's/^  HOLD_LATER_REQUESTS: true;/  HOLD_LATER_REQUESTS: false;/'
     expect_error swap_pipeline_fixed_load "load writes the scratch before its data has arrived" \
         swap_pipeline.m stuttering "$timing" \
         's/^  LOAD_WAITS_FOR_DATA: true;/  LOAD_WAITS_FOR_DATA: false;/'
-    expect_error swap_pipeline_response_depth "DMA response queue overflows" \
+    expect_error swap_pipeline_read_limit "DMA response queue overflows" \
         swap_pipeline.m stuttering "$timing" \
-        's/^  RESPONSE_DEPTH: 3;/  RESPONSE_DEPTH: 2;/'
+        's/^  READS_LIMITED: true;/  READS_LIMITED: false;/'
 fi
 
 if [ "$failures" -ne 0 ]; then

@@ -4,13 +4,19 @@ const
   SLOT_COUNT: 2;
   WORD_COUNT: 8;
   BUFFER_DEPTH: 2;
-  RESPONSE_DEPTH: 3;
+  RESPONSE_DEPTH: 2;
+  READ_LIMIT: 2;
   DMA_PORT: 3;
   NOT_RESIDENT: 2;
   NO_SLOT: SLOT_COUNT;
 
-  -- Set to true for the SWAP_REQ rule that waits for an empty input buffer.
-  REQUEST_WAITS_FOR_EMPTY_BUFFER: false;
+  -- Set to false for a tile that keeps issuing stores while its swap
+  -- request waits for an empty input buffer.
+  HOLD_LATER_REQUESTS: true;
+
+  -- Set to false for store reads issued as soon as their save write is
+  -- pushed, with no limit on the reads outstanding.
+  READS_LIMITED: true;
 
   -- Set to false for a load stage that writes the scratch on its fixed cycles.
   LOAD_WAITS_FOR_DATA: true;
@@ -117,11 +123,11 @@ type
     step: 0..2*WORD_COUNT-1;
   end;
 
-  -- last word's store write and read, and the wait for the load stage
+  -- last word's store write, and the wait for the load stage
   tail_stage_t: record
     valid: boolean;
     tile: swap_tile_t;
-    phase: 0..2;
+    pushed: boolean;
     handed: boolean;
   end;
 
@@ -150,6 +156,8 @@ type
     tail: tail_stage_t;
     load: load_stage_t;
     writes_left: array [swap_tile_t] of 0..WORD_COUNT;
+    read_count: array [swap_tile_t] of array [bank_t] of 0..WORD_COUNT/2;
+    outstanding: array [bank_t] of 0..WORD_COUNT;
     load_expected_area: array [swap_tile_t] of boolean;
 
     slot_owner: array [slot_t] of owner_t;
@@ -228,7 +236,7 @@ end;
 
 -- Tile actions: 0 idle, 1 area write, 2..9 SWAP_REQ. Tile 0 also has
 -- 10..11 tracked store, 12..13 tracked load and 14..15 other store to bank
--- 0 or 1, and tile 1 has 10..11 other store.
+-- 0 or 1, and tile 1 has 11 other store to bank 1.
 function action_allowed(t: swap_tile_t; a: action_t): boolean;
 var r: request_t;
 begin
@@ -259,8 +267,12 @@ begin
       return true;
     elsif tile.buffer.fill = BUFFER_DEPTH then
       return false;
+    elsif HOLD_LATER_REQUESTS & (tile.swap_state = HELD | tile.swap_state = PENDING) then
+      return false;
     elsif t = 1 then
-      return TIMING_RUN & a <= 11;
+      -- Tile 1 stores to bank 1 only, to keep the timing run within five
+      -- minutes. Bank 1 still sees all four initiators.
+      return TIMING_RUN & a = 11;
     elsif a <= 13 then
       return !TIMING_RUN & tile.swap_state = IDLE & direct_access_allowed((a - 10) % 2);
     end;
@@ -292,10 +304,7 @@ begin
   if !r.out_valid then
     return true;
   end;
-  if now.area_slot[t] = r.out_slot then
-    return true;
-  end;
-  return now.slot_owner[r.out_slot] = NOT_RESIDENT & now.area_slot[t] = NO_SLOT;
+  return now.slot_owner[r.out_slot] = NOT_RESIDENT | now.area_slot[t] = r.out_slot;
 end;
 
 function in_legal(r: request_t): boolean;
@@ -443,6 +452,47 @@ begin
   end;
 end;
 
+-- Word k's save write is in its bank buffer once the save stage has passed
+-- step 2k+2, or the tail has pushed it for the last word.
+function write_pushed(t: swap_tile_t; k: word_t): boolean;
+begin
+  if now.save.valid & now.save.tile = t then
+    return now.save.step > 2 * k + 2;
+  elsif now.tail.valid & now.tail.tile = t then
+    return k < WORD_COUNT - 1 | now.tail.pushed;
+  end;
+  return true;
+end;
+
+-- The store read of a word follows its save write. A younger swap reads
+-- only once the older one has pushed every write and read.
+function read_ready(t: swap_tile_t; b: bank_t; i: 0..1): boolean;
+var r: request_t;
+var older: swap_tile_t;
+begin
+  r := now.tiles[t].request;
+  if !r.in_valid | now.read_count[t][b] = WORD_COUNT / 2 then
+    return false;
+  end;
+  if r.out_valid & !write_pushed(t, 2 * now.read_count[t][b] + b) then
+    return false;
+  end;
+  if i = 1 then
+    older := now.taken[0];
+    if !write_pushed(older, WORD_COUNT - 1) then
+      return false;
+    end;
+    if now.tiles[older].request.in_valid then
+      for c: bank_t do
+        if now.read_count[older][c] < WORD_COUNT / 2 then
+          return false;
+        end;
+      end;
+    end;
+  end;
+  return true;
+end;
+
 -- Tile 2 is traffic only: other_bank is 0 for no request or 1 + its bank.
 procedure clock(f: firmware_t; other_bank: 0..2);
 var next: state_t;
@@ -455,6 +505,8 @@ var k: word_t;
 var taken: boolean;
 var pushed: boolean;
 var tail_pushing: boolean;
+var reading: boolean;
+var granted_fill: array [bank_t] of fill_t;
 begin
   next := now;
 
@@ -551,6 +603,7 @@ begin
               next.tiles[t].area := head.value;
             end;
             pop_response(next.dma_response[bank_of(k)]);
+            next.outstanding[bank_of(k)] := now.outstanding[bank_of(k)] - 1;
           end;
         end;
         next.load.step := now.load.step + 1;
@@ -573,6 +626,9 @@ begin
       next.tiles[t].swap_state := IDLE;
       undefine next.tiles[t].request;
       undefine next.load_expected_area[t];
+      for b: bank_t do
+        next.read_count[t][b] := 0;
+      end;
       next.load.valid := false;
       undefine next.load.tile;
       undefine next.load.step;
@@ -606,15 +662,18 @@ begin
     end;
   end;
 
-  -- Tail: store write and read of the last word, then the hand-over
-  tail_pushing := now.tail.valid & now.tail.phase < 2;
+  -- Note each bank buffer's fill after the grants
+  for b: bank_t do
+    granted_fill[b] := next.dma_buffer[b].fill;
+  end;
+
+  -- Tail: store write of the last word, then the hand-over
+  tail_pushing := now.tail.valid & !now.tail.pushed;
   if now.tail.valid then
     t := now.tail.tile;
     if tail_pushing then
-      push_dma(next, t, WORD_COUNT - 1, now.tail.phase = 0, pushed);
-      if pushed then
-        next.tail.phase := now.tail.phase + 1;
-      end;
+      push_dma(next, t, WORD_COUNT - 1, true, pushed);
+      next.tail.pushed := pushed;
     end;
     if !now.tail.handed & !now.load.valid then
       next.tail.handed := true;
@@ -622,24 +681,24 @@ begin
       next.load.tile := t;
       next.load.step := 0;
     end;
-    if next.tail.phase = 2 & next.tail.handed then
+    if next.tail.pushed & next.tail.handed then
       next.tail.valid := false;
       undefine next.tail.tile;
-      undefine next.tail.phase;
+      undefine next.tail.pushed;
       undefine next.tail.handed;
     end;
   end;
 
   -- Save stage: scratch reads in steps 0 to 15, store write of word k in
-  -- step 2k+2 and store read in step 2k+3, the last word in the tail
+  -- step 2k+2, the last word in the tail
   if now.save.valid then
     t := now.save.tile;
     pushed := true;
-    if now.save.step >= 2 then
+    if now.save.step >= 2 & now.save.step % 2 = 0 then
       if tail_pushing then
         pushed := false;
       else
-        push_dma(next, t, (now.save.step - 2) / 2, now.save.step % 2 = 0, pushed);
+        push_dma(next, t, (now.save.step - 2) / 2, true, pushed);
       end;
     end;
     if pushed then
@@ -648,11 +707,39 @@ begin
       elsif !now.tail.valid then
         next.tail.valid := true;
         next.tail.tile := t;
-        next.tail.phase := 0;
+        next.tail.pushed := false;
         next.tail.handed := false;
         next.save.valid := false;
         undefine next.save.tile;
         undefine next.save.step;
+      end;
+    end;
+  end;
+
+  -- Issue store reads, oldest swap first, one push for each bank in a cycle
+  for b: bank_t do
+    reading := false;
+    for i: 0..1 do
+      if !reading & i < now.taken_fill then
+        t := now.taken[i];
+        if read_ready(t, b, i) then
+          reading := true;
+          if now.dma_buffer[b].fill < BUFFER_DEPTH & next.dma_buffer[b].fill = granted_fill[b]
+             & (!READS_LIMITED | now.outstanding[b] < READ_LIMIT) then
+            k := 2 * now.read_count[t][b] + b;
+            alias q: next.dma_buffer[b] do
+              q.entry[q.fill].is_write := false;
+              q.entry[q.fill].tile := t;
+              q.entry[q.fill].tracked := k = tracked_word;
+              if k = tracked_word then
+                q.entry[q.fill].slot := now.tiles[t].request.in_slot;
+              end;
+              q.fill := q.fill + 1;
+            end;
+            next.read_count[t][b] := now.read_count[t][b] + 1;
+            next.outstanding[b] := next.outstanding[b] + 1;
+          end;
+        end;
       end;
     end;
   end;
@@ -684,7 +771,9 @@ begin
             end;
           elsif r.out_valid then
             next.slot_owner[r.out_slot] := NOT_RESIDENT;
-            next.area_slot[t] := NO_SLOT;
+            if now.area_slot[t] = r.out_slot then
+              next.area_slot[t] := NO_SLOT;
+            end;
             next.writes_left[t] := WORD_COUNT;
             next.expected_store[r.out_slot] := now.tiles[t].area;
           end;
@@ -705,14 +794,10 @@ begin
   for u: swap_tile_t do
     alias tile: now.tiles[u] do
       if tile.swap_state = HELD then
-        if REQUEST_WAITS_FOR_EMPTY_BUFFER then
-          if tile.buffer.fill = 0 then
-            next.tiles[u].swap_state := PENDING;
-          elsif tile.drain = 0 then
-            error "swap request waits behind a later store";
-          end;
-        elsif tile.drain = 0 then
+        if tile.buffer.fill = 0 then
           next.tiles[u].swap_state := PENDING;
+        elsif tile.drain = 0 then
+          error "swap request waits behind a later store";
         end;
       end;
     end;
@@ -758,6 +843,9 @@ ruleset word: word_t do
       now.tiles[t].area := false;
       now.tiles[t].buffer.fill := 0;
       now.writes_left[t] := 0;
+      for b: bank_t do
+        now.read_count[t][b] := 0;
+      end;
       now.area_slot[t] := NO_SLOT;
     end;
     now.load_busy := false;
@@ -773,6 +861,7 @@ ruleset word: word_t do
       now.bank_response[b].valid := false;
       now.dma_buffer[b].fill := 0;
       now.dma_response[b].fill := 0;
+      now.outstanding[b] := 0;
     end;
     now.take_pointer := 0;
     now.taken_fill := 0;
