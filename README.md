@@ -2,30 +2,40 @@
 
 Masbaton-SEQ is the protocol sequencer array of an eight-PHY 3 Gb/s SAS/SATA I/O controller, built flat on IHP SG13G2 at 140 MHz. Three RV32E sequencers run the protocol firmware, a DMA swaps 64-byte command contexts between their scratch memories and a shared context store, a hashed tag table maps tags to contexts, and a crossbar with per-target round-robin arbiters joins them. Frames from the eight PHY link layers pass through four two-port frame buffers, which are also the crossing between the link clock and the core clock. Commands arrive on a 64-bit host port and the block is controlled over AHB-Lite. It holds about 46,000 logic cells and 13 SRAM macros.
 
-![Placed layout](doc/layout.png)
+![Routed layout](doc/layout.png)
 
-The picture shows the first placement of the full RTL (run `first-place`, commit `a1f72b0`): instruction memories along the north edge, scratch memories below the tile logic, the hub row with the two store banks and the tag table, and the receive and transmit frame buffers above the PHY pins on the south edge. `make picture` draws it again from the latest placed layout.
+The picture shows the routed layout of run `signoff-2` (commit `5834538`): instruction memories along the north edge, scratch memories below the tile logic, the hub row with the two store banks and the tag table, and the receive and transmit frame buffers above the PHY pins on the south edge. `make picture LAYOUT_FOR_PICTURE=build/eco/masbaton_seq.def` draws it again.
 
 ## Status
 
-The design is not signed off. The RTL is frozen at commit `f6b1211`; since then an RTL change needs a reason from a report, a review or a failing test. A whole sign-off (run `signoff-1`, commit `ad744e7`) passes timing in both modes at every corner, gate-level simulation, equivalence, crossings, power, IR drop, routing, antennas, DRC and LVS. What is still open stands in `signoff/pending` with its figure.
+The design is not signed off: the whole sign-off of the A stepping (run `signoff-2`, commit `5834538`) ends SIGNOFF OPEN, with every check passed but the mutant figure, which `signoff/pending` lists with its reason. The project's own checks all pass on the same layout. The RTL is frozen at commit `f6b1211`; since then an RTL change needs a reason from a report, a review or a failing test. The B stepping's ECO has not been started.
 
 | Target (the specification's) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup, slow corner, func and shift | met with 0.2 ns (core_clk) uncertainty | +0.143 ns | signoff-1, `ad744e7` |
-| Hold, every corner | met with 40 ps uncertainty | +0.052 ns (fast) | signoff-1, `ad744e7` |
-| Maximum transition | 1.0 ns (A) | 1.027 ns on one net | signoff-1, `ad744e7` |
-| Static IR drop | 3% per rail | 0.15% (1.84 mV) | signoff-1, `ad744e7` |
-| DC current density of the grid | within the technology LEF | 144% on two-cut rail stacks; stacks widened to four cuts | signoff-1, `ad744e7` |
-| Sustained swap rate | at least 4.375 M swaps/s | 4.3755, no tile waits | signoff-1, `ad744e7` |
+| Setup, slow corner | met with 0.2 ns uncertainty (core_clk) | +0.224 ns (func), +1.833 ns (shift) | signoff-2, `5834538` |
+| Hold, every corner | met with 40 ps uncertainty | +0.035 ns (fast) | signoff-2, `5834538` |
+| Maximum transition | 1.0 ns (A) | no pin over; ECO aims at 0.75 ns | signoff-2, `5834538` |
+| Static IR drop | 3% per rail | 0.11% (1.31 mV) | signoff-2, `5834538` |
+| DC current density of the grid | within the technology LEF | worst via 89% (read per um2 of cut) | signoff-2, `5834538` |
+| Sustained swap rate | at least 4.375 M swaps/s | 4.3755, no tile waits | signoff-2, `5834538` |
+| Idle standard-cell power | at most 15% of full load | 10.29% (typical, extracted, clock tree included) | signoff-2, `5834538` |
 | Starting utilization | 52% | 52.02% | first-place, `a1f72b0` |
-| Outline | about 2:1 | core 2,889.12 x 1,443.96 um, die 2,904.48 x 1,459.08 um | signoff-1, `ad744e7` |
-| Scan chains | 8: six core_clk, one link_clk, one hclk | 8 chains of 1,278 to 1,932 flops, each shifted end to end | signoff-1, `ad744e7` |
-| Idle standard-cell power | at most 15% of full load | 12.3% (estimate, placed layout) | project check on first-place |
-| Hold buffers | under 10% of cell area (B stepping) | 0.97% | first-route, `6aeea33` |
-| Coverage | 90% of lines and branches | 99.6% lines, 99.0% branches | signoff-1, `ad744e7` |
-| Mutants | 85% caught | 76.7% (23 of 30) | testbench at `7728739` |
-| DRC, LVS | clean | 0 markers (main rules), LVS clean | signoff-1, `ad744e7` |
+| Outline | about 2:1 | core 2,889.12 x 1,443.96 um, die 2,904.48 x 1,459.08 um | signoff-2, `5834538` |
+| Scan chains | 8: six core_clk, one link_clk, one hclk | 8 chains of 94 to 1,932 flops, each shifted end to end | signoff-2, `5834538` |
+| Hold buffers | under 10% of cell area | 0.74% | signoff-2, `5834538` |
+| Coverage | 90% of lines and branches | 99.6% lines, 99.1% branches | signoff-2, `5834538` |
+| Mutants | 85% caught | 76.7% (23 of 30), open | signoff-2, `5834538` |
+| DRC, LVS | clean | 0 markers (main rules), LVS clean | signoff-2, `5834538` |
+
+### Known gaps
+
+- Mutants: 23 of 30 are caught against a bar of 26. The seven left change only gate timing that the interface specification does not fix, the transmit read port's service order, SRAM pins in test mode or during writes, or nothing at all; the verification guide gives each.
+- The kit's extra DRC rules are left out above 10,000 cells, as at a release; the main rules run in full.
+- The technology LEF's via current density is read per um2 of cut, the stricter of its two possible readings (the other gives under 4%).
+- Fast-corner hold slack is +0.035 ns, under the flow's 0.1 ns margin, so the B stepping's 60 ps leaves about 15 ps at the SRAM inputs before its ECO.
+- Under saturating store traffic from every tile the DMA slows to about 38.6 cycles per swap; the workload does not reach that case.
+- Two tiles come nearer the planned 31,000 cells than three (36,653 against 46,173 logic cells), but cannot reach the swap rate, so three are built (see the specification's Sizing).
+- The specification's limits give a planned size of 62,000 cells, twice the requirements' 31,000.
 
 ## Building
 
@@ -36,9 +46,11 @@ You need the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD-flow-scripts in `$FLOW_HOME
 | `make ci` | the test command: lock, design and testbench checks, synthesis and placement, equivalence of the placed netlist with the RTL, the early sign-off of the placed layout, and the floorplan check |
 | `make synth` | synthesis into `build/synth` |
 | `make place` | the flow through detailed placement, and the placed DEF in `build/placed` |
+| `make eco` | the flow to GDS and the post-route ECO stage, with the signed-off layout in `build/eco` |
+| `make check-all` | the project's own checks: scan shift, four-state reset, idle power, grid current density, hold-buffer share |
 | `make cell-counts` | synthesis with two, three and four tiles, and their cell counts |
 | `make model` | the Murphi models of context residency and the swap pipeline (needs the Debian package `rumur`; not run in CI) |
-| `make signoff` | every stage from a clean build, then the whole sign-off |
+| `make signoff` | every stage from a clean build, then the whole sign-off and the project's checks |
 
 A stage is redone when the content of its inputs changes, not their dates.
 
