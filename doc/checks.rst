@@ -24,11 +24,14 @@ The sign-off command judges most of the targets in the Masbaton-SEQ specificatio
    * - ``check-hold-buffers``
      - the area of hold buffers as a share of standard-cell area
      - under 10% (B stepping), reported for any layout
+   * - ``check-reset-domains``
+     - data paths from a flop that a reset of another domain can clear, in the synthesized netlist
+     - none, but for paths into a synchronizer's first stage
 
 Running the checks
 ------------------
 
-You run every check from the repository's root through ``make``. ``make check-all`` runs all five and names those that failed. The checks read the final layout (``build/final``) once it exists and the placed layout (``build/placed``) until then. You can point them elsewhere with ``CHECK_LAYOUT``, or with ``CHECK_NETLIST`` and ``CHECK_DEF`` for a netlist and its DEF. Each check keeps its logs and work files under ``build/checks``. The command lines of the simulator and the timer are in ``tools/checks.mk``, and ``tools/README.rst`` names the tools.
+You run every check from the repository's root through ``make``. ``make check-all`` runs all six and names those that failed. The checks read the final layout (``build/final``) once it exists and the placed layout (``build/placed``) until then. You can point them elsewhere with ``CHECK_LAYOUT``, or with ``CHECK_NETLIST`` and ``CHECK_DEF`` for a netlist and its DEF. Each check keeps its logs and work files under ``build/checks``. The command lines of the simulator and the timer are in ``tools/checks.mk``, and ``tools/README.rst`` names the tools.
 
 .. code-block:: sh
 
@@ -123,6 +126,15 @@ Hold buffer share
 
 ``checks/hold_buffer_check.tcl`` reads a DEF, or a database in the router's own session. The router's hold repair names each cell that it adds ``hold`` followed by a number, and marks it as coming from timing repair. The check sums those cells' area and divides it by the standard-cell area, with fill, decap and tap cells left out. The B stepping requires the share to be under 10%. The check reports the share for any layout, and you can change the name pattern with ``HOLD_PATTERN`` for an ECO that names its cells otherwise.
 
+Reset domains
+-------------
+
+``checks/reset_domains.py`` reads the synthesized netlist (``build/synth``, so you run ``make synth`` first, or give ``RESET_DOMAINS_NETLIST``) with the typical-corner Liberty. ``scan_en`` and ``test_mode`` are held at 0 and carried through the logic. Each flop's clock is traced back through buffers, inverters and clock gates to core_clk, link_clk or hclk, whose own resets are core_rst_n, link_rst_n and hresetn. A flop's resets are the ports reached backwards through logic from the clear and preset pins that the Liberty names, together with the resets of every flop met on the way.
+
+A crossing is a path through logic from flop A to the data pin of flop B, to a clock gate's enable or to an output port, where A has a reset that is neither the own reset of B's clock nor one of B's resets. A clock gate or output port takes the clock of the flops behind it and has no resets. Paths into a synchronizer's first stage are not counted. That stage is found by instance name, with the patterns in ``RESET_SYNCHRONIZERS`` (by default ``*sync.stage1*``, the first stage of every two-flop synchronizer). With the variable empty, the check falls back on structure and takes any flop whose output feeds only the data pin of one other flop on the same clock. The check prints every crossing and fails one item for each reset and clock with any crossing. It also fails when a cell is missing from the Liberty, a netlist line cannot be read, or no flop or listed clock is found.
+
+``make check-reset-domains-bad`` runs it on ``tests/cases/reset_domains_foreign.v``, in which a core_clk flop cleared by link_rst_n feeds a flop cleared by core_rst_n, and passes when ``link_rst_n into core_clk`` fails.
+
 Bad inputs
 ----------
 
@@ -150,7 +162,7 @@ Each check has been seen to fail on a bad input, and a make target repeats it. T
      - a small DEF whose eight hold buffers are 18% of its cell area (``tests/cases/hold_buffers_over.def``)
      - ``hold buffer share``
 
-``make check-bad`` runs all five.
+``make check-bad`` runs all six.
 
 What the checks leave out
 -------------------------
@@ -159,4 +171,5 @@ What the checks leave out
 * The reset check drives idle inputs only. Traffic around each reset is the testbench's ``reset_core``, ``reset_link`` and ``reset_host`` runs.
 * The power check counts no glitches, since the netlist runs without delays. SRAM power is left out of both figures.
 * The current check trusts the sign-off's current files. A segment between two shapes of one cell pin takes the narrower shape's width.
+* The reset domain check judges no SRAM inputs, and trusts the synchronizer names. Its structural fallback would take every flop that feeds a single flop on its own clock for a synchronizer.
 * Hold buffers are found by name, so cells that a script inserts by hand count only if their names match ``HOLD_PATTERN``.
