@@ -73,10 +73,18 @@ check-hold-buffers:
 	HOLD_LAYOUT=$(HOLD_LAYOUT) $(if $(filter %.odb,$(HOLD_LAYOUT)),$(LAYPNR) -exit -no_splash,$(CHECK_TIMER)) \
 	  checks/hold_buffer_check.tcl
 
+# Data paths that another domain's reset can upset, in the synthesized netlist
+RESET_DOMAINS_NETLIST ?= $(SYNTH_DIR)/$(TOP).v
+RESET_SYNCHRONIZERS ?= *sync.stage1*
+check-reset-domains:
+	@echo "check-reset-domains: $(RESET_DOMAINS_NETLIST)"
+	$(PYTHON) checks/reset_domains.py --netlist $(RESET_DOMAINS_NETLIST) $(addprefix --liberty ,$(CHECK_LIBERTY)) \
+	  $(addprefix --synchronizer ,$(RESET_SYNCHRONIZERS))
+
 # Every check, each run even when an earlier one fails
 check-all:
 	@failed=""; \
-	for check in scan reset power em hold-buffers; do \
+	for check in scan reset power em hold-buffers reset-domains; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-$$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "check-all: failed:$$failed"; exit 1; fi; echo "check-all: all passed"
@@ -106,12 +114,17 @@ check-hold-buffers-bad:
 	tests/cases/expect_failure.sh $(CHECK_WORK)/cases/hold.log "hold buffer share" \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-hold-buffers HOLD_LAYOUT=tests/cases/hold_buffers_over.def
 
+check-reset-domains-bad:
+	tests/cases/expect_failure.sh $(CHECK_WORK)/cases/reset_domains.log "link_rst_n into core_clk" \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-reset-domains \
+	  RESET_DOMAINS_NETLIST=tests/cases/reset_domains_foreign.v
+
 check-bad:
 	@failed=""; \
-	for check in scan reset power em hold-buffers; do \
+	for check in scan reset power em hold-buffers reset-domains; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-$$check-bad || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "check-bad: not caught:$$failed"; exit 1; fi; echo "check-bad: every bad input caught"
 
-.PHONY: check-scan check-reset check-power check-em check-hold-buffers check-all \
-	check-scan-bad check-reset-bad check-power-bad check-em-bad check-hold-buffers-bad check-bad
+.PHONY: check-scan check-reset check-power check-em check-hold-buffers check-reset-domains check-all \
+	check-scan-bad check-reset-bad check-power-bad check-em-bad check-hold-buffers-bad check-reset-domains-bad check-bad
