@@ -12,6 +12,7 @@
     "rtl/round_robin_arbiter.sv",
     "rtl/gray_publisher.sv",
     "rtl/gray_receiver.sv",
+    "rtl/ring_handshake.sv",
     "rtl/seq_decoder.sv",
     "rtl/seq_alu.sv",
     "rtl/seq_regfile.sv",

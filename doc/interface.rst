@@ -139,6 +139,10 @@ Receive rings are written by the link side. The writer reserves the header word 
 
 A published count crosses to the other clock as a Gray code that steps by one count per source clock cycle toward the committed value. The reader therefore can see a count that lies inside a frame. Firmware reading a receive ring must wait until ``(WR_COUNT - RD_COUNT) mod 128`` is at least ``length + 1`` before it reads the whole frame. The link side of a transmit ring sends each word only when the count covers it.
 
+Firmware can return a receive read count beyond the write count that the core side has received so far, for example when it drops a frame after reading only its header. The core side then treats the ring as empty until the received count has passed the returned one: ``WR_COUNT`` reads the same as ``RD_COUNT``, and the ring's ``RX_PENDING`` and ``FRAME_STATUS`` bits read 0. A ring is judged in this way whenever ``(received write count - RD_COUNT) mod 128`` exceeds 64, so a frame is never presented twice.
+
+A reset of the link domain flushes every ring while the firmware may be in the middle of a frame. The core side therefore sets the ring's ``FLUSHED`` flag. While it is set, ``RD_COUNT`` writes to a receive ring and ``WR_COUNT`` writes to a transmit ring are ignored, a receive ring reads empty, and the tiles that the rings' PHYs are mapped to see the ``flush`` event. Firmware abandons the frame it was working on and then writes 1 to ``FLUSHED``, after which the ring is used from counts 0 as usual.
+
 Firmware address space
 ----------------------
 
@@ -196,12 +200,16 @@ Frame buffer windows (offsets from the region base):
      - read and write
    * - ``0x400 + 16r``
      - ``WR_COUNT`` of ring ``r``
-     - read only: the write count as received from the link side
+     - read only: the write count as received from the link side, or ``RD_COUNT`` while the received count lies more than 64 below it
      - read and write: a write publishes a new write count
    * - ``0x404 + 16r``
      - ``RD_COUNT`` of ring ``r``
      - read and write: a write returns the read count to the link side
      - read only: the read count as received from the link side
+   * - ``0x408 + 16r``
+     - ``FLUSHED`` of ring ``r``
+     - bit 0 reads 1 from a link-domain flush until firmware writes 1 to it
+     - as the receive buffer
 
 Counts are in bits 6:0. A written count must lie within 64 of the other count, or the ring's content is undefined until it is flushed by a reset.
 
@@ -240,11 +248,11 @@ Offsets from ``0x1000``. All are word registers. Writes to read-only registers a
    * - ``0x00``
      - ``EVENT_STATUS``
      - read, write 1 to clear bits 4:2
-     - 0 ``cmd`` (command FIFO not empty), 1 ``rx`` (``RX_PENDING`` not 0), 2 ``swap_done``, 3 ``tag_done``, 4 ``doorbell``. Bits 1:0 follow their sources. Bits 4:2 are set by their events and held until cleared.
+     - 0 ``cmd`` (command FIFO not empty), 1 ``rx`` (``RX_PENDING`` not 0), 2 ``swap_done``, 3 ``tag_done``, 4 ``doorbell``, 5 ``flush`` (``FLUSH_PENDING`` not 0). Bits 1:0 and 5 follow their sources. Bits 4:2 are set by their events and held until cleared.
    * - ``0x04``
      - ``EVENT_ENABLE``
      - read, write
-     - bits 4:0, one per event. Reset 0.
+     - bits 5:0, one per event. Reset 0.
    * - ``0x08``
      - ``EVENT_WAIT``
      - read
@@ -260,7 +268,11 @@ Offsets from ``0x1000``. All are word registers. Writes to read-only registers a
    * - ``0x14``
      - ``RX_PENDING``
      - read
-     - bit ``p``: PHY ``p`` is mapped to this tile and its receive ring is not empty. It follows the ring's counts a few core cycles late, so after a ``RD_COUNT`` write the firmware judges the ring by its counts.
+     - bit ``p``: PHY ``p`` is mapped to this tile and its receive ring is not empty, as the frame rings section defines it. It follows the ring's counts a few core cycles late, so after a ``RD_COUNT`` write the firmware judges the ring by its counts.
+   * - ``0x18``
+     - ``FLUSH_PENDING``
+     - read
+     - bit ``p``: PHY ``p`` is mapped to this tile and ``FLUSHED`` of its receive or transmit ring is set
    * - ``0x20``, ``0x24``
      - ``CMD_WORD0_LO``, ``CMD_WORD0_HI``
      - read
@@ -441,7 +453,7 @@ An ERROR is returned for: an unmapped address, a transfer of another size or a m
    * - ``0x8014``
      - ``FRAME_STATUS``
      - read
-     - 7:0 receive ring not empty (core view), 15:8 transmit ring not empty (core view)
+     - 7:0 receive ring not empty (core view), 15:8 transmit ring not empty (core view), 23:16 receive ring ``FLUSHED``, 31:24 transmit ring ``FLUSHED``
    * - ``0x8018``
      - ``TAG_STATUS``
      - read
@@ -464,7 +476,7 @@ Where two requests meet
 Resets
 ------
 
-Each clock domain has its own asynchronous active-low reset. ``core_rst_n`` and ``link_rst_n`` are released inside the block through two-flop synchronizers. ``hresetn`` is used directly. No port accepts a transfer while the logic behind it is in reset: ``cmd_ready`` is low and ``cpl_valid`` is low while the core domain is in reset, ``rx_ready`` is low while either the link or the core domain is in reset, and ``tx_valid`` is low while the link domain is in reset.
+Each clock domain has its own asynchronous active-low reset. ``core_rst_n`` and ``link_rst_n`` are released inside the block through two-flop synchronizers. ``hresetn`` is used directly. A reset clears only the flops of its own domain. The other domains learn of it through synchronizers, close their ports on a clock edge of their own, and then flush their side of each crossing, so no port and no running logic sees a reset edge that is asynchronous to its clock. No port accepts a transfer while the logic behind it is in reset: ``cmd_ready`` is low and ``cpl_valid`` is low while the core domain is in reset, ``tx_valid`` is low while the link domain is in reset, and ``rx_ready`` is low while the link domain is in reset and from the third link clock edge after ``core_rst_n`` is asserted until the rings are in use again. Words accepted before that edge belong to the frame in progress, which is discarded.
 
 .. list-table:: Reset of one domain alone
    :header-rows: 1
@@ -474,7 +486,7 @@ Each clock domain has its own asynchronous active-low reset. ``core_rst_n`` and 
    * - ``core_rst_n``
      - Tiles halt and lose their state, FIFOs empty, the DMA, tag table (cleared again), store and crossbar restart, and every frame ring is flushed. A receive frame in progress on the link side is discarded up to its ``rx_last``. A transmit frame whose header the link side has read is finished from the buffer, and the ring is flushed after it. Until that flush has crossed back, a transmit ring reads full to the core side (``RD_COUNT`` = ``WR_COUNT`` + 64), writes to its ``WR_COUNT`` are ignored, and its ``FRAME_STATUS`` bit reads 0. The AHB slave answers ERROR for core-domain addresses while ``AHB_STATUS`` bit 0 is set, which lasts up to four ``hclk`` cycles after the core domain leaves reset. A transfer in flight whose acknowledge had not yet reached the AHB side ends with ERROR.
    * - ``link_rst_n``
-     - Link-side state and every frame ring are flushed. A frame on ``tx`` is cut. Receive words are refused until the link side is out of reset. The core side sees every ring empty (counts equal) once the flush has crossed.
+     - Link-side state and every frame ring are flushed. A frame on ``tx`` is cut. Receive words are refused until the link side is out of reset. The core side sees every ring empty (counts equal) once the flush has crossed, sets every ring's ``FLUSHED`` flag and raises the ``flush`` event, as the frame rings section describes.
    * - ``hresetn``
      - The AHB slave and its side of the bridge restart. A transfer in flight is dropped on the AHB side. The core side still completes an access that it had started (a write lands), but sends no answer, and later transfers are unaffected.
 

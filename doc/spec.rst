@@ -194,11 +194,15 @@ Every crossing path is bounded with ``set_max_delay -ignore_clock_latency`` of 7
      - asynchronously
      - taken directly, because the fabric already releases it synchronously to hclk
 
-Each domain's reset state is also synchronized into the other domains. A port keeps its ready or valid low while its own logic, or the logic across the crossing behind it, is in reset. The flops at both ends of a crossing (the ring pointers and the AHB handshake) are reset by either domain's reset, asserted asynchronously and released by each side's own synchronizer. No reset clears an SRAM except the tag table, which is cleared after a core reset.
+A reset clears only the flops of its own domain. Each domain's reset state reaches the other domains as data, through two-flop synchronizers, so no running flop and no port sees a clear that is asynchronous to its own clock. A receiving side closes its ports on a clock edge of its own and then flushes its end of the crossing.
 
-A reset of the core domain alone returns the tiles, the DMA, the store, the tag unit, the crossbar and the host ports to their reset state, and the tiles are halted. ``cmd_ready`` and ``cpl_valid`` stay low until the core domain leaves reset. Every frame ring is flushed, and ``rx_ready`` falls in the cycle in which ``core_rst_n`` is asserted. The receive side discards the rest of a frame in progress up to its ``rx_last``. The transmit side finishes a frame that it has already started, from the buffer and with ``tx_last`` on its final word, and flushes the ring only then. The AHB slave answers ERROR for core-domain addresses while the core domain is in reset, and an access in flight when the reset arrives ends with ERROR and is dropped. After the release the tag table is cleared in 256 cycles.
+Each frame buffer has a reset handshake between its two sides, made of two pairs of flops that are raised and dropped in turn: ``core_alive`` and ``link_ready`` carry a core reset to the link side, and ``link_alive`` and ``core_ready`` carry a link reset to the core side. A flop stays low until the other side has been seen to react, so even the shortest reset is seen, both ends of every ring are flushed, and neither side uses the other's counts before both have flushed. While the rings are not usable, each side clears its ring state on its own clock, and the link side closes ``rx_ready`` one edge before it clears. A usable flag is registered once more behind the handshake, so a count that changed together with a handshake flop has passed its own synchronizer before it is used.
 
-A reset of the link domain alone resets the link side of the four frame paths and flushes every ring. A frame crossing a port at that moment is cut, which is the only case in which the block cuts or merges a frame at a port. The core side then sees every ring empty and ignores the pointers left over from before the flush. The tiles, the host ports and the AHB slave run on.
+The AHB bridge's request and acknowledge synchronizers are cleared only by their own side's reset and come out of it high, so each side waits until it has seen the other's flop low before it starts a transfer. No reset clears an SRAM except the tag table, which is cleared after a core reset.
+
+A reset of the core domain alone returns the tiles, the DMA, the store, the tag unit, the crossbar and the host ports to their reset state, and the tiles are halted. ``cmd_ready`` and ``cpl_valid`` stay low until the core domain leaves reset. Every frame ring is flushed, and ``rx_ready`` falls by the third ``link_clk`` edge after ``core_rst_n`` is asserted. Words taken before that belong to the frame in progress. The receive side discards the rest of a frame in progress up to its ``rx_last``. The transmit side finishes a frame that it has already started, from the buffer and with ``tx_last`` on its final word, and flushes the ring only then. The AHB slave answers ERROR for core-domain addresses while the core domain is in reset, and an access in flight when the reset arrives ends with ERROR and is dropped. After the release the tag table is cleared in 256 cycles.
+
+A reset of the link domain alone resets the link side of the four frame paths and flushes every ring. A frame crossing a port at that moment is cut, which is the only case in which the block cuts or merges a frame at a port. The core side then sees every ring empty and sets each ring's ``FLUSHED`` flag, which raises the ``flush`` event at the tile that the ring's PHY is mapped to. Until the firmware clears the flag, the ring ignores the count writes of a frame that the firmware took before the flush, so the emptied ring stays consistent. The tiles, the host ports and the AHB slave run on.
 
 A reset of the hclk domain alone resets the AHB slave and its end of the bridge. Because both ends of the handshake are reset by either reset, the core domain neither runs a phantom access nor repeats the last one, and an access in the first hclk cycle after the release is served normally. The core and link domains run on.
 
@@ -317,6 +321,8 @@ Frame paths
 Each receive buffer holds four rings of 64 words, one per PHY. Its link-side port is shared round-robin by its four PHYs, one word per link cycle, so ``rx_ready`` holds a PHY back while the others write. The writer reserves a header word at the start of a frame, fills it at ``rx_last`` with the length and status, and then publishes the write pointer to the core side. A frame is at most 63 words, which with its header fills a ring. A longer frame is cut at 63 words and flagged in its header.
 
 Each pointer is a 7-bit Gray count. A published pointer steps by one count per source clock cycle toward its committed value, so exactly one bit changes between any two values that the other side can sample. A frame of n words therefore becomes fully visible n + 1 source cycles after its commit, plus two destination cycles of synchronizer. The reader can see a count that lies inside a frame, so it takes a frame only when the count covers the header and all its words. The tiles read through the crossbar and return the read pointer, which steps in the same way on core_clk.
+
+A tile can return a read pointer before the write pointer that it sees has stepped up to it, for example when it drops a truncated frame after reading only its header. The two pointers then differ by more than 64, which a ring of 64 words cannot hold. The core side reads such a ring as empty, with ``WR_COUNT`` equal to ``RD_COUNT`` and no event, until the received write pointer has passed the returned one, so a frame is never presented twice.
 
 Transmit is the mirror image. A tile writes a header word and the frame, then publishes. The link side streams each word once the count covers it and raises ``tx_last`` on the final one.
 

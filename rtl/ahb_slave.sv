@@ -40,7 +40,6 @@ module ahb_slave
   ahb_state_t state;
   logic       gclk;
   logic       core_reset_n;
-  logic       bridge_reset_n;
   logic       core_up;
   logic       core_down;
   logic       acknowledge_sync;
@@ -51,17 +50,16 @@ module ahb_slave
   logic       raise;
 
   // Synchronize the core reset
-  // The bridge request and its acknowledge synchronizer are cleared by either reset, so neither
-  // side can see a stale level after the other restarts. hresetn is used as it comes, because
-  // the fabric already releases it on an hclk edge.
+  // It reaches this side only as data, so that no flop here is cleared off an hclk edge. The
+  // synchronizer below catches even the shortest core reset, because the first one holds it
+  // low over at least one hclk edge. hresetn is used as it comes, because the fabric already
+  // releases it on an hclk edge.
   reset_sync u_core_reset (
     .clk         (hclk),
     .async_rst_n (core_rst_n),
     .test_mode   (test_mode),
     .rst_n       (core_reset_n)
   );
-
-  assign bridge_reset_n = hresetn & core_reset_n;
 
   // Track the core reset state
   sync_2ff #(
@@ -77,9 +75,14 @@ module ahb_slave
   assign core_down = ~core_up;
 
   // Synchronize the acknowledge
-  sync_2ff u_acknowledge_sync (
+  // It comes out of reset high, so that after hresetn a request is raised only once the core
+  // side has dropped the acknowledge of the transfer that the reset cut short.
+  sync_2ff #(
+    .WIDTH       (1),
+    .RESET_VALUE (1'b1)
+  ) u_acknowledge_sync (
     .clk      (hclk),
-    .rst_n    (bridge_reset_n),
+    .rst_n    (hresetn),
     .async_in (bridge_acknowledge),
     .sync_out (acknowledge_sync)
   );
@@ -88,7 +91,7 @@ module ahb_slave
   // hsel opens the gate directly, because an address phase must be sampled on the edge it is offered.
   clock_gate u_gate (
     .clk         (hclk),
-    .enable      (hsel | (state != AHB_IDLE) | ~(bridge_reset_n & hresetn)),
+    .enable      (hsel | (state != AHB_IDLE) | bridge_request | ~hresetn),
     .test_enable (scan_en),
     .gated_clk   (gclk)
   );
@@ -105,9 +108,6 @@ module ahb_slave
       hreadyout <= 1'b1;
       hresp <= 1'b0;
       hrdata <= 32'd0;
-      bridge_write <= 1'b0;
-      bridge_address <= 16'd0;
-      bridge_write_data <= 32'd0;
     end else begin
       case (state)
         AHB_IDLE, AHB_ERROR_LAST: begin
@@ -125,13 +125,10 @@ module ahb_slave
           end else if (accept) begin
             state <= AHB_START;
             hreadyout <= 1'b0;
-            bridge_write <= hwrite;
-            bridge_address <= haddr;
           end
         end
 
         AHB_START: begin
-          bridge_write_data <= hwdata;
           if (core_down) begin
             state <= AHB_ERROR_FIRST;
             hresp <= 1'b1;
@@ -167,24 +164,36 @@ module ahb_slave
     end
   end
 
-  // Raise the four-phase request
-  // The request is raised once per transfer and cleared by the acknowledge, so a request
-  // cleared by a core reset is never raised again, and the core cannot replay it.
-  assign raise = (state == AHB_START) & ~core_down & ~acknowledge_seen;
-
-  always_ff @(posedge gclk or negedge bridge_reset_n) begin
-    if (!bridge_reset_n) begin
-      bridge_request <= 1'b0;
-    end else begin
-      bridge_request <= raise | (bridge_request & ~acknowledge_sync);
+  // Hold the access for the core side
+  // These registers have no reset, so that hresetn never changes them while the core side
+  // may be sampling them.
+  always_ff @(posedge gclk) begin
+    if ((state == AHB_IDLE || state == AHB_ERROR_LAST) && accept && !misaligned && !core_down && !status_access) begin
+      bridge_write <= hwrite;
+      bridge_address <= haddr;
+    end
+    if (state == AHB_START) begin
+      bridge_write_data <= hwdata;
     end
   end
 
-  // Take the acknowledge into the transfer sequence through one flop, so that a core reset
-  // clearing the synchronizer cannot split the decision between several flops.
+  // Raise the four-phase request
+  // The request is raised once per transfer and cleared by the acknowledge or by a core reset.
+  // The core side comes out of reset waiting for the request to fall, so it cannot replay it.
+  assign raise = (state == AHB_START) & ~core_down & ~acknowledge_seen;
+
   always_ff @(posedge gclk or negedge hresetn) begin
     if (!hresetn) begin
-      acknowledge_seen <= 1'b0;
+      bridge_request <= 1'b0;
+    end else begin
+      bridge_request <= raise | (bridge_request & ~acknowledge_sync & ~core_down);
+    end
+  end
+
+  // Register the acknowledge for the transfer sequence
+  always_ff @(posedge gclk or negedge hresetn) begin
+    if (!hresetn) begin
+      acknowledge_seen <= 1'b1;
     end else begin
       acknowledge_seen <= acknowledge_sync;
     end

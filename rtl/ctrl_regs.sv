@@ -7,9 +7,7 @@ module ctrl_regs
 ) (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         hresetn,
   input  logic         scan_en,
-  input  logic         test_mode,
   input  logic         bridge_request,
   input  logic         bridge_write,
   input  logic [15:0]  bridge_address,
@@ -26,6 +24,8 @@ module ctrl_regs
   input  logic         bad_port,
   input  logic [7:0]   rx_pending,
   input  logic [7:0]   tx_pending,
+  input  logic [7:0]   rx_flushed,
+  input  logic [7:0]   tx_flushed,
   input  logic         tag_clearing,
   input  logic         tag_busy
 );
@@ -39,8 +39,6 @@ module ctrl_regs
 
   access_state_t         state;
   logic                  gclk;
-  logic                  host_reset_n;
-  logic                  bridge_reset_n;
   logic                  request_sync;
   logic                  request_seen;
   logic                  dropped;
@@ -57,22 +55,17 @@ module ctrl_regs
   logic [31:0]           complete_data;
   logic                  bad_port_seen;
 
-  // Synchronize hresetn
-  // The request synchronizer and the acknowledge are cleared by either reset. An access that
-  // is under way when hresetn falls is finished here but never acknowledged.
-  reset_sync u_host_reset (
-    .clk         (clk),
-    .async_rst_n (hresetn),
-    .test_mode   (test_mode),
-    .rst_n       (host_reset_n)
-  );
-
-  assign bridge_reset_n = rst_n & host_reset_n;
-
   // Synchronize the request
-  sync_2ff u_request_sync (
+  // Only the core reset clears this side. A reset of the AHB side reaches it as a falling
+  // request, and an access under way then is finished here but never acknowledged. The
+  // synchronizer comes out of reset high, so a request left over from before a core reset
+  // must be seen low before an access starts.
+  sync_2ff #(
+    .WIDTH       (1),
+    .RESET_VALUE (1'b1)
+  ) u_request_sync (
     .clk      (clk),
-    .rst_n    (bridge_reset_n),
+    .rst_n    (rst_n),
     .async_in (bridge_request),
     .sync_out (request_sync)
   );
@@ -80,16 +73,15 @@ module ctrl_regs
   // Gate the clock
   clock_gate u_gate (
     .clk         (clk),
-    .enable      (request_sync | request_seen | (state != ACCESS_IDLE) | bad_port | ~(rst_n & bridge_reset_n)),
+    .enable      (request_sync | request_seen | (state != ACCESS_IDLE) | bad_port | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (gclk)
   );
 
-  // Take the request through one flop, so that a reset clearing the synchronizer cannot split
-  // the decision between several flops.
+  // Register the request for the access sequence
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
-      request_seen <= 1'b0;
+      request_seen <= 1'b1;
     end else begin
       request_seen <= request_sync;
     end
@@ -107,7 +99,7 @@ module ctrl_regs
       GLOBAL_SWAP_COUNT:   global_data = swap_count;
       GLOBAL_DMA_STATUS:   global_data = {23'd0, dma_active, 4'd0, dma_waiting};
       GLOBAL_HOST_STATUS:  global_data = {31'd0, bad_port_seen};
-      GLOBAL_FRAME_STATUS: global_data = {16'd0, tx_pending, rx_pending};
+      GLOBAL_FRAME_STATUS: global_data = {tx_flushed, rx_flushed, tx_pending, rx_pending};
       GLOBAL_TAG_STATUS:   global_data = {30'd0, tag_busy, tag_clearing};
       default: begin
         global_hit = 1'b0;
@@ -138,14 +130,12 @@ module ctrl_regs
   // Sequence each access
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
-      state <= ACCESS_IDLE;
+      state <= ACCESS_HOLD;
       dropped <= 1'b0;
       access_write <= 1'b0;
       access_address <= 16'd0;
       access_write_data <= 32'd0;
       tile_valid <= '0;
-      bridge_error <= 1'b0;
-      bridge_read_data <= 32'd0;
     end else begin
       case (state)
         ACCESS_IDLE: begin
@@ -176,17 +166,25 @@ module ctrl_regs
           if (complete) begin
             state <= (dropped | ~request_seen) ? ACCESS_IDLE : ACCESS_HOLD;
             tile_valid <= '0;
-            bridge_error <= complete_error;
-            bridge_read_data <= complete_data;
           end
         end
       endcase
     end
   end
 
+  // Hold the answer for the AHB side
+  // These registers have no reset, so that a core reset never changes them while the AHB side
+  // may be sampling them.
+  always_ff @(posedge gclk) begin
+    if (complete) begin
+      bridge_error <= complete_error;
+      bridge_read_data <= complete_data;
+    end
+  end
+
   // Hold the acknowledge until the request falls
-  always_ff @(posedge gclk or negedge bridge_reset_n) begin
-    if (!bridge_reset_n) begin
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
       bridge_acknowledge <= 1'b0;
     end else begin
       bridge_acknowledge <= (complete & request_seen & ~dropped) | (bridge_acknowledge & request_sync);

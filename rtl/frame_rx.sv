@@ -15,15 +15,21 @@ module frame_rx
   input  logic [127:0]     rx_data,
   input  target_request_t  request,
   output target_response_t response,
-  output logic [3:0]       ring_pending
+  output logic [3:0]       ring_pending,
+  output logic [3:0]       ring_flushed
 );
 
-  logic        ring_reset_n;
   logic        link_reset_n;
-  logic        link_ring_reset_n;
   logic        port_reset_n;
   logic        core_reset_n;
-  logic        core_ring_reset_n;
+  logic        link_ready;
+  logic        link_usable;
+  logic        link_flush;
+  logic        link_flushed;
+  logic        core_ready;
+  logic        core_usable;
+  logic        core_lost_link;
+  logic        core_flushed;
 
   logic        link_gclk;
   logic        link_wake;
@@ -60,8 +66,13 @@ module frame_rx
   logic [6:0]  read_committed [4];
   logic [6:0]  read_gray [4];
   logic [3:0]  read_behind;
+  logic [6:0]  write_view [4];
+  logic [3:0]  holds_words;
+  logic [3:0]  flushed;
+  logic [3:0]  read_at_zero;
   logic [1:0]  ring;
   logic        count_write;
+  logic        flag_write;
   logic        stage_valid;
   logic [INITIATOR_BITS-1:0] stage_initiator;
   logic        stage_from_buffer;
@@ -72,23 +83,11 @@ module frame_rx
   logic [31:0] buffer_read_data;
 
   // Synchronize the resets
-  // The ring state at both ends is cleared by either pin, so rx_ready falls as soon as either
-  // side enters reset and no count survives a flush. Frame tracking at the pins follows the
-  // link reset alone, so that the rest of a frame cut by a core reset is recognized and dropped.
-  assign ring_reset_n = link_rst_n & core_rst_n;
-
   reset_sync u_link_reset (
     .clk         (link_clk),
     .async_rst_n (link_rst_n),
     .test_mode   (test_mode),
     .rst_n       (link_reset_n)
-  );
-
-  reset_sync u_link_ring_reset (
-    .clk         (link_clk),
-    .async_rst_n (ring_reset_n),
-    .test_mode   (test_mode),
-    .rst_n       (link_ring_reset_n)
   );
 
   reset_sync u_core_reset (
@@ -98,12 +97,27 @@ module frame_rx
     .rst_n       (core_reset_n)
   );
 
-  reset_sync u_core_ring_reset (
-    .clk         (core_clk),
-    .async_rst_n (ring_reset_n),
-    .test_mode   (test_mode),
-    .rst_n       (core_ring_reset_n)
+  // Flush the rings after a reset of either side
+  // A side's ring state is cleared on its own clock while the rings are not usable. The link
+  // side closes rx_ready first and clears one edge later. Frame tracking at the pins follows
+  // the link reset alone, so that the rest of a frame cut by a core reset is still dropped.
+  ring_handshake u_handshake (
+    .core_clk       (core_clk),
+    .core_reset_n   (core_reset_n),
+    .core_flushed   (core_flushed),
+    .core_ready     (core_ready),
+    .core_usable    (core_usable),
+    .core_lost_link (core_lost_link),
+    .link_clk       (link_clk),
+    .link_reset_n   (link_reset_n),
+    .link_flushed   (link_flushed),
+    .link_ready     (link_ready),
+    .link_usable    (link_usable)
   );
+
+  assign link_flush = ~link_usable;
+  assign link_flushed = ~(|active) & ~(|header_pending) & ~(|write_behind)
+                      & (commit[0] == 7'd0) & (commit[1] == 7'd0) & (commit[2] == 7'd0) & (commit[3] == 7'd0);
 
   // Gate the link clock
   always_ff @(posedge link_clk or negedge link_reset_n) begin
@@ -120,7 +134,7 @@ module frame_rx
   // A flop that comes up set under a reset that starts low is cleared in simulation only by a clock edge.
   clock_gate u_link_gate (
     .clk         (link_clk),
-    .enable      (link_wake | link_busy | ~(link_reset_n & link_ring_reset_n)),
+    .enable      (link_wake | link_busy | ~(link_reset_n & link_usable)),
     .test_enable (scan_en),
     .gated_clk   (link_gclk)
   );
@@ -142,7 +156,8 @@ module frame_rx
       .WIDTH (34)
     ) u_skid (
       .clk       (link_gclk),
-      .rst_n     (link_ring_reset_n),
+      .rst_n     (link_reset_n),
+      .clear     (link_flush),
       .wake      (rx_valid[phy]),
       .in_valid  (rx_valid[phy]),
       .in_ready  (skid_ready[phy]),
@@ -159,12 +174,18 @@ module frame_rx
     assign orphan[phy] = word_continues[phy] & ~active[phy];
     assign overflow[phy] = active[phy] & (length[phy] == 6'd63);
     assign writes[phy] = header_pending[phy] | ~(orphan[phy] | overflow[phy]);
-    assign write_request[phy] = header_pending[phy] | (word_valid[phy] & (~writes[phy] | room[phy]));
+    assign write_request[phy] = link_usable & (header_pending[phy] | (word_valid[phy] & (~writes[phy] | room[phy])));
     assign word_taken[phy] = grant[phy] & ~header_pending[phy];
 
     // Track the frame in progress
-    always_ff @(posedge link_gclk or negedge link_ring_reset_n) begin
-      if (!link_ring_reset_n) begin
+    always_ff @(posedge link_gclk or negedge link_reset_n) begin
+      if (!link_reset_n) begin
+        active[phy] <= 1'b0;
+        header_pending[phy] <= 1'b0;
+        truncated[phy] <= 1'b0;
+        length[phy] <= 6'd0;
+        commit[phy] <= 7'd0;
+      end else if (link_flush) begin
         active[phy] <= 1'b0;
         header_pending[phy] <= 1'b0;
         truncated[phy] <= 1'b0;
@@ -189,7 +210,7 @@ module frame_rx
     // Publish committed frames
     gray_publisher u_write_publisher (
       .clk       (link_gclk),
-      .rst_n     (link_ring_reset_n),
+      .rst_n     (link_reset_n),
       .committed (commit[phy]),
       .gray      (write_gray[phy]),
       .behind    (write_behind[phy])
@@ -197,40 +218,40 @@ module frame_rx
 
     gray_receiver u_read_receiver (
       .clk   (link_clk),
-      .rst_n (link_ring_reset_n),
+      .rst_n (link_reset_n),
       .gray  (read_gray[phy]),
       .count (read_count[phy])
     );
   end
 
-  // Hold rx_ready low in reset
+  // Hold rx_ready low in reset and while the rings are not usable
   // The clear pins already do this in silicon. The port is also gated with the reset because a simulation
   // from a random start clears a flop only on an edge of its reset, and a reset that starts low shows none.
-  // Mask ready with a ring reset that has no scan bypass, so that in test mode the reset pins
-  // reach rx_ready only through clear pins and no pin-to-pin path appears
+  // Mask ready with a link reset that has no scan bypass, so that in test mode the reset pin
+  // reaches rx_ready only through clear pins and no pin-to-pin path appears
   reset_sync u_port_reset (
     .clk         (link_clk),
-    .async_rst_n (ring_reset_n),
+    .async_rst_n (link_rst_n),
     .test_mode   (1'b0),
     .rst_n       (port_reset_n)
   );
 
-  assign rx_ready = skid_ready & {4{port_reset_n}};
+  assign rx_ready = skid_ready & {4{link_usable & port_reset_n}};
 
   // Share the write port
   round_robin_arbiter #(
     .N (4)
   ) u_arbiter (
     .clk     (link_gclk),
-    .rst_n   (link_ring_reset_n),
+    .rst_n   (link_reset_n),
     .request (write_request),
     .advance (1'b1),
     .grant   (grant)
   );
 
   // Register the write
-  always_ff @(posedge link_gclk or negedge link_ring_reset_n) begin
-    if (!link_ring_reset_n) begin
+  always_ff @(posedge link_gclk or negedge link_reset_n) begin
+    if (!link_reset_n) begin
       write_valid <= 1'b0;
       write_address <= 8'd0;
       write_data <= 32'd0;
@@ -268,7 +289,7 @@ module frame_rx
   );
 
   // Gate the core clock
-  assign core_busy = stage_valid | response_valid | (|read_behind);
+  assign core_busy = stage_valid | response_valid | (|read_behind) | ~core_usable | core_lost_link;
 
   clock_gate u_core_gate (
     .clk         (core_clk),
@@ -278,42 +299,75 @@ module frame_rx
   );
 
   // Keep the core side counts
+  // A flushed ring ignores returned counts until firmware clears its flag, so that a frame
+  // taken before a link reset cannot move the pointers of the emptied ring.
   assign ring = request.address[5:4];
-  assign count_write = request.valid & request.write & request.address[10] & request.address[2];
+  assign count_write = request.valid & request.write & request.address[10] & (request.address[3:2] == 2'd1)
+                     & core_usable;
+  assign flag_write = request.valid & request.write & request.address[10] & (request.address[3:2] == 2'd2)
+                    & request.write_data[0];
+  assign core_flushed = (&read_at_zero) & ~(|read_behind);
 
   for (genvar r = 0; r < 4; r++) begin : g_ring
+    logic [6:0] received;
+
     gray_receiver u_write_receiver (
       .clk   (core_clk),
-      .rst_n (core_ring_reset_n),
+      .rst_n (core_reset_n),
       .gray  (write_gray[r]),
       .count (write_count[r])
     );
 
-    always_ff @(posedge core_gclk or negedge core_ring_reset_n) begin
-      if (!core_ring_reset_n) begin
+    always_ff @(posedge core_gclk or negedge core_reset_n) begin
+      if (!core_reset_n) begin
         read_committed[r] <= 7'd0;
-      end else if (count_write && ring == 2'(r)) begin
+      end else if (~core_ready) begin
+        read_committed[r] <= 7'd0;
+      end else if (count_write && ring == 2'(r) && !flushed[r]) begin
         read_committed[r] <= request.write_data[6:0];
       end
     end
 
+    assign read_at_zero[r] = read_committed[r] == 7'd0;
+
     gray_publisher u_read_publisher (
       .clk       (core_gclk),
-      .rst_n     (core_ring_reset_n),
+      .rst_n     (core_reset_n),
       .committed (read_committed[r]),
       .gray      (read_gray[r]),
       .behind    (read_behind[r])
     );
 
+    // Flag a flush by the link side
+    always_ff @(posedge core_gclk or negedge core_reset_n) begin
+      if (!core_reset_n) begin
+        flushed[r] <= 1'b0;
+      end else if (core_lost_link) begin
+        flushed[r] <= 1'b1;
+      end else if (flag_write && ring == 2'(r)) begin
+        flushed[r] <= 1'b0;
+      end
+    end
+
+    // Judge the ring empty while the received count lies behind a returned one
+    // Firmware may return a read count before the published write count has stepped up to it,
+    // for example when it drops a frame after reading its header. The ring then holds more than
+    // 64 words by the counts, and must not be presented again.
+    assign received = write_count[r] - read_committed[r];
+    assign holds_words[r] = (received != 7'd0) & (~received[6] | (received == 7'd64));
+    assign write_view[r] = holds_words[r] ? write_count[r] : read_committed[r];
+
     // Register the event, because its tile may sit across the die
-    always_ff @(posedge core_clk or negedge core_ring_reset_n) begin
-      if (!core_ring_reset_n) begin
+    always_ff @(posedge core_clk or negedge core_reset_n) begin
+      if (!core_reset_n) begin
         ring_pending[r] <= 1'b0;
       end else begin
-        ring_pending[r] <= write_count[r] != read_committed[r];
+        ring_pending[r] <= core_usable & ~flushed[r] & holds_words[r];
       end
     end
   end
+
+  assign ring_flushed = flushed;
 
   // Stage register reads to match the buffer latency
   always_ff @(posedge core_gclk or negedge core_reset_n) begin
@@ -327,7 +381,11 @@ module frame_rx
       if (request.valid) begin
         stage_initiator <= request.initiator;
         stage_from_buffer <= ~request.address[10];
-        stage_count <= request.address[2] ? read_committed[ring] : write_count[ring];
+        case (request.address[3:2])
+          2'd0:    stage_count <= write_view[ring];
+          2'd1:    stage_count <= read_committed[ring];
+          default: stage_count <= {6'd0, flushed[ring]};
+        endcase
       end
     end
   end

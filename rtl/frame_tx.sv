@@ -15,7 +15,8 @@ module frame_tx
   output logic [127:0]     tx_data,
   input  target_request_t  request,
   output target_response_t response,
-  output logic [3:0]       ring_pending
+  output logic [3:0]       ring_pending,
+  output logic [3:0]       ring_flushed
 );
 
   typedef enum logic [1:0] {
@@ -24,19 +25,19 @@ module frame_tx
     RING_PAYLOAD
   } ring_state_t;
 
-  logic        ring_reset_n;
   logic        link_reset_n;
   logic        port_reset_n;
   logic        core_reset_n;
-  logic        core_ring_reset_n;
+  logic        core_ready;
+  logic        core_lost_link;
+  logic        core_flushed;
 
   logic        link_gclk;
   logic        link_wake;
   logic        link_busy;
-  logic        core_alive_link;
   logic        link_ready;
   logic        usable;
-  logic        flushed;
+  logic        link_flushed;
   logic [6:0]  write_sync [4];
   logic [6:0]  write_seen [4];
   ring_state_t state [4];
@@ -68,16 +69,17 @@ module frame_tx
 
   logic        core_gclk;
   logic        core_busy;
-  logic        core_alive;
-  logic        link_ready_core;
   logic        ready;
   logic [6:0]  write_committed [4];
   logic [6:0]  write_gray [4];
   logic [3:0]  write_behind;
   logic [6:0]  read_count [4];
   logic [6:0]  read_view [4];
+  logic [3:0]  flushed;
+  logic [3:0]  write_at_zero;
   logic [1:0]  ring;
   logic        count_write;
+  logic        flag_write;
   logic        stage_valid;
   logic [INITIATOR_BITS-1:0] stage_initiator;
   logic        stage_from_buffer;
@@ -88,11 +90,6 @@ module frame_tx
   logic [31:0] buffer_read_data;
 
   // Synchronize the resets
-  // The link side follows the link reset alone, so that a frame it has started survives a core
-  // reset. It learns of a core reset through core_alive, finishes its frames, rewinds every ring
-  // to 0 and only then raises link_ready.
-  assign ring_reset_n = link_rst_n & core_rst_n;
-
   reset_sync u_link_reset (
     .clk         (link_clk),
     .async_rst_n (link_rst_n),
@@ -107,19 +104,22 @@ module frame_tx
     .rst_n       (core_reset_n)
   );
 
-  reset_sync u_core_ring_reset (
-    .clk         (core_clk),
-    .async_rst_n (ring_reset_n),
-    .test_mode   (test_mode),
-    .rst_n       (core_ring_reset_n)
-  );
-
-  // Bring core_alive to the link side
-  sync_2ff u_core_alive_sync (
-    .clk      (link_clk),
-    .rst_n    (link_reset_n),
-    .async_in (core_alive),
-    .sync_out (core_alive_link)
+  // Flush the rings after a reset of either side
+  // The link side follows the link reset alone, so that a frame it has started survives a core
+  // reset. It learns of a core reset from the handshake, finishes its frames, rewinds every ring
+  // to 0 and only then reports itself flushed. The core side clears its counts on its own clock.
+  ring_handshake u_handshake (
+    .core_clk       (core_clk),
+    .core_reset_n   (core_reset_n),
+    .core_flushed   (core_flushed),
+    .core_ready     (core_ready),
+    .core_usable    (ready),
+    .core_lost_link (core_lost_link),
+    .link_clk       (link_clk),
+    .link_reset_n   (link_reset_n),
+    .link_flushed   (link_flushed),
+    .link_ready     (link_ready),
+    .link_usable    (usable)
   );
 
   // Gate the link clock
@@ -127,7 +127,7 @@ module frame_tx
     if (!link_reset_n) begin
       link_wake <= 1'b0;
     end else begin
-      link_wake <= (core_alive_link ^ link_ready) | (|has_words);
+      link_wake <= ~usable | (|has_words);
     end
   end
 
@@ -140,19 +140,10 @@ module frame_tx
     .gated_clk   (link_gclk)
   );
 
-  // Raise link_ready once the rings are flushed
+  // Report the rings flushed once every one is rewound
   // The frame logic trusts the counts only while usable. A new count passes three flops before
-  // use, one more than core_alive, so a count cleared by a core reset is never acted on.
-  assign usable = link_ready & core_alive_link;
-  assign flushed = (&idle) & (&at_zero) & ~(|read_behind);
-
-  always_ff @(posedge link_gclk or negedge link_reset_n) begin
-    if (!link_reset_n) begin
-      link_ready <= 1'b0;
-    end else begin
-      link_ready <= core_alive_link & (link_ready | flushed);
-    end
-  end
+  // use, one more than the handshake, so a count cleared by a reset is never acted on.
+  assign link_flushed = (&idle) & (&at_zero) & ~(|read_behind);
 
   // Send each ring's frames to its PHY
   for (genvar r = 0; r < 4; r++) begin : g_ring
@@ -338,20 +329,8 @@ module frame_tx
     .b_read_data   (buffer_read_data)
   );
 
-  // Bring link_ready to the core side
-  // It reads 1 during a reset, so that core_alive waits until the link side has really dropped it.
-  sync_2ff #(
-    .WIDTH       (1),
-    .RESET_VALUE (1'b1)
-  ) u_link_ready_sync (
-    .clk      (core_clk),
-    .rst_n    (core_ring_reset_n),
-    .async_in (link_ready),
-    .sync_out (link_ready_core)
-  );
-
   // Gate the core clock
-  assign core_busy = stage_valid | response_valid | (|write_behind) | ~(core_alive | link_ready_core);
+  assign core_busy = stage_valid | response_valid | (|write_behind) | ~ready | core_lost_link;
 
   clock_gate u_core_gate (
     .clk         (core_clk),
@@ -360,35 +339,33 @@ module frame_tx
     .gated_clk   (core_gclk)
   );
 
-  // Raise core_alive once the link side has seen the reset
-  always_ff @(posedge core_gclk or negedge core_ring_reset_n) begin
-    if (!core_ring_reset_n) begin
-      core_alive <= 1'b0;
-    end else begin
-      core_alive <= core_alive | ~link_ready_core;
-    end
-  end
-
-  assign ready = core_alive & link_ready_core;
-
   // Keep the core side counts
   // Until the link side has flushed, the read count reads 64 behind the write count, so that
-  // firmware sees a full ring and cannot overwrite a frame that is still being sent.
+  // firmware sees a full ring and cannot overwrite a frame that is still being sent. A ring
+  // flushed by a link reset ignores published counts until firmware clears its flag.
   assign ring = request.address[5:4];
-  assign count_write = request.valid & request.write & request.address[10] & ~request.address[2] & ready;
+  assign count_write = request.valid & request.write & request.address[10] & (request.address[3:2] == 2'd0)
+                     & ready;
+  assign flag_write = request.valid & request.write & request.address[10] & (request.address[3:2] == 2'd2)
+                    & request.write_data[0];
+  assign core_flushed = (&write_at_zero) & ~(|write_behind);
 
   for (genvar r = 0; r < 4; r++) begin : g_count
-    always_ff @(posedge core_gclk or negedge core_ring_reset_n) begin
-      if (!core_ring_reset_n) begin
+    always_ff @(posedge core_gclk or negedge core_reset_n) begin
+      if (!core_reset_n) begin
         write_committed[r] <= 7'd0;
-      end else if (count_write && ring == 2'(r)) begin
+      end else if (~core_ready) begin
+        write_committed[r] <= 7'd0;
+      end else if (count_write && ring == 2'(r) && !flushed[r]) begin
         write_committed[r] <= request.write_data[6:0];
       end
     end
 
+    assign write_at_zero[r] = write_committed[r] == 7'd0;
+
     gray_publisher u_write_publisher (
       .clk       (core_gclk),
-      .rst_n     (core_ring_reset_n),
+      .rst_n     (core_reset_n),
       .committed (write_committed[r]),
       .gray      (write_gray[r]),
       .behind    (write_behind[r])
@@ -396,14 +373,27 @@ module frame_tx
 
     gray_receiver u_read_receiver (
       .clk   (core_clk),
-      .rst_n (core_ring_reset_n),
+      .rst_n (core_reset_n),
       .gray  (read_gray[r]),
       .count (read_count[r])
     );
 
+    // Flag a flush by the link side
+    always_ff @(posedge core_gclk or negedge core_reset_n) begin
+      if (!core_reset_n) begin
+        flushed[r] <= 1'b0;
+      end else if (core_lost_link) begin
+        flushed[r] <= 1'b1;
+      end else if (flag_write && ring == 2'(r)) begin
+        flushed[r] <= 1'b0;
+      end
+    end
+
     assign read_view[r] = ready ? read_count[r] : write_committed[r] ^ 7'h40;
-    assign ring_pending[r] = ready & (write_committed[r] != read_count[r]);
+    assign ring_pending[r] = ready & ~flushed[r] & (write_committed[r] != read_count[r]);
   end
+
+  assign ring_flushed = flushed;
 
   // Stage register reads to match the buffer latency
   always_ff @(posedge core_gclk or negedge core_reset_n) begin
@@ -417,7 +407,11 @@ module frame_tx
       if (request.valid) begin
         stage_initiator <= request.initiator;
         stage_from_buffer <= ~request.address[10];
-        stage_count <= request.address[2] ? read_view[ring] : write_committed[ring];
+        case (request.address[3:2])
+          2'd0:    stage_count <= write_committed[ring];
+          2'd1:    stage_count <= read_view[ring];
+          default: stage_count <= {6'd0, flushed[ring]};
+        endcase
       end
     end
   end

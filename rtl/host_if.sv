@@ -67,6 +67,7 @@ module host_if #(
   ) u_command_skid (
     .clk       (gclk),
     .rst_n     (rst_n),
+    .clear     (1'b0),
     .wake      (cmd_valid),
     .in_valid  (cmd_valid),
     .in_ready  (command_skid_ready),
@@ -145,6 +146,7 @@ module host_if #(
   ) u_completion_skid (
     .clk       (gclk),
     .rst_n     (rst_n),
+    .clear     (1'b0),
     .wake      (1'b1),
     .in_valid  (|transfer),
     .in_ready  (room),

@@ -38,6 +38,7 @@ package masbaton_pkg;
   localparam logic [7:0] LOCAL_CYCLE_COUNT      = 8'h0C;
   localparam logic [7:0] LOCAL_TILE_ID          = 8'h10;
   localparam logic [7:0] LOCAL_RX_PENDING       = 8'h14;
+  localparam logic [7:0] LOCAL_FLUSH_PENDING    = 8'h18;
   localparam logic [7:0] LOCAL_CMD_WORD0_LO     = 8'h20;
   localparam logic [7:0] LOCAL_CMD_WORD0_HI     = 8'h24;
   localparam logic [7:0] LOCAL_CMD_WORD1_LO     = 8'h28;
@@ -58,6 +59,7 @@ package masbaton_pkg;
   localparam int EVENT_SWAP_DONE = 2;
   localparam int EVENT_TAG_DONE  = 3;
   localparam int EVENT_DOORBELL  = 4;
+  localparam int EVENT_FLUSH     = 5;
   localparam int EVENTS          = 5;
 
   // Tile halt causes

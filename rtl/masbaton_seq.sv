@@ -89,6 +89,8 @@ module masbaton_seq
 
   logic [7:0]  rx_pending;
   logic [7:0]  tx_pending;
+  logic [7:0]  rx_flushed;
+  logic [7:0]  tx_flushed;
   logic [15:0] phy_map;
 
   tile_access_t tile_access [SEQUENCERS];
@@ -113,10 +115,12 @@ module masbaton_seq
   // Sequencer tiles
   for (genvar tile = 0; tile < SEQUENCERS; tile++) begin : g_seq
     logic [7:0] tile_rx_pending;
+    logic [7:0] tile_flush_pending;
 
-    // Steer receive events by the PHY map
+    // Steer receive and flush events by the PHY map
     for (genvar phy = 0; phy < PHYS; phy++) begin : g_phy
       assign tile_rx_pending[phy] = rx_pending[phy] & (phy_map[2*phy +: 2] == 2'(tile));
+      assign tile_flush_pending[phy] = (rx_flushed[phy] | tx_flushed[phy]) & (phy_map[2*phy +: 2] == 2'(tile));
     end
 
     seq_tile u_tile (
@@ -145,6 +149,7 @@ module masbaton_seq
       .completion_ready  (completion_ready[tile]),
       .completion_data   (completion_data[tile]),
       .rx_pending        (tile_rx_pending),
+      .flush_pending     (tile_flush_pending),
       .tag_done          (tag_done[tile]),
       .access            (tile_access[tile]),
       .answer            (tile_answer[tile])
@@ -244,7 +249,8 @@ module masbaton_seq
     .rx_data      (rx_data[127:0]),
     .request      (target_request[TARGET_RX0]),
     .response     (target_response[TARGET_RX0]),
-    .ring_pending (rx_pending[3:0])
+    .ring_pending (rx_pending[3:0]),
+    .ring_flushed (rx_flushed[3:0])
   );
 
   frame_rx u_rx1 (
@@ -260,7 +266,8 @@ module masbaton_seq
     .rx_data      (rx_data[255:128]),
     .request      (target_request[TARGET_RX1]),
     .response     (target_response[TARGET_RX1]),
-    .ring_pending (rx_pending[7:4])
+    .ring_pending (rx_pending[7:4]),
+    .ring_flushed (rx_flushed[7:4])
   );
 
   frame_tx u_tx0 (
@@ -276,7 +283,8 @@ module masbaton_seq
     .tx_data      (tx_data[127:0]),
     .request      (target_request[TARGET_TX0]),
     .response     (target_response[TARGET_TX0]),
-    .ring_pending (tx_pending[3:0])
+    .ring_pending (tx_pending[3:0]),
+    .ring_flushed (tx_flushed[3:0])
   );
 
   frame_tx u_tx1 (
@@ -292,7 +300,8 @@ module masbaton_seq
     .tx_data      (tx_data[255:128]),
     .request      (target_request[TARGET_TX1]),
     .response     (target_response[TARGET_TX1]),
-    .ring_pending (tx_pending[7:4])
+    .ring_pending (tx_pending[7:4]),
+    .ring_flushed (tx_flushed[7:4])
   );
 
   // Host command and completion ports
@@ -352,9 +361,7 @@ module masbaton_seq
   ) u_ctrl (
     .clk                (core_clk),
     .rst_n              (core_reset_n),
-    .hresetn            (hresetn),
     .scan_en            (scan_en),
-    .test_mode          (test_mode),
     .bridge_request     (bridge_request),
     .bridge_write       (bridge_write),
     .bridge_address     (bridge_address),
@@ -371,6 +378,8 @@ module masbaton_seq
     .bad_port           (bad_port),
     .rx_pending         (rx_pending),
     .tx_pending         (tx_pending),
+    .rx_flushed         (rx_flushed),
+    .tx_flushed         (tx_flushed),
     .tag_clearing       (tag_clearing),
     .tag_busy           (tag_busy)
   );

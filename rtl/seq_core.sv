@@ -35,7 +35,7 @@ module seq_core (
   output logic                         swap_wait,
   output logic                         doorbell,
 
-  input  logic [4:0]                   event_status,
+  input  logic [5:0]                   event_status,
   input  logic [1:0]                   swap_status,
   input  logic [31:0]                  swap_wait_cycles,
   input  logic [31:0]                  cycle_count,
@@ -504,7 +504,7 @@ module seq_core (
   always_comb begin
     case (address[7:0])
       LOCAL_EVENT_STATUS, LOCAL_EVENT_ENABLE, LOCAL_EVENT_WAIT, LOCAL_CYCLE_COUNT,
-      LOCAL_TILE_ID, LOCAL_RX_PENDING,
+      LOCAL_TILE_ID, LOCAL_RX_PENDING, LOCAL_FLUSH_PENDING,
       LOCAL_CMD_WORD0_LO, LOCAL_CMD_WORD0_HI, LOCAL_CMD_WORD1_LO, LOCAL_CMD_WORD1_HI,
       LOCAL_CMD_POP, LOCAL_CMD_COUNT,
       LOCAL_CPL_LO, LOCAL_CPL_HI, LOCAL_CPL_COUNT,
@@ -519,7 +519,7 @@ module seq_core (
     case (region)
       REGION_LOCAL:                                  region_known = local_known;
       REGION_RX0, REGION_RX1, REGION_TX0, REGION_TX1: region_known = address[11:10] == 2'b00
-                                                                 || (address[11:6] == 6'b010000 && !address[3]);
+                                                                 || (address[11:6] == 6'b010000 && !(address[3] && address[2]));
       REGION_TAG:                                    region_known = address[11:3] == 9'd0;
       REGION_STORE:                                  region_known = 1'b1;
       default:                                       region_known = 1'b0;
@@ -730,7 +730,7 @@ module seq_core (
       3'd0:    register_value = {31'd0, run};
       3'd1:    register_value = {24'd0, cause, 2'b00, waiting, halted};
       3'd2:    register_value = {21'd0, fetch_pc, 2'b00};
-      3'd4:    register_value = {27'd0, event_status};
+      3'd4:    register_value = {26'd0, event_status};
       3'd5:    register_value = swap_wait_cycles;
       3'd6:    register_value = {30'd0, swap_status};
       3'd7:    register_value = cycle_count;

@@ -18,7 +18,7 @@ module seq_local_regs (
   output logic                         swap_pending,
   output logic                         completion_full,
 
-  output logic [4:0]                   event_status,
+  output logic [5:0]                   event_status,
   output logic [1:0]                   swap_status,
   output logic [31:0]                  swap_wait_cycles,
   output logic [31:0]                  cycle_count,
@@ -31,6 +31,7 @@ module seq_local_regs (
   output logic [63:0]                  completion_data,
 
   input  logic [7:0]                   rx_pending,
+  input  logic [7:0]                   flush_pending,
   input  logic                         tag_done,
 
   input  logic                         buffer_empty,
@@ -46,7 +47,7 @@ module seq_local_regs (
   logic         event_clk;
   logic         event_traffic;
   logic [4:2]   event_flags;
-  logic [4:0]   event_enable;
+  logic [5:0]   event_enable;
   logic [31:0]  completion_low;
   logic         swap_failed;
   logic         swap_finished;
@@ -164,13 +165,13 @@ module seq_local_regs (
   // Enable events
   always_ff @(posedge event_clk or negedge rst_n) begin
     if (!rst_n) begin
-      event_enable <= 5'd0;
+      event_enable <= 6'd0;
     end else if (write_enable) begin
-      event_enable <= local_write_data[4:0];
+      event_enable <= local_write_data[5:0];
     end
   end
 
-  assign event_status  = {event_flags, |rx_pending, !command_empty};
+  assign event_status  = {|flush_pending, event_flags, |rx_pending, !command_empty};
   assign event_pending = |(event_status & event_enable);
 
   // Hold the low half of the next completion
@@ -239,12 +240,13 @@ module seq_local_regs (
   // Read registers for firmware
   always_comb begin
     case (local_offset)
-      LOCAL_EVENT_STATUS:     local_read_data = {27'd0, event_status};
-      LOCAL_EVENT_ENABLE:     local_read_data = {27'd0, event_enable};
-      LOCAL_EVENT_WAIT:       local_read_data = {27'd0, event_status & event_enable};
+      LOCAL_EVENT_STATUS:     local_read_data = {26'd0, event_status};
+      LOCAL_EVENT_ENABLE:     local_read_data = {26'd0, event_enable};
+      LOCAL_EVENT_WAIT:       local_read_data = {26'd0, event_status & event_enable};
       LOCAL_CYCLE_COUNT:      local_read_data = cycle_count;
       LOCAL_TILE_ID:          local_read_data = {30'd0, tile_id};
       LOCAL_RX_PENDING:       local_read_data = {24'd0, rx_pending};
+      LOCAL_FLUSH_PENDING:    local_read_data = {24'd0, flush_pending};
       LOCAL_CMD_WORD0_LO:     local_read_data = command_head[31:0]   & {32{!command_empty}};
       LOCAL_CMD_WORD0_HI:     local_read_data = command_head[63:32]  & {32{!command_empty}};
       LOCAL_CMD_WORD1_LO:     local_read_data = command_head[95:64]  & {32{!command_empty}};

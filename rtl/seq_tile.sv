@@ -30,6 +30,7 @@ module seq_tile (
   output logic [63:0]                  completion_data,
 
   input  logic [7:0]                   rx_pending,
+  input  logic [7:0]                   flush_pending,
   input  logic                         tag_done,
 
   input  masbaton_pkg::tile_access_t   access,
@@ -69,7 +70,7 @@ module seq_tile (
   logic        completion_full;
   logic        swap_wait;
   logic        doorbell;
-  logic [4:0]  event_status;
+  logic [5:0]  event_status;
   logic [1:0]  swap_status;
   logic [31:0] swap_wait_cycles;
   logic [31:0] cycle_count;
@@ -212,6 +213,7 @@ module seq_tile (
     .completion_ready (completion_ready),
     .completion_data  (completion_data),
     .rx_pending       (rx_pending),
+    .flush_pending    (flush_pending),
     .tag_done         (tag_done),
     .buffer_empty     (buffer_empty),
     .swap_valid       (swap_valid),

@@ -5,6 +5,7 @@ module skid_buffer #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             clear,
   input  logic             wake,
   input  logic             in_valid,
   output logic             in_ready,
@@ -29,6 +30,8 @@ module skid_buffer #(
     if (!rst_n) begin
       out_valid <= 1'b0;
       out_data <= '0;
+    end else if (clear) begin
+      out_valid <= 1'b0;
     end else if (main_free) begin
       out_valid <= skid_valid | push;
       out_data <= skid_valid ? skid_data : in_data;
@@ -42,7 +45,7 @@ module skid_buffer #(
       skid_valid <= 1'b0;
       skid_data <= '0;
     end else begin
-      skid_valid <= skid_valid_next;
+      skid_valid <= skid_valid_next & ~clear;
       if (~skid_valid) begin
         skid_data <= in_data;
       end

@@ -71,8 +71,8 @@ reason = "Gray ring pointers, published one count per source clock"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_tx0.core_alive", "u_tx1.core_alive", "u_tx0.link_ready", "u_tx1.link_ready"]
-reason = "each side's state of a transmit ring, seen by the other side"
+from = ["*.u_handshake.core_alive", "*.u_handshake.core_ready", "*.u_handshake.link_alive", "*.u_handshake.link_ready"]
+reason = "reset handshake of each frame buffer, each side's flops seen by the other side"
 
 # AHB bridge
 [[crossing]]
