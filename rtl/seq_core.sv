@@ -598,7 +598,7 @@ module seq_core (
       memory_shared          <= (execute_load || execute_store) && in_shared;
       memory_store           <= execute_store;
       memory_function_3      <= execute_function_3;
-      memory_fault           <= execute_fault || access_fault;
+      memory_fault           <= execute_valid && (execute_fault || access_fault);
       memory_cause           <= execute_fault ? execute_cause : (misaligned ? CAUSE_MISALIGNED : CAUSE_BUS_ERROR);
       memory_wait_event      <= execute_load && address[7:0] == LOCAL_EVENT_WAIT;
       memory_wait_swap       <= (execute_load && address[7:0] == LOCAL_SWAP_SYNC)
