@@ -98,7 +98,13 @@
       "+test=ahb",
       "+test=swap_order",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=frame_drop",
+      "+test=flush_link",
+      "+test=reset_core_tx",
+      "+test=reset_edges",
+      "+test=swap_same_slot",
+      "+test=swap_wait"
     ]
   },
   "spec": "doc/spec.rst",
