@@ -89,22 +89,16 @@
     "plusargs": [
       "+test=workload",
       "+test=idle",
-      "+test=reset_core",
-      "+test=reset_link",
-      "+test=reset_host",
+      "+test=reset_core,reset_core_tx",
+      "+test=reset_link,flush_link",
+      "+test=reset_host,reset_edges",
       "+test=contention",
       "+test=tag",
-      "+test=frames",
-      "+test=ahb",
-      "+test=swap_order",
+      "+test=frames,frame_drop",
+      "+test=ahb,jump_over_illegal",
+      "+test=swap_order,swap_same_slot,swap_wait",
       "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=frame_drop",
-      "+test=flush_link",
-      "+test=reset_core_tx",
-      "+test=reset_edges",
-      "+test=swap_same_slot",
-      "+test=swap_wait"
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/spec.rst",

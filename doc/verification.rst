@@ -6,23 +6,26 @@ The testbench ``masbaton_seq_tb`` drives every port of ``masbaton_seq`` and chec
 Running the testbench
 ---------------------
 
-The sign-off builds the testbench with Verilator and runs it once for each entry of the run table below, from the project root, with ``+period_ns=7.142`` added. To run it yourself against the RTL, assemble the firmware, then build with the RTL files, the kit's functional SRAM models and a behavioural model of the ``sg13g2_slgcp_1`` clock-gate cell, kept outside the repository:
+The sign-off builds the testbench with Verilator and runs it once for each entry of the run table below, from the project root, with ``+period_ns=7.142`` added. To run it yourself against the RTL, assemble the firmware, then build with the RTL and testbench files that ``design.json`` lists and the kit's functional cell and SRAM models. Verilator 5.046 takes the kit's model of the ``sg13g2_slgcp_1`` clock-gate cell as it is:
 
 .. code-block:: sh
 
    tests/cases/build_firmware.sh
+   C=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
    M=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-   verilator --binary --timing -Wno-fatal +define+FUNCTIONAL --top-module masbaton_seq_tb \
-       rtl/masbaton_pkg.sv rtl/*.sv \
+   verilator --binary --timing -Wno-fatal --timescale 1ns/1ps +define+FUNCTIONAL --top-module masbaton_seq_tb \
+       $(python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))') \
+       $C/sg13g2_udp.v $C/sg13g2_stdcell.v \
        $M/RM_IHPSG13_1P_256x64_c2_bm_bist.v $M/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
        $M/RM_IHPSG13_2P_256x32_c2_bm_bist.v $M/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-       $M/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v path/to/sg13g2_slgcp_1.v \
-       tb/ref_model.sv tb/ahb_master.sv tb/host_port.sv tb/frame_lanes.sv tb/masbaton_seq_tb.sv
-   obj_dir/Vmasbaton_seq_tb +test=workload +period_ns=7.142
+       $M/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+   obj_dir/Vmasbaton_seq_tb +test=frames,frame_drop +period_ns=7.142
 
-The same file list runs in the four-state simulator (see ``tools/README.rst``). Every run prints its progress, and its last line is ``BENCH PASS`` or ``BENCH FAIL``. A watchdog ends a run that has not finished after 3 ms of simulated time.
+``make bench`` runs the same file list in the four-state simulator (see ``tools/README.rst``), once for each run.
 
-The clocks run at 7.142 ns (``core_clk``), 13.333 ns (``link_clk``) and 10.0 ns (``hclk``), with different phase offsets, so that their edges drift against each other. Every reset is asserted at 0.5 ns, before the first clock edge. ``core_rst_n`` and ``link_rst_n`` are released between clock edges and ``hresetn`` 1 ns after an ``hclk`` edge.
+``+test=`` takes one test or a list of tests separated by commas, which run one after the other in the order given. Each test starts from its own reset and boot, with fresh reference models, fresh driver and monitor counts, and the random sources seeded from ``+seed=`` as at the start of a run, so a test behaves as it does alone. Every progress line carries the name of the test that prints it, and each test ends with a line that says whether it passed. A run fails when any of its tests fails. It then prints ``BENCH FAIL`` with the error count and ends with ``$fatal``, so the simulator exits with an error and ``make bench`` fails. A run whose tests all pass ends with ``BENCH PASS``. A watchdog fails the run when a test is still running 3 ms of simulated time after its start.
+
+The clocks run at 7.142 ns (``core_clk``), 13.333 ns (``link_clk``) and 10.0 ns (``hclk``), with different phase offsets, so that their edges drift against each other. For the first test of a run every reset is asserted at 0.5 ns, before the first clock edge. Before each later test all three are asserted at once, 1.3 ns after a ``core_clk`` edge and at least 0.3 ns away from any ``link_clk`` or ``hclk`` edge. ``link_rst_n`` is released 2.67 ns after a ``link_clk`` edge, ``core_rst_n`` 0.75 ns after a ``core_clk`` edge about 40 ns later, and ``hresetn`` 1 ns after the next ``hclk`` edge.
 
 Every other input also changes 1 ns after the rising edge of its clock, and every output is sampled at the edge. The drivers set the values for the next cycle at the edge, and a process of their own module applies them 1 ns later. Keep to this when you add stimulus, for two reasons. A value driven at the edge itself races with the block's gated clocks. Verilator also does not re-evaluate the block's combinational logic after a write made from a class method, such as the tasks of the ``bench`` class, so a port written there directly is not seen by the clock gates and decoders behind it.
 
@@ -47,7 +50,7 @@ Every other input also changes 1 ns after the rising edge of its clock, and ever
 Firmware
 --------
 
-Three programs run on the tiles. ``interp`` is a command interpreter used by every run except ``workload``. It waits on ``EVENT_WAIT`` for a command, a received frame or a doorbell. A received frame that is complete in its ring is copied to the transmit ring of the same PHY, with its first word inverted when the receive header flags it as truncated. A doorbell is answered with a completion whose low word is ``0xF0`` plus the tile number. ``workload`` runs the timed loop described below. ``tag_clear`` posts one tag insert as soon as it starts, for the run that checks the table clear after a core reset.
+Three programs run on the tiles. ``interp`` is a command interpreter used by every test except ``workload``. It waits on ``EVENT_WAIT`` for a command, a received frame or a doorbell. A received frame that is complete in its ring is copied to the transmit ring of the same PHY, with its first word inverted when the receive header flags it as truncated. A doorbell is answered with a completion whose low word is ``0xF0`` plus the tile number. ``workload`` runs the timed loop described below. ``tag_clear`` posts one tag insert as soon as it starts, for the test that checks the table clear after a core reset.
 
 An interpreter command is one descriptor. Word 0 holds the port in bits 1:0, the operation in bits 7:4, its argument in bits 15:8 and a sequence number in bits 31:16, with operand A in its high half. Word 1 holds operand B in its low half and operand C in its high half. The completion returns the low half of word 0 and then the result.
 
@@ -104,69 +107,133 @@ An interpreter command is one descriptor. Word 0 holds the port in bits 1:0, the
      - ``SWAP_SYNC``
    * - 15
      - upper
-     - the result of ``AUIPC`` with the upper immediate ``0xABCDE``, less the address of the next instruction, which is always ``0xABCDDFFC``
+     - the result of ``AUIPC`` with the upper immediate ``0xABCDE``, less the address of the next instruction, which is always ``0xABCDDFFC``. Argument 1 instead makes A passes of a loop in which a taken branch skips two illegal words and lands on a jump, and a jump skips two illegal words and lands on the loop's taken branch. It returns the passes in bits 31:16 and the number of times the jump at the branch target fell through in bits 15:0
 
 The hash starts at 0 and, for each word, rotates left by 3 bits and then takes the exclusive OR with the word.
 
 Runs
 ----
 
+The twelve runs group the tests that share a subject, so that the sign-off's limit of twelve runs holds. ``workload`` and ``idle`` run alone, because the power check reads their ``FIGURE`` lines.
+
 .. list-table:: Runs
    :header-rows: 1
 
    * - Run
+     - Tests
+   * - ``test=workload``
+     - the timed loop of the swap-rate measurement
+   * - ``test=idle``
+     - waiting tiles, then events aimed at them
+   * - ``test=reset_core,reset_core_tx``
+     - core reset in mid-traffic, and with a transmit frame held
+   * - ``test=reset_link,flush_link``
+     - link reset in mid-frame, and the ``FLUSHED`` handshake
+   * - ``test=reset_host,reset_edges``
+     - ``hresetn`` pulses, and each reset between clock edges
+   * - ``test=contention``
+     - shared targets under load
+   * - ``test=tag``
+     - the tag table
+   * - ``test=frames,frame_drop``
+     - frames of every length, and cut frames dropped at once
+   * - ``test=ahb,jump_over_illegal``
+     - the AHB map, halt causes, and jumps over illegal words
+   * - ``test=swap_order,swap_same_slot,swap_wait``
+     - swap ordering, one slot named twice, and a swap waited for on ``EVENT_WAIT``
+   * - ``test=random +seed=1``
+     - random traffic
+   * - ``test=random +seed=2``
+     - random traffic from another seed
+
+.. list-table:: Tests
+   :header-rows: 1
+
+   * - Test
      - Drives
      - Checks
      - Finding
-   * - ``test=workload``
+   * - ``workload``
      - the 96-cycle loop on every tile, commands for all tiles, frames on all eight PHYs
      - every completion against the model's context data, every echoed frame header, no tile waiting for a swap in the window, the swap rate
      - R1, R4
-   * - ``test=idle``
+   * - ``idle``
      - tiles in ``EVENT_WAIT`` for 40 us with all clocks running, then a doorbell, a command, a frame and two swaps aimed at each waiting tile
      - no output moves, ``TILE_STATUS``, ``TILE_PC``, ``EVENT_STATUS``, ``SWAP_COUNT``, ``FRAME_STATUS``, ``DMA_STATUS`` and ``TAG_STATUS`` stay put, ``CYCLE_COUNT`` advances, every event wakes its tile and every swap lands
      - R4
-   * - ``test=reset_core``
+   * - ``reset_core``
      - random commands, frames both ways and AHB reads, a core reset under an AHB read in flight and half-sent frames, a command and receive words waiting at the release, AHB accesses in the first cycle after the release and once ``AHB_STATUS`` clears. Then a second core reset with a frame started on every PHY of transmit buffer 0 and held there by ``tx_ready`` low, and with tile 0's completion FIFO full behind a low ``cpl_ready``
      - ``cmd_ready``, ``cpl_valid`` and ``rx_ready`` low in reset, ERROR for the access in flight and for core addresses in reset, frames never cut or merged, receive frames discarded up to ``rx_last``, started transmit frames finished, all traffic after the release. While the held frames wait, each ring of buffer 0 reads ``RD_COUNT`` = ``WR_COUNT`` + 64 and ignores a ``WR_COUNT`` write, the idle rings of buffer 1 read equal counts and ``FRAME_STATUS`` reads 0. Once the frames have left, the counts are equal, and frames and tile 0's completions flow again
      - R5, R7
-   * - ``test=reset_link``
+   * - ``reset_core_tx``
+     - a core reset while PHY 0 holds ``tx_ready`` low after taking 10 words of a 40-word transmit frame, then tile 0 alone restarted with every PHY mapped to it and a new 25-word frame on PHY 0
+     - while the old frame is held, transmit ring 0 reads ``RD_COUNT`` = ``WR_COUNT`` + 64, ``FRAME_STATUS`` does not show it and PHY 0 takes no word. Once ``tx_ready`` rises, the held frame and the new one come back whole and separate
+     -
+   * - ``reset_link``
      - the same traffic and a link reset in mid-frame on both lanes
      - ``rx_ready`` and ``tx_valid`` low in reset, no cut or merged frame after the release, every frame sent after the release looped back, commands and AHB undisturbed
      - R7
-   * - ``test=reset_host``
+   * - ``flush_link``
+     - the firmware's frame and flush handling off on every tile, a 20-word frame received and its header read, half a transmit frame written, then a link reset, a stale ``RD_COUNT`` of 21 and a stale ``WR_COUNT`` of 21, the ``flush`` event and two rounds of frames on every PHY
+     - the rings ignore the stale counts, ``FLUSHED`` reads 1 on every ring both ways, ``EVENT_STATUS.flush``, ``FLUSH_PENDING`` of each tile shows its own PHYs and ``FRAME_STATUS`` reads ``0xFFFF0000``. Once the firmware has cleared the flags, every count, ``FLUSHED``, ``FLUSH_PENDING`` and ``FRAME_STATUS`` reads 0, and every frame after the flush comes back with nothing stale
+     -
+   * - ``reset_host``
      - traffic on tiles 0 and 1, six ``hresetn`` pulses under a write in flight at different points of the handshake and after odd and even numbers of transfers, a write in the first cycle after each release
      - the first write lands, no replayed or phantom write overtakes it, at most one doorbell per dropped doorbell write, commands and frames undisturbed
      - R5
-   * - ``test=contention``
+   * - ``reset_edges``
+     - random traffic, then each reset alone between edges of its clock: ``core_rst_n`` 3 ns before the ``link_clk`` edge that takes an ``rx_last`` word of PHY 0, under AHB reads, then ``link_rst_n``, then ``hresetn`` under a read in flight
+     - the port-edge assertion below, all traffic against the model, and frames and commands after each release
+     -
+   * - ``contention``
      - all tiles storing to bank 0 and posting tag operations while the DMA swaps, bursts of eight back-to-back stores from every tile into bank 0 while the DMA swaps, so that each tile's crossbar input buffer fills, a full command FIFO for tile 0 with commands for tiles 1 and 2 behind it, ``cpl_ready`` toggling every cycle
      - all results, every word of the burst slots after each round, no command accepted while the head descriptor waits, the blocked tiles' completions after tile 0 frees its FIFO, completions held while ``cpl_ready`` is low
      - R6, R9
-   * - ``test=tag``
+   * - ``tag``
      - 64 keys in one chain, a duplicate, probes that hit and miss, deletes at the head, middle and end of the chain, two tiles on one key, a full table, an op 0 write, an insert posted during the clear after a core reset
      - every outcome and slot, one serial order for the two tiles, full and miss on a full table, the insert waits for the clear with ``TAG_RESULT.busy`` set
      - R3
-   * - ``test=frames``
+   * - ``frames``
      - every length from 1 to 63 words on every PHY in a shuffled order, frames of 64, 70 and 100 words, pace changes between back-to-back, gappy and stalled transmit
      - every frame looped back whole and in order, over-length frames cut at 63 and flagged, ``FRAME_STATUS`` empty at the end
      - R2
-   * - ``test=ahb``
+   * - ``frame_drop``
+     - a 70-word frame on PHY 0, which is cut to 63 words, dropped by the firmware straight after its event while the write count still steps, once from an empty ring and once across the count wrap, each followed by a 13-word frame
+     - the header shows the cut, ``WR_COUNT`` and ``RD_COUNT`` read the returned count both at once and in four later reads, ``RX_PENDING`` stays clear, nothing comes back for the dropped frame and the next frame comes back once, ``FRAME_STATUS`` empty at the end
+     -
+   * - ``ahb``
      - every register and both memories of each tile, wrong sizes, misaligned and unmapped addresses, IDLE, BUSY, ``hsel`` low, a held ``hready``, bursts, a frame waiting on every PHY while the tiles are halted, with each PHY mapped in turn to each tile and to 3 and the others to 3, memories while running, a bad port, a doorbell to a halted tile, each halt cause, a frame for an unmapped PHY
      - reset values, read-back values, ERROR answers with no effect, ``EVENT_STATUS.rx`` at the mapped tile alone, the ``upper`` result on each tile, ``HOST_STATUS`` set and cleared, ``TILE_STATUS`` cause and ``TILE_PC``, registers zero after reset, ``SWAP_COUNT`` and ``SWAP_WAIT_CYCLES``, ``FRAME_STATUS`` bits
      - R5
-   * - ``test=swap_order``
+   * - ``jump_over_illegal``
+     - the interpreter's ``upper`` operation with argument 1 on every tile, in three rounds of 1 to 17 passes
+     - every pass is made and no jump falls through, and the tiles run on (``TILE_STATUS``) and answer an echo. A squashed illegal word must not block the branch or jump that follows it into execute
+     -
+   * - ``swap_order``
      - from a fresh reset, the first load, a save and a second load of tile 0's area 0 between loads of tiles 1 and 2 that the residency rules refuse, then 24 stores each followed at once by a swap loading the same slot and 8 by a swap saving into it, while tiles 1 and 2 load and store both banks, then refused swaps and swaps with only out, only in, or the same slot both ways. Then the cases from the protocol models given below
      - every ``SWAP_STATUS``, the loaded context holds the store, the saved slot holds the area, refusals change nothing and leave ``SWAP_COUNT`` alone, a released slot can be loaded elsewhere, and the checks of each case below
      - R6
-   * - ``test=random +seed=1``, ``test=random +seed=2``
+   * - ``swap_same_slot``
+     - tile 0 holding slot 5 in area 0 asks to load it into area 1 three ways: alone, with a save into slot 6 and with a save into slot 5. Then six swaps that save area 0 into slot 5 and load slot 5 in one request, the last four while tiles 1 and 2 store to one bank in every cycle
+     - the three loads are refused, raise ``swap_done`` and leave both areas, slot 6 and ``SWAP_COUNT`` alone. Each swap of slot 5 with itself loads exactly what it saved, word by word, and the crowding stores end after it
+     -
+   * - ``swap_wait``
+     - six rounds in which tile 0 stores two words to bank 0 of the incoming slot, writes ``SWAP_REQ`` and at once waits on ``EVENT_WAIT`` for ``swap_done``, while tiles 1 and 2 store to bank 0 in every cycle and tile 1 has a swap of its own pending
+     - tile 0 wakes with ``swap_done`` and the expected ``SWAP_STATUS``, its area shows both stores, the crowding stores end after it woke and are all in the store
+     -
+   * - ``random``
      - random commands on every tile, random frames, AHB reads and doorbells from the seed, with random ready and valid gaps on every port
      - every result, frame and register value against the model
      -
 
+Every run also checks that each output changes only in the time step of a rising edge of its own clock, or when its own domain's reset is asserted. The outputs of the core domain are ``cmd_ready``, ``cpl_valid`` and ``cpl_data``, those of the link domain ``rx_ready``, ``tx_valid``, ``tx_last`` and ``tx_data``, and those of the AHB domain ``hreadyout``, ``hresp`` and ``hrdata``. A change at any other time shows a path from another domain's reset pin to the port. The ``reset_edges`` test asserts each reset away from the edges of the other clocks to bring such paths out, and reports every port that moved off its edge.
+
+An RTL simulation cannot show metastability. It shows a foreign reset that reaches a port directly, but not one that reaches a flop inside the block near that flop's clock edge. The reset-domain check on the synthesized netlist (``make check-reset-domains``) covers the logic behind the ports.
+
 Tests from the protocol models
 ------------------------------
 
-Each counterexample of the protocol models is replayed at the end of the ``swap_order`` run, with the outcome that the context swap rules of the interface specification give. Every swap result, area word and slot is checked against the reference model, and each case also checks the points below. The cases run in this order, each after the previous one has drained.
+Each counterexample of the protocol models is replayed at the end of the ``swap_order`` test, with the outcome that the context swap rules of the interface specification give. Every swap result, area word and slot is checked against the reference model, and each case also checks the points below. The cases run in this order, each after the previous one has drained.
 
 .. list-table:: Cases from the protocol models
    :header-rows: 1
@@ -199,9 +266,59 @@ The window starts after every tile has completed 40 commands. The testbench hold
 Results
 -------
 
-Every run passes in Verilator, as the sign-off builds it, and in the four-state simulator, from the resets asserted as above. The twelve runs take about 17 s of simulation in the sign-off, of which ``frames`` takes 4 s and ``workload`` and ``reset_core`` between 2 and 3 s each. The ``workload`` run measures 1,875 swaps in the window, 4.3755 M swaps/s, with no tile waiting.
+Every run passes in Verilator, as the sign-off builds it, and in the four-state simulator, from the resets asserted as above. The ``workload`` run measures 1,875 swaps in the window, 4.3755 M swaps/s, with no tile waiting. The ``jump_over_illegal`` test fails on the RTL before the memory stage cleared the fault flag of a squashed instruction. There every loop ends after its first pass and the jump at the branch target falls through once.
 
-The ``ahb`` run also passes in the four-state simulator with the block's flops started at random, from two seeds.
+The table gives the time of each run in Verilator 5.046, built as the sign-off builds it and run one after the other on one core. The sign-off allows 40 s for all runs together.
+
+.. list-table:: Run times in Verilator
+   :header-rows: 1
+
+   * - Run
+     - Simulated
+     - Wall time
+   * - ``test=workload``
+     - 604 us
+     - 2.5 s
+   * - ``test=idle``
+     - 301 us
+     - 1.0 s
+   * - ``test=reset_core,reset_core_tx``
+     - 1,279 us
+     - 4.3 s
+   * - ``test=reset_link,flush_link``
+     - 603 us
+     - 1.8 s
+   * - ``test=reset_host,reset_edges``
+     - 848 us
+     - 2.9 s
+   * - ``test=contention``
+     - 404 us
+     - 1.6 s
+   * - ``test=tag``
+     - 658 us
+     - 1.9 s
+   * - ``test=frames,frame_drop``
+     - 1,444 us
+     - 4.6 s
+   * - ``test=ahb,jump_over_illegal``
+     - 526 us
+     - 1.9 s
+   * - ``test=swap_order,swap_same_slot,swap_wait``
+     - 1,151 us
+     - 3.6 s
+   * - ``test=random +seed=1``
+     - 356 us
+     - 1.4 s
+   * - ``test=random +seed=2``
+     - 360 us
+     - 1.2 s
+   * - all twelve
+     -
+     - 28.6 s
+
+With another sign-off running on the same machine, the twelve runs took 33 s.
+
+The ``ahb`` and ``jump_over_illegal`` tests also pass in the four-state simulator with the block's flops started at random, from two seeds.
 
 Mutants
 ~~~~~~~
@@ -231,7 +348,7 @@ With its default draw the sign-off's mutant check catches 23 of the 30 mutants d
      - A reset clears both entries and the count, and the two entries are used alike, so the FIFO gives the same head and count from either pointer value. The mutant is equivalent, but its proof does not finish.
    * - 23
      - core-side reset of ``u_tx0`` never asserted
-     - That reset clears only the read staging registers of transmit buffer 0. They empty within two core cycles, while the crossbar is still held in reset, so no stale response reaches a tile. The counts and the flush use the ring reset, which the ``reset_core`` run checks.
+     - That reset clears only the read staging registers of transmit buffer 0. They empty within two core cycles, while the crossbar is still held in reset, so no stale response reaches a tile. The counts and the flush use the ring reset, which the ``reset_core`` test checks.
    * - 24
      - one bit of the priority pointer of ``u_tx0``'s link-side arbiter
      - The grant still goes to one requesting ring, so every word leaves on its own PHY and in order. Only the order in which the four PHYs are served changes, and no order or rate is specified for the transmit read port.
@@ -245,14 +362,16 @@ With its default draw the sign-off's mutant check catches 23 of the 30 mutants d
 Known misses and weaknesses
 ---------------------------
 
-* The run that posts a tag command during the clear loads ``tag_clear`` before the core reset and starts the tile as soon as ``AHB_STATUS`` clears, because reloading over AHB takes longer than the 256-cycle clear. It relies on the instruction memory keeping its contents over a core reset, which the interface specification does not state.
-* After a link reset the firmware may be copying a frame whose rings are flushed under it. The interpreter checks the counts again before it publishes, but a flush in the last few cycles can still send stale words. The ``reset_link`` run therefore accepts unexpected transmit frames for 20 us after the release and reports how many it saw.
+* The ``tag`` test, which posts a tag command during the clear, loads ``tag_clear`` before the core reset and starts the tile as soon as ``AHB_STATUS`` clears, because reloading over AHB takes longer than the 256-cycle clear. It relies on the instruction memory keeping its contents over a core reset, which the interface specification does not state.
+* After a link reset the firmware may be copying a frame whose rings are flushed under it. The interpreter checks the counts again before it publishes, but a flush in the last few cycles can still send stale words. The ``reset_link`` test therefore accepts unexpected transmit frames for 20 us after the release and reports how many it saw.
 * The load latency of shared targets is bounded, not measured. A tag result load without contention may take at most 6 cycles more than a local register load, which allows one cycle between the execute stage and arbitration. The crossbar's assertion gives the exact check. Tag operation times are not checked.
 * Round-robin order in the crossbar, the DMA and the tag unit is not checked directly, only that every request is served. The service order of the transmit read port, the latency from a published count to ``tx_valid`` and the wake-up latency of a waiting tile are not checked, because the interface specification gives none of them. ``DMA_STATUS`` and ``TAG_STATUS`` are checked for their idle values and for reserved bits only.
 * A write to a read-only AHB register is not sent, because the specification does not say whether it is ignored or answered with ERROR.
 * ``hreadyout`` high and ``hresp`` low during ``hresetn`` are checked as AHB-Lite asks, although the interface specification does not state it.
-* In the ``reset_host`` run the testbench cannot tell whether a write in flight landed, only that the write after the release wins and that nothing else changed.
+* In the ``reset_host`` test the testbench cannot tell whether a write in flight landed, only that the write after the release wins and that nothing else changed.
 * The workload echoes only frame headers. Payload is checked in the other runs, where the interpreter copies whole frames.
-* The random runs keep each tile on its own slots and its own tag port, so that results do not depend on the order between tiles. Races between tiles on one slot or key are covered only by the ``tag``, ``contention`` and ``swap_order`` runs.
+* The random runs keep each tile on its own slots and its own tag port, so that results do not depend on the order between tiles. Races between tiles on one slot or key are covered only by the ``tag``, ``contention`` and ``swap_order`` tests.
+* ``jump_over_illegal`` squashes only words that decode as illegal. A squashed load or store whose address would fault is not tested directly.
+* A later test of a run starts at another phase of the three clocks than it does alone, so its random traffic meets the block at other moments.
 * The scan ports are checked only for ``scan_out`` low in functional mode.
 * The depth of the DMA's response queues is not visible at the ports. The read-data case checks only that no loaded word is lost or taken out of order.
