@@ -1,7 +1,7 @@
 Masbaton-SEQ design review
 ==========================
 
-The plan was reviewed before any design work, against the requirements and the plan alone. Each finding was worked through as a concrete case, step by step, and only faults that a case could show were kept. The plan was then fixed, and no requirement was eased. The table gives each finding with its failing case, its severity, the fix, and the testbench run or flow run that covers it.
+The plan was reviewed before any design work, against the requirements and the plan alone. Cases R11 to R16 were read from the plan after the RTL freeze, and each was run as a directed test on the frozen RTL. Each finding was worked through as a concrete case, step by step, and only faults that a case could show were kept. The plan was then fixed, and no requirement was eased. The table gives each finding with its failing case, its severity, the fix, and the testbench run or flow run that covers it.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -62,5 +62,35 @@ The plan was reviewed before any design work, against the requirements and the p
      - medium
      - Two rows. The transmit buffers stand above the south logic strip with pins facing south, and the receive buffers above them face north onto a strip of at least 100 um that serves both their ports.
      - the floorplan script, and the placed design and floorplan check
+   * - R11
+     - A receive ring's event and occupancy came from the two counts being unequal. A 70-word frame was cut to 63, so its commit moved the write count to 64, but the published count steps one link cycle at a time. Firmware that dropped the frame after its header returned read count 64 while the core side still saw about 16. The counts differed, so the ring looked occupied, and the firmware took the old header at word 0 a second time.
+     - high
+     - A ring whose received write count lies more than 64 below the returned read count reads empty, with ``WR_COUNT`` equal to ``RD_COUNT`` and no event, until the received count has passed it.
+     - ``test=frames,frame_drop`` (``frame_drop``: a cut frame dropped at once, from an empty ring and across the count wrap)
+   * - R12
+     - After a reset of the link domain alone, both ends of each ring were cleared but the running firmware was not told. A read count of 21 returned for a frame taken before the reset, or a transmit frame half written before it and published after it, left the emptied ring with a false occupancy and sent stale words.
+     - high
+     - Each ring sets ``FLUSHED`` on a link-side flush and ignores count writes until firmware clears it. The flag raises the ``flush`` event (``EVENT_STATUS`` bit 5, ``FLUSH_PENDING``) at the tile that the PHY is mapped to, and ``FRAME_STATUS`` shows it.
+     - ``test=reset_link,flush_link`` (``flush_link``: stale ``RD_COUNT`` and ``WR_COUNT`` writes after a link reset, then both rings reused)
+   * - R13
+     - With the ring pointers at both ends cleared by either reset, a core reset while a PHY held ``tx_ready`` low in mid-frame let the restarted firmware see an empty ring and write a new frame over the unsent words, which the link side then sent joined to the old frame. A reset test with ``tx_ready`` mostly high drained the old frame first and passed.
+     - high
+     - Already in the design: the link side keeps a started frame through a core reset, finishes it from the buffer, and only then rewinds. Until that has crossed back the core side reads the ring as full and ignores ``WR_COUNT`` writes.
+     - ``test=reset_core,reset_core_tx`` (``reset_core_tx``: core reset with ``tx_ready`` held low after 10 of 40 words)
+   * - R14
+     - The clear pins of flops in one domain were driven by another domain's reset, so ``rx_ready`` fell at the moment ``core_rst_n`` was asserted, off any link clock edge. Falling 3 ns before the edge that took an ``rx_last`` word, it could leave the PHY counting the word as taken and the block not, which then dropped the next good frame. Core logic fed by ring state cleared by ``link_rst_n``, and the AHB bridge under either of its resets, had the same hazard. Neither RTL simulation nor clock-to-clock timing shows it.
+     - high
+     - A reset clears only its own domain. The other domains see it through synchronizers, close their ports on their own clock edge, and then flush. Each frame buffer has a four-flop reset handshake, and the AHB bridge's held data has no reset. ``rx_ready`` now falls by the third link edge after ``core_rst_n`` is asserted.
+     - ``test=reset_host,reset_edges`` (every output changes only at its own clock's edge, each reset asserted between edges), and the netlist check ``make check-reset-domains``
+   * - R15
+     - The residency rule refused a load only of a slot resident in another tile. A tile holding slot 5 in one area could load a second copy into its other area, and the later saves of the two areas lost the first one's update. A swap naming slot 5 both ways issued the store reads while the save was still writing, and so could read old words.
+     - medium
+     - Already in the design: residency is kept per tile and area, a load of any resident slot is refused unless the same request saves it, and a store read waits for the save write of its word.
+     - ``test=swap_order,swap_same_slot,swap_wait`` (``swap_same_slot``: three refused loads, and six swaps of a slot with itself, four under store contention)
+   * - R16
+     - The plan listed what stays outside a waiting tile's pipeline gate and left out the crossbar input buffer and the swap request. Two posted stores stuck behind contention on ``ctx0`` when the tile waited for ``swap_done`` would never have been granted, and the swap that waits for the empty buffer would have hung the tile.
+     - high
+     - Already in the design: the input buffers sit in the crossbar on its own gate, which stays open while any buffer holds a request, and the swap request lives on the gate of the event register.
+     - ``test=swap_order,swap_same_slot,swap_wait`` (``swap_wait``: contended stores, a swap and an ``EVENT_WAIT`` at once, six rounds)
 
 The review also worked through the macro area and the outline at 52%, the pin counts and pitches on every edge, the one-cycle request and grant path over the planned distances, the port budgets, the idle-power share of the ungated clock trunk (about 6% of the clock load), the current density in the straps, and the DMA's share of 8 cycles in 32 on each bank, and found them sound.

@@ -141,7 +141,7 @@ A published count crosses to the other clock as a Gray code that steps by one co
 
 Firmware can return a receive read count beyond the write count that the core side has received so far, for example when it drops a frame after reading only its header. The core side then treats the ring as empty until the received count has passed the returned one: ``WR_COUNT`` reads the same as ``RD_COUNT``, and the ring's ``RX_PENDING`` and ``FRAME_STATUS`` bits read 0. A ring is judged in this way whenever ``(received write count - RD_COUNT) mod 128`` exceeds 64, so a frame is never presented twice.
 
-A reset of the link domain flushes every ring while the firmware may be in the middle of a frame. The core side therefore sets the ring's ``FLUSHED`` flag. While it is set, ``RD_COUNT`` writes to a receive ring and ``WR_COUNT`` writes to a transmit ring are ignored, a receive ring reads empty, and the tiles that the rings' PHYs are mapped to see the ``flush`` event. Firmware abandons the frame it was working on and then writes 1 to ``FLUSHED``, after which the ring is used from counts 0 as usual.
+A reset of the link domain flushes every ring while the firmware may be in the middle of a frame. The core side therefore sets the ring's ``FLUSHED`` flag. While it is set, ``RD_COUNT`` writes to a receive ring and ``WR_COUNT`` writes to a transmit ring are ignored, a receive ring reads empty, and the tiles that the rings' PHYs are mapped to see the ``flush`` event. Firmware abandons the frame it was working on and then writes 1 to ``FLUSHED``, after which the ring is used from counts 0 as usual. While the flag is set, both counts of the ring read 0 until new frames arrive. Writing 1 to a clear flag does nothing. The flags are set only when the link domain resets while the core domain runs, so a power-on reset or a core reset leaves them clear.
 
 Firmware address space
 ----------------------

@@ -595,7 +595,7 @@ The ECO's 4% allowance is why the A flow must carry margin. About 980 SRAM input
 Verification
 ------------
 
-The self-checking testbench ``masbaton_seq_tb`` drives every port and checks the block against the reference model and this specification. It has twelve runs:
+The self-checking testbench ``masbaton_seq_tb`` drives every port and checks the block against the reference model and this specification. It has twelve runs, some of which run several tests one after the other, each from its own reset:
 
 .. list-table:: Testbench runs
    :header-rows: 1
@@ -606,28 +606,28 @@ The self-checking testbench ``masbaton_seq_tb`` drives every port and checks the
      - Every tile runs a firmware loop paced by its cycle counter to 96 cycles per command and asks for one swap per command. The tiles start 32 cycles apart, so their requests fall in the DMA's period. The run prints ``FIGURE swap_rate_msps``, the completed swaps per microsecond between swap-done events over the steady-state window, which must be at least 4.375, and it fails if any tile waits for a swap in that window. It gives the full-load activity for power.
    * - ``test=idle``
      - Every tile waits on its event register with no frames, which gives the idle activity. Then commands, frame events and swaps aimed at waiting tiles must each wake their tile.
-   * - ``test=reset_core``
-     - ``core_rst_n`` alone, asserted in mid-traffic with frames in both directions, an AHB access in flight and commands queued, and an access on every port in the first cycle after the release.
-   * - ``test=reset_link``
-     - ``link_rst_n`` alone in mid-frame in both directions, and a frame in the first cycle after the release.
-   * - ``test=reset_host``
-     - ``hresetn`` alone in mid-transfer, after both odd and even numbers of transfers, and an access in the first cycle after the release.
+   * - ``test=reset_core,reset_core_tx``
+     - ``core_rst_n`` alone, asserted in mid-traffic with frames in both directions, an AHB access in flight and commands queued, and an access on every port in the first cycle after the release. Then a core reset while a PHY holds ``tx_ready`` low in mid-frame, which must finish the old frame whole before the new one.
+   * - ``test=reset_link,flush_link``
+     - ``link_rst_n`` alone in mid-frame in both directions, and a frame in the first cycle after the release. Then stale ``RD_COUNT`` and ``WR_COUNT`` writes after a link reset, which ``FLUSHED`` must turn away, and both rings used again after the flag is cleared.
+   * - ``test=reset_host,reset_edges``
+     - ``hresetn`` alone in mid-transfer, after both odd and even numbers of transfers, and an access in the first cycle after the release. Then each reset asserted between clock edges in mid-traffic, with ``core_rst_n`` falling just before the edge that takes an ``rx_last`` word.
    * - ``test=contention``
      - All tiles and the DMA on one target, round-robin order, one tile's command FIFO full with commands for the other tiles behind it, and ``cpl_ready`` toggling every cycle.
    * - ``test=tag``
      - Colliding keys up to 64 entries, delete in mid-chain, duplicate insert, a command during the clear, and result loads within 5 cycles.
-   * - ``test=frames``
-     - Back-to-back frames of every length from 1 to 63 words on all PHYs with both clocks at their periods, gaps inside frames, an over-long frame cut and flagged, and backpressure.
-   * - ``test=ahb``
-     - Every register and both memories of each tile over AHB, firmware loading, and the error responses.
-   * - ``test=swap_order``
-     - A store followed at once by a swap of the same slot under contention, a refused load of a slot resident in another tile, and each counterexample of the protocol model.
+   * - ``test=frames,frame_drop``
+     - Back-to-back frames of every length from 1 to 63 words on all PHYs with both clocks at their periods, gaps inside frames, an over-long frame cut and flagged, and backpressure. Then a cut frame dropped at once after its header, which must not be presented again.
+   * - ``test=ahb,jump_over_illegal``
+     - Every register and both memories of each tile over AHB, firmware loading, and the error responses. Then taken branches and jumps over illegal words, which must neither fall through nor halt the tile.
+   * - ``test=swap_order,swap_same_slot,swap_wait``
+     - A store followed at once by a swap of the same slot under contention, a refused load of a slot resident in another tile, and each counterexample of the protocol model. Then loads of a slot that the tile's other area holds, swaps of a slot with itself under store contention, and a swap requested behind contended stores while the tile waits on ``EVENT_WAIT``.
    * - ``test=random +seed=1``
      - Random traffic on every port against the reference model.
    * - ``test=random +seed=2``
      - The same with another seed.
 
-The crossbar's latency assertion is active in every run. Together the runs must reach 90% of the RTL's lines and 90% of its branches. The sign-off draws 30 mutants over all modules and 20 more in control logic, and the runs must catch at least 26 and 14 of them.
+The crossbar's latency assertion, and an assertion that every output changes only at an edge of its own clock, are active in every run. Together the runs must reach 90% of the RTL's lines and 90% of its branches. The sign-off draws 30 mutants over all modules and 20 more in control logic, and the runs must catch at least 26 and 14 of them.
 
 The sign-off command does not measure every target. The project's own scripts cover the rest:
 
@@ -640,6 +640,8 @@ The sign-off command does not measure every target. The project's own scripts co
      - a pattern shifts from ``scan_in`` to ``scan_out`` through each of the eight chains at 25 MHz
    * - four-state reset simulation
      - no control output is unknown after each reset
+   * - reset domains
+     - no flop that another domain's reset can clear feeds a flop or port that it does not clear, but through a synchronizer
    * - utilization
      - 52% at the floorplan, measured as above
    * - idle-to-full power
@@ -708,3 +710,11 @@ The RTL is frozen at commit ``f6b1211``. From there on, a change to ``rtl/`` nee
      - 4.238 mm2
 
 These are the figures of the whole sign-off run ``signoff-1``. The core is 0.500 as high as it is wide.
+
+Three changes have gone into the RTL since the freeze, each with a test that failed on the frozen RTL:
+
+* the reset handshake and synchronized resets of the frame buffers and the AHB bridge (design review R14),
+* the read-ahead rule and ``FLUSHED`` of the frame rings (R11 and R12),
+* a squashed instruction that no longer carries a fault into the memory stage, where it had blocked the redirect of the next branch.
+
+They add about 500 cells and 50 registers to the synthesized netlist. The outline stays as frozen.
