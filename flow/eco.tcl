@@ -108,6 +108,13 @@ set slew_margin [expr {100.0 * (1.0 - ($slew_target - 0.03) / $slew_limit)}]
 repair_design -slew_margin $slew_margin -match_cell_footprint
 unset_dont_touch [dict keys $held]
 
+# Repair hold on the extracted wires
+# The flow's hold margin is judged on wires estimated before detailed routing, and the SRAM data
+# inputs come out of routing with 0 to 30 ps of it left at the fast corner. Delay cells are added
+# here, on the extracted parasitics, until every endpoint has the margin again at both corners.
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.05}]
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0.1
+
 # Legalize the new and resized cells alone
 set locked {}
 foreach inst [$block getInsts] {
