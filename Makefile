@@ -111,6 +111,9 @@ ci:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 	@echo "ci: synthesis and placement"
 	$(MAKE) --no-print-directory place
+	@echo "ci: reset domains of the synthesized netlist"
+	$(MAKE) --no-print-directory check-reset-domains
+	$(MAKE) --no-print-directory check-reset-domains-bad
 	@echo "ci: equivalence of the placed netlist"
 	$(MAKE) --no-print-directory equivalence
 	@echo "ci: constraints, macros and supplies of the placed layout"

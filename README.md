@@ -43,11 +43,11 @@ You need the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD-flow-scripts in `$FLOW_HOME
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design and testbench checks, synthesis and placement, equivalence of the placed netlist with the RTL, the early sign-off of the placed layout, and the floorplan check |
+| `make ci` | the test command: lock, design and testbench checks, synthesis and placement, the reset-domain check, equivalence of the placed netlist with the RTL, the early sign-off of the placed layout, and the floorplan check |
 | `make synth` | synthesis into `build/synth` |
 | `make place` | the flow through detailed placement, and the placed DEF in `build/placed` |
 | `make eco` | the flow to GDS and the post-route ECO stage, with the signed-off layout in `build/eco` |
-| `make check-all` | the project's own checks: scan shift, four-state reset, idle power, grid current density, hold-buffer share |
+| `make check-all` | the project's own checks: scan shift, four-state reset, idle power, grid current density, hold-buffer share, reset domains |
 | `make cell-counts` | synthesis with two, three and four tiles, and their cell counts |
 | `make model` | the Murphi models of context residency and the swap pipeline (needs the Debian package `rumur`; not run in CI) |
 | `make signoff` | every stage from a clean build, then the whole sign-off and the project's checks |
