@@ -24,9 +24,11 @@ export ADDITIONAL_TYP_LIBS  = $(foreach m,$(SRAM_MACROS),$(SRAM_VIEWS)/lib/$(m)_
 export CORNERS = slow fast
 
 # Floorplan
-# The outline hook sizes the core from these two and the scan flops' area.
+# The outline hook sizes the core from these two and the scan flops' area, and then takes the
+# core that the RTL freeze fixed at 52% of the frozen netlist.
 export CORE_UTILIZATION  = 52
 export CORE_ASPECT_RATIO = 0.5
+export FROZEN_CORE_SIZE  = 2889.12 1443.96
 export PRE_FLOORPLAN_TCL  = $(BLOCK_FLOW)/outline.tcl
 export MAKE_TRACKS        = $(BLOCK_FLOW)/tracks.tcl
 export FASTROUTE_TCL      = $(BLOCK_FLOW)/routing_layers.tcl

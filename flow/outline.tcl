@@ -46,6 +46,17 @@ set core_width [expr { $sites * $site_width }]
 set rows [expr { round($core_area / $core_width / $row_height) }]
 set core_height [expr { $rows * $row_height }]
 
+# Keep the outline that the RTL freeze fixed
+# The netlist has grown since, and sizing it again would move every macro and pin.
+if { [info exists ::env(FROZEN_CORE_SIZE)] } {
+  lassign $::env(FROZEN_CORE_SIZE) core_width core_height
+  set rows [expr { round($core_height / $row_height) }]
+  if { abs($rows * $row_height - $core_height) > 0.001
+       || abs(round($core_width / $site_width) * $site_width - $core_width) > 0.001 } {
+    error "outline: frozen core $core_width x $core_height um is off the $site_width x $row_height um grid"
+  }
+}
+
 # Leave two rows and sixteen sites around the core for pin access
 set margin_x [expr { 16 * $site_width }]
 set margin_y [expr { 2 * $row_height }]
