@@ -79,3 +79,12 @@ Each row is one run of the flow on the full design (three tiles, 13 macros). Set
      - 0 (main rules), LVS clean
      - 1,121,152
 
+   * - `signoff-3 <signoff-3.rst>`_
+     - ``c8bfb5d``
+     - whole sign-off after the reset rework
+     - +0.333 (sign-off)
+     - 0.00
+     - +0.093 (fast)
+     - none
+     - 0 (main rules), LVS clean
+     - 1,145,041
