@@ -63,7 +63,7 @@ Clocks and resets
    * - ``hresetn``
      - Active low. Assert it at any time, but the fabric must release it synchronously to ``hclk``, within the 4.5 ns that the AHB inputs get, because the AHB flops take it without a synchronizer.
 
-The three clocks are asynchronous to one another, and the block needs no phase relation between them. Each reset is asserted asynchronously and may be asserted alone, and the block then behaves as the Masbaton-SEQ specification describes. A domain leaves reset only while its own clock runs. The clock insertion delay of each clock at each corner is in the block's Liberty.
+The three clocks are asynchronous to one another, and the block needs no phase relation between them. Each reset is asserted asynchronously and may be asserted alone, and the block then behaves as the Masbaton-SEQ specification describes. A domain leaves reset only while its own clock runs. After a reset of either ``core_clk`` or ``link_clk`` domain, the frame rings come back into use only once both clocks run, because each side's flush is acknowledged through the other side's clock, and ``rx_ready`` stays low until then. The clock insertion delay of each clock at each corner is in the block's Liberty.
 
 Port timing at chip level
 -------------------------

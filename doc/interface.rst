@@ -476,7 +476,7 @@ Where two requests meet
 Resets
 ------
 
-Each clock domain has its own asynchronous active-low reset. ``core_rst_n`` and ``link_rst_n`` are released inside the block through two-flop synchronizers. ``hresetn`` is used directly. A reset clears only the flops of its own domain. The other domains learn of it through synchronizers, close their ports on a clock edge of their own, and then flush their side of each crossing, so no port and no running logic sees a reset edge that is asynchronous to its clock. No port accepts a transfer while the logic behind it is in reset: ``cmd_ready`` is low and ``cpl_valid`` is low while the core domain is in reset, ``tx_valid`` is low while the link domain is in reset, and ``rx_ready`` is low while the link domain is in reset and from the third link clock edge after ``core_rst_n`` is asserted until the rings are in use again. Words accepted before that edge belong to the frame in progress, which is discarded.
+Each clock domain has its own asynchronous active-low reset. ``core_rst_n`` and ``link_rst_n`` are released inside the block through two-flop synchronizers. ``hresetn`` is used directly. A reset clears only the flops of its own domain. The other domains learn of it through synchronizers, close their ports on a clock edge of their own, and then flush their side of each crossing, so no port and no running logic sees a reset edge that is asynchronous to its clock. No port accepts a transfer while the logic behind it is in reset: ``cmd_ready`` is low and ``cpl_valid`` is low while the core domain is in reset, ``tx_valid`` is low while the link domain is in reset, and ``rx_ready`` is low while the link domain is in reset and from the third link clock edge after ``core_rst_n`` is asserted (the fourth, if the synchronizer's first stage resolves late) until the rings are in use again. Words accepted before that edge belong to the frame in progress, which is discarded.
 
 .. list-table:: Reset of one domain alone
    :header-rows: 1
