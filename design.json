@@ -95,7 +95,7 @@
       "+test=contention",
       "+test=tag",
       "+test=frames,frame_drop",
-      "+test=ahb,jump_over_illegal",
+      "+test=ahb,jump_over_illegal,sram_hold",
       "+test=swap_order,swap_same_slot,swap_wait",
       "+test=random +seed=1",
       "+test=random +seed=2"

@@ -110,7 +110,7 @@ A frame is a sequence of 32-bit words on one PHY lane, ending with the word on w
 
 Receive. The four PHYs of a receive buffer (PHYs 0 to 3 on ``u_rx0``, 4 to 7 on ``u_rx1``) share its link-side write port round-robin, one word per link cycle. ``rx_ready`` for a PHY therefore falls while the other PHYs of its group are writing, and also when the PHY's ring has no free word. A frame of more than 63 words is cut: words 64 onwards up to and including the ``rx_last`` word are accepted and discarded, and the header is flagged as truncated. A complete frame raises the RX event at the tile that ``PHY_MAP`` names for its PHY.
 
-Transmit. A frame leaves on ``tx`` once the firmware has published it. ``tx_valid`` may fall between words of a frame (a gap) when the link side's shared read port serves other PHYs. ``tx_last`` is high with the final word and only then.
+Transmit. A frame leaves on ``tx`` once the firmware has published it. The four PHYs of a transmit buffer share its link-side read port round-robin, one word per link cycle, so ``tx_valid`` may fall between words of a frame (a gap) while the port serves other PHYs. Once the count covers the whole frame, ``tx_valid`` is low for at most 5 consecutive link cycles with ``tx_ready`` high between two words of the frame. ``tx_last`` is high with the final word and only then.
 
 Frame rings
 ~~~~~~~~~~~

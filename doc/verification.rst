@@ -41,7 +41,7 @@ Every other input also changes 1 ns after the rising edge of its clock, and ever
    * - ``tb/host_port.sv``
      - command driver and completion monitor, with the reset and hold rules of both ports
    * - ``tb/frame_lanes.sv``
-     - receive drivers and transmit monitors for the eight PHYs, with gaps, backpressure and the reset rules of both lanes
+     - receive drivers and transmit monitors for the eight PHYs, with gaps, backpressure, the reset rules of both lanes and the bound on transmit gaps
    * - ``tb/masbaton_seq_tb.sv``
      - clocks, resets, the block and the runs
    * - ``tests/cases/*.S``
@@ -137,8 +137,8 @@ The twelve runs group the tests that share a subject, so that the sign-off's lim
      - the tag table
    * - ``test=frames,frame_drop``
      - frames of every length, and cut frames dropped at once
-   * - ``test=ahb,jump_over_illegal``
-     - the AHB map, halt causes, and jumps over illegal words
+   * - ``test=ahb,jump_over_illegal,sram_hold``
+     - the AHB map, halt causes, jumps over illegal words, and a frame received in test mode
    * - ``test=swap_order,swap_same_slot,swap_wait``
      - swap ordering, one slot named twice, and a swap waited for on ``EVENT_WAIT``
    * - ``test=random +seed=1``
@@ -194,8 +194,8 @@ The twelve runs group the tests that share a subject, so that the sign-off's lim
      - every outcome and slot, one serial order for the two tiles, full and miss on a full table, the insert waits for the clear with ``TAG_RESULT.busy`` set
      - R3
    * - ``frames``
-     - every length from 1 to 63 words on every PHY in a shuffled order, frames of 64, 70 and 100 words, pace changes between back-to-back, gappy and stalled transmit
-     - every frame looped back whole and in order, over-length frames cut at 63 and flagged, ``FRAME_STATUS`` empty at the end
+     - four rounds of 63-word frames on PHYs 0 to 3 at once with no gaps or backpressure, then every length from 1 to 63 words on every PHY in a shuffled order, frames of 64, 70 and 100 words, pace changes between back-to-back, gappy and stalled transmit
+     - every frame looped back whole and in order, at least 50 link cycles in which three lanes of one transmit buffer are in mid-frame with ``tx_ready`` high, over-length frames cut at 63 and flagged, ``FRAME_STATUS`` empty at the end
      - R2
    * - ``frame_drop``
      - a 70-word frame on PHY 0, which is cut to 63 words, dropped by the firmware straight after its event while the write count still steps, once from an empty ring and once across the count wrap, each followed by a 13-word frame
@@ -208,6 +208,10 @@ The twelve runs group the tests that share a subject, so that the sign-off's lim
    * - ``jump_over_illegal``
      - the interpreter's ``upper`` operation with argument 1 on every tile, in three rounds of 1 to 17 passes
      - every pass is made and no jump falls through, and the tiles run on (``TILE_STATUS``) and answer an echo. A squashed illegal word must not block the branch or jump that follows it into execute
+     -
+   * - ``sram_hold``
+     - two 31-word frames on PHY 0, which fill receive ring 0 once. Then PHY 0 mapped to no tile, ``test_mode`` raised with ``scan_en`` low and the resets inactive, a third 31-word frame, ``test_mode`` lowered and PHY 0 mapped back to tile 0. Then frames of 31 and 5 words
+     - the third frame comes back as the first, because the ring words were not written in test mode, and the two frames after it come back whole. ``FRAME_STATUS`` empty at the end
      -
    * - ``swap_order``
      - from a fresh reset, the first load, a save and a second load of tile 0's area 0 between loads of tiles 1 and 2 that the residency rules refuse, then 24 stores each followed at once by a swap loading the same slot and 8 by a swap saving into it, while tiles 1 and 2 load and store both banks, then refused swaps and swaps with only out, only in, or the same slot both ways. Then the cases from the protocol models given below
@@ -225,6 +229,10 @@ The twelve runs group the tests that share a subject, so that the sign-off's lim
      - random commands on every tile, random frames, AHB reads and doorbells from the seed, with random ready and valid gaps on every port
      - every result, frame and register value against the model
      -
+
+In the ``sram_hold`` test ``test_mode`` holds the ``MEN`` pin of every SRAM low, while the ring counts, which are registers, go on as usual. Receive ring 0 therefore publishes the third frame over words that still hold the first, and the interpreter copies the first frame's header and payload to the transmit ring. No other SRAM is accessed while ``test_mode`` is high. The tiles wait in ``EVENT_WAIT`` and PHY 0 raises no event, because a tile woken with its instruction memory held off would fetch stale words. The reset synchronizers pass the reset pins straight through in test mode, which changes nothing while the pins are inactive. ``test_mode`` is driven 1 ns after a ``link_clk`` edge, as the lane inputs are.
+
+Every run also checks that a transmit lane in mid-frame, with ``tx_ready`` high, keeps ``tx_valid`` low for at most the 5 link cycles that the interface specification allows. The count restarts at every cycle with ``tx_ready`` low. The monitor cannot see the ring counts, so it relies on the firmware, which publishes every frame whole.
 
 Every run also checks that each output changes only in the time step of a rising edge of its own clock, or when its own domain's reset is asserted. The outputs of the core domain are ``cmd_ready``, ``cpl_valid`` and ``cpl_data``, those of the link domain ``rx_ready``, ``tx_valid``, ``tx_last`` and ``tx_data``, and those of the AHB domain ``hreadyout``, ``hresp`` and ``hrdata``. A change at any other time shows a path from another domain's reset pin to the port. The ``reset_edges`` test asserts each reset away from the edges of the other clocks to bring such paths out, and reports every port that moved off its edge.
 
@@ -298,10 +306,10 @@ The table gives the time of each run in Verilator 5.046, built as the sign-off b
      - 658 us
      - 1.9 s
    * - ``test=frames,frame_drop``
-     - 1,444 us
-     - 4.6 s
-   * - ``test=ahb,jump_over_illegal``
-     - 526 us
+     - 1,519 us
+     - 4.1 s
+   * - ``test=ahb,jump_over_illegal,sram_hold``
+     - 772 us
      - 1.9 s
    * - ``test=swap_order,swap_same_slot,swap_wait``
      - 1,151 us
@@ -314,9 +322,9 @@ The table gives the time of each run in Verilator 5.046, built as the sign-off b
      - 1.2 s
    * - all twelve
      -
-     - 28.6 s
+     - 27.6 s
 
-With another sign-off running on the same machine, the twelve runs took 33 s.
+With another sign-off running on the same machine, the twelve runs took 33 to 36 s.
 
 The ``ahb`` and ``jump_over_illegal`` tests also pass in the four-state simulator with the block's flops started at random, from two seeds.
 
@@ -349,15 +357,9 @@ With its default draw the sign-off's mutant check catches 23 of the 30 mutants d
    * - 23
      - core-side reset of ``u_tx0`` never asserted
      - That reset clears only the read staging registers of transmit buffer 0. They empty within two core cycles, while the crossbar is still held in reset, so no stale response reaches a tile. The counts and the flush use the ring reset, which the ``reset_core`` test checks.
-   * - 24
-     - one bit of the priority pointer of ``u_tx0``'s link-side arbiter
-     - The grant still goes to one requesting ring, so every word leaves on its own PHY and in order. Only the order in which the four PHYs are served changes, and no order or rate is specified for the transmit read port.
    * - 25
      - ``A_REN`` high during writes to tile 2's instruction memory
      - The SRAM then writes through to its output, but every use of that output follows a new read.
-   * - 26
-     - ``u_rx0`` buffer enabled in test mode
-     - It differs only with ``test_mode`` high, which is held low in functional mode.
 
 Known misses and weaknesses
 ---------------------------
@@ -365,7 +367,7 @@ Known misses and weaknesses
 * The ``tag`` test, which posts a tag command during the clear, loads ``tag_clear`` before the core reset and starts the tile as soon as ``AHB_STATUS`` clears, because reloading over AHB takes longer than the 256-cycle clear. It relies on the instruction memory keeping its contents over a core reset, which the interface specification does not state.
 * After a link reset the firmware may be copying a frame whose rings are flushed under it. The interpreter checks the counts again before it publishes, but a flush in the last few cycles can still send stale words. The ``reset_link`` test therefore accepts unexpected transmit frames for 20 us after the release and reports how many it saw.
 * The load latency of shared targets is bounded, not measured. A tag result load without contention may take at most 6 cycles more than a local register load, which allows one cycle between the execute stage and arbitration. The crossbar's assertion gives the exact check. Tag operation times are not checked.
-* Round-robin order in the crossbar, the DMA and the tag unit is not checked directly, only that every request is served. The service order of the transmit read port, the latency from a published count to ``tx_valid`` and the wake-up latency of a waiting tile are not checked, because the interface specification gives none of them. ``DMA_STATUS`` and ``TAG_STATUS`` are checked for their idle values and for reserved bits only.
+* Round-robin order in the crossbar, the DMA and the tag unit is not checked directly, only that every request is served. The transmit read port is checked only through the bound on gaps inside a frame. The latency from a published count to ``tx_valid`` and the wake-up latency of a waiting tile are not checked, because the interface specification gives neither of them. ``DMA_STATUS`` and ``TAG_STATUS`` are checked for their idle values and for reserved bits only.
 * A write to a read-only AHB register is not sent, because the specification does not say whether it is ignored or answered with ERROR.
 * ``hreadyout`` high and ``hresp`` low during ``hresetn`` are checked as AHB-Lite asks, although the interface specification does not state it.
 * In the ``reset_host`` test the testbench cannot tell whether a write in flight landed, only that the write after the release wins and that nothing else changed.
@@ -373,5 +375,5 @@ Known misses and weaknesses
 * The random runs keep each tile on its own slots and its own tag port, so that results do not depend on the order between tiles. Races between tiles on one slot or key are covered only by the ``tag``, ``contention`` and ``swap_order`` tests.
 * ``jump_over_illegal`` squashes only words that decode as illegal. A squashed load or store whose address would fault is not tested directly.
 * A later test of a run starts at another phase of the three clocks than it does alone, so its random traffic meets the block at other moments.
-* The scan ports are checked only for ``scan_out`` low in functional mode.
+* The scan ports are checked only for ``scan_out`` low in functional mode. ``test_mode`` is raised once, in the ``sram_hold`` test, with ``scan_en`` low, and only receive buffer 0 is shown to hold its words. The expected frame follows from ``MEN`` low and from the counts running on, which the specification implies but does not state.
 * The depth of the DMA's response queues is not visible at the ports. The read-data case checks only that no loaded word is lost or taken out of order.
