@@ -9,7 +9,7 @@ SIGNOFF ?= signoff
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 SDC_HELPER_DIR ?= /opt/signoff
-export PDK_ROOT
+export PDK_ROOT FLOW_HOME
 
 DESIGN_JSON ?= design.json
 RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
