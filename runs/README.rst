@@ -88,3 +88,12 @@ Each row is one run of the flow on the full design (three tiles, 13 macros). Set
      - none
      - 0 (main rules), LVS clean
      - 1,145,041
+   * - `signoff-4 <signoff-4.rst>`_
+     - ``1664aa1``
+     - whole sign-off on the frozen outline, SIGNOFF PASS
+     - +0.245 (sign-off)
+     - 0.00
+     - +0.078 (fast)
+     - none
+     - 0 (main rules), LVS clean
+     - 1,148,985
