@@ -331,7 +331,7 @@ The ``ahb`` and ``jump_over_illegal`` tests also pass in the four-state simulato
 Mutants
 ~~~~~~~
 
-With its default draw the sign-off's mutant check catches 23 of the 30 mutants drawn over all modules, against a bar of 26, and 18 of the 20 drawn in control logic, against a bar of 14. One mutant of each draw is proved equivalent and one is set aside by rule. The remaining survivors change nothing that the interface specification fixes at the ports, so no test written from it can catch them. The table gives them with the numbers of the check's ``mutants.csv``.
+With its default draw the sign-off's mutant check catches 26 of the 30 mutants drawn over all modules, against a bar of 26, and 19 of the 20 drawn in control logic, against a bar of 14 (run ``signoff-4``). One mutant of the control draw is proved equivalent, and one of each draw is set aside by rule. The transmit gap bound and the ``sram_hold`` test catch the two survivors of run ``signoff-3`` that changed behaviour which the specifications define. The remaining survivors change nothing that the interface specification fixes at the ports, so no test written from it can catch them. The table gives them with the numbers of the check's ``mutants.csv``.
 
 .. list-table:: Surviving mutants
    :header-rows: 1
@@ -342,21 +342,15 @@ With its default draw the sign-off's mutant check catches 23 of the 30 mutants d
    * - 16
      - link-side clock gate of ``u_tx0`` always enabled
      - The link side's registers only change earlier, so a published count is taken one link cycle sooner. No latency from a ``WR_COUNT`` write to ``tx_valid`` is specified.
-   * - 28
+   * - 29
      - pipeline clock gate of tile 1 always enabled
      - Every stage holds in ``EVENT_WAIT`` with the clock running, and the tile resumes one cycle sooner after an event. No wake-up latency is specified.
-   * - 105 (control)
-     - core-side clock gate of ``u_rx0`` always enabled
-     - As for 16, on the core side of receive buffer 0.
-   * - 109 (control)
+   * - 111 (control)
      - a term of the link-side gate enable of ``u_tx0`` inverted
-     - The gate closes while a frame waits for its count, and the wake term opens it again when the count arrives. Only the timing of the frame changes.
+     - The gate closes while a frame waits for its count, and the wake term opens it again when the count arrives. Only the timing of the frame changes, within the transmit gap bound.
    * - 21
      - read pointer of tile 0's completion FIFO not reset
      - A reset clears both entries and the count, and the two entries are used alike, so the FIFO gives the same head and count from either pointer value. The mutant is equivalent, but its proof does not finish.
-   * - 23
-     - core-side reset of ``u_tx0`` never asserted
-     - That reset clears only the read staging registers of transmit buffer 0. They empty within two core cycles, while the crossbar is still held in reset, so no stale response reaches a tile. The counts and the flush use the ring reset, which the ``reset_core`` test checks.
    * - 25
      - ``A_REN`` high during writes to tile 2's instruction memory
      - The SRAM then writes through to its output, but every use of that output follows a new read.
@@ -365,7 +359,7 @@ Known misses and weaknesses
 ---------------------------
 
 * The ``tag`` test, which posts a tag command during the clear, loads ``tag_clear`` before the core reset and starts the tile as soon as ``AHB_STATUS`` clears, because reloading over AHB takes longer than the 256-cycle clear. It relies on the instruction memory keeping its contents over a core reset, which the interface specification does not state.
-* After a link reset the firmware may be copying a frame whose rings are flushed under it. The interpreter checks the counts again before it publishes, but a flush in the last few cycles can still send stale words. The ``reset_link`` test therefore accepts unexpected transmit frames for 20 us after the release and reports how many it saw.
+* After a link reset the firmware may be copying a frame whose rings are flushed under it. ``FLUSHED`` now turns away its late ``WR_COUNT`` write, and ``flush_link`` checks that no stale frame leaves. The ``reset_link`` and ``reset_edges`` tests still accept unexpected transmit frames for 20 us after the release and only report how many they saw (none in run ``signoff-4``), so they would not catch a stale frame on their own.
 * The load latency of shared targets is bounded, not measured. A tag result load without contention may take at most 6 cycles more than a local register load, which allows one cycle between the execute stage and arbitration. The crossbar's assertion gives the exact check. Tag operation times are not checked.
 * Round-robin order in the crossbar, the DMA and the tag unit is not checked directly, only that every request is served. The transmit read port is checked only through the bound on gaps inside a frame. The latency from a published count to ``tx_valid`` and the wake-up latency of a waiting tile are not checked, because the interface specification gives neither of them. ``DMA_STATUS`` and ``TAG_STATUS`` are checked for their idle values and for reserved bits only.
 * A write to a read-only AHB register is not sent, because the specification does not say whether it is ignored or answered with ERROR.

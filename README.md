@@ -4,36 +4,38 @@ Masbaton-SEQ is the protocol sequencer array of an eight-PHY 3 Gb/s SAS/SATA I/O
 
 ![Routed layout](doc/layout.png)
 
-The picture shows the routed layout of run `signoff-2` (commit `5834538`): instruction memories along the north edge, scratch memories below the tile logic, the hub row with the two store banks and the tag table, and the receive and transmit frame buffers above the PHY pins on the south edge. `make picture LAYOUT_FOR_PICTURE=build/eco/masbaton_seq.def` draws it again.
+The picture shows the routed layout of run `signoff-4` (commit `1664aa1`): instruction memories along the north edge, scratch memories below the tile logic, the hub row with the two store banks and the tag table, and the receive and transmit frame buffers above the PHY pins on the south edge. `make picture LAYOUT_FOR_PICTURE=build/eco/masbaton_seq.def` draws it again.
 
 ## Status
 
-The design is not signed off: the whole sign-off of the A stepping (run `signoff-2`, commit `5834538`) ends SIGNOFF OPEN, with every check passed but the mutant figure, which `signoff/pending` lists with its reason. The project's own checks all pass on the same layout. The RTL is frozen at commit `f6b1211`; since then an RTL change needs a reason from a report, a review or a failing test. The B stepping's ECO has not been started.
+The A stepping is signed off: the whole sign-off of run `signoff-4` (commit `1664aa1`) ends SIGNOFF PASS, and the project's own checks all pass on the same layout. The RTL was frozen at commit `f6b1211`; three changes have gone in since, each with a failing test behind it, and the specification lists them. The B stepping's ECO has not been started.
 
 | Target (the specification's) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup, slow corner | met with 0.2 ns uncertainty (core_clk) | +0.224 ns (func), +1.833 ns (shift) | signoff-2, `5834538` |
-| Hold, every corner | met with 40 ps uncertainty | +0.035 ns (fast) | signoff-2, `5834538` |
-| Maximum transition | 1.0 ns (A) | no pin over; ECO aims at 0.75 ns | signoff-2, `5834538` |
-| Static IR drop | 3% per rail | 0.11% (1.31 mV) | signoff-2, `5834538` |
-| DC current density of the grid | within the technology LEF | worst via 89% (read per um2 of cut) | signoff-2, `5834538` |
-| Sustained swap rate | at least 4.375 M swaps/s | 4.3755, no tile waits | signoff-2, `5834538` |
-| Idle standard-cell power | at most 15% of full load | 10.29% (typical, extracted, clock tree included) | signoff-2, `5834538` |
-| Starting utilization | 52% | 52.02% | first-place, `a1f72b0` |
-| Outline | about 2:1 | core 2,889.12 x 1,443.96 um, die 2,904.48 x 1,459.08 um | signoff-2, `5834538` |
-| Scan chains | 8: six core_clk, one link_clk, one hclk | 8 chains of 94 to 1,932 flops, each shifted end to end | signoff-2, `5834538` |
-| Hold buffers | under 10% of cell area | 0.74% | signoff-2, `5834538` |
-| Coverage | 90% of lines and branches | 99.6% lines, 99.1% branches | signoff-2, `5834538` |
-| Mutants | 85% caught | 76.7% (23 of 30), open | signoff-2, `5834538` |
-| DRC, LVS | clean | 0 markers (main rules), LVS clean | signoff-2, `5834538` |
+| Setup, slow corner | met with 0.2 ns uncertainty (core_clk) | +0.245 ns (func), +1.190 ns (shift) | signoff-4, `1664aa1` |
+| Hold, every corner | met with 40 ps uncertainty | +0.078 ns (fast) | signoff-4, `1664aa1` |
+| Maximum transition | 1.0 ns (A) | worst 0.791 ns, no pin over | signoff-4, `1664aa1` |
+| Static IR drop | 3% per rail | 0.09% (1.07 mV) | signoff-4, `1664aa1` |
+| DC current density of the grid | within the technology LEF | worst via 76.4% (read per um2 of cut) | signoff-4, `1664aa1` |
+| Sustained swap rate | at least 4.375 M swaps/s | 4.3755, no tile waits | signoff-4, `1664aa1` |
+| Idle standard-cell power | at most 15% of full load | 10.92% (typical, extracted, clock tree included) | signoff-4, `1664aa1` |
+| Starting utilization | 52% | 52.02% at the freeze; 52.21% with the frozen outline today | first-place, `a1f72b0`; signoff-4 |
+| Outline | about 2:1, frozen at RTL freeze | core 2,889.12 x 1,443.96 um, die 2,904.48 x 1,459.08 um | signoff-4, `1664aa1` |
+| Scan chains | 8: six core_clk, one link_clk, one hclk | 8 chains of 94 to 1,950 flops, each shifted end to end | signoff-4, `1664aa1` |
+| Reset domains | no foreign reset clears a live flop | 0 crossings (7,027 on the frozen RTL) | signoff-4, `1664aa1` |
+| Hold buffers | under 10% of cell area | 1.33% | signoff-4, `1664aa1` |
+| Coverage | 90% of lines and branches | 99.7% lines, 99.3% branches | signoff-4, `1664aa1` |
+| Mutants | 85% caught | 86.7% (26 of 30), control 95% | signoff-4, `1664aa1` |
+| DRC, LVS | clean | 0 markers (main rules), LVS clean | signoff-4, `1664aa1` |
 
 ### Known gaps
 
-- Mutants: 23 of 30 are caught against a bar of 26. The seven left change only gate timing that the interface specification does not fix, the transmit read port's service order, SRAM pins in test mode or during writes, or nothing at all; the verification guide gives each.
 - The kit's extra DRC rules are left out above 10,000 cells, as at a release; the main rules run in full.
-- The technology LEF's via current density is read per um2 of cut, the stricter of its two possible readings (the other gives under 4%).
-- Fast-corner hold slack is +0.035 ns, under the flow's 0.1 ns margin, so the B stepping's 60 ps leaves about 15 ps at the SRAM inputs before its ECO.
+- The technology LEF's via current density is read per um2 of cut, the stricter of its two possible readings (the other gives under 3%).
+- The B stepping's ECO (60 ps hold uncertainty, 0.75 ns transition) has not been started. The A flow now leaves +0.078 ns of hold slack, 38 ps above A's uncertainty, so B's 20 ps more are covered on most paths before its ECO.
 - Under saturating store traffic from every tile the DMA slows to about 38.6 cycles per swap; the workload does not reach that case.
+- `rx_ready` now falls at the third link edge after `core_rst_n` is asserted, not in the same cycle as the plan said, because a port that changes off its own clock edge can split a transfer (design review R14).
+- Four mutants survive: two clock-gate enables held on, which only move timing that the interface specification leaves open, and two that change nothing at the ports; the verification guide gives each.
 - Two tiles come nearer the planned 31,000 cells than three (36,653 against 46,173 logic cells), but cannot reach the swap rate, so three are built (see the specification's Sizing).
 - The specification's limits give a planned size of 62,000 cells, twice the requirements' 31,000.
 
