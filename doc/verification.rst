@@ -35,7 +35,7 @@ Every other input also changes 1 ns after the rising edge of its clock, and ever
    * - File
      - Contents
    * - ``tb/ref_model.sv``
-     - reference model: tag table, context store and residency table, frame scoreboard and ring counts, descriptor routing and completion merge, AHB map and errors
+     - reference model: tag table, context store and residency table, frame scoreboard and ring counts, the core view of each ring (read-ahead rule, ``FLUSHED``, ``FLUSH_PENDING`` and ``FRAME_STATUS``), descriptor routing and completion merge, AHB map and errors
    * - ``tb/ahb_master.sv``
      - AHB-Lite master with single transfers, incrementing bursts, IDLE and BUSY cycles, and a response-protocol monitor
    * - ``tb/host_port.sv``
