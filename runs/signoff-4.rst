@@ -62,3 +62,5 @@ The same layout ran once before, on commit ``0f94c94``. There the mutant check c
 Setup slack fell from +0.333 to +0.245 ns on the smaller core, and the worst path is still a tag table read (``u_tag.u_table`` DOUT to ``u_tag.entry``). The ECO's hold repair added 350 cells here. The project's checks all passed after the sign-off, with the idle share at 10.92%, the hold-buffer share at 1.33% and no reset-domain crossing.
 
 Nothing was left unchecked beyond what the sign-off's notes give: the kit's extra DRC rules are off above 10,000 cells, glitch power is not counted, and the SRAMs are black boxes to LVS and DRC.
+
+The whole sign-off was repeated on commit ``dda1565``, whose bench takes its ring expectations from the new ring view model, without ``--record``. It ended ``SIGNOFF PASS masbaton_seq: 30 passed`` with the record check comparing every figure with this run's ``runs/signoff.csv`` (21 of 21 items within 2%), and the project's checks all passed again. The continuous-integration script passed from a clean clone with an empty ``HOME`` in 17 minutes.
