@@ -4,7 +4,7 @@ OPENROAD ?= openroad
 CHECK_WORK ?= build/checks
 
 # Layout under check: the signed-off one once it exists, else the final or the placed one
-CHECK_LAYOUT ?= $(if $(wildcard build/eco/$(TOP).def),eco,$(if $(wildcard build/final/$(TOP).def),final,placed))
+CHECK_LAYOUT ?= $(if $(wildcard build/repaired/$(TOP).def),repaired,$(if $(wildcard build/final/$(TOP).def),final,placed))
 CHECK_DEF ?= build/$(CHECK_LAYOUT)/$(TOP).def
 CHECK_NETLIST ?= build/$(CHECK_LAYOUT)/$(TOP).v
 

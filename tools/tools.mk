@@ -118,27 +118,27 @@ bench:
 
 .PHONY: cell-counts flow-floorplan flow-place flow-cts flow-route flow-final equivalence bench
 
-# Post-route ECO for the last slew misses, as a flow variant of its own
-ECO_RESULTS := $(FLOW_WORK)/results/$(PLATFORM)/$(TOP)/eco
+# Post-route repair of the last slew and hold misses, as a flow variant of its own
+REPAIR_RESULTS := $(FLOW_WORK)/results/$(PLATFORM)/$(TOP)/repair
 
 $(FLOW_RESULTS)/6_final.sdc: $(FLOW_RESULTS)/6_final.odb
 	test -f $@
 
 # The flow's run target pipes its log through tee, so a failing script shows only as a missing database
-$(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc $(STAMPS)/eco.sha
-	@mkdir -p $(ECO_RESULTS)
+$(REPAIR_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc $(STAMPS)/repair.sha
+	@mkdir -p $(REPAIR_RESULTS)
 	rm -f $@
-	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_routed.odb
-	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_routed.sdc
-	$(FLOW_MAKE) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	cp $(FLOW_RESULTS)/6_final.odb $(REPAIR_RESULTS)/6_0_routed.odb
+	cp $(FLOW_RESULTS)/6_final.sdc $(REPAIR_RESULTS)/6_0_routed.sdc
+	$(FLOW_MAKE) FLOW_VARIANT=repair RUN_SCRIPT=$(CURDIR)/flow/post_route_repair.tcl RUN_LOG_NAME_STEM=6_0_repair run
 	test -f $@
 
-$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
-	$(FLOW_MAKE) FLOW_VARIANT=eco do-6_report do-gds
+$(REPAIR_RESULTS)/6_final.odb: $(REPAIR_RESULTS)/6_1_fill.odb
+	$(FLOW_MAKE) FLOW_VARIANT=repair do-6_report do-gds
 
-build/eco/$(TOP).def: $(ECO_RESULTS)/6_final.odb tools/export_layout.tcl
-	@mkdir -p build/eco
-	LAYOUT_DB=$(ECO_RESULTS)/6_final.odb LAYOUT_DEF=build/eco/$(TOP).def LAYOUT_NETLIST=build/eco/$(TOP).v \
-	$(LAYPNR) -exit -no_splash -threads $(THREADS) -log build/eco/export.log tools/export_layout.tcl
-	cp $(ECO_RESULTS)/6_final.gds build/eco/$(TOP).gds
+build/repaired/$(TOP).def: $(REPAIR_RESULTS)/6_final.odb tools/export_layout.tcl
+	@mkdir -p build/repaired
+	LAYOUT_DB=$(REPAIR_RESULTS)/6_final.odb LAYOUT_DEF=build/repaired/$(TOP).def LAYOUT_NETLIST=build/repaired/$(TOP).v \
+	$(LAYPNR) -exit -no_splash -threads $(THREADS) -log build/repaired/export.log tools/export_layout.tcl
+	cp $(REPAIR_RESULTS)/6_final.gds build/repaired/$(TOP).gds
 
