@@ -49,8 +49,8 @@ ROUTE_INPUTS := flow/antenna.tcl flow/route.tcl flow/fill.tcl flow/final_report.
 $(STAMPS)/synth.sha: FORCE
 	@$(STAMP) $@ $(DESIGN_JSON) $(RTL) $(FUNC_SDC) tools/synth.tcl
 
-$(STAMPS)/eco.sha: FORCE
-	@$(STAMP) $@ flow/eco.tcl $(FLOW_CONFIG)
+$(STAMPS)/repair.sha: FORCE
+	@$(STAMP) $@ flow/post_route_repair.tcl $(FLOW_CONFIG)
 
 $(STAMPS)/constraints.sha: FORCE
 	@$(STAMP) $@ $(FUNC_SDC) $(SHIFT_SDC) constraints/flow.sdc
@@ -82,7 +82,7 @@ route: flow-route
 
 final: flow-final build/final/$(TOP).def
 
-eco: final build/eco/$(TOP).def
+repair: final build/repaired/$(TOP).def
 
 # Floorplan and scan targets of the placed design
 floorplan-check: build/placed/$(TOP).def
@@ -101,8 +101,8 @@ picture: $(LAYOUT_FOR_PICTURE)
 	  openroad -exit -no_init -no_splash flow/layout_picture.tcl
 
 # Supply sources of the IR analysis, from the signed-off layout's straps
-power-sources: build/eco/$(TOP).def
-	LAYOUT_DEF=build/eco/$(TOP).def SOURCES_FILE=$(CURDIR)/signoff/power_sources.toml \
+power-sources: build/repaired/$(TOP).def
+	LAYOUT_DEF=build/repaired/$(TOP).def SOURCES_FILE=$(CURDIR)/signoff/power_sources.toml \
 	  openroad -exit -no_init -no_splash flow/power_sources.tcl
 
 # Checks of every landing
@@ -123,8 +123,8 @@ ci:
 
 # Whole sign-off from a clean build
 signoff:
-	rm -rf build/synth build/flow build/placed build/final build/eco
-	$(MAKE) --no-print-directory eco
+	rm -rf build/synth build/flow build/placed build/final build/repaired
+	$(MAKE) --no-print-directory repair
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS); status=$$?; \
 	  $(MAKE) --no-print-directory check-all || status=1; exit $$status
 
@@ -133,6 +133,6 @@ model:
 	sh model/run_models.sh
 
 clean:
-	rm -rf build/synth build/synth-* build/flow build/placed build/final build/eco build/equivalence build/bench build/model
+	rm -rf build/synth build/synth-* build/flow build/placed build/final build/repaired build/equivalence build/bench build/model
 
-.PHONY: all synth floorplan place cts route final eco floorplan-check early ci signoff model clean flow-inputs picture power-sources FORCE
+.PHONY: all synth floorplan place cts route final repair floorplan-check early ci signoff model clean flow-inputs picture power-sources FORCE

@@ -44,18 +44,25 @@ set host_outputs [get_ports {cmd_ready cpl_valid cpl_data[*]}]
 set frame_inputs [get_ports {rx_valid[*] rx_last[*] rx_data[*] tx_ready[*]}]
 set frame_outputs [get_ports {rx_ready[*] tx_valid[*] tx_last[*] tx_data[*]}]
 set ahb_inputs [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hburst[*] hprot[*] hwdata[*] hready}]
+# The fabric releases hresetn synchronously to hclk, so it is an AHB input: recovery and removal at the
+# AHB flops are timed against the built tree under the AHB budget
+set ahb_reset [get_ports hresetn]
 set ahb_outputs [get_ports {hreadyout hresp hrdata[*]}]
 set control_inputs [get_ports {core_clk link_clk hclk core_rst_n link_rst_n hresetn scan_en test_mode scan_in[*]}]
 
-# Drivers and loads
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X $host_inputs
+# Loads
 set_load 0.020 $host_outputs
-set_driving_cell -lib_cell sg13g2_buf_2 -pin X $frame_inputs
 set_load 0.010 $frame_outputs
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X $ahb_inputs
 set_load 0.015 $ahb_outputs
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X $control_inputs
 set_load 0.010 [get_ports {scan_out[*]}]
+
+# Drivers, left out where the block's timing views are written, so that no arc of a view counts a driver
+if {![info exists ::timing_view]} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X $host_inputs
+  set_driving_cell -lib_cell sg13g2_buf_2 -pin X $frame_inputs
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X $ahb_inputs
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X $control_inputs
+}
 
 # core_clk: host ports
 set outside [at_mean_arrival core_clk]
@@ -89,6 +96,8 @@ set_input_delay {*}$outside -max 4.5 $ahb_inputs
 set_input_delay {*}$outside -min 0.0 $ahb_inputs
 set_output_delay {*}$outside -max 4.5 $ahb_outputs
 set_output_delay {*}$outside -min 0.0 $ahb_outputs
+set_input_delay {*}$outside -max 4.5 $ahb_reset
+set_input_delay {*}$outside -min 0.0 $ahb_reset
 
 # hclk: scan chain 7
 set_input_delay {*}$outside -max 3.6 [get_ports {scan_in[7]}]
@@ -105,10 +114,6 @@ set_false_path -hold -from [get_ports core_rst_n]
 set_max_delay 7.0 -ignore_clock_latency -from [get_ports link_rst_n]
 # Removal is met by the synchronizer's release, not by the pin
 set_false_path -hold -from [get_ports link_rst_n]
-# The fabric releases hresetn after an hclk edge and the AHB flops take it directly, so it gets the period less the 4.5 ns AHB budget
-set_max_delay 5.5 -ignore_clock_latency -from [get_ports hresetn]
-# Removal at the AHB flops rests on the fabric's synchronous release
-set_false_path -hold -from [get_ports hresetn]
 
 # Crossings
 # Gray pointers and reset state pass core_clk to link_clk through two-flop synchronizers, so the path is bounded, not timed

@@ -3,9 +3,9 @@
 include = ["signoff/masbaton_seq.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
-# The layout judged: eco (the routed layout after its slew ECO), or placed for the checks of every landing
+# The layout judged: repaired (the routed layout after its post-route repair), or placed for the checks of every landing
 [vars]
-layout = "eco"
+layout = "repaired"
 
 [files]
 synth = "build/synth/masbaton_seq.v"
@@ -61,7 +61,7 @@ reason = "asserted at once and released through each domain's two-flop reset syn
 scheme = "other"
 modes = ["func"]
 from = ["hresetn"]
-reason = "the fabric releases hresetn synchronously to hclk, so the AHB flops take it without a synchronizer"
+reason = "the fabric releases hresetn synchronously to hclk, so the AHB flops take it without a synchronizer; the constraints give it the AHB input budget against hclk, so that recovery and removal are timed on the built tree"
 
 # Frame rings
 [[crossing]]

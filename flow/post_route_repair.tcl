@@ -1,4 +1,4 @@
-# Slew ECO on the routed layout
+# Post-route repair of slew and hold on the routed layout
 
 # Read the routed layout
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -9,16 +9,16 @@ set block [ord::get_db_block]
 
 # Set the SDC's slew limit and the target under it
 set slew_limit 1.0
-set slew_target [expr {[info exists ::env(ECO_SLEW_TARGET)] ? $::env(ECO_SLEW_TARGET) : 0.75}]
+set slew_target [expr {[info exists ::env(REPAIR_SLEW_TARGET)] ? $::env(REPAIR_SLEW_TARGET) : 0.75}]
 
 # Read max RC at the slow corner and min RC at the fast one
 # The rules are nominal only, so the capacitance is scaled by 1.12 and 0.88 through the SPEF's
-# capacitance unit, as the sign-off does. SPEF files named in ECO_SPEF_SLOW and ECO_SPEF_FAST are
+# capacitance unit, as the sign-off does. SPEF files named in REPAIR_SPEF_SLOW and REPAIR_SPEF_FAST are
 # read as they are in place of the first extraction.
 proc read_corner_parasitics {stage} {
-  if {$stage eq "routed" && [info exists ::env(ECO_SPEF_SLOW)]} {
-    read_spef -corner slow $::env(ECO_SPEF_SLOW)
-    read_spef -corner fast $::env(ECO_SPEF_FAST)
+  if {$stage eq "routed" && [info exists ::env(REPAIR_SPEF_SLOW)]} {
+    read_spef -corner slow $::env(REPAIR_SPEF_SLOW)
+    read_spef -corner fast $::env(REPAIR_SPEF_FAST)
     return
   }
 
@@ -33,7 +33,7 @@ proc read_corner_parasitics {stage} {
   foreach {corner scale} {slow 1.12 fast 0.88} {
     set scaled $::env(RESULTS_DIR)/6_0_${stage}_$corner.spef
     if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" corner_text]} {
-      error "eco: $nominal has no capacitance unit of 1 PF to scale"
+      error "repair: $nominal has no capacitance unit of 1 PF to scale"
     }
     set channel [open $scaled w]
     puts -nonewline $channel $corner_text
@@ -43,23 +43,23 @@ proc read_corner_parasitics {stage} {
 }
 
 # Report slack, hold margin, delay cells and slew
-proc report_eco_timing {stage slew_limit slew_target} {
+proc report_repair_timing {stage slew_limit slew_target} {
   foreach corner {slow fast} {
     foreach side {max min} {
       set path [lindex [find_timing_paths -path_delay $side -corner $corner -sort_by_slack] 0]
-      puts [format "eco: %s, %s corner, worst %s slack %.3f ns" $stage $corner $side [get_property $path slack]]
+      puts [format "repair: %s, %s corner, worst %s slack %.3f ns" $stage $corner $side [get_property $path slack]]
     }
     set short [find_timing_paths -path_delay min -corner $corner -slack_max 0.1 \
       -group_path_count 100000 -endpoint_path_count 1]
-    puts "eco: $stage, $corner corner, [llength $short] endpoints with hold slack under 0.1 ns"
+    puts "repair: $stage, $corner corner, [llength $short] endpoints with hold slack under 0.1 ns"
   }
 
   set delay_cells [llength [get_cells -quiet -filter "ref_name =~ sg13g2_dlygate*" *]]
-  puts "eco: $stage, $delay_cells delay cells"
+  puts "repair: $stage, $delay_cells delay cells"
 
   report_check_types -max_slew -corner slow
   set_max_transition $slew_target [current_design]
-  puts "eco: $stage, [sta::max_slew_violation_count] pins over $slew_target ns"
+  puts "repair: $stage, [sta::max_slew_violation_count] pins over $slew_target ns"
   report_check_types -max_slew -violators
   set_max_transition $slew_limit [current_design]
 }
@@ -75,7 +75,7 @@ proc placement_snapshot {block} {
 
 # Time the routed layout
 read_corner_parasitics routed
-report_eco_timing routed $slew_limit $slew_target
+report_repair_timing routed $slew_limit $slew_target
 
 # Keep the size of cells on short paths
 # An upsized driver shortens its paths, and the SRAM data inputs sit near their hold limit. Every cell
@@ -94,7 +94,7 @@ foreach corner {slow fast} {
     }
   }
 }
-puts "eco: [dict size $held] cells on paths with hold slack under $hold_guard ns keep their size"
+puts "repair: [dict size $held] cells on paths with hold slack under $hold_guard ns keep their size"
 set_dont_touch [dict keys $held]
 
 # Repair slew
@@ -112,7 +112,7 @@ unset_dont_touch [dict keys $held]
 # The flow's hold margin is judged on wires estimated before detailed routing, and the SRAM data
 # inputs come out of routing with 0 to 30 ps of it left at the fast corner. Delay cells are added
 # here, on the extracted parasitics, until every endpoint has the margin again at both corners.
-set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.05}]
+set hold_margin [expr {[info exists ::env(REPAIR_HOLD_MARGIN)] ? $::env(REPAIR_HOLD_MARGIN) : 0.05}]
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0.1
 
 # Legalize the new and resized cells alone
@@ -148,10 +148,10 @@ foreach name $changed {
     }
   }
 }
-puts "eco: [llength $changed] cells new, resized or moved; [dict size $touched] nets to reroute"
+puts "repair: [llength $changed] cells new, resized or moved; [dict size $touched] nets to reroute"
 foreach name $changed {
   set inst [$block findInst $name]
-  puts "eco:   $name [[$inst getMaster] getName] at [$inst getLocation]"
+  puts "repair:   $name [[$inst getMaster] getName] at [$inst getLocation]"
 }
 
 # Fill the rows again
@@ -168,21 +168,21 @@ dict for {name net} $touched {
 
 # Route the touched nets
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt \
+detailed_route -output_drc $::env(REPORTS_DIR)/6_0_repair_drc.rpt \
   -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
   -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -verbose 1
 
 # Check antennas and repair them
 for {set round 1} {$round <= 3} {incr round} {
-  set violations [check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log]
-  puts "eco: antenna round $round, $violations violations"
+  set violations [check_antennas -report_file $::env(REPORTS_DIR)/6_0_repair_antennas.log]
+  puts "repair: antenna round $round, $violations violations"
   if {$violations == 0} {
     break
   }
   repair_antennas sg13g2_antennanp -ratio_margin 30
   detailed_placement
-  detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt \
+  detailed_route -output_drc $::env(REPORTS_DIR)/6_0_repair_drc.rpt \
     -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
     -top_routing_layer $::env(MAX_ROUTING_LAYER) \
     -verbose 1
@@ -190,7 +190,7 @@ for {set round 1} {$round <= 3} {incr round} {
 
 # Time the repaired layout
 read_corner_parasitics repaired
-report_eco_timing repaired $slew_limit $slew_target
+report_repair_timing repaired $slew_limit $slew_target
 
 # Write the layout for the final report
 write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -4,7 +4,7 @@ Masbaton-SEQ is the protocol sequencer array of an eight-PHY 3 Gb/s SAS/SATA I/O
 
 ![Routed layout](doc/layout.png)
 
-The picture shows the routed layout of run `signoff-4` (commit `1664aa1`): instruction memories along the north edge, scratch memories below the tile logic, the hub row with the two store banks and the tag table, and the receive and transmit frame buffers above the PHY pins on the south edge. `make picture LAYOUT_FOR_PICTURE=build/eco/masbaton_seq.def` draws it again.
+The picture shows the routed layout of run `signoff-4` (commit `1664aa1`): instruction memories along the north edge, scratch memories below the tile logic, the hub row with the two store banks and the tag table, and the receive and transmit frame buffers above the PHY pins on the south edge. `make picture LAYOUT_FOR_PICTURE=build/repaired/masbaton_seq.def` draws it again.
 
 ## Status
 
@@ -48,7 +48,7 @@ You need the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD-flow-scripts in `$FLOW_HOME
 | `make ci` | the test command: lock, design and testbench checks, synthesis and placement, the reset-domain check, equivalence of the placed netlist with the RTL, the early sign-off of the placed layout, and the floorplan check |
 | `make synth` | synthesis into `build/synth` |
 | `make place` | the flow through detailed placement, and the placed DEF in `build/placed` |
-| `make eco` | the flow to GDS and the post-route ECO stage, with the signed-off layout in `build/eco` |
+| `make repair` | the flow to GDS and its post-route repair stage, with the signed-off layout in `build/repaired` |
 | `make check-all` | the project's own checks: scan shift, four-state reset, idle power, grid current density, hold-buffer share, reset domains |
 | `make cell-counts` | synthesis with two, three and four tiles, and their cell counts |
 | `make model` | the Murphi models of context residency and the swap pipeline (needs the Debian package `rumur`; not run in CI) |
