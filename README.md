@@ -37,7 +37,7 @@ The A stepping is signed off: the whole sign-off of run `signoff-4` (commit `166
 - `rx_ready` now falls at the third link edge after `core_rst_n` is asserted, not in the same cycle as the plan said, because a port that changes off its own clock edge can split a transfer (design review R14).
 - Four mutants survive: two clock-gate enables held on, which only move timing that the interface specification leaves open, and two that change nothing at the ports; the verification guide gives each.
 - Two tiles come nearer the planned 31,000 cells than three (36,653 against 46,173 logic cells), but cannot reach the swap rate, so three are built (see the specification's Sizing).
-- The specification's limits give a planned size of 62,000 cells, twice the requirements' 31,000.
+- The planned size is the first synthesis's count with three tiles, 46,173 logic cells (the specification's Sizing). The limits' `cells` of 62,000 is not that plan: the sign-off reads it as its size setting and lets the synthesized netlist hold up to 1.5 times it, buffers and ties aside.
 
 ## Building
 
