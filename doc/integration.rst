@@ -1,7 +1,7 @@
 Masbaton-SEQ integration notes
 ==============================
 
-Masbaton-SEQ is delivered as one flat hard block, once for each stepping. Its planned core is 2,770.56 by 1,383.48 um, and the die adds a margin for the pins. The LEF of the frozen outline is the reference for placement. The block is designed to sit unrotated (R0), with its south edge against the PHY link layers and its north edge toward the queue manager. The behaviour of every port is given in the Masbaton-SEQ interface specification, and the design, floorplan and clocking in the Masbaton-SEQ specification.
+Masbaton-SEQ is delivered as one flat hard block, once for each stepping. Its core is 2,889.12 by 1,443.96 um and its die 2,904.48 by 1,459.08 um. The core is set 7.68 um in from the west and east edges and 7.56 um in from the south and north edges, which leaves room for pin access. The outline was fixed at RTL freeze by the 52% starting utilization and does not follow later netlists. The LEF of the outline remains the reference for placement. The block is designed to sit unrotated (R0), with its south edge against the PHY link layers and its north edge toward the queue manager. The behaviour of every port is given in the Masbaton-SEQ interface specification, and the design, floorplan and clocking in the Masbaton-SEQ specification.
 
 Pins
 ----
@@ -61,14 +61,14 @@ Clocks and resets
    * - ``link_rst_n``
      - Active low. Assert and release it at any time. The block releases its link domain two ``link_clk`` edges after the pin rises.
    * - ``hresetn``
-     - Active low. Assert it at any time, but the fabric must release it synchronously to ``hclk``, within the 4.5 ns that the AHB inputs get, because the AHB flops take it without a synchronizer.
+     - Active low. Assert it at any time. Release it synchronously to ``hclk``, within the AHB input budget given under port timing below, because the AHB flops take it without a synchronizer.
 
 The three clocks are asynchronous to one another, and the block needs no phase relation between them. Each reset is asserted asynchronously and may be asserted alone, and the block then behaves as the Masbaton-SEQ specification describes. A domain leaves reset only while its own clock runs. After a reset of either ``core_clk`` or ``link_clk`` domain, the frame rings come back into use only once both clocks run, because each side's flush is acknowledged through the other side's clock, and ``rx_ready`` stays low until then. The clock insertion delay of each clock at each corner is in the block's Liberty.
 
 Port timing at chip level
 -------------------------
 
-Every port is registered at the pins. The chip must meet the outside budgets below. Each is counted from the mean arrival of the port's clock at the block's port registers, so the chip's clock skew between its own registers and the block's counts against the chip's share. The minimum delay on every input and output is 0 ns, which means that the chip must not change an input before the clock edge reaches the block's port registers.
+Every data port is registered at the pins, and ``hresetn`` goes directly to the clear pins of the AHB flops. The chip must meet the outside budgets below. Each is counted from the mean arrival of the port's clock at the block's port registers, so the chip's clock skew between its own registers and the block's counts against the chip's share. The minimum delay on every input and output is 0 ns, which means that the chip must not change an input before the clock edge reaches the block's port registers.
 
 .. list-table:: Outside budgets, functional mode
    :header-rows: 1
@@ -89,25 +89,47 @@ Every port is registered at the pins. The chip must meet the outside budgets bel
      - hclk
      - 4.5 ns, 4.5 ns
      - ``sg13g2_buf_4``, 15 fF
+   * - ``hresetn`` release
+     - hclk
+     - 4.5 ns
+     - ``sg13g2_buf_4``
+
+``hresetn`` is timed as an AHB input. Its rising edge must reach the pin no earlier than the mean ``hclk`` arrival at the AHB flops and at most 4.5 ns after it, and the recovery and removal checks at every AHB flop are timed against that window on the built clock tree. Its falling edge is not timed and can come at any time.
 
 The frame budget assumes that the link layers abut the south edge. The host budget of 3.6 ns allows for the queue manager sitting across the die. A chip path that needs more than these figures must be registered on the chip side.
 
 Scan
 ----
 
-``scan_en`` and ``test_mode`` are static in each mode. Hold both at 0 in functional operation. For shift, set both to 1, run all three clocks at 25 MHz (40 ns), and hold the three resets inactive. ``test_mode`` takes each reset pin past its synchronizer and holds every SRAM disabled. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``, and the chain table of the Masbaton-SEQ specification gives each chain's clock. The scan pins are timed in shift mode with 16 ns outside in each direction.
+``scan_en`` and ``test_mode`` are static in each mode. Hold both at 0 in functional operation. For shift, set both to 1, run all three clocks at 25 MHz (40 ns), and hold the three resets inactive. ``test_mode`` takes each reset pin past its synchronizer and holds every SRAM disabled. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``, and the chain table of the Masbaton-SEQ specification gives each chain's clock. In shift mode the scan pins and every other data port are timed with 16 ns outside in each direction. ``hresetn`` gets the same 16 ns against ``hclk``, so a tester that releases it in shift mode must also do so synchronously to ``hclk``.
 
 Power
 -----
 
-The block's supply pins are its TopMetal1 straps, 4.0 um wide, one strap of each net every 50 um and VSS 25 um from VDD, running over the whole core height. The chip joins them from TopMetal2 straps, which run east to west across the block. The block is signed off with this assumed chip grid: one TopMetal2 strap of each net every 100 um, VDD at 25 um and VSS at 75 um above the die's south edge and every 100 um from there, with a TopVia2 array at every crossing with a block strap of the same net. Those crossings are the power sources of the block's static IR analysis. A chip grid that is sparser must be given back to the block for a new sign-off, because the drop along the TopMetal1 straps grows with the square of the distance between sources.
+The block's supply pins are its TopMetal1 straps, 4.0 um wide, one strap of each net every 50 um and VSS 25 um from VDD, running over the whole core height. The chip joins them from TopMetal2 straps, which run east to west across the block.
 
-The full-load current is estimated at about 60 mA on each rail at the typical corner, of which about half is drawn by the SRAMs. This is an estimate from the kit's typical access energies and the cells' clock-pin energy, and the block's power report replaces it.
+The block's static IR analysis assumes this chip grid: one TopMetal2 strap of each net every 100 um, VDD at 25 um and VSS at 75 um above the die's south edge and every 100 um from there, with a TopVia2 array at every crossing with a block strap of the same net. Over the block that is 15 VDD straps (the last at 1,425 um) and 14 VSS straps (the last at 1,375 um). Their crossings with the block's 58 straps of each net are the power sources of the analysis, 870 on VDD and 812 on VSS. ``make power-sources`` writes them from the straps of the repaired layout. A chip grid that is sparser, or placed differently, must be given back to the block for a new sign-off, because the drop along the TopMetal1 straps grows with the square of the distance between sources.
 
-The specification's static IR-drop limit is 3% on each rail. The block is flat, so it is one level, and the whole 3% is its own, measured from the TopMetal2 crossings to every cell and SRAM supply pin. The chip's drop from its supply to those crossings adds to the block's, so the chip level must leave the block its 3% and count its own drop in the chip's budget.
+.. list-table:: Power and static drop, run signoff-4
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - workload power, typical corner
+     - 90.4 mW, about 75 mA on each rail at 1.2 V
+   * - SRAMs, clock tree
+     - 30.6 mW, 15.9 mW
+   * - block's worst static drop, from the TopMetal2 crossings
+     - 1.07 mV (0.09%)
+   * - left to the chip's grid on each rail
+     - 34.9 mV (2.91%)
+
+The specification's static drop limit is 3% of the 1.2 V supply, 36 mV on each rail, counted from the chip's supply to every cell and SRAM supply pin. The block's share is its own drop from the TopMetal2 crossings to those pins, and the rest is left to the chip's grid, from its supply through the TopMetal2 straps to the crossings. The table gives both for run ``signoff-4``. Its record gives only the worse of the two rails, so the same share is taken for each.
 
 Hand-off views
 --------------
+
+``make views`` builds the views of each stepping from its routed database, the A set into ``build/views/a`` and the B set into ``build/views/b``. For A that database is the layout after the post-route repair (``make repair``, ``build/repaired``). The views are built, not committed.
 
 .. list-table:: Views for each stepping
    :header-rows: 1
@@ -117,16 +139,21 @@ Hand-off views
    * - GDS
      - the routed block, merged with the kit's standard-cell and SRAM layouts
    * - LEF
-     - outline, signal pins, TopMetal1 supply pins, obstructions on Metal1 to TopMetal1
+     - abstract with the outline, signal pins, TopMetal1 supply pins and obstructions on Metal1 to TopMetal1
    * - Liberty
-     - the block's timing at ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``
+     - the block's timing at ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``, one file for each corner
    * - netlist
      - Verilog of the routed block, with scan
    * - SPEF
-     - parasitics of the routed block, with maximum and minimum RC
+     - parasitics of the routed block, one file for each corner
    * - SDC
      - ``func`` and ``shift`` constraints
+   * - timing reports
+     - the block's timing as the views were written
 
-The Makefile builds these views from the routed database. The fast Liberty takes the SRAMs from the kit's fast view at 1.32 V and -55 C, the only fast SRAM view that the kit has.
+Each Liberty file is written with its own corner alone loaded. The constraints leave out their driving cells when a view is written, so no arc of the Liberty counts a driver that the chip replaces with its own. The fast Liberty takes the SRAMs from the kit's fast view at 1.32 V and -55 C, the only fast SRAM view that the kit has.
 
-The B stepping has its own routed database and its own set of views, made by the timing ECO on the A database. The ECO freezes the outline, pins, macro placement and clock tree, so the two LEF files describe the same block, while the GDS, netlist, SPEF and Liberty differ. Use the set that matches the stepping being built.
+B stepping
+----------
+
+The B stepping is a timing ECO on the routed A database, called the B ECO. It times every clock in both modes with 60 ps of hold uncertainty, where A has 40 ps, and with a 0.75 ns transition limit, where A has 1.0 ns. Setup uncertainty and the port budgets are unchanged, so the budgets in these notes apply to B as well. The RTL, macro placement, pins, clock tree and outline are frozen, so the two LEF files describe the same block, while the GDS, netlist, SPEF and Liberty can differ. ``make views`` builds the B set into ``build/views/b``. B has not been signed off, and every figure in these notes is the A stepping's. Use the set of views that matches the stepping being built.

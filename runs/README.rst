@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow on the full design (three tiles, 13 macros). Setup figures are at the slow corner (1.08 V, 125 C) with the specification's 5% derates and uncertainty; before the clock tree they use ideal clocks. Hold before the clock tree is not meaningful and is left out. A record of each run that decided something is linked from the first column. ``runs/signoff.csv`` holds the main figures of the latest whole sign-off, written by the sign-off command's ``--record``; the sign-off's record check compares later runs with it.
+Each row is one run of the flow on the full design (three tiles, 13 macros). Setup figures are at the slow corner (1.08 V, 125 C) with the specification's 5% derates and uncertainty; before the clock tree they use ideal clocks. Hold before the clock tree is not meaningful and is left out. A record of each run that decided something is linked from the first column. Records up to run ``signoff-4`` call the post-route repair stage the ECO stage (``make eco``, ``build/eco``). ``runs/signoff.csv`` holds the main figures of the latest whole sign-off, written by the sign-off command's ``--record``; the sign-off's record check compares later runs with it.
 
 .. list-table:: Runs
    :header-rows: 1
@@ -71,7 +71,7 @@ Each row is one run of the flow on the full design (three tiles, 13 macros). Set
      - not recorded
    * - `signoff-2 <signoff-2.rst>`_
      - ``5834538``
-     - whole sign-off after the ECO
+     - whole sign-off after the post-route repair
      - +0.224 (sign-off)
      - 0.00
      - +0.035 (fast)
