@@ -142,3 +142,22 @@ build/repaired/$(TOP).def: $(REPAIR_RESULTS)/6_final.odb tools/export_layout.tcl
 	$(LAYPNR) -exit -no_splash -threads $(THREADS) -log build/repaired/export.log tools/export_layout.tcl
 	cp $(REPAIR_RESULTS)/6_final.gds build/repaired/$(TOP).gds
 
+
+# B stepping ECO on a copy of the routed A layout, as a flow variant of its own
+B_RESULTS := $(FLOW_WORK)/results/$(PLATFORM)/$(TOP)/b_eco
+
+$(B_RESULTS)/6_1_fill.odb: $(REPAIR_RESULTS)/6_final.odb $(STAMPS)/b_eco.sha
+	@mkdir -p $(B_RESULTS)
+	rm -f $@
+	cp $(REPAIR_RESULTS)/6_final.odb $(B_RESULTS)/6_0_a.odb
+	$(FLOW_MAKE) FLOW_VARIANT=b_eco RUN_SCRIPT=$(CURDIR)/flow/b_eco.tcl RUN_LOG_NAME_STEM=6_0_b_eco run
+	test -f $@
+
+$(B_RESULTS)/6_final.odb: $(B_RESULTS)/6_1_fill.odb
+	$(FLOW_MAKE) FLOW_VARIANT=b_eco do-6_report do-gds
+
+build/b/$(TOP).def: $(B_RESULTS)/6_final.odb tools/export_layout.tcl
+	@mkdir -p build/b
+	LAYOUT_DB=$(B_RESULTS)/6_final.odb LAYOUT_DEF=build/b/$(TOP).def LAYOUT_NETLIST=build/b/$(TOP).v \
+	$(LAYPNR) -exit -no_splash -threads $(THREADS) -log build/b/export.log tools/export_layout.tcl
+	cp $(B_RESULTS)/6_final.gds build/b/$(TOP).gds
