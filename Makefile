@@ -21,6 +21,7 @@ MACROS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHP
 FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
 SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_CONFIG_B := signoff/$(TOP)_b.toml
 
 # Synthesis settings
 SYNTH_DIR ?= build/synth
@@ -50,7 +51,10 @@ $(STAMPS)/synth.sha: FORCE
 	@$(STAMP) $@ $(DESIGN_JSON) $(RTL) $(FUNC_SDC) tools/synth.tcl
 
 $(STAMPS)/repair.sha: FORCE
-	@$(STAMP) $@ flow/post_route_repair.tcl $(FLOW_CONFIG)
+	@$(STAMP) $@ flow/post_route_repair.tcl flow/corner_parasitics.tcl $(FLOW_CONFIG)
+
+$(STAMPS)/b_eco.sha: FORCE
+	@$(STAMP) $@ flow/b_eco.tcl flow/corner_parasitics.tcl constraints/flow_b.sdc constraints/func_b.sdc $(FUNC_SDC) $(FLOW_CONFIG)
 
 $(STAMPS)/constraints.sha: FORCE
 	@$(STAMP) $@ $(FUNC_SDC) $(SHIFT_SDC) constraints/flow.sdc
@@ -84,6 +88,8 @@ final: flow-final build/final/$(TOP).def
 
 repair: final build/repaired/$(TOP).def
 
+b-eco: repair build/b/$(TOP).def
+
 # Floorplan and scan targets of the placed design
 floorplan-check: build/placed/$(TOP).def
 	PLACED_DEF=build/placed/$(TOP).def SYNTH_NETLIST=$(SYNTH_DIR)/$(TOP).v FLOW_CONFIG=$(FLOW_CONFIG) \
@@ -92,6 +98,7 @@ floorplan-check: build/placed/$(TOP).def
 # Sign-off on the placed layout: constraints, then macros and supplies
 early: build/placed/$(TOP).def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --early build/placed/$(TOP).def
+	$(SIGNOFF) run $(SIGNOFF_CONFIG_B) -j $(THREADS) --early build/placed/$(TOP).def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --only macros,grid -D layout=placed --out build/signoff/placed
 
 # Layout picture for the README, from the latest layout
@@ -121,18 +128,28 @@ ci:
 	@echo "ci: floorplan and scan targets"
 	$(MAKE) --no-print-directory floorplan-check
 
-# Whole sign-off from a clean build
+# Project checks on the B layout, with the B sign-off's current files
+check-all-b:
+	$(MAKE) --no-print-directory check-all CHECK_LAYOUT=b CHECK_WORK=build/checks-b \
+	  RESET_DOMAINS_NETLIST=build/b/$(TOP).v \
+	  EM_CURRENTS="VDD=build/signoff/$(TOP)_b/ir/VDD.current.csv VSS=build/signoff/$(TOP)_b/ir/VSS.current.csv"
+
+# Whole sign-off of both steppings from a clean build
 signoff:
-	rm -rf build/synth build/flow build/placed build/final build/repaired
-	$(MAKE) --no-print-directory repair
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS); status=$$?; \
-	  $(MAKE) --no-print-directory check-all || status=1; exit $$status
+	rm -rf build/synth build/flow build/placed build/final build/repaired build/b
+	$(MAKE) --no-print-directory repair b-eco
+	status=0; \
+	  $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
+	  $(MAKE) --no-print-directory check-all || status=1; \
+	  $(SIGNOFF) run $(SIGNOFF_CONFIG_B) -j $(THREADS) || status=1; \
+	  $(MAKE) --no-print-directory check-all-b || status=1; \
+	  exit $$status
 
 # Protocol models, outside CI
 model:
 	sh model/run_models.sh
 
 clean:
-	rm -rf build/synth build/synth-* build/flow build/placed build/final build/repaired build/equivalence build/bench build/model
+	rm -rf build/synth build/synth-* build/flow build/placed build/final build/repaired build/b build/equivalence build/bench build/model
 
-.PHONY: all synth floorplan place cts route final repair floorplan-check early ci signoff model clean flow-inputs picture power-sources FORCE
+.PHONY: all synth floorplan place cts route final repair b-eco check-all-b floorplan-check early ci signoff model clean flow-inputs picture power-sources FORCE

@@ -11,36 +11,10 @@ set block [ord::get_db_block]
 set slew_limit 1.0
 set slew_target [expr {[info exists ::env(REPAIR_SLEW_TARGET)] ? $::env(REPAIR_SLEW_TARGET) : 0.75}]
 
-# Read max RC at the slow corner and min RC at the fast one
-# The rules are nominal only, so the capacitance is scaled by 1.12 and 0.88 through the SPEF's
-# capacitance unit, as the sign-off does. SPEF files named in REPAIR_SPEF_SLOW and REPAIR_SPEF_FAST are
-# read as they are in place of the first extraction.
-proc read_corner_parasitics {stage} {
-  if {$stage eq "routed" && [info exists ::env(REPAIR_SPEF_SLOW)]} {
-    read_spef -corner slow $::env(REPAIR_SPEF_SLOW)
-    read_spef -corner fast $::env(REPAIR_SPEF_FAST)
-    return
-  }
-
-  set nominal $::env(RESULTS_DIR)/6_0_${stage}_nominal.spef
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $nominal
-
-  set channel [open $nominal r]
-  set text [read $channel]
-  close $channel
-  foreach {corner scale} {slow 1.12 fast 0.88} {
-    set scaled $::env(RESULTS_DIR)/6_0_${stage}_$corner.spef
-    if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" corner_text]} {
-      error "repair: $nominal has no capacitance unit of 1 PF to scale"
-    }
-    set channel [open $scaled w]
-    puts -nonewline $channel $corner_text
-    close $channel
-    read_spef -corner $corner $scaled
-  }
-}
+# Read the corner parasitics
+# SPEF files named in REPAIR_SPEF_SLOW and REPAIR_SPEF_FAST are read in place of the first extraction.
+source [file join [file dirname [info script]] corner_parasitics.tcl]
+set routed_spef [expr {[info exists ::env(REPAIR_SPEF_SLOW)] ? [list $::env(REPAIR_SPEF_SLOW) $::env(REPAIR_SPEF_FAST)] : {}}]
 
 # Report slack, hold margin, delay cells and slew
 proc report_repair_timing {stage slew_limit slew_target} {
@@ -74,7 +48,7 @@ proc placement_snapshot {block} {
 }
 
 # Time the routed layout
-read_corner_parasitics routed
+read_corner_parasitics routed {*}$routed_spef
 report_repair_timing routed $slew_limit $slew_target
 
 # Keep the size of cells on short paths

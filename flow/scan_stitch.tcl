@@ -257,12 +257,22 @@ foreach entry $chains {
   set out_gate [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_and2_1] "scan_out_gate_$index"]
   [$out_gate findITerm A] connect $previous
   [$out_gate findITerm B] connect [[$block findBTerm scan_en] getNet]
-  set out_net [odb::dbNet_create $block "scan_out_$index"]
-  [$out_gate findITerm X] connect $out_net
-  $out_port connect $out_net
+  set gated_net [odb::dbNet_create $block "scan_out_gated_$index"]
+  [$out_gate findITerm X] connect $gated_net
   set last_box [[lindex $chain end] getBBox]
   $out_gate setLocation [$last_box xMin] [$last_box yMin]
   $out_gate setPlacementStatus PLACED
+
+  # Drive the port from a buffer of its own
+  # A port must not meet logic directly, and later repairs only buffered it where its load called for it.
+  set out_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] "scan_out_buffer_$index"]
+  [$out_buffer findITerm A] connect $gated_net
+  set out_net [odb::dbNet_create $block "scan_out_$index"]
+  [$out_buffer findITerm X] connect $out_net
+  $out_port connect $out_net
+  $out_buffer setLocation [$last_box xMin] [$last_box yMin]
+  $out_buffer setPlacementStatus PLACED
+  $out_buffer setDoNotTouch 1
   puts "Scan: chain $index on $port, [llength $chain] flops, last [[lindex $chain end] getName]"
   incr index
 }

@@ -1,0 +1,283 @@
+# B stepping ECO on the routed A layout
+
+# Read the A layout under the B constraints
+# The written A constraints carry the A uncertainty, so the session reads the B stepping's own files.
+set constraints $::env(RESULTS_DIR)/6_0_b.sdc
+set channel [open $constraints w]
+puts $channel "set ::clock_tree_built 1"
+puts $channel "source [file join $::env(BLOCK_ROOT) constraints flow_b.sdc]"
+close $channel
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_0_a.odb 6_0_b.sdc
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set reports $::env(REPORTS_DIR)
+
+# Set the B stepping's slew limit and the repair's aim under it
+# Slew read after routing comes out up to 0.01 ns above the repair's estimate, so the repair aims lower.
+set slew_limit 0.75
+set slew_aim [expr {[info exists ::env(B_ECO_SLEW_AIM)] ? $::env(B_ECO_SLEW_AIM) : 0.70}]
+set hold_margin [expr {[info exists ::env(B_ECO_HOLD_MARGIN)] ? $::env(B_ECO_HOLD_MARGIN) : 0.02}]
+
+# Extract with the technology LEF's via resistance, as the sign-off does
+source [file join $::env(BLOCK_ROOT) flow corner_parasitics.tcl]
+set_kit_via_resistance
+
+# Sort a pin into the class of its miss
+proc miss_class {pin_name} {
+  set pin [get_pins -quiet $pin_name]
+  if {$pin eq ""} {
+    return port
+  }
+  set cell [get_cells -of_objects $pin]
+  set pin_base [get_property $pin lib_pin_name]
+  if {[string match RM_IHPSG13_* [get_property $cell ref_name]]} {
+    return sram_input
+  }
+  if {$pin_base in {SCD SCE}} {
+    return scan
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net ne ""} {
+    if {[llength [get_ports -quiet -of_objects $net]]} {
+      return port
+    }
+    set db_net [$::block findNet [get_full_name $net]]
+    if {$db_net ne "NULL"} {
+      set box [$db_net getTermBBox]
+      if {[$box getDX] + [$box getDY] > 2000 * [ord::microns_to_dbu 0.1]} {
+        return long_net
+      }
+    }
+  }
+  return logic
+}
+
+# List the slew misses and the failing hold ends by class
+proc report_misses {stage limit} {
+  set report $::reports/6_0_b_${stage}_misses.rpt
+  set channel [open $report w]
+
+  set_max_transition $limit [current_design]
+  set slew_classes [dict create]
+  foreach corner {slow fast} {
+    with_output_to_variable text [list report_check_types -max_slew -violators -corner $corner]
+    foreach line [split $text "\n"] {
+      if {[regexp {^\s*(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+\(VIOLATED\)} $line -> pin bound slew slack]} {
+        set class [miss_class $pin]
+        dict incr slew_classes "$corner $class"
+        puts $channel [format "slew %-5s %-11s %-70s %.3f ns over %.3f" $corner $class $pin $slew $bound]
+      }
+    }
+  }
+
+  set hold_classes [dict create]
+  foreach corner {slow fast} {
+    foreach path [find_timing_paths -path_delay min -corner $corner -slack_max 0 \
+                    -group_path_count 100000 -endpoint_path_count 1] {
+      set end [get_full_name [get_property $path endpoint]]
+      set start [get_full_name [get_property $path startpoint]]
+      set class [miss_class $end]
+      if {$class in {logic long_net} && [llength [get_ports -quiet $start]]} {
+        set class port
+      }
+      dict incr hold_classes "$corner $class"
+      puts $channel [format "hold %-5s %-11s %-70s %.3f ns from %s" $corner $class $end \
+                       [get_property $path slack] $start]
+    }
+  }
+  close $channel
+
+  foreach corner {slow fast} {
+    foreach side {max min} {
+      set path [lindex [find_timing_paths -path_delay $side -corner $corner -sort_by_slack] 0]
+      puts [format "b_eco: %s, %s corner, worst %s slack %.3f ns" $stage $corner $side [get_property $path slack]]
+    }
+  }
+  foreach {kind classes} [list slew $slew_classes hold $hold_classes] {
+    if {![dict size $classes]} {
+      puts "b_eco: $stage, no $kind misses"
+    }
+    dict for {key count} $classes {
+      puts "b_eco: $stage, $kind misses, $key: $count"
+    }
+  }
+  puts "b_eco: $stage, misses listed in $report"
+}
+
+# List every cell's master and place
+proc placement_snapshot {block} {
+  set cells [dict create]
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $cells
+}
+
+# Time the A layout under the B constraints
+read_corner_parasitics a
+report_misses a $slew_limit
+
+# Keep every A cell as it is
+# The ECO adds buffers and delay cells only, so that no A cell is resized, moved or removed.
+set a_cells [placement_snapshot $block]
+set kept {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isFiller]} {
+    lappend kept [$inst getName]
+  }
+}
+set_dont_touch [get_cells $kept]
+
+# Take the fill out, and remember it
+set fill [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isFiller]} {
+    dict set fill [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+}
+remove_fillers
+global_route -start_incremental
+
+# Repair slew with buffers
+set slew_margin [expr {100.0 * (1.0 - $slew_aim / $slew_limit)}]
+repair_design -slew_margin $slew_margin
+write_db $::env(RESULTS_DIR)/6_0_b_slew.odb
+
+# Repair hold with delay cells
+# Only ends under the margin are padded, so that every new cell answers a miss or a near miss.
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only -setup_margin 0.05 -skip_cell_moves -skip_placing_again
+write_db $::env(RESULTS_DIR)/6_0_b_hold.odb
+
+# Place the new cells alone
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $a_cells [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+unset_dont_touch [get_cells $kept]
+check_placement -verbose
+
+# Collect the new cells and their nets
+set added {}
+foreach inst [$block getInsts] {
+  if {![dict exists $a_cells [$inst getName]]} {
+    lappend added $inst
+  }
+}
+set touched [dict create]
+foreach inst $added {
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+puts "b_eco: [llength $added] cells added, [dict size $touched] nets to reroute"
+set resized 0
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $a_cells $name]} {
+    lassign [dict get $a_cells $name] master x y orient
+    if {$master ne [[$inst getMaster] getName]} {
+      incr resized
+      puts "b_eco:   $name resized from $master to [[$inst getMaster] getName]"
+    }
+    if {[list $x $y $orient] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
+      incr moved
+      puts "b_eco:   $name moved from $x $y"
+    }
+  }
+}
+puts "b_eco: $resized A cells resized, $moved moved"
+set kinds [dict create]
+foreach inst $added {
+  dict incr kinds [[$inst getMaster] getName]
+}
+dict for {master count} $kinds {
+  puts "b_eco:   $count x $master"
+}
+
+# Put back the fill that the new cells leave free
+# Fill keeps its A name and place wherever no new cell overlaps it, and only the gaps beside new cells
+# get new fill.
+set new_boxes {}
+foreach inst $added {
+  set box [$inst getBBox]
+  lappend new_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set restored 0
+dict for {name entry} $fill {
+  lassign $entry master_name x y orient
+  set master [[ord::get_db] findMaster $master_name]
+  set x_max [expr {$x + [$master getWidth]}]
+  set y_max [expr {$y + [$master getHeight]}]
+  set clear 1
+  foreach box $new_boxes {
+    lassign $box left bottom right top
+    if {$x < $right && $x_max > $left && $y < $top && $y_max > $bottom} {
+      set clear 0
+      break
+    }
+  }
+  if {$clear} {
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr restored
+  }
+}
+puts "b_eco: [dict size $fill] fill cells in the A layout, $restored put back"
+filler_placement -prefix B_FILL_ $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# Remove the wires of the touched nets
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+
+# Route the touched nets
+global_route -end_incremental
+detailed_route -output_drc $reports/6_0_b_drc.rpt \
+  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+  -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  -verbose 1
+write_db $::env(RESULTS_DIR)/6_0_b_routed.odb
+
+# Check antennas and repair them
+for {set round 1} {$round <= 3} {incr round} {
+  set violations [check_antennas -report_file $reports/6_0_b_antennas.log]
+  puts "b_eco: antenna round $round, $violations violations"
+  if {$violations == 0} {
+    break
+  }
+  repair_antennas sg13g2_antennanp -ratio_margin 30
+  detailed_placement
+  detailed_route -output_drc $reports/6_0_b_drc.rpt \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+    -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -verbose 1
+}
+
+# Time the B layout
+read_corner_parasitics b
+report_misses b $slew_limit
+
+# Write the layout for the final report
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force $constraints $::env(RESULTS_DIR)/6_1_fill.sdc
