@@ -105,6 +105,7 @@ proc report_misses {stage limit} {
     }
   }
   puts "b_eco: $stage, misses listed in $report"
+  return [expr {[tcl::mathop::+ 0 {*}[dict values $slew_classes]] + [tcl::mathop::+ 0 {*}[dict values $hold_classes]]}]
 }
 
 # List every cell's master and place
@@ -118,165 +119,182 @@ proc placement_snapshot {block} {
 
 # Time the A layout under the B constraints
 read_corner_parasitics a
-report_misses a $slew_limit
-
-# Keep every A cell as it is
-# The ECO adds buffers and delay cells only, so that no A cell is resized, moved or removed.
+set misses [report_misses a $slew_limit]
 set a_cells [placement_snapshot $block]
-set kept {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isFiller]} {
-    lappend kept [$inst getName]
-  }
-}
-set_dont_touch [get_cells $kept]
 
-# Take the fill out, and remember it
-set fill [dict create]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isFiller]} {
-    dict set fill [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  }
-}
-remove_fillers
-global_route -start_incremental
+# Repair in rounds on the extracted wires
+# A round buffers, places the new cells between the A cells, routes the touched nets and extracts
+# again. The repair estimates the wires that it adds, so a second round takes what routing made worse.
+for {set round 1} {$round <= 3 && $misses > 0} {incr round} {
+  puts "b_eco: round $round, $misses misses"
 
-# Repair slew with buffers
-set slew_margin [expr {100.0 * (1.0 - $slew_aim / $slew_limit)}]
-repair_design -slew_margin $slew_margin
-write_db $::env(RESULTS_DIR)/6_0_b_slew.odb
-
-# Repair hold with delay cells
-# Only ends under the margin are padded, so that every new cell answers a miss or a near miss.
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only -setup_margin 0.05 -skip_cell_moves -skip_placing_again
-write_db $::env(RESULTS_DIR)/6_0_b_hold.odb
-
-# Place the new cells alone
-set locked {}
-foreach inst [$block getInsts] {
-  if {[dict exists $a_cells [$inst getName]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-unset_dont_touch [get_cells $kept]
-check_placement -verbose
-
-# Collect the new cells and their nets
-set added {}
-foreach inst [$block getInsts] {
-  if {![dict exists $a_cells [$inst getName]]} {
-    lappend added $inst
-  }
-}
-set touched [dict create]
-foreach inst $added {
-  foreach term [$inst getITerms] {
-    set net [$term getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
+  # Keep every cell as it is
+  # The ECO adds buffers and delay cells only, so that no A cell is resized, moved or removed.
+  set round_cells [placement_snapshot $block]
+  set kept {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isFiller] && [dict exists $a_cells [$inst getName]]} {
+      lappend kept [$inst getName]
     }
   }
-}
-puts "b_eco: [llength $added] cells added, [dict size $touched] nets to reroute"
-set resized 0
-set moved 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $a_cells $name]} {
-    lassign [dict get $a_cells $name] master x y orient
-    if {$master ne [[$inst getMaster] getName]} {
-      incr resized
-      puts "b_eco:   $name resized from $master to [[$inst getMaster] getName]"
-    }
-    if {[list $x $y $orient] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
-      incr moved
-      puts "b_eco:   $name moved from $x $y"
+  set_dont_touch [get_cells $kept]
+
+  # Take the fill out, and remember it
+  set fill [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isFiller]} {
+      dict set fill [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
     }
   }
-}
-puts "b_eco: $resized A cells resized, $moved moved"
-set kinds [dict create]
-foreach inst $added {
-  dict incr kinds [[$inst getMaster] getName]
-}
-dict for {master count} $kinds {
-  puts "b_eco:   $count x $master"
-}
+  remove_fillers
+  global_route -start_incremental
 
-# Put back the fill that the new cells leave free
-# Fill keeps its A name and place wherever no new cell overlaps it, and only the gaps beside new cells
-# get new fill.
-set new_boxes {}
-foreach inst $added {
-  set box [$inst getBBox]
-  lappend new_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
-set restored 0
-dict for {name entry} $fill {
-  lassign $entry master_name x y orient
-  set master [[ord::get_db] findMaster $master_name]
-  set x_max [expr {$x + [$master getWidth]}]
-  set y_max [expr {$y + [$master getHeight]}]
-  set clear 1
-  foreach box $new_boxes {
-    lassign $box left bottom right top
-    if {$x < $right && $x_max > $left && $y < $top && $y_max > $bottom} {
-      set clear 0
-      break
+  # Repair slew with buffers
+  set slew_margin [expr {100.0 * (1.0 - $slew_aim / $slew_limit)}]
+  repair_design -slew_margin $slew_margin
+  write_db $::env(RESULTS_DIR)/6_0_b_${round}_slew.odb
+
+  # Repair hold with delay cells
+  # Only ends under the margin are padded, so that every new cell answers a miss or a near miss.
+  repair_timing -hold -hold_margin $hold_margin -hold_missed_only -setup_margin 0.05 -skip_cell_moves -skip_placing_again
+  write_db $::env(RESULTS_DIR)/6_0_b_${round}_hold.odb
+
+  # Place the new cells alone
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $round_cells [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
-  if {$clear} {
-    set inst [odb::dbInst_create $block $master $name]
-    $inst setOrient $orient
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    incr restored
-  }
-}
-puts "b_eco: [dict size $fill] fill cells in the A layout, $restored put back"
-filler_placement -prefix B_FILL_ $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-# Remove the wires of the touched nets
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-
-# Route the touched nets
-global_route -end_incremental
-detailed_route -output_drc $reports/6_0_b_drc.rpt \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -verbose 1
-write_db $::env(RESULTS_DIR)/6_0_b_routed.odb
-
-# Check antennas and repair them
-for {set round 1} {$round <= 3} {incr round} {
-  set violations [check_antennas -report_file $reports/6_0_b_antennas.log]
-  puts "b_eco: antenna round $round, $violations violations"
-  if {$violations == 0} {
-    break
-  }
-  repair_antennas sg13g2_antennanp -ratio_margin 30
   detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  unset_dont_touch [get_cells $kept]
+  check_placement -verbose
+
+  # Collect the cells of this round and their nets
+  set touched [dict create]
+  set kinds [dict create]
+  set count 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $round_cells $name]
+        && [dict get $round_cells $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
+      continue
+    }
+    incr count
+    dict incr kinds [[$inst getMaster] getName]
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  puts "b_eco: round $round, $count cells added or resized, [dict size $touched] nets to reroute"
+  dict for {master number} $kinds {
+    puts "b_eco:   $number x $master"
+  }
+
+  # Put back the fill that the new cells leave free
+  # Fill keeps its name and place wherever no new cell overlaps it, and only the gaps beside new cells
+  # get new fill.
+  set new_boxes {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $round_cells [$inst getName]]} {
+      set box [$inst getBBox]
+      lappend new_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set restored 0
+  dict for {name entry} $fill {
+    lassign $entry master_name x y orient
+    set master [[ord::get_db] findMaster $master_name]
+    set x_max [expr {$x + [$master getWidth]}]
+    set y_max [expr {$y + [$master getHeight]}]
+    set clear 1
+    foreach box $new_boxes {
+      lassign $box left bottom right top
+      if {$x < $right && $x_max > $left && $y < $top && $y_max > $bottom} {
+        set clear 0
+        break
+      }
+    }
+    if {$clear} {
+      set inst [odb::dbInst_create $block $master $name]
+      $inst setOrient $orient
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      incr restored
+    }
+  }
+  puts "b_eco: round $round, [dict size $fill] fill cells, $restored put back"
+  filler_placement -prefix B_FILL_${round}_ $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+
+  # Remove the wires of the touched nets
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+
+  # Route the touched nets
+  global_route -end_incremental
   detailed_route -output_drc $reports/6_0_b_drc.rpt \
     -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
     -top_routing_layer $::env(MAX_ROUTING_LAYER) \
     -verbose 1
+
+  # Check antennas and repair them
+  for {set antenna_round 1} {$antenna_round <= 3} {incr antenna_round} {
+    set violations [check_antennas -report_file $reports/6_0_b_antennas.log]
+    puts "b_eco: round $round, antenna round $antenna_round, $violations violations"
+    if {$violations == 0} {
+      break
+    }
+    repair_antennas sg13g2_antennanp -ratio_margin 30
+    detailed_placement
+    detailed_route -output_drc $reports/6_0_b_drc.rpt \
+      -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+      -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+      -verbose 1
+  }
+  write_db $::env(RESULTS_DIR)/6_0_b_${round}_routed.odb
+
+  # Time the round's layout
+  read_corner_parasitics b_$round
+  set misses [report_misses b_$round $slew_limit]
 }
 
-# Time the B layout
-read_corner_parasitics b
-report_misses b $slew_limit
+# Count what the ECO changed in the A layout
+set added 0
+set resized 0
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[[$inst getMaster] isFiller]} {
+    continue
+  }
+  if {![dict exists $a_cells $name]} {
+    incr added
+    continue
+  }
+  lassign [dict get $a_cells $name] master x y orient
+  if {$master ne [[$inst getMaster] getName]} {
+    incr resized
+    puts "b_eco:   $name resized from $master to [[$inst getMaster] getName]"
+  }
+  if {[list $x $y $orient] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
+    incr moved
+    puts "b_eco:   $name moved from $x $y"
+  }
+}
+puts "b_eco: $added cells added, $resized A cells resized, $moved moved, $misses misses left"
 
 # Write the layout for the final report
 write_db $::env(RESULTS_DIR)/6_1_fill.odb

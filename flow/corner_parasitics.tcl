@@ -1,9 +1,9 @@
 # Extracted parasitics at the slow and fast corners
 
-# Give every cut layer the technology LEF's resistance again
-# The platform's RC settings set 2 ohm on each via, a tenth of the LEF's 20, for their estimates. An
-# extraction after them read long nets at about half the resistance that the sign-off finds, so slews
-# near the limit passed here and failed there.
+# Give every cut layer the technology LEF's resistance again, for extraction and estimates
+# The platform's RC settings set 2 ohm on each via, a tenth of the LEF's 20. An extraction after them read
+# long nets at about half the resistance that the sign-off finds, so slews near the limit passed here
+# and failed there.
 proc set_kit_via_resistance {} {
   set tech [ord::get_db_tech]
   set channel [open $::env(TECH_LEF) r]
@@ -18,6 +18,10 @@ proc set_kit_via_resistance {} {
       set db_layer [$tech findLayer $layer]
       if {$db_layer ne "NULL" && [$db_layer getType] eq "CUT"} {
         $db_layer setResistance $ohms
+        set below [$db_layer getLowerLayer]
+        if {$below ne "NULL" && [$below getType] eq "ROUTING"} {
+          set_layer_rc -via $layer -resistance [expr {$ohms / [sta::unit_scale resistance]}]
+        }
       }
     }
   }

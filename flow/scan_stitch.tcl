@@ -226,7 +226,7 @@ foreach entry $chains {
     $in_port connect $port_net
   }
 
-  # Buffer the chain's input at its pin, so that the port meets a cell of its own
+  # Buffer the chain's input beside its first flop, so that the port meets a cell of its own
   set in_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] "scan_in_buffer_$index"]
   [$in_buffer findITerm A] connect $port_net
   set previous [odb::dbNet_create $block "scan_in_$index"]
@@ -263,14 +263,22 @@ foreach entry $chains {
   $out_gate setLocation [$last_box xMin] [$last_box yMin]
   $out_gate setPlacementStatus PLACED
 
-  # Drive the port from a buffer of its own
+  # Drive the port from a buffer of its own, inside the core next to the pin
   # A port must not meet logic directly, and later repairs only buffered it where its load called for it.
+  # The buffer is kept as it is, so it stands at the pin and the long wire lies before it, where repair
+  # can buffer it.
   set out_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] "scan_out_buffer_$index"]
   [$out_buffer findITerm A] connect $gated_net
   set out_net [odb::dbNet_create $block "scan_out_$index"]
   [$out_buffer findITerm X] connect $out_net
   $out_port connect $out_net
-  $out_buffer setLocation [$last_box xMin] [$last_box yMin]
+  set pin_box [$out_port getBBox]
+  set core [$block getCoreArea]
+  set buffer_width [[$out_buffer getMaster] getWidth]
+  set buffer_height [[$out_buffer getMaster] getHeight]
+  set buffer_x [expr { min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax] - $buffer_width) }]
+  set buffer_y [expr { min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax] - $buffer_height) }]
+  $out_buffer setLocation $buffer_x $buffer_y
   $out_buffer setPlacementStatus PLACED
   $out_buffer setDoNotTouch 1
   puts "Scan: chain $index on $port, [llength $chain] flops, last [[lindex $chain end] getName]"
