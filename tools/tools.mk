@@ -161,3 +161,7 @@ build/b/$(TOP).def: $(B_RESULTS)/6_final.odb tools/export_layout.tcl
 	LAYOUT_DB=$(B_RESULTS)/6_final.odb LAYOUT_DEF=build/b/$(TOP).def LAYOUT_NETLIST=build/b/$(TOP).v \
 	$(LAYPNR) -exit -no_splash -threads $(THREADS) -log build/b/export.log tools/export_layout.tcl
 	cp $(B_RESULTS)/6_final.gds build/b/$(TOP).gds
+
+# The merged GDS of each layout comes with its export
+build/repaired/$(TOP).gds build/b/$(TOP).gds: build/%/$(TOP).gds: build/%/$(TOP).def
+	test -f $@
