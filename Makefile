@@ -37,6 +37,7 @@ STAMP := sh flow/content_stamp.sh
 
 include tools/tools.mk
 include tools/checks.mk
+include tools/views.mk
 
 # Content stamps
 # A stamp's date moves only when the content behind it changes, so a stage is redone when its inputs
@@ -107,6 +108,12 @@ picture: $(LAYOUT_FOR_PICTURE)
 	LAYOUT_DEF=$(LAYOUT_FOR_PICTURE) LAYOUT_PICTURE=$(CURDIR)/doc/layout.png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init -no_splash flow/layout_picture.tcl
 
+# Placement picture for the specification, cells coloured by unit
+PLACEMENT_LAYOUT ?= build/placed/$(TOP).def
+placement-picture: $(PLACEMENT_LAYOUT)
+	LAYOUT_DEF=$(PLACEMENT_LAYOUT) PLACEMENT_PICTURE=$(CURDIR)/doc/placement.png \
+	  $(PYTHON) flow/placement_picture.py
+
 # Supply sources of the IR analysis, from the signed-off layout's straps
 power-sources: build/repaired/$(TOP).def
 	LAYOUT_DEF=build/repaired/$(TOP).def SOURCES_FILE=$(CURDIR)/signoff/power_sources.toml \
@@ -150,6 +157,6 @@ model:
 	sh model/run_models.sh
 
 clean:
-	rm -rf build/synth build/synth-* build/flow build/placed build/final build/repaired build/b build/equivalence build/bench build/model
+	rm -rf build/synth build/synth-* build/flow build/placed build/final build/repaired build/b build/views build/equivalence build/bench build/model
 
-.PHONY: all synth floorplan place cts route final repair b-eco check-all-b floorplan-check early ci signoff model clean flow-inputs picture power-sources FORCE
+.PHONY: all synth floorplan place cts route final repair b-eco check-all-b floorplan-check early ci signoff model clean flow-inputs picture placement-picture power-sources FORCE

@@ -473,6 +473,12 @@ The tiles are 2,770.56 / 3 = 923.52 um wide, tile 0 at the west. Each macro is c
 
 All signal pins of the kit's SRAMs lie on the edge at y = 0 of the LEF, so R0 puts them on the south side and MX on the north side. Every SRAM's pin edge faces the logic that captures its DOUT, within 100 um. The scratch faces north so that both its ports face the tile logic, and the DMA's capture registers for port B are placed there beside the tile's own. The DMA's other port-B nets reach the scratch past the macro's ends. ``u_ahb`` and ``u_ctrl`` lie at the centre of the west edge, beside the west end of the hub row.
 
+.. figure:: placement.png
+   :width: 100%
+   :alt: Placed cells coloured by unit, with the SRAMs outlined
+
+   Placement of run signoff-4's layout rebuilt at commit a77dd07, with cells coloured by unit and a thick line on the pin edge of each SRAM. The picture is generated from the layout's DEF by ``flow/placement_picture.py`` and is not edited by hand.
+
 Channels
 ~~~~~~~~
 

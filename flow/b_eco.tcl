@@ -23,7 +23,7 @@ set hold_margin [expr {[info exists ::env(B_ECO_HOLD_MARGIN)] ? $::env(B_ECO_HOL
 
 # Extract with the technology LEF's via resistance, as the sign-off does
 source [file join $::env(BLOCK_ROOT) flow corner_parasitics.tcl]
-set_kit_via_resistance
+set_kit_via_resistance $::env(TECH_LEF)
 
 # Sort a pin into the class of its miss
 proc miss_class {pin_name} {
@@ -108,6 +108,38 @@ proc report_misses {stage limit} {
   return [expr {[tcl::mathop::+ 0 {*}[dict values $slew_classes]] + [tcl::mathop::+ 0 {*}[dict values $hold_classes]]}]
 }
 
+# Put a repeater halfway along each wire that still misses the slew aim
+# Repair does not cut a routed net for length, and the drivers of these nets are A cells that keep their
+# size, so the far load of each such net gets a buffer of its own between the driver and itself.
+proc split_long_wires {aim limit} {
+  set_max_transition $aim [current_design]
+  with_output_to_variable text [list report_check_types -max_slew -violators -corner slow]
+  set_max_transition $limit [current_design]
+
+  set count 0
+  foreach line [split $text "\n"] {
+    if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+      continue
+    }
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq "" || [get_property $pin direction] ne "input"} {
+      continue
+    }
+    set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+    if {$driver eq ""} {
+      continue
+    }
+    set from [[$::block findInst [get_full_name [get_cells -of_objects $driver]]] getLocation]
+    set to [[$::block findInst [get_full_name [get_cells -of_objects $pin]]] getLocation]
+    set x [ord::dbu_to_microns [expr {([lindex $from 0] + [lindex $to 0]) / 2}]]
+    set y [ord::dbu_to_microns [expr {([lindex $from 1] + [lindex $to 1]) / 2}]]
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin -location [list $x $y] \
+      -buffer_name b_eco_repeater -net_name b_eco_repeater_net
+    incr count
+  }
+  puts "b_eco: $count repeaters on long wires"
+}
+
 # List every cell's master and place
 proc placement_snapshot {block} {
   set cells [dict create]
@@ -152,6 +184,7 @@ for {set round 1} {$round <= 3 && $misses > 0} {incr round} {
   # Repair slew with buffers
   set slew_margin [expr {100.0 * (1.0 - $slew_aim / $slew_limit)}]
   repair_design -slew_margin $slew_margin
+  split_long_wires $slew_aim $slew_limit
   write_db $::env(RESULTS_DIR)/6_0_b_${round}_slew.odb
 
   # Repair hold with delay cells

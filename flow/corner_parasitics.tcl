@@ -4,9 +4,9 @@
 # The platform's RC settings set 2 ohm on each via, a tenth of the LEF's 20. An extraction after them read
 # long nets at about half the resistance that the sign-off finds, so slews near the limit passed here
 # and failed there.
-proc set_kit_via_resistance {} {
+proc set_kit_via_resistance {tech_lef {estimates 1}} {
   set tech [ord::get_db_tech]
-  set channel [open $::env(TECH_LEF) r]
+  set channel [open $tech_lef r]
   set layer ""
   while {[gets $channel line] >= 0} {
     regsub {#.*} $line {} line
@@ -19,7 +19,7 @@ proc set_kit_via_resistance {} {
       if {$db_layer ne "NULL" && [$db_layer getType] eq "CUT"} {
         $db_layer setResistance $ohms
         set below [$db_layer getLowerLayer]
-        if {$below ne "NULL" && [$below getType] eq "ROUTING"} {
+        if {$estimates && $below ne "NULL" && [$below getType] eq "ROUTING"} {
           set_layer_rc -via $layer -resistance [expr {$ohms / [sta::unit_scale resistance]}]
         }
       }
@@ -44,17 +44,22 @@ proc read_corner_parasitics {name {slow_spef ""} {fast_spef ""}} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $nominal
 
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    set scaled $::env(RESULTS_DIR)/6_0_${name}_$corner.spef
+    write_scaled_spef $nominal $scale $scaled
+    read_spef -corner $corner $scaled
+  }
+}
+
+# Copy a nominal SPEF with its capacitance unit scaled
+proc write_scaled_spef {nominal scale scaled} {
   set channel [open $nominal r]
   set text [read $channel]
   close $channel
-  foreach {corner scale} {slow 1.12 fast 0.88} {
-    set scaled $::env(RESULTS_DIR)/6_0_${name}_$corner.spef
-    if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" corner_text]} {
-      error "$nominal has no capacitance unit of 1 PF to scale"
-    }
-    set channel [open $scaled w]
-    puts -nonewline $channel $corner_text
-    close $channel
-    read_spef -corner $corner $scaled
+  if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" scaled_text]} {
+    error "$nominal has no capacitance unit of 1 PF to scale"
   }
+  set channel [open $scaled w]
+  puts -nonewline $channel $scaled_text
+  close $channel
 }
