@@ -128,3 +128,18 @@ check-bad:
 
 .PHONY: check-scan check-reset check-power check-em check-hold-buffers check-reset-domains check-all \
 	check-scan-bad check-reset-bad check-power-bad check-em-bad check-hold-buffers-bad check-reset-domains-bad check-bad
+
+# Swap DMA rate under saturating store traffic, at unit level: storing tiles, banks (2 = both), hold rule
+DMA_FILES := rtl/masbaton_pkg.sv rtl/clock_gate.sv rtl/sram_1p_256x64.sv rtl/xbar_input_buffer.sv rtl/hub_arbiter.sv \
+	rtl/xbar.sv rtl/swap_residency.sv rtl/swap_dma.sv rtl/ctx_store.sv tests/dma/dma_saturation_tb.sv
+DMA_CASES := 0,2,0 1,2,0 2,0,0 2,2,0 3,2,0 3,0,0 3,1,0 3,2,1 3,0,1 3,1,1
+dma-saturation:
+	@mkdir -p $(CHECK_WORK)/dma
+	@for case in $(DMA_CASES); do \
+	  set -- $$(echo $$case | tr , ' '); \
+	  $(CHECK_SIMULATE) --top dma_saturation_tb $(DMA_FILES) $(CHECK_MODELS) +tiles=$$1 +bank=$$2 +hold=$$3 \
+	    > $(CHECK_WORK)/dma/tiles$$1_bank$$2_hold$$3.log 2>&1 || exit 1; \
+	  grep "cycles per swap" $(CHECK_WORK)/dma/tiles$$1_bank$$2_hold$$3.log | sed "s/^/tiles $$1, bank $$2, hold $$3: /"; \
+	done
+
+.PHONY: dma-saturation
