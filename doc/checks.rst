@@ -31,7 +31,7 @@ The sign-off command judges most of the targets in the Masbaton-SEQ specificatio
 Running the checks
 ------------------
 
-You run every check from the repository's root through ``make``. ``make check-all`` runs all six and names those that failed. The checks read the final layout (``build/final``) once it exists and the placed layout (``build/placed``) until then. You can point them elsewhere with ``CHECK_LAYOUT``, or with ``CHECK_NETLIST`` and ``CHECK_DEF`` for a netlist and its DEF. Each check keeps its logs and work files under ``build/checks``. The command lines of the simulator and the timer are in ``tools/checks.mk``, and ``tools/README.rst`` names the tools.
+You run every check from the repository's root through ``make``. ``make check-all`` runs all six and names those that failed. The checks read the repaired layout (``build/repaired``, the routed layout after its post-route repair) when it exists, else the final layout (``build/final``), and else the placed layout (``build/placed``). You can point them elsewhere with ``CHECK_LAYOUT``, or with ``CHECK_NETLIST`` and ``CHECK_DEF`` for a netlist and its DEF. Each check keeps its logs and work files under ``build/checks``. The command lines of the simulator and the timer are in ``tools/checks.mk``, and ``tools/README.rst`` names the tools.
 
 .. code-block:: sh
 
@@ -119,7 +119,7 @@ The cut layers are read in mA per um\ :sup:`2` of cut, as the specification does
    * - TopVia1
      - 1.4 mA/um\ :sup:`2`
 
-Until a sign-off run exists, ``check-em-bad`` below runs the check on a small grid of its own.
+``check-em-bad`` below runs the check on a small grid of its own, which needs no sign-off run.
 
 Hold buffer share
 -----------------
@@ -134,6 +134,15 @@ Reset domains
 A crossing is a path through logic from flop A to the data pin of flop B, to a clock gate's enable or to an output port, where A has a reset that is neither the own reset of B's clock nor one of B's resets. A clock gate or output port takes the clock of the flops behind it and has no resets. Paths into a synchronizer's first stage are not counted. That stage is found by instance name, with the patterns in ``RESET_SYNCHRONIZERS`` (by default ``*sync.stage1*``, the first stage of every two-flop synchronizer). With the variable empty, the check falls back on structure and takes any flop whose output feeds only the data pin of one other flop on the same clock. The check prints every crossing and fails one item for each reset and clock with any crossing. It also fails when a cell is missing from the Liberty, a netlist line cannot be read, or no flop or listed clock is found.
 
 ``make check-reset-domains-bad`` runs it on ``tests/cases/reset_domains_foreign.v``, in which a core_clk flop cleared by link_rst_n feeds a flop cleared by core_rst_n, and passes when ``link_rst_n into core_clk`` fails.
+
+The B layout
+------------
+
+``make check-all-b`` runs every check on the B stepping's layout. It runs ``check-all`` with ``CHECK_LAYOUT=b``, so the checks read ``build/b``, and keeps their logs and work files under ``build/checks-b``. The reset domain check reads the B netlist (``build/b/masbaton_seq.v``) in place of the synthesized one. The current check reads the current files of the B sign-off (``build/signoff/masbaton_seq_b/ir/``), so you must run the B sign-off first. ``make signoff`` runs the A sign-off and ``check-all``, then the B sign-off and ``check-all-b``.
+
+.. code-block:: sh
+
+   make check-all-b
 
 Bad inputs
 ----------

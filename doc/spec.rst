@@ -364,14 +364,16 @@ Floorplan
 Outline
 ~~~~~~~
 
-Utilization is standard-cell area plus macro area over core area, measured at the floorplan after scan replacement and before any buffering. Until the first synthesis gives the cell area, take it as 0.80 mm2: 31,000 cells, of which about 8,500 are scan flip-flops (``sg13g2_sdfrbp_1``, 68.9 um2) and 22,500 are other cells of 9.5 um2 on average. With the 1.189 mm2 of macros, a starting utilization of 52% needs (0.800 + 1.189) / 0.52 = 3.825 mm2 of core. A 2:1 rectangle of that area is 2,766 by 1,383 um. Rounded up to whole sites (0.48 um) and rows (3.78 um), the core is 2,770.56 by 1,383.48 um (5,772 sites by 366 rows), at 51.9%. The first synthesis replaces the assumed cell area, and the outline is frozen at RTL freeze.
+Utilization is standard-cell area plus macro area over core area, measured at the floorplan after scan replacement and before any buffering. Until the first synthesis gives the cell area, take it as 0.80 mm2: 31,000 cells, of which about 8,500 are scan flip-flops (``sg13g2_sdfrbp_1``, 68.9 um2) and 22,500 are other cells of 9.5 um2 on average. With the 1.189 mm2 of macros, a starting utilization of 52% needs (0.800 + 1.189) / 0.52 = 3.825 mm2 of core. A 2:1 rectangle of that area is 2,766 by 1,383 um. Rounded up to whole sites (0.48 um) and rows (3.78 um), the core is 2,770.56 by 1,383.48 um (5,772 sites by 366 rows), at 51.9%. The first synthesis replaces the assumed cell area, and the outline is frozen at RTL freeze. The frozen core is 2,889.12 by 1,443.96 um (6,019 sites by 382 rows), and the die adds 7.68 um on the west and east and 7.56 um on the south and north, 2,904.48 by 1,459.08 um.
 
-Four two-port buffers side by side need 4 x 702.83 = 2,811 um, more than the core's width, so the frame band has two rows of macros.
+Four two-port buffers side by side need 4 x 702.83 = 2,811 um, more than the planned core's width and only 78 um less than the frozen one's, which leaves no room for channels, so the frame band has two rows of macros.
 
 Bands
 ~~~~~
 
 The floorplan follows the data flow in bands from north to south. The five macro rows take 118.78 + 136.97 + 118.78 + 136.97 + 136.97 = 648.47 um of the height, and the remaining 735 um is shared by the logic each band holds. At about 60% local density and 26 um2 per cell, a tile's 6,000 cells need about 260,000 um2, which a 260 um band across the tile's 923.5 um width (240,000 um2) and the room beside its scratch (30,000 um2) provide. The hub's 5,800 cells need about 250,000 um2, and a 120 um band across the core gives 332,000 um2, with the spare taken by the crossbar's wiring. The receive strip must be at least 100 um, and 120 um is used. The strips at the north and south edges take the rest.
+
+The bands below are those of the built layout, the A layout of commit ``ed0bc64``, with y measured from the core's south edge, which lies 7.56 um above the die's.
 
 .. list-table:: Bands, with y measured from the core's south edge
    :header-rows: 1
@@ -381,53 +383,57 @@ The floorplan follows the data flow in bands from north to south. The five macro
      - Height (um)
      - Contents
    * - host strip
-     - 1,323.47 to 1,383.48
-     - 60.01
+     - 1,381.30 to 1,443.96
+     - 62.66
      - host pins, ``u_host``, core_clk root
    * - instruction memory row
-     - 1,204.69 to 1,323.47
+     - 1,262.52 to 1,381.30
      - 118.78
      - three ``u_imem``, pins facing south
    * - tile logic
-     - 944.69 to 1,204.69
-     - 260.00
+     - 945.89 to 1,262.52
+     - 316.63
      - pipelines, register files, FIFOs, the DMA's port-B capture registers
    * - scratch row
-     - 807.72 to 944.69
+     - 808.92 to 945.89
      - 136.97
      - three ``u_scratch``, pins facing north, each tile's crossbar port beside it toward the hub
    * - hub
-     - 687.72 to 807.72
-     - 120.00
+     - 640.42 to 808.92
+     - 168.50
      - crossbar arbiters, ``u_dma``, ``u_tag`` and ``u_ctx`` logic
    * - hub row
-     - 568.94 to 687.72
+     - 521.64 to 640.42
      - 118.78
      - ``u_bank0``, ``u_table``, ``u_bank1``, pins facing north
    * - receive strip
-     - 448.94 to 568.94
-     - 120.00
+     - 397.79 to 521.64
+     - 123.85
      - both ports of each receive buffer: link-side writer and core-side reader
    * - receive row
-     - 311.97 to 448.94
+     - 260.82 to 397.79
      - 136.97
      - ``u_rx0``, ``u_rx1``, pins facing north
    * - channel
-     - 271.97 to 311.97
-     - 40.00
+     - 220.13 to 260.82
+     - 40.69
      - routing
    * - transmit row
-     - 135.00 to 271.97
+     - 83.16 to 220.13
      - 136.97
      - ``u_tx0``, ``u_tx1``, pins facing south
    * - south strip
-     - 0 to 135.00
-     - 135.00
+     - 0 to 83.16
+     - 83.16
      - frame pins, pin registers and skid buffers, link side of the transmit paths
 
-The tiles are 2,770.56 / 3 = 923.52 um wide, tile 0 at the west. Each macro is centred in its tile, its half of the frame band, or its place in the hub row. The floorplan script finds the macros by query, places them at these origins and snaps them to the row and site grid.
+The floorplan script builds the bands on the row grid from the south edge up: an 80 um south strip, the transmit row, a 40 um channel, the receive row, at least 100 um of whole rows clear of the 10 um macro halos, and the hub row. It hangs the instruction memories at least 60 um below the core's north edge and shares the height left between the hub logic and the tile logic by the area of their registers. This gives the hub 168.50 um and the tile logic 316.63 um in place of the planned 120 and 260 um.
 
-.. list-table:: Macro placement (lower-left origin, before snapping)
+The tiles are 2,889.12 / 3 = 963.04 um wide, tile 0 at the west. Each macro is centred in its tile, its half of the frame band, or its place in the hub row. The floorplan script finds the macros by query, places them at these origins and snaps them to the row and site grid.
+
+The origins below are those of the built layout, the A layout of commit ``ed0bc64``, after snapping and measured from the core's lower-left corner (the DEF adds 7.68 um to x and 7.56 um to y, and writes R0 as N and MX as FS).
+
+.. list-table:: Macro placement (lower-left origin, from the core's lower-left corner)
    :header-rows: 1
 
    * - Instance
@@ -436,42 +442,46 @@ The tiles are 2,770.56 / 3 = 923.52 um wide, tile 0 at the west. Each macro is c
      - y (um)
    * - ``g_seq[i].u_tile.u_imem``
      - R0
-     - 69.52 + 923.52 i
-     - 1,204.69
+     - 89.28, 1,052.16, 2,015.52 for i = 0, 1, 2
+     - 1,262.52
    * - ``g_seq[i].u_tile.u_scratch``
      - MX
-     - 110.35 + 923.52 i
-     - 807.72
+     - 130.08, 1,092.96, 2,056.32 for i = 0, 1, 2
+     - 808.92
    * - ``u_ctx.u_bank0``
      - MX
-     - 312.48
-     - 568.94
+     - 372.00
+     - 521.64
    * - ``u_tag.u_table``
      - MX
-     - 1,176.96
-     - 568.94
+     - 1,236.48
+     - 521.64
    * - ``u_ctx.u_bank1``
      - MX
-     - 1,673.60
-     - 568.94
+     - 1,732.80
+     - 521.64
    * - ``u_rx0.u_buffer``
      - MX
-     - 341.23
-     - 311.97
+     - 371.04
+     - 260.82
    * - ``u_rx1.u_buffer``
      - MX
-     - 1,726.51
-     - 311.97
+     - 1,815.36
+     - 260.82
    * - ``u_tx0.u_buffer``
      - R0
-     - 341.23
-     - 135.00
+     - 371.04
+     - 83.16
    * - ``u_tx1.u_buffer``
      - R0
-     - 1,726.51
-     - 135.00
+     - 1,815.36
+     - 83.16
 
 All signal pins of the kit's SRAMs lie on the edge at y = 0 of the LEF, so R0 puts them on the south side and MX on the north side. Every SRAM's pin edge faces the logic that captures its DOUT, within 100 um. The scratch faces north so that both its ports face the tile logic, and the DMA's capture registers for port B are placed there beside the tile's own. The DMA's other port-B nets reach the scratch past the macro's ends. ``u_ahb`` and ``u_ctrl`` lie at the centre of the west edge, beside the west end of the hub row.
+
+The built layout breaks the 100 um rule at two macros. Eight of the 25 registers that the tag table's DOUT reaches (``u_tag.entry``) sit south of the hub row, 136 to 151 um from the table's north pin edge, and four of the registers behind tile 0's scratch DOUT are 103 to 118 um from its pin edge. ``u_ahb`` lies at the west edge between y about 710 and 1,070 um, above the hub row rather than beside it.
+
+**As built.** In the A layout of commit ``ed0bc64`` some logic sits away from its band. The command FIFOs of all three tiles (``g_seq[i].u_tile.u_local.u_command_fifo``) sit together in the tile logic band at x about 750 to 1,300 um, below the host's command registers. Tile 2's lies about 1.3 mm west of the centre of its own memories. The completion FIFOs of all three tiles sit with the host's completion registers at x about 1,560 to 2,240 um and y about 670 to 1,090 um, and tile 0's lies about 1.5 mm east of the centre of its memories. The registers that drive ``cpl`` are 290 to 490 um south of the completion pins, and the port is not registered at the pins. Of ``u_tag``'s 240 registers, 223 sit south of the hub row, in the receive strip and the gap between the receive buffers, while ``u_tag.u_table`` is placed MX (FS) with its pins facing north. Of the 9,911 cells that ``flow/placement_picture.py`` sorts into the hub, about 4,630 lie south of the hub row, 3,360 of them in the receive strip and 1,270 between the receive buffers. ``u_ctrl``'s 109 registers are split between the west edge beside ``u_ahb`` (51) and a group at x about 935 to 1,045 um and y about 825 to 1,035 um (57).
 
 .. figure:: placement.png
    :width: 100%
@@ -482,35 +492,43 @@ All signal pins of the kit's SRAMs lie on the edge at y = 0 of the LEF, so R0 pu
 Channels
 ~~~~~~~~
 
+The widths below are those of the built layout, the A layout of commit ``ed0bc64``, with both values given where the two gaps of a row differ after snapping.
+
 .. list-table:: Gaps beside the macros
    :header-rows: 1
 
-   * - Where
-     - Width (um)
-   * - between instruction memories, and to the core edge
-     - 139.04, 69.52
-   * - between scratch memories, and to the core edge
-     - 220.69, 110.35
-   * - between macros of the hub row, and at its ends
-     - 80.00, 312.48
-   * - between the west and east frame buffers, and at the ends
-     - 682.45, 341.23
+   * - Row
+     - Between macros (um)
+     - To the core edge, west and east (um)
+   * - instruction memories
+     - 178.40, 178.88
+     - 89.28, 89.12
+   * - scratch memories
+     - 260.05, 260.53
+     - 130.08, 129.97
+   * - hub row
+     - 80.00, 79.68
+     - 372.00, 371.84
+   * - frame buffers, receive and transmit
+     - 741.49
+     - 371.04, 370.93
    * - between the receive and transmit rows
-     - 40.00
+     - 40.69
+     -
 
-Every gap is at least 40 um wide, and every macro is at least 14 um from the core edge. The 40 um channel between the frame rows and the 80 um gaps of the hub row carry soft placement blockages. The wider gaps hold logic. Over a macro only Metal5, which runs east to west, is free for signals, so every north-south route passes through these gaps. The receive lanes reach the receive strip through the 1,365 um of gaps in the frame rows, which hold about 2,800 tracks on each vertical layer for 272 lane inputs.
+Every gap is at least 40 um wide, and every macro is at least 14 um from the core edge. The floorplan script puts a soft placement blockage in the channel between the frame rows and in every gap inside a row that is narrower than 250 um. In the built layout this blocks the 178 um gaps between the instruction memories as well as the hub row's 80 um gaps. The scratch and frame-buffer gaps hold logic. Over a macro only Metal5, which runs east to west, is free for signals, so every north-south route passes through these gaps. The receive lanes reach the receive strip through the 1,483 um of gaps in the frame rows, which hold about 3,090 tracks on each vertical layer for 272 lane inputs.
 
 Pins
 ~~~~
 
-Pins are placed by a script that finds the ports by name. The south edge carries the frame lanes in PHY order with PHY 0 at the west end, each PHY's 70 pins within its eighth of the edge, and ``link_clk`` and ``link_rst_n`` between PHY 3 and PHY 4. The host pins are grouped at the centre of the north edge, command pins west of ``core_clk`` and ``core_rst_n`` and completion pins east of them. The AHB pins, ``hclk`` and ``hresetn`` are centred on the west edge, and the scan pins on the east edge. North and south pins are on Metal4, west and east pins on Metal3.
+Pins are placed by a script that finds the ports by name. The south edge carries the frame lanes in PHY order with PHY 0 at the west end, each PHY's 70 pins within its eighth of the edge, and ``link_clk`` and ``link_rst_n`` between PHY 3 and PHY 4. The host pins are grouped at the centre of the north edge, command pins west of ``core_clk`` and ``core_rst_n`` and completion pins east of them. In the built layout the host pins are instead spread evenly over the whole north edge, about 21.6 um apart, with ``core_clk`` and ``core_rst_n`` at its centre, so the outermost data pins lie about 1.4 mm from it. The AHB pins, ``hclk`` and ``hresetn`` are centred on the west edge, and the scan pins on the east edge. North and south pins are on Metal4, west and east pins on Metal3.
 
 Power grid
 ~~~~~~~~~~
 
 Standard-cell rails are on Metal1 (0.44 um, the cells' own rails). Vertical straps on TopMetal1 cross the whole core and are the block's supply pins. They feed the rails through via stacks at every crossing. Horizontal straps on Metal5 form a macro grid over each SRAM, crossing its Metal4 supply pins (``VDD!`` and ``VDDARRAY!`` on VDD, ``VSS!`` on VSS) and joining the TopMetal1 straps of their net where they cross. The chip's TopMetal2 straps join the TopMetal1 straps at the pitch assumed in the Masbaton-SEQ integration notes (100 um for each net), and those crossings are the sign-off's power sources. Signal routing stays on Metal1 to Metal5, and TopMetal2 is left to the chip.
 
-The grid is sized from an estimate of the full-load current, because no power run exists yet. At the typical corner the workload is estimated at about 70 mW. About 36 mW is in standard cells, mostly the 8,500 flip-flops at 22 fJ of clock-pin energy per cycle (26 mW at 140 MHz), and about 34 mW in the SRAMs, mostly the three instruction memories read every cycle at the kit's typical 50 pJ per read (21 mW). That is 58 mA at 1.2 V, and the grid is sized for 60 mA on each rail. For the standard cells the densest local current is taken as 40 mA/mm2 of row area, which allows for 1.8 times the average activity in a tile placed at 60% density. All current figures in this section are estimates.
+The grid was sized from an estimate of the full-load current, made before any power run. At the typical corner the workload is estimated at about 70 mW. About 36 mW is in standard cells, mostly the 8,500 flip-flops at 22 fJ of clock-pin energy per cycle (26 mW at 140 MHz), and about 34 mW in the SRAMs, mostly the three instruction memories read every cycle at the kit's typical 50 pJ per read (21 mW). That is 58 mA at 1.2 V, and the grid is sized for 60 mA on each rail. For the standard cells the densest local current is taken as 40 mA/mm2 of row area, which allows for 1.8 times the average activity in a tile placed at 60% density. The current figures of this sizing are estimates, and the measured ones are given at the end of this section.
 
 The static drop budget is 3% of 1.2 V, 36 mV on each rail. The drop and the technology LEF's DC current densities (Metal1 1 mA/um, Metal5 2 mA/um, TopMetal1 15 mA/um, Via1 to Via4 0.4, TopVia1 1.4) give these limits:
 
@@ -525,10 +543,39 @@ As built (``flow/pdn.tcl``), the grid differs from this first sizing in four poi
 
 * TopMetal1 straps are 4.0 um wide, one of each net every 50 um, VSS 25 um from VDD, so that every row between the hub macros meets a strap of each net.
 * Metal5 straps 1.4 um wide run along the middle of a row, one of each net every 26 rows, and join the TopMetal1 straps. A wider strap, or one over a rail, kept the grid tool from dropping the rails' via stacks beside it.
-* The via stacks from the rails to TopMetal1 have four cuts in a row along the rail. The sign-off's currents put up to 41.6 uA on one stack, which two cuts did not carry at 14.4 uA each (run ``grid-cuts``). The worst cut now carries 12.9 uA, 89% of the LEF's density.
+* The via stacks from the rails to TopMetal1 have four cuts in a row along the rail. The sign-off's currents put up to 41.6 uA on one stack, which two cuts did not carry at 14.4 uA each (run ``grid-cuts``). With four cuts the worst cut carried 12.9 uA in that run, 89% of the LEF's density.
 * Metal5 straps over the SRAMs are 2.0 um wide, one of each net every 25 um.
 
 The first whole sign-off measured a static drop of 1.84 mV (0.15%) with the sources at the assumed TopMetal2 crossings (run ``signoff-1``).
+
+The last whole sign-off that measured power and the grid is run ``signoff-4`` (commit ``1664aa1``), on the frozen outline. Its power, drop and via figures come from the workload's steady window at the typical corner, and the idle share from the project's power check run after it.
+
+.. list-table:: Measured power and grid figures
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - workload power
+     - 90.4 mW
+     - ``signoff-4``
+   * - SRAM power, part of the workload power
+     - 30.6 mW
+     - ``signoff-4``
+   * - clock tree power, part of the workload power
+     - 15.9 mW
+     - ``signoff-4``
+   * - worst static drop
+     - 1.07 mV (0.09%)
+     - ``signoff-4``
+   * - idle standard-cell power over full-load standard-cell power
+     - 10.92%
+     - ``signoff-4``
+   * - worst grid via current, read per um\ :sup:`2` of cut
+     - 76.4% of the technology LEF's DC current density
+     - ``signoff-4``
+
+The workload draws about 75 mA at 1.2 V, more than the 60 mA that the grid was sized for, and the drop and the via currents still stay well inside their limits.
 
 Timing budgets
 --------------
@@ -590,13 +637,17 @@ The B stepping serves extended-temperature qualification. It brings two tighter 
    * - hold buffers
      -
      - under 10% of cell area
-   * - instances added, resized or moved
+   * - cells added, removed, resized or moved
      -
      - at most 4%
 
-B is a timing ECO on the routed A database, proved equivalent to the A netlist. The RTL, macro placement, pins and clock tree are frozen. The ECO is a script on that database with its own sign-off configuration, which holds the same limits, its own targets and a ``[frozen]`` table.
+B is a timing ECO on the routed A database, proved equivalent to the A netlist. The RTL, macro placement, pins and clock tree are frozen. The ECO is a script on that database with its own sign-off configuration, which holds the A limits with the B targets, the ECO share as a goal and a ``[frozen]`` table.
 
-The ECO's 4% allowance is why the A flow must carry margin. About 980 SRAM input nets need a delay cell for hold at the slow corner. Counted per macro, a single-port 256x64 has 83 driven inputs (``MEN``, ``WEN``, ``REN``, 8 address, 64 data and 8 byte-mask nets), the tag table 47, a scratch 94 over its two ports, and a frame buffer 58 (its read port has no data or mask). That gives 5 x 83 + 47 + 3 x 94 + 4 x 58 = 976 nets. With the SRAM clocked 0.2 ns early, 0.33 ns of clock-to-output and 0.1 ns of wire, a store-bank data input is about 0.45 ns short of its 1.05 ns hold at 60 ps. One ``sg13g2_dlygate4sd3_1`` (16.3 um2) on each such net is about 16,000 um2, 2% of the cell area. If A repaired hold only to its own 40 ps, the repair would leave most of these nets within 20 ps of zero slack, and B would reopen them, close to 3% of the instances before any slew repair. The A flow therefore repairs hold at both corners with a margin of at least 50 ps over its 40 ps uncertainty, and slew with a margin below its 1.0 ns limit. Its clock tree meets 0.75 ns everywhere, since the tree cannot change in B. The B ECO fixes what remains.
+The ECO (``make b-eco``, ``flow/b_eco.tcl``) reads the routed A layout under the B constraints. These are ``constraints/func_b.sdc`` and ``shift_b.sdc``, which read the A mode and then set 60 ps of hold uncertainty on every clock and a 0.75 ns transition limit. The wires are extracted with the technology LEF's via resistance, as in the sign-off, and the slew and hold misses are listed by class (SRAM inputs, ports and port registers, scan paths, long nets and other logic).
+
+The repair then runs in rounds, at most three and only while misses remain. A round buffers for slew with an aim of 0.70 ns, because slew read after routing comes out slightly above the repair's estimate. It puts a repeater halfway between the driver and each load that buffering left over the aim, and pads hold with delay cells only at ends with less than 20 ps of margin. Only the new cells are placed, with every earlier cell locked, and the A fill stays wherever no new cell overlaps it. The touched nets are routed, antennas are checked and repaired, and the layout is extracted and timed again. No A cell is resized, moved or removed.
+
+The A flow's margins leave B little to do. Hold is repaired 0.1 ns beyond the A stepping's 40 ps uncertainty, and slew is aimed under 0.75 ns against the A limit of 1.0 ns. The figures of each ECO are given in its run record.
 
 Verification
 ------------
@@ -656,8 +707,8 @@ The sign-off command does not measure every target. The project's own scripts co
      - every grid segment and via within the technology LEF's DC density, from the sign-off's current files
    * - hold-buffer share
      - hold buffers under 10% of cell area after the B ECO
-   * - ECO share
-     - instances added, resized or moved by the ECO at most 4%
+
+The ECO share is not among them, because the B stepping's sign-off measures it as a goal of its own configuration, from the figures of its frozen check. The share, 100 x (cells_added + cells_removed + cells_resized + cells_moved) / (placed_cells - cells_added + cells_removed), counts the changed cells against the A layout's cells with fill, decap and tap cells left out, and must be at most 4%.
 
 In CI a placed-design check also holds the layout and the flow's settings to this floorplan: utilization, keep-outs, pin sides, macro orientation, scan chains and routing layers.
 
