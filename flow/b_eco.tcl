@@ -133,8 +133,17 @@ proc split_long_wires {aim limit} {
     set to [[$::block findInst [get_full_name [get_cells -of_objects $pin]]] getLocation]
     set x [ord::dbu_to_microns [expr {([lindex $from 0] + [lindex $to 0]) / 2}]]
     set y [ord::dbu_to_microns [expr {([lindex $from 1] + [lindex $to 1]) / 2}]]
+    # Free the two cells for the insertion alone, since neither changes
+    set ends [lmap end [list $driver $pin] {$::block findInst [get_full_name [get_cells -of_objects $end]]}]
+    set held [lmap inst $ends {$inst isDoNotTouch}]
+    foreach inst $ends {
+      $inst setDoNotTouch 0
+    }
     insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin -location [list $x $y] \
       -buffer_name b_eco_repeater -net_name b_eco_repeater_net
+    foreach inst $ends flag $held {
+      $inst setDoNotTouch $flag
+    }
     incr count
   }
   puts "b_eco: $count repeaters on long wires"
