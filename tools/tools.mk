@@ -165,3 +165,21 @@ build/b/$(TOP).def: $(B_RESULTS)/6_final.odb tools/export_layout.tcl
 # The merged GDS of each layout comes with its export
 build/repaired/$(TOP).gds build/b/$(TOP).gds: build/%/$(TOP).gds: build/%/$(TOP).def
 	test -f $@
+
+# B netlist against the A netlist, register by register in every mode, macros compared at their pins
+EQCHECK_B_DIR := build/equivalence-b
+EQCHECK_B_LIBS = $(foreach lib,$(STDCELL_LIB) $(SRAM_LIBS),'$(lib)')
+equivalence-b: build/repaired/$(TOP).def build/b/$(TOP).def
+	@echo "equivalence-b: B netlist against the A netlist"
+	rm -rf $(EQCHECK_B_DIR) && mkdir -p $(EQCHECK_B_DIR)/in
+	cp build/repaired/$(TOP).v $(EQCHECK_B_DIR)/in/a.v
+	cp build/b/$(TOP).v $(EQCHECK_B_DIR)/in/b.v
+	printf '%s\n' "input_paths: ['in/a.v', 'in/b.v']" "verilog_design1_top: $(TOP)" "verilog_design2_top: $(TOP)" \
+	  "liberty_files: [$(shell echo $(EQCHECK_B_LIBS) | sed 's/ /, /g')]" \
+	  "registers: paired" "mode: strict" "clock: [core_clk, link_clk, hclk]" "control_rule: off" \
+	  "report_json: 'report.json'" "log_file: 'eqcheck.log'" "budget_wall_s: 1800" "threads: $(THREADS)" \
+	  > $(EQCHECK_B_DIR)/job.yaml
+	cd $$(realpath $(EQCHECK_B_DIR)) && { $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
+	  grep -h "Verdict" run.log | cut -c1-400; exit $$status; }
+
+.PHONY: equivalence-b
