@@ -146,6 +146,7 @@ signoff:
 	rm -rf build/synth build/flow build/placed build/final build/repaired build/b
 	$(MAKE) --no-print-directory repair b-eco
 	status=0; \
+	  $(MAKE) --no-print-directory equivalence-b || status=1; \
 	  $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
 	  $(MAKE) --no-print-directory check-all || status=1; \
 	  $(SIGNOFF) run $(SIGNOFF_CONFIG_B) -j $(THREADS) || status=1; \
