@@ -141,17 +141,27 @@ check-all-b:
 	  RESET_DOMAINS_NETLIST=build/b/$(TOP).v \
 	  EM_CURRENTS="VDD=build/signoff/$(TOP)_b/ir/VDD.current.csv VSS=build/signoff/$(TOP)_b/ir/VSS.current.csv"
 
-# Whole sign-off of both steppings from a clean build
+# Whole sign-off of each stepping and its project checks; SIGNOFF_ARGS takes --record or --release
+SIGNOFF_ARGS ?=
+SIGNOFF_THREADS ?= $(THREADS)
+signoff-a:
+	status=0; \
+	  $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || status=1; \
+	  $(MAKE) --no-print-directory check-all || status=1; \
+	  exit $$status
+
+signoff-b:
+	status=0; \
+	  $(MAKE) --no-print-directory equivalence-b || status=1; \
+	  $(SIGNOFF) run $(SIGNOFF_CONFIG_B) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || status=1; \
+	  $(MAKE) --no-print-directory check-all-b || status=1; \
+	  exit $$status
+
+# Both steppings from a clean build, their sign-offs side by side
 signoff:
 	rm -rf build/synth build/flow build/placed build/final build/repaired build/b
 	$(MAKE) --no-print-directory repair b-eco
-	status=0; \
-	  $(MAKE) --no-print-directory equivalence-b || status=1; \
-	  $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
-	  $(MAKE) --no-print-directory check-all || status=1; \
-	  $(SIGNOFF) run $(SIGNOFF_CONFIG_B) -j $(THREADS) || status=1; \
-	  $(MAKE) --no-print-directory check-all-b || status=1; \
-	  exit $$status
+	$(MAKE) --no-print-directory -k -j2 signoff-a signoff-b
 
 # Protocol models, outside CI
 model:
@@ -160,4 +170,4 @@ model:
 clean:
 	rm -rf build/synth build/synth-* build/flow build/placed build/final build/repaired build/b build/views build/equivalence build/bench build/model
 
-.PHONY: all synth floorplan place cts route final repair b-eco check-all-b floorplan-check early ci signoff model clean flow-inputs picture placement-picture power-sources FORCE
+.PHONY: all synth floorplan place cts route final repair b-eco check-all-b floorplan-check early ci signoff signoff-a signoff-b model clean flow-inputs picture placement-picture power-sources FORCE
