@@ -5,16 +5,36 @@ masbaton_seq,bench_shared_load_extra_cycles,5
 masbaton_seq,bench_swap_rate_msps,4.3755
 masbaton_seq,bench_window_end_ns,567389
 masbaton_seq,bench_window_start_ns,138869
-masbaton_seq,cell_area_um2,1.14899e+06
+masbaton_seq,cell_area_um2,1.14601e+06
 masbaton_seq,core_area_um2,4.17177e+06
 masbaton_seq,die_area_um2,4.23787e+06
-masbaton_seq,excepted_endpoints,20848
-masbaton_seq,exceptions,32
-masbaton_seq,hold_slack_ns,0.077876
-masbaton_seq,max_delays_ns,12.5
+masbaton_seq,excepted_endpoints,20672
+masbaton_seq,exceptions,28
+masbaton_seq,hold_slack_ns,0.085989
+masbaton_seq,max_delays_ns,7
 masbaton_seq,period_ns,7.142
-masbaton_seq,power_mw,90.3605
-masbaton_seq,setup_slack_ns,0.244982
-masbaton_seq,synth_cells,50666
+masbaton_seq,power_mw,92.1623
+masbaton_seq,setup_slack_ns,0.380795
+masbaton_seq,synth_cells,50751
 masbaton_seq,timed_endpoints,60592
-masbaton_seq,wire_length_um,5.36777e+06
+masbaton_seq,wire_length_um,5.48552e+06
+masbaton_seq_b,bench_idle_end_ns,273849
+masbaton_seq_b,bench_idle_start_ns,220719
+masbaton_seq_b,bench_shared_load_extra_cycles,5
+masbaton_seq_b,bench_swap_rate_msps,4.3755
+masbaton_seq_b,bench_window_end_ns,567389
+masbaton_seq_b,bench_window_start_ns,138869
+masbaton_seq_b,cell_area_um2,1.1462e+06
+masbaton_seq_b,core_area_um2,4.17177e+06
+masbaton_seq_b,die_area_um2,4.23787e+06
+masbaton_seq_b,eco_changed_cells_pct,0.0249589
+masbaton_seq_b,excepted_endpoints,20672
+masbaton_seq_b,exceptions,28
+masbaton_seq_b,hold_slack_ns,0.065993
+masbaton_seq_b,max_delays_ns,7
+masbaton_seq_b,period_ns,7.142
+masbaton_seq_b,power_mw,92.1612
+masbaton_seq_b,setup_slack_ns,0.380177
+masbaton_seq_b,synth_cells,50751
+masbaton_seq_b,timed_endpoints,60592
+masbaton_seq_b,wire_length_um,5.48182e+06
