@@ -63,7 +63,29 @@ Clocks and resets
    * - ``hresetn``
      - Active low. Assert it at any time. Release it synchronously to ``hclk``, within the AHB input budget given under port timing below, because the AHB flops take it without a synchronizer.
 
-The three clocks are asynchronous to one another, and the block needs no phase relation between them. Each reset is asserted asynchronously and may be asserted alone, and the block then behaves as the Masbaton-SEQ specification describes. A domain leaves reset only while its own clock runs. After a reset of either ``core_clk`` or ``link_clk`` domain, the frame rings come back into use only once both clocks run, because each side's flush is acknowledged through the other side's clock, and ``rx_ready`` stays low until then. The clock insertion delay of each clock at each corner is in the block's Liberty.
+The three clocks are asynchronous to one another, and the block needs no phase relation between them. Each reset is asserted asynchronously and may be asserted alone, and the block then behaves as the Masbaton-SEQ specification describes. A domain leaves reset only while its own clock runs. After a reset of either ``core_clk`` or ``link_clk`` domain, the frame rings come back into use only once both clocks run, because each side's flush is acknowledged through the other side's clock, and ``rx_ready`` stays low until then. The clock insertion delay of each clock at each corner is in the block's Liberty. The mean arrival at the registers, which every port budget counts from, was this in run ``signoff-5``:
+
+.. list-table:: Mean clock arrival at the registers, A stepping, run signoff-5
+   :header-rows: 1
+
+   * - Clock
+     - Slow corner
+     - Typical corner
+     - Fast corner
+   * - ``core_clk``
+     - 2.586 ns
+     - 1.618 ns
+     - 1.066 ns
+   * - ``link_clk``
+     - 1.821 ns
+     - 1.155 ns
+     - 0.779 ns
+   * - ``hclk``
+     - 1.007 ns
+     - 0.626 ns
+     - 0.412 ns
+
+The registers at each port group lie within 0.14 ns of their clock's mean arrival at every corner. The B stepping keeps the A clock tree, so its arrivals are the same.
 
 Port timing at chip level
 -------------------------
@@ -110,21 +132,23 @@ The block's supply pins are its TopMetal1 straps, 4.0 um wide, one strap of each
 
 The block's static IR analysis assumes this chip grid: one TopMetal2 strap of each net every 100 um, VDD at 25 um and VSS at 75 um above the die's south edge and every 100 um from there, with a TopVia2 array at every crossing with a block strap of the same net. Over the block that is 15 VDD straps (the last at 1,425 um) and 14 VSS straps (the last at 1,375 um). Their crossings with the block's 58 straps of each net are the power sources of the analysis, 870 on VDD and 812 on VSS. ``make power-sources`` writes them from the straps of the repaired layout. A chip grid that is sparser, or placed differently, must be given back to the block for a new sign-off, because the drop along the TopMetal1 straps grows with the square of the distance between sources.
 
-.. list-table:: Power and static drop, run signoff-4
+.. list-table:: Power and static drop of the A stepping, run signoff-5
    :header-rows: 1
 
    * - Figure
      - Value
    * - workload power, typical corner
-     - 90.4 mW, about 75 mA on each rail at 1.2 V
+     - 92.2 mW, about 77 mA on each rail at 1.2 V
    * - SRAMs, clock tree
-     - 30.6 mW, 15.9 mW
-   * - block's worst static drop, from the TopMetal2 crossings
-     - 1.07 mV (0.09%)
-   * - left to the chip's grid on each rail
-     - 34.9 mV (2.91%)
+     - 30.5 mW, 17.3 mW
+   * - block's worst static drop on VDD, from the TopMetal2 crossings
+     - 0.85 mV (0.07%)
+   * - block's worst static drop on VSS
+     - 0.96 mV (0.08%)
+   * - left to the chip's grid, on the worse rail
+     - 35.0 mV (2.92%)
 
-The specification's static drop limit is 3% of the 1.2 V supply, 36 mV on each rail, counted from the chip's supply to every cell and SRAM supply pin. The block's share is its own drop from the TopMetal2 crossings to those pins, and the rest is left to the chip's grid, from its supply through the TopMetal2 straps to the crossings. The table gives both for run ``signoff-4``. Its record gives only the worse of the two rails, so the same share is taken for each.
+The specification's static drop limit is 3% of the 1.2 V supply, 36 mV on each rail, counted from the chip's supply to every cell and SRAM supply pin. The block's share is its own drop from the TopMetal2 crossings to those pins, and the rest is left to the chip's grid, from its supply through the TopMetal2 straps to the crossings. The B stepping adds 17 buffers to the A layout and draws the same power within the sign-off's resolution (run ``signoff-b1``).
 
 Hand-off views
 --------------
@@ -156,4 +180,37 @@ Each Liberty file is written with its own corner alone loaded. The constraints l
 B stepping
 ----------
 
-The B stepping is a timing ECO on the routed A database, called the B ECO. It times every clock in both modes with 60 ps of hold uncertainty, where A has 40 ps, and with a 0.75 ns transition limit, where A has 1.0 ns. Setup uncertainty and the port budgets are unchanged, so the budgets in these notes apply to B as well. The RTL, macro placement, pins, clock tree and outline are frozen, so the two LEF files describe the same block, while the GDS, netlist, SPEF and Liberty can differ. ``make views`` builds the B set into ``build/views/b``. B has not been signed off, and every figure in these notes is the A stepping's. Use the set of views that matches the stepping being built.
+The B stepping is a timing ECO on the routed A database, called the B ECO. It times every clock in both modes with 60 ps of hold uncertainty, where A has 40 ps, and with a 0.75 ns transition limit, where A has 1.0 ns. Setup uncertainty and the port budgets are unchanged, so the budgets in these notes apply to B as well. The RTL, macro placement, pins, clock tree and outline are frozen, so the two LEF files describe the same block, while the GDS, netlist, SPEF and Liberty differ. ``make views`` builds the B set into ``build/views/b``. Use the set of views that matches the stepping being built.
+
+.. list-table:: What differs between the steppings, runs signoff-5 and signoff-b1
+   :header-rows: 1
+
+   * - Item
+     - A
+     - B
+   * - hold uncertainty, transition limit
+     - 40 ps, 1.0 ns
+     - 60 ps, 0.75 ns
+   * - cells
+     - 68,112 placed
+     - the same, and 17 buffers on four long nets
+   * - netlist
+     - reference
+     - proved equal to A, register by register
+   * - worst setup slack, slow corner
+     - +0.381 ns
+     - +0.380 ns
+   * - worst hold slack, fast corner
+     - +0.086 ns at 40 ps
+     - +0.066 ns at 60 ps
+   * - worst slew, slow corner
+     - 0.803 ns
+     - 0.702 ns
+   * - clock tree, pins, outline, macros
+     - reference
+     - unchanged
+   * - workload power, static drop
+     - 92.16 mW, 0.96 mV
+     - 92.16 mW, 0.95 mV
+
+A chip that meets the A budgets meets the B budgets, because the ports, their budgets and the clock arrivals are the same. The chip's own hold checks at the block's edge must use the B Liberty and 60 ps of uncertainty for the B stepping.

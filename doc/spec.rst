@@ -373,7 +373,7 @@ Bands
 
 The floorplan follows the data flow in bands from north to south. The five macro rows take 118.78 + 136.97 + 118.78 + 136.97 + 136.97 = 648.47 um of the height, and the remaining 735 um is shared by the logic each band holds. At about 60% local density and 26 um2 per cell, a tile's 6,000 cells need about 260,000 um2, which a 260 um band across the tile's 923.5 um width (240,000 um2) and the room beside its scratch (30,000 um2) provide. The hub's 5,800 cells need about 250,000 um2, and a 120 um band across the core gives 332,000 um2, with the spare taken by the crossbar's wiring. The receive strip must be at least 100 um, and 120 um is used. The strips at the north and south edges take the rest.
 
-The bands below are those of the built layout, the A layout of commit ``ed0bc64``, with y measured from the core's south edge, which lies 7.56 um above the die's.
+The bands below are those of the built layout, the A layout of run ``signoff-5``, with y measured from the core's south edge, which lies 7.56 um above the die's.
 
 .. list-table:: Bands, with y measured from the core's south edge
    :header-rows: 1
@@ -431,7 +431,7 @@ The floorplan script builds the bands on the row grid from the south edge up: an
 
 The tiles are 2,889.12 / 3 = 963.04 um wide, tile 0 at the west. Each macro is centred in its tile, its half of the frame band, or its place in the hub row. The floorplan script finds the macros by query, places them at these origins and snaps them to the row and site grid.
 
-The origins below are those of the built layout, the A layout of commit ``ed0bc64``, after snapping and measured from the core's lower-left corner (the DEF adds 7.68 um to x and 7.56 um to y, and writes R0 as N and MX as FS).
+The origins below are those of the built layout, the A layout of run ``signoff-5``, after snapping and measured from the core's lower-left corner (the DEF adds 7.68 um to x and 7.56 um to y, and writes R0 as N and MX as FS).
 
 .. list-table:: Macro placement (lower-left origin, from the core's lower-left corner)
    :header-rows: 1
@@ -481,18 +481,18 @@ All signal pins of the kit's SRAMs lie on the edge at y = 0 of the LEF, so R0 pu
 
 The built layout breaks the 100 um rule at two macros. Eight of the 25 registers that the tag table's DOUT reaches (``u_tag.entry``) sit south of the hub row, 136 to 151 um from the table's north pin edge, and four of the registers behind tile 0's scratch DOUT are 103 to 118 um from its pin edge. ``u_ahb`` lies at the west edge between y about 710 and 1,070 um, above the hub row rather than beside it.
 
-**As built.** In the A layout of commit ``ed0bc64`` some logic sits away from its band. The command FIFOs of all three tiles (``g_seq[i].u_tile.u_local.u_command_fifo``) sit together in the tile logic band at x about 750 to 1,300 um, below the host's command registers. Tile 2's lies about 1.3 mm west of the centre of its own memories. The completion FIFOs of all three tiles sit with the host's completion registers at x about 1,560 to 2,240 um and y about 670 to 1,090 um, and tile 0's lies about 1.5 mm east of the centre of its memories. The registers that drive ``cpl`` are 290 to 490 um south of the completion pins, and the port is not registered at the pins. Of ``u_tag``'s 240 registers, 223 sit south of the hub row, in the receive strip and the gap between the receive buffers, while ``u_tag.u_table`` is placed MX (FS) with its pins facing north. Of the 9,911 cells that ``flow/placement_picture.py`` sorts into the hub, about 4,630 lie south of the hub row, 3,360 of them in the receive strip and 1,270 between the receive buffers. ``u_ctrl``'s 109 registers are split between the west edge beside ``u_ahb`` (51) and a group at x about 935 to 1,045 um and y about 825 to 1,035 um (57).
+**As built.** In the A layout of run ``signoff-5`` some logic sits away from its band. The command FIFOs of all three tiles (``g_seq[i].u_tile.u_local.u_command_fifo``) sit together in the tile logic band at x about 750 to 1,300 um, below the host's command registers. Tile 2's lies about 1.3 mm west of the centre of its own memories. The completion FIFOs of all three tiles sit with the host's completion registers at x about 1,560 to 2,240 um and y about 670 to 1,090 um, and tile 0's lies about 1.5 mm east of the centre of its memories. The registers that drive ``cpl`` are 290 to 490 um south of the completion pins, and the port is not registered at the pins. Of ``u_tag``'s 240 registers, 223 sit south of the hub row, in the receive strip and the gap between the receive buffers, while ``u_tag.u_table`` is placed MX (FS) with its pins facing north. Of the 9,911 cells that ``flow/placement_picture.py`` sorts into the hub, about 4,630 lie south of the hub row, 3,360 of them in the receive strip and 1,270 between the receive buffers. ``u_ctrl``'s 109 registers are split between the west edge beside ``u_ahb`` (51) and a group at x about 935 to 1,045 um and y about 825 to 1,035 um (57).
 
 .. figure:: placement.png
    :width: 100%
    :alt: Placed cells coloured by unit, with the SRAMs outlined
 
-   Placement of run signoff-4's layout rebuilt at commit a77dd07, with cells coloured by unit and a thick line on the pin edge of each SRAM. The picture is generated from the layout's DEF by ``flow/placement_picture.py`` and is not edited by hand.
+   Placement of the A layout of run signoff-5 (commit a50e9b9), with cells coloured by unit and a thick line on the pin edge of each SRAM. The picture is generated from the layout's DEF by ``flow/placement_picture.py`` and is not edited by hand.
 
 Channels
 ~~~~~~~~
 
-The widths below are those of the built layout, the A layout of commit ``ed0bc64``, with both values given where the two gaps of a row differ after snapping.
+The widths below are those of the built layout, the A layout of run ``signoff-5``, with both values given where the two gaps of a row differ after snapping.
 
 .. list-table:: Gaps beside the macros
    :header-rows: 1
