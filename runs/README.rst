@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow on the full design (three tiles, 13 macros). Setup figures are at the slow corner (1.08 V, 125 C) with the specification's 5% derates and uncertainty; before the clock tree they use ideal clocks. Hold before the clock tree is not meaningful and is left out. A record of each run that decided something is linked from the first column. Records up to run ``signoff-4`` call the post-route repair stage the ECO stage (``make eco``, ``build/eco``). ``runs/signoff.csv`` holds the main figures of the latest whole sign-off, written by the sign-off command's ``--record``; the sign-off's record check compares later runs with it.
+Each row is one run of the flow on the full design (three tiles, 13 macros). Setup figures are at the slow corner (1.08 V, 125 C) with the specification's 5% derates and uncertainty; before the clock tree they use ideal clocks. Hold before the clock tree is not meaningful and is left out. A record of each run that decided something is linked from the first column. Records up to run ``signoff-4`` call the post-route repair stage the ECO stage (``make eco``, ``build/eco``). ``runs/signoff.csv`` holds the main figures of the latest whole sign-off of each stepping (rows ``masbaton_seq`` and ``masbaton_seq_b``), written by the sign-off command's ``--record``; the sign-off's record check compares later runs with it. The swap-rate measurement is in `swap-rate <swap-rate.rst>`_.
 
 .. list-table:: Runs
    :header-rows: 1
@@ -97,3 +97,21 @@ Each row is one run of the flow on the full design (three tiles, 13 macros). Set
      - none
      - 0 (main rules), LVS clean
      - 1,148,985
+   * - `signoff-5 <signoff-5.rst>`_
+     - ``a50e9b9`` (first attempt ``133b7ea``)
+     - A stepping, whole sign-off under the final limits, SIGNOFF PASS (the first attempt failed on a ``scan_out`` buffer)
+     - +0.381 (sign-off)
+     - 0.00
+     - +0.086 (fast)
+     - none
+     - 0 (main rules), LVS clean
+     - 1,146,006
+   * - `signoff-b1 <signoff-b1.rst>`_
+     - ``a50e9b9``
+     - B stepping, ECO and whole sign-off, SIGNOFF PASS
+     - +0.380 (sign-off)
+     - 0.00
+     - +0.066 (fast, 60 ps)
+     - none
+     - 0 (main rules), LVS clean
+     - 1,146,200

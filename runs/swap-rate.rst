@@ -69,7 +69,7 @@ The sign-off's ``gatesim`` check runs all twelve bench runs on the synthesized a
   PASS  gatesim      24 of 24 items passed, 1283 s   (signoff-5)
   PASS  gatesim      24 of 24 items passed, 1472 s   (signoff-b1)
 
-The power check (``make check-power``) also runs the workload on the netlist, to record the activity of its window, and its log ``workload_netlist.log`` carries the same ``FIGURE swap_rate_msps 4.3755``. That check judges the netlist run by its verdict and by the window's start against the RTL run, not by the rate. It passed on the layouts of both runs (idle share 11.03% for A, IDLE_B for B).
+The power check (``make check-power``) also runs the workload on the netlist, to record the activity of its window, and its log ``workload_netlist.log`` carries the same ``FIGURE swap_rate_msps 4.3755``. That check judges the netlist run by its verdict and by the window's start against the RTL run, not by the rate. It passed on the layouts of both runs (idle share 11.03% for both).
 
 DMA under saturating store traffic
 ----------------------------------

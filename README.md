@@ -4,38 +4,44 @@ Masbaton-SEQ is the protocol sequencer array of an eight-PHY 3 Gb/s SAS/SATA I/O
 
 ![Routed layout](doc/layout.png)
 
-The picture shows the routed layout of run `signoff-4` (commit `1664aa1`): instruction memories along the north edge, scratch memories below the tile logic, the hub row with the two store banks and the tag table, and the receive and transmit frame buffers above the PHY pins on the south edge. `make picture LAYOUT_FOR_PICTURE=build/repaired/masbaton_seq.def` draws it again.
+The picture shows the routed A layout of run `signoff-5` (commit `a50e9b9`): instruction memories along the north edge, scratch memories below the tile logic, the hub row with the two store banks and the tag table, and the receive and transmit frame buffers above the PHY pins on the south edge. `make picture LAYOUT_FOR_PICTURE=build/repaired/masbaton_seq.def` draws it again, and `make placement-picture` draws the cells by unit for the specification's floorplan section.
 
 ## Status
 
-The A stepping is signed off: the whole sign-off of run `signoff-4` (commit `1664aa1`) ends SIGNOFF PASS, and the project's own checks all pass on the same layout. The RTL was frozen at commit `f6b1211`; three changes have gone in since, each with a failing test behind it, and the specification lists them. The B stepping's ECO has not been started.
+Both steppings are signed off. The A stepping's whole sign-off, run `signoff-5`, and the B stepping's, run `signoff-b1`, both end SIGNOFF PASS on the layouts of commit `a50e9b9`, and the project's own checks all pass on both layouts. A clean checkout rebuilds both layouts bit for bit (the same DEF). RELEASE_LINE
 
-| Target (the specification's) | Limit | Measured | Run, commit |
+The B stepping is a timing ECO on the routed A database: 60 ps hold uncertainty and a 0.75 ns transition limit on every clock, setup and port budgets unchanged. It added 17 buffers to mend four long nets over 0.75 ns, and changed no A cell. Its netlist is proved equal to the A netlist.
+
+| Target (the specification's) | Limit | A stepping | B stepping |
 |---|---|---|---|
-| Setup, slow corner | met with 0.2 ns uncertainty (core_clk) | +0.245 ns (func), +1.190 ns (shift) | signoff-4, `1664aa1` |
-| Hold, every corner | met with 40 ps uncertainty | +0.078 ns (fast) | signoff-4, `1664aa1` |
-| Maximum transition | 1.0 ns (A) | worst 0.791 ns, no pin over | signoff-4, `1664aa1` |
-| Static IR drop | 3% per rail | 0.09% (1.07 mV) | signoff-4, `1664aa1` |
-| DC current density of the grid | within the technology LEF | worst via 76.4% (read per um2 of cut) | signoff-4, `1664aa1` |
-| Sustained swap rate | at least 4.375 M swaps/s | 4.3755, no tile waits | signoff-4, `1664aa1` |
-| Idle standard-cell power | at most 15% of full load | 10.92% (typical, extracted, clock tree included) | signoff-4, `1664aa1` |
-| Starting utilization | 52% | 52.02% at the freeze; 52.21% with the frozen outline today | first-place, `a1f72b0`; signoff-4 |
-| Outline | about 2:1, frozen at RTL freeze | core 2,889.12 x 1,443.96 um, die 2,904.48 x 1,459.08 um | signoff-4, `1664aa1` |
-| Scan chains | 8: six core_clk, one link_clk, one hclk | 8 chains of 94 to 1,950 flops, each shifted end to end | signoff-4, `1664aa1` |
-| Reset domains | no foreign reset clears a live flop | 0 crossings (7,027 on the frozen RTL) | signoff-4, `1664aa1` |
-| Hold buffers | under 10% of cell area | 1.33% | signoff-4, `1664aa1` |
-| Coverage | 90% of lines and branches | 99.7% lines, 99.3% branches | signoff-4, `1664aa1` |
-| Mutants | 85% caught | 86.7% (26 of 30), control 95% | signoff-4, `1664aa1` |
-| DRC, LVS | clean | 0 markers (main rules), LVS clean | signoff-4, `1664aa1` |
+| Setup, slow corner | met, 0.2 ns uncertainty (core_clk) | +0.381 ns (func), +0.855 ns (shift) | +0.380 ns, +0.855 ns |
+| Hold, every corner | met, 40 ps (A), 60 ps (B) uncertainty | +0.086 ns (fast) | +0.066 ns (fast) |
+| Maximum transition | 1.0 ns (A), 0.75 ns (B) | worst 0.803 ns | worst 0.702 ns |
+| Static IR drop | 3% per rail | 0.08% (0.96 mV, VSS) | 0.08% (0.95 mV, VSS) |
+| DC current density of the grid | within the technology LEF | worst via 63.5% (read per um2 of cut) | worst via 63.5% |
+| Sustained swap rate | at least 4.375 M swaps/s | 4.3755 (RTL, and both netlists in the gate simulation) | 4.3755 |
+| Idle standard-cell power | at most 15% of full load | 11.03% | 11.03% |
+| Die area | 4,237,500 to 4,238,200 um2 (frozen at RTL freeze) | 4,237,868.68 um2 (2,904.48 x 1,459.08 um) | the same |
+| Scan chains | 8: six core_clk, one link_clk, one hclk | 8 chains of 94 to 1,950 flops, each shifted end to end | the same 8 chains, each shifted end to end |
+| Reset domains | no foreign reset clears a live flop | 0 crossings | 0 crossings in the B netlist |
+| Hold buffers | under 10% of cell area | 1.64% | 1.64% (the ECO added no hold cell) |
+| ECO share | at most 4% of the A instances changed | | 0.025% (17 added, 0 removed, resized or moved) |
+| B netlist equal to A | proved | | equivalent, register by register, every mode |
+| Coverage | 90% of lines and branches | 99.7% lines, 99.3% branches | the same bench |
+| Mutants | 85% caught | 86.7% (26 of 30), control 95% | the same |
+| DRC, LVS | clean | 0 markers (main rules), LVS clean | 0 markers, LVS clean |
+
+Runs: A is `signoff-5` and B is `signoff-b1`, both on commit `a50e9b9`; their records are in [runs/](runs/README.rst), with the swap-rate measurement in [runs/swap-rate.rst](runs/swap-rate.rst).
 
 ### Known gaps
 
 - The kit's extra DRC rules are left out above 10,000 cells, as at a release; the main rules run in full.
 - The technology LEF's via current density is read per um2 of cut, the stricter of its two possible readings (the other gives under 3%).
-- The B stepping's ECO (60 ps hold uncertainty, 0.75 ns transition) has not been started. The A flow now leaves +0.078 ns of hold slack, 38 ps above A's uncertainty, so B's 20 ps more are covered on most paths before its ECO.
-- Under saturating store traffic from every tile the DMA slows to about 38.6 cycles per swap; the workload does not reach that case.
-- `rx_ready` now falls at the third link edge after `core_rst_n` is asserted, not in the same cycle as the plan said, because a port that changes off its own clock edge can split a transfer (design review R14).
+- The A flow's post-route repair extracts with the platform's via resistance (2 ohm, a tenth of the technology LEF's), so it judged slew lower than the sign-off. A's limit is met, and the B ECO, which extracts as the sign-off does, mends the four nets over 0.75 ns.
+- Under saturating store traffic the swap DMA falls short of one swap per 32 cycles: 44.05 cycles per swap with every tile storing in every cycle, 36.6 to 37.3 with the tiles' own hold rule (`make dma-saturation`). The swap's fill and drain add to the store banks' one-in-four grants. The workload does not reach that case, and its figure equals the demand, so it shows no margin.
+- `rx_ready` falls at the third link edge after `core_rst_n` is asserted, not in the same cycle as the plan said, because a port that changes off its own clock edge can split a transfer (design review R14).
 - Four mutants survive: two clock-gate enables held on, which only move timing that the interface specification leaves open, and two that change nothing at the ports; the verification guide gives each.
+- The built floorplan departs from the plan in places: the tag table's logic lies south of the hub row while its pins face north, and the host's completion registers sit 290 to 490 um from their pins. Timing is met, and the specification's floorplan section lists these.
 - Two tiles come nearer the planned 31,000 cells than three (36,653 against 46,173 logic cells), but cannot reach the swap rate, so three are built (see the specification's Sizing).
 - The planned size is the first synthesis's count with three tiles, 46,173 logic cells (the specification's Sizing). The limits' `cells` of 62,000 is not that plan: the sign-off reads it as its size setting and lets the synthesized netlist hold up to 1.5 times it, buffers and ties aside.
 
@@ -45,15 +51,20 @@ You need the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD-flow-scripts in `$FLOW_HOME
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design and testbench checks, synthesis and placement, the reset-domain check, equivalence of the placed netlist with the RTL, the early sign-off of the placed layout, and the floorplan check |
+| `make ci` | the test command: lock, design and testbench checks, synthesis and placement, the reset-domain check, equivalence of the placed netlist with the RTL, the early sign-off of both steppings on the placed layout, and the floorplan check |
 | `make synth` | synthesis into `build/synth` |
 | `make place` | the flow through detailed placement, and the placed DEF in `build/placed` |
-| `make repair` | the flow to GDS and its post-route repair stage, with the signed-off layout in `build/repaired` |
-| `make check-all` | the project's own checks: scan shift, four-state reset, idle power, grid current density, hold-buffer share, reset domains |
+| `make repair` | the A flow to GDS and its post-route repair stage, with the A layout in `build/repaired` |
+| `make b-eco` | the B ECO on a copy of the repaired A database, with the B layout in `build/b` |
+| `make equivalence-b` | the proof that the B netlist equals the A netlist |
+| `make check-all`, `make check-all-b` | the project's own checks on the A or the B layout: scan shift, four-state reset, idle power, grid current density, hold-buffer share, reset domains |
+| `make views` | the hand-off views of both steppings (GDS, LEF, Liberty and SPEF at three corners, netlist, SDC by mode, timing reports) in `build/views/a` and `build/views/b` |
+| `make signoff` | both steppings from a clean build, then both whole sign-offs side by side (`signoff-a`, `signoff-b`, each with its project checks); `SIGNOFF_ARGS=--record` or `--release` passes on |
+| `make dma-saturation` | the swap DMA's rate under saturating store traffic, at unit level |
 | `make cell-counts` | synthesis with two, three and four tiles, and their cell counts |
 | `make model` | the Murphi models of context residency and the swap pipeline (needs the Debian package `rumur`; not run in CI) |
-| `make signoff` | every stage from a clean build, then the whole sign-off and the project's checks |
 
+The layouts are built at `THREADS=8`, with which they repeat exactly; `SIGNOFF_THREADS` sets the sign-off's own.
 A stage is redone when the content of its inputs changes, not their dates.
 
 ## Documents
@@ -62,5 +73,5 @@ A stage is redone when the content of its inputs changes, not their dates.
 - [doc/interface.rst](doc/interface.rst): ports, registers, firmware address map and reset behaviour
 - [doc/design_review.rst](doc/design_review.rst): the review of the plan and what covers each finding
 - [doc/verification.rst](doc/verification.rst): the testbench and its runs
-- [doc/integration.rst](doc/integration.rst): notes for chip integration
+- [doc/integration.rst](doc/integration.rst): notes for chip integration, for both steppings
 - [runs/README.rst](runs/README.rst): the table of flow runs and their records
