@@ -10,10 +10,14 @@ set view_corners {
 }
 
 # List the Liberty files of a corner
+# The flow and the sign-off take the cell library from the flow platform's folder, which holds another
+# revision than the kit's, and the SRAMs from the kit. The views do the same, so that their timing is
+# the sign-off's.
 proc corner_libraries {corner} {
   set corner [dict get $::view_corners $corner]
+  set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
   set views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-  set libraries [list $views/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $corner cells].lib]
+  set libraries [list $platform/sg13g2_stdcell_[dict get $corner cells].lib]
   foreach macro $::env(VIEW_MACROS) {
     lappend libraries $views/sg13g2_sram/lib/${macro}_[dict get $corner sram].lib
   }
