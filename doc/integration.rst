@@ -175,7 +175,7 @@ Hand-off views
    * - timing reports
      - the block's timing as the views were written
 
-Each Liberty file is written with its own corner alone loaded. The constraints leave out their driving cells when a view is written, so no arc of the Liberty counts a driver that the chip replaces with its own. The fast Liberty takes the SRAMs from the kit's fast view at 1.32 V and -55 C, the only fast SRAM view that the kit has.
+Each Liberty file is written with its own corner alone loaded. The views are timed by the router's own timer, which read the worst ``core_clk`` setup path 0.107 ns more pessimistic than the sign-off did (0.274 against 0.381 ns in run ``signoff-5``), so the Liberty arcs err on the safe side for setup. Hold in the views agrees with the sign-off to 1 ps. The constraints leave out their driving cells when a view is written, so no arc of the Liberty counts a driver that the chip replaces with its own. The fast Liberty takes the SRAMs from the kit's fast view at 1.32 V and -55 C, the only fast SRAM view that the kit has.
 
 B stepping
 ----------

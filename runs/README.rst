@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow on the full design (three tiles, 13 macros). Setup figures are at the slow corner (1.08 V, 125 C) with the specification's 5% derates and uncertainty; before the clock tree they use ideal clocks. Hold before the clock tree is not meaningful and is left out. A record of each run that decided something is linked from the first column. Records up to run ``signoff-4`` call the post-route repair stage the ECO stage (``make eco``, ``build/eco``). ``runs/signoff.csv`` holds the main figures of the latest whole sign-off of each stepping (rows ``masbaton_seq`` and ``masbaton_seq_b``), written by the sign-off command's ``--record``; the sign-off's record check compares later runs with it. The swap-rate measurement is in `swap-rate <swap-rate.rst>`_.
+Each row is one run of the flow on the full design (three tiles, 13 macros). Setup figures are at the slow corner (1.08 V, 125 C) with the specification's 5% derates and uncertainty; before the clock tree they use ideal clocks. Hold before the clock tree is not meaningful and is left out. A record of each run that decided something is linked from the first column. Records up to run ``signoff-4`` call the post-route repair stage the ECO stage (``make eco``, ``build/eco``). ``runs/signoff.csv`` holds the main figures of the latest whole sign-off of each stepping (rows ``masbaton_seq`` and ``masbaton_seq_b``), written by the sign-off command's ``--record``; the sign-off's record check compares later runs with it. The swap-rate measurement is in `swap-rate <swap-rate.rst>`_, and the hand-off views and their timing and power reports in `handoff <handoff.rst>`_.
 
 .. list-table:: Runs
    :header-rows: 1
