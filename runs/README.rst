@@ -115,3 +115,12 @@ Each row is one run of the flow on the full design (three tiles, 13 macros). Set
      - none
      - 0 (main rules), LVS clean
      - 1,146,200
+   * - `release-a, release-b <release-1.0.rst>`_
+     - ``a886e56`` (layouts of ``4b5e9a1``, equal to ``a50e9b9``)
+     - both steppings from a clean clone, whole sign-offs with ``--release``, SIGNOFF PASS
+     - +0.381, +0.380 (sign-off)
+     - 0.00
+     - +0.086, +0.066 (fast)
+     - none
+     - 0 (main rules), LVS clean
+     - 1,146,006, 1,146,200

@@ -1,0 +1,43 @@
+Release 1.0
+===========
+
+Release 1.0 is the A and B steppings of runs ``signoff-5`` and ``signoff-b1``, signed off again with ``--release`` from a clean clone, in runs ``release-a`` and ``release-b``.
+
+The clone was made from commit ``4b5e9a1``, and ``make signoff THREADS=8 SIGNOFF_THREADS=7 SIGNOFF_ARGS=--release`` rebuilt both layouts from nothing. Their DEFs are byte for byte those of runs ``signoff-5`` and ``signoff-b1`` (the same SHA-256), and ``make equivalence-b`` proved the B netlist equal to the A netlist again. The first sign-offs of that call were stopped, because the clone's ``runs/signoff.csv`` still held the figures of run ``signoff-4``. The clone was then moved forward to commit ``a886e56``, which adds only the recorded figures of runs ``signoff-5`` and ``signoff-b1``, and ``make -k -j2 signoff-a signoff-b SIGNOFF_THREADS=7 SIGNOFF_ARGS=--release`` ran both release sign-offs on the built layouts, each followed by its project checks.
+
+::
+
+  PASS  record       21 of 21 items passed
+  SIGNOFF PASS masbaton_seq: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+  PASS  frozen       7 of 7 items passed
+  PASS  record       22 of 22 items passed
+  SIGNOFF PASS masbaton_seq_b: 31 passed; not applicable: rebuilt, levels, faults
+
+Both reports give ``"release": true``, verdict PASS and no check left out, and ``signoff/pending`` does not exist. The record check found every main figure within 2% of runs ``signoff-5`` and ``signoff-b1``.
+
+.. list-table:: Main figures of the release runs
+   :header-rows: 1
+
+   * - Figure
+     - release-a
+     - release-b
+   * - setup slack, slow corner
+     - +0.381 ns
+     - +0.380 ns
+   * - hold slack, fast corner
+     - +0.086 ns (40 ps)
+     - +0.066 ns (60 ps)
+   * - workload power, static drop
+     - 92.16 mW, 0.96 mV
+     - 92.16 mW, 0.95 mV
+   * - placed cells, die area
+     - 68,112, 4,237,868.68 um2
+     - 68,129, 4,237,868.68 um2
+   * - ECO share
+     -
+     - 0.025%
+
+The project's checks then passed on both layouts (``check-all: all passed`` twice): the scan shift through all eight chains (9,750 of 9,750 scan flops), the four-state reset, the idle share at 11.03%, the grid current density, the hold-buffer share at 1.64%, and no reset-domain crossing. The call ended with exit 0.
+
+What the release leaves out is what every run of this design leaves out: the kit's extra DRC rules above 10,000 cells, glitch power, the inside of the SRAMs in DRC and LVS, and a proof of the reset crossings beyond their listed scheme. The known gaps of the README stand, among them the swap DMA's shortfall under saturating store traffic, which the workload does not reach.

@@ -1,6 +1,6 @@
 # Masbaton-SEQ
 
-Masbaton-SEQ is the protocol sequencer array of an eight-PHY 3 Gb/s SAS/SATA I/O controller, built flat on IHP SG13G2 at 140 MHz. Three RV32E sequencers run the protocol firmware, a DMA swaps 64-byte command contexts between their scratch memories and a shared context store, a hashed tag table maps tags to contexts, and a crossbar with per-target round-robin arbiters joins them. Frames from the eight PHY link layers pass through four two-port frame buffers, which are also the crossing between the link clock and the core clock. Commands arrive on a 64-bit host port and the block is controlled over AHB-Lite. It holds about 46,000 logic cells and 13 SRAM macros.
+Masbaton-SEQ is the protocol sequencer array of an eight-PHY 3 Gb/s SAS/SATA I/O controller, built flat on IHP SG13G2 at 140 MHz. Three RV32E sequencers run the protocol firmware, a DMA swaps 64-byte command contexts between their scratch memories and a shared context store, a hashed tag table maps tags to contexts, and a crossbar with per-target round-robin arbiters joins them. Frames from the eight PHY link layers pass through four two-port frame buffers, which are also the crossing between the link clock and the core clock. Commands arrive on a 64-bit host port and the block is controlled over AHB-Lite. It holds about 47,000 logic cells and 13 SRAM macros.
 
 ![Routed layout](doc/layout.png)
 
@@ -8,7 +8,9 @@ The picture shows the routed A layout of run `signoff-5` (commit `a50e9b9`): ins
 
 ## Status
 
-Both steppings are signed off. The A stepping's whole sign-off, run `signoff-5`, and the B stepping's, run `signoff-b1`, both end SIGNOFF PASS on the layouts of commit `a50e9b9`, and the project's own checks all pass on both layouts. A clean checkout rebuilds both layouts bit for bit (the same DEF). RELEASE_LINE
+**Release 1.0** rests on commit `a886e56` and runs `release-a` and `release-b`: from a clean clone, `make signoff` rebuilt both steppings and both sign-offs ran with `--release`, ending SIGNOFF PASS with nothing pending, and the project's checks passed on both layouts ([runs/release-1.0.rst](runs/release-1.0.rst)).
+
+Both steppings are signed off. The A stepping's whole sign-off, run `signoff-5`, and the B stepping's, run `signoff-b1`, both end SIGNOFF PASS on the layouts of commit `a50e9b9`, and the project's own checks all pass on both layouts. A clean checkout rebuilds both layouts bit for bit (the same DEF).
 
 The B stepping is a timing ECO on the routed A database: 60 ps hold uncertainty and a 0.75 ns transition limit on every clock, setup and port budgets unchanged. It added 17 buffers to mend four long nets over 0.75 ns, and changed no A cell. Its netlist is proved equal to the A netlist.
 
@@ -21,6 +23,7 @@ The B stepping is a timing ECO on the routed A database: 60 ps hold uncertainty 
 | DC current density of the grid | within the technology LEF | worst via 63.5% (read per um2 of cut) | worst via 63.5% |
 | Sustained swap rate | at least 4.375 M swaps/s | 4.3755 (RTL, and both netlists in the gate simulation) | 4.3755 |
 | Idle standard-cell power | at most 15% of full load | 11.03% | 11.03% |
+| Starting utilization | 52% | 52.02% at RTL freeze (run first-place), which fixed the outline | the same outline |
 | Die area | 4,237,500 to 4,238,200 um2 (frozen at RTL freeze) | 4,237,868.68 um2 (2,904.48 x 1,459.08 um) | the same |
 | Scan chains | 8: six core_clk, one link_clk, one hclk | 8 chains of 94 to 1,950 flops, each shifted end to end | the same 8 chains, each shifted end to end |
 | Reset domains | no foreign reset clears a live flop | 0 crossings | 0 crossings in the B netlist |
@@ -31,7 +34,7 @@ The B stepping is a timing ECO on the routed A database: 60 ps hold uncertainty 
 | Mutants | 85% caught | 86.7% (26 of 30), control 95% | the same |
 | DRC, LVS | clean | 0 markers (main rules), LVS clean | 0 markers, LVS clean |
 
-Runs: A is `signoff-5` and B is `signoff-b1`, both on commit `a50e9b9`; their records are in [runs/](runs/README.rst), with the swap-rate measurement in [runs/swap-rate.rst](runs/swap-rate.rst).
+Runs: A is `signoff-5` and B is `signoff-b1`, both on commit `a50e9b9`; their records are in [runs/](runs/README.rst), with the swap-rate measurement in [runs/swap-rate.rst](runs/swap-rate.rst) and the hand-off views and reports in [runs/handoff.rst](runs/handoff.rst). The B ECO's misses before and its changes are in [runs/signoff-b1.rst](runs/signoff-b1.rst).
 
 ### Known gaps
 
