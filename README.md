@@ -45,6 +45,7 @@ Runs: A is `signoff-5` and B is `signoff-b1`, both on commit `a50e9b9`; their re
 - `rx_ready` falls at the third link edge after `core_rst_n` is asserted, not in the same cycle as the plan said, because a port that changes off its own clock edge can split a transfer (design review R14).
 - Four mutants survive: two clock-gate enables held on, which only move timing that the interface specification leaves open, and two that change nothing at the ports; the verification guide gives each.
 - The built floorplan departs from the plan in places: the tag table's logic lies south of the hub row while its pins face north, and the host's completion registers sit 290 to 490 um from their pins. Timing is met, and the specification's floorplan section lists these.
+- Duplicated code is left as it is: the core-side target staging in `frame_rx` and `frame_tx`, the two round-robin arbiters (`hub_arbiter`, `round_robin_arbiter`), the make rules of the post-route repair and B ECO variants, and the macro LEF readers of the placement picture and the grid current check.
 - Two tiles come nearer the planned 31,000 cells than three (36,653 against 46,173 logic cells), but cannot reach the swap rate, so three are built (see the specification's Sizing).
 - The planned size is the first synthesis's count with three tiles, 46,173 logic cells (the specification's Sizing). The limits' `cells` of 62,000 is not that plan: the sign-off reads it as its size setting and lets the synthesized netlist hold up to 1.5 times it, buffers and ties aside.
 
