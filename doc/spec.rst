@@ -302,7 +302,7 @@ Word k of slot s (eight 64-bit words) lies in bank k[0] at row 4s + k[2:1], so e
      - 16 writes that load the incoming area
      - the next swap's first accesses
 
-The store reads for the incoming slot are issued while the save runs, and the next swap's start overlaps the previous swap's tail. A swap thus holds port B of its tile for 32 cycles, and the DMA completes one swap every 32 cycles, 140 MHz / 32 = 4.375 M swaps/s. Each bank is busy 8 cycles in 32, which equals the DMA's round-robin share of a bank when three tiles contend for it as well. A tile whose firmware takes 96 cycles per command asks for one swap per 96 cycles, so three tiles ask for 3 x 140 / 96 = 4.375 M swaps/s, which is the whole of the DMA's rate. The demand has no margin: a tile that stretches a command to 97 cycles lowers the rate to 4.33 M swaps/s.
+The store reads for the incoming slot are issued while the save runs. A swap holds port B of its tile for 32 cycles, and without contention the DMA completes one swap every 32 cycles, 140 MHz / 32 = 4.375 M swaps/s. The next swap is promoted only at the previous swap's last port-B write, so swaps do not overlap. Each bank is busy 8 cycles in 32, which equals the DMA's round-robin share of a bank when three tiles contend for it as well, but the swap's fill and drain of about 13 cycles then add to its granted accesses: with three tiles storing in every cycle a swap takes 44 cycles, and with the tiles' own hold rule 37 (run dma-saturation). The workload does not store in its window. A tile whose firmware takes 96 cycles per command asks for one swap per 96 cycles, so three tiles ask for 3 x 140 / 96 = 4.375 M swaps/s, which is the whole of the DMA's rate. The demand has no margin: a tile that stretches a command to 97 cycles lowers the rate to 4.33 M swaps/s.
 
 Ordering follows three rules. A tile's swap request goes to the DMA only when the tile's own input buffer is empty, so its posted stores to the store are granted first. Swap-done is raised only after the DMA's store writes have been granted and the area has been loaded. Firmware reads a swapped-out slot directly only after swap-done. The bank buffers are in order, which orders a write and a later read of one slot across overlapped swaps. The DMA keeps a residency table of the 64 slots and refuses a load of a slot that is resident in another tile, with an error status. It counts completed swaps in a register that AHB can read.
 
@@ -660,7 +660,7 @@ The self-checking testbench ``masbaton_seq_tb`` drives every port and checks the
    * - Run
      - What it shows
    * - ``test=workload``
-     - Every tile runs a firmware loop paced by its cycle counter to 96 cycles per command and asks for one swap per command. The tiles start 32 cycles apart, so their requests fall in the DMA's period. The run prints ``FIGURE swap_rate_msps``, the completed swaps per microsecond between swap-done events over the steady-state window, which must be at least 4.375, and it fails if any tile waits for a swap in that window. It gives the full-load activity for power.
+     - Every tile runs a firmware loop paced by its cycle counter to 96 cycles per command and asks for one swap per command. The tiles start 32 cycles apart, so their requests fall in the DMA's period. The run prints ``FIGURE swap_rate_msps``, the difference of two ``SWAP_COUNT`` reads 428.52 us apart in the steady state, per microsecond, which must be at least 4.375, and it fails if any tile waits for a swap in that window. It gives the full-load activity for power.
    * - ``test=idle``
      - Every tile waits on its event register with no frames, which gives the idle activity. Then commands, frame events and swaps aimed at waiting tiles must each wake their tile.
    * - ``test=reset_core,reset_core_tx``
