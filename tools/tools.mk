@@ -103,18 +103,19 @@ equivalence: build/placed/$(TOP).def $(SYNTH_DIR)/$(TOP).v tools/eqcheck_job.py
 	  grep -h "Verdict" run.log | cut -c1-400; exit $$status; }
 
 # Testbench runs in the simulator, one for each entry of the bench's plusargs
+BENCH_DIR ?= build/bench
 bench:
-	@mkdir -p build/bench
+	@mkdir -p $(BENCH_DIR)
 	$(PYTHON) -c 'import json; d = json.load(open("$(DESIGN_JSON)")); \
-	  print("\n".join(d["files"] + d["bench"]["files"]))' > build/bench/files.f
+	  print("\n".join(d["files"] + d["bench"]["files"]))' > $(BENCH_DIR)/files.f
 	@$(PYTHON) -c 'import json; d = json.load(open("$(DESIGN_JSON)")); \
-	  print("\n".join(d["bench"]["plusargs"] or [""]))' > build/bench/runs.txt
+	  print("\n".join(d["bench"]["plusargs"] or [""]))' > $(BENCH_DIR)/runs.txt
 	@failed=0; run=0; while read -r plusargs; do \
 	  run=$$((run + 1)); echo "bench: run $$run '$$plusargs'"; \
-	  $(POPPY) sim +define+FUNCTIONAL -f build/bench/files.f $(CHECK_MODELS) --top $(BENCH_TOP) \
-	    $$plusargs +period_ns=$(CORE_PERIOD) > build/bench/run$$run.log 2>&1 || failed=1; \
-	  tail -3 build/bench/run$$run.log; \
-	done < build/bench/runs.txt; exit $$failed
+	  $(POPPY) sim +define+FUNCTIONAL -f $(BENCH_DIR)/files.f $(CHECK_MODELS) --top $(BENCH_TOP) \
+	    $$plusargs +period_ns=$(CORE_PERIOD) > $(BENCH_DIR)/run$$run.log 2>&1 || failed=1; \
+	  tail -3 $(BENCH_DIR)/run$$run.log; \
+	done < $(BENCH_DIR)/runs.txt; exit $$failed
 
 .PHONY: cell-counts flow-floorplan flow-place flow-cts flow-route flow-final equivalence bench
 
