@@ -119,6 +119,21 @@ power-sources: build/repaired/$(TOP).def
 	LAYOUT_DEF=build/repaired/$(TOP).def SOURCES_FILE=$(CURDIR)/signoff/power_sources.toml \
 	  openroad -exit -no_init -no_splash flow/power_sources.tcl
 
+# Late change after release 1.0: the patches in eco/ applied, in name order, to a copy of the RTL,
+# testbench and tests, which the release's own files never see
+ECO_PATCHES ?= $(sort $(wildcard eco/*.patch))
+ECO_DIR ?= build/eco
+ECO_TREE := $(ECO_DIR)/src
+ECO_DESIGN := $(ECO_DIR)/design.json
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+
+eco-tree:
+	$(PYTHON) flow/eco_tree.py --tree $(ECO_TREE) --design $(ECO_DESIGN) $(ECO_PATCHES)
+
+# Synthesis of the patched copy, with its own stamps
+eco-synth: eco-tree
+	$(MAKE) --no-print-directory synth DESIGN_JSON=$(ECO_DESIGN) SYNTH_DIR=$(ECO_SYNTH_DIR) STAMPS=$(ECO_DIR)/stamps
+
 # Checks of every landing
 ci:
 	@echo "ci: lock, design and bench"
@@ -170,4 +185,4 @@ model:
 clean:
 	rm -rf build/synth build/synth-* build/flow build/placed build/final build/repaired build/b build/views build/equivalence build/bench build/model
 
-.PHONY: all synth floorplan place cts route final repair b-eco check-all-b floorplan-check early ci signoff signoff-a signoff-b model clean flow-inputs picture placement-picture power-sources FORCE
+.PHONY: eco-tree eco-synth all synth floorplan place cts route final repair b-eco check-all-b floorplan-check early ci signoff signoff-a signoff-b model clean flow-inputs picture placement-picture power-sources FORCE
