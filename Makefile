@@ -3,6 +3,9 @@
 TOP := masbaton_seq
 SEQUENCERS ?= 3
 THREADS ?= 4
+# The flow repeats a layout exactly only at one thread count: the released layouts are built at 8.
+# THREADS serves the sign-off, the checks, the simulator and CI.
+LAYOUT_THREADS := 8
 PLATFORM := ihp-sg13g2
 PYTHON ?= python3
 SIGNOFF ?= signoff
