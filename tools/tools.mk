@@ -40,7 +40,7 @@ cell-counts:
 # Flow steps, with laypnr standing in for OpenROAD
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(FLOW_WORK) FLOW_HOME=$(FLOW_HOME) \
-	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
+	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(LAYOUT_THREADS) \
 	SYNTH_NETLIST_FILES=$(abspath $(SYNTH_DIR)/$(TOP).v) \
 	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
@@ -78,12 +78,12 @@ $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/1_2_yosys.v
 build/placed/$(TOP).def: $(FLOW_RESULTS)/3_place.odb tools/export_layout.tcl
 	@mkdir -p build/placed
 	LAYOUT_DB=$(FLOW_RESULTS)/3_place.odb LAYOUT_DEF=build/placed/$(TOP).def LAYOUT_NETLIST=build/placed/$(TOP).v \
-	$(LAYPNR) -exit -no_splash -threads $(THREADS) -log build/placed/export.log tools/export_layout.tcl
+	$(LAYPNR) -exit -no_splash -threads $(LAYOUT_THREADS) -log build/placed/export.log tools/export_layout.tcl
 
 build/final/$(TOP).def: $(FLOW_RESULTS)/6_final.odb tools/export_layout.tcl
 	@mkdir -p build/final
 	LAYOUT_DB=$(FLOW_RESULTS)/6_final.odb LAYOUT_DEF=build/final/$(TOP).def LAYOUT_NETLIST=build/final/$(TOP).v \
-	$(LAYPNR) -exit -no_splash -threads $(THREADS) -log build/final/export.log tools/export_layout.tcl
+	$(LAYPNR) -exit -no_splash -threads $(LAYOUT_THREADS) -log build/final/export.log tools/export_layout.tcl
 	cp $(FLOW_RESULTS)/6_final.gds build/final/$(TOP).gds
 
 # Equivalence of the placed netlist with the RTL, scan held off
@@ -140,7 +140,7 @@ $(REPAIR_RESULTS)/6_final.odb: $(REPAIR_RESULTS)/6_1_fill.odb
 build/repaired/$(TOP).def: $(REPAIR_RESULTS)/6_final.odb tools/export_layout.tcl
 	@mkdir -p build/repaired
 	LAYOUT_DB=$(REPAIR_RESULTS)/6_final.odb LAYOUT_DEF=build/repaired/$(TOP).def LAYOUT_NETLIST=build/repaired/$(TOP).v \
-	$(LAYPNR) -exit -no_splash -threads $(THREADS) -log build/repaired/export.log tools/export_layout.tcl
+	$(LAYPNR) -exit -no_splash -threads $(LAYOUT_THREADS) -log build/repaired/export.log tools/export_layout.tcl
 	cp $(REPAIR_RESULTS)/6_final.gds build/repaired/$(TOP).gds
 
 
@@ -160,7 +160,7 @@ $(B_RESULTS)/6_final.odb: $(B_RESULTS)/6_1_fill.odb
 build/b/$(TOP).def: $(B_RESULTS)/6_final.odb tools/export_layout.tcl
 	@mkdir -p build/b
 	LAYOUT_DB=$(B_RESULTS)/6_final.odb LAYOUT_DEF=build/b/$(TOP).def LAYOUT_NETLIST=build/b/$(TOP).v \
-	$(LAYPNR) -exit -no_splash -threads $(THREADS) -log build/b/export.log tools/export_layout.tcl
+	$(LAYPNR) -exit -no_splash -threads $(LAYOUT_THREADS) -log build/b/export.log tools/export_layout.tcl
 	cp $(B_RESULTS)/6_final.gds build/b/$(TOP).gds
 
 # The merged GDS of each layout comes with its export
