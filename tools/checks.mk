@@ -129,17 +129,30 @@ check-bad:
 .PHONY: check-scan check-reset check-power check-em check-hold-buffers check-reset-domains check-all \
 	check-scan-bad check-reset-bad check-power-bad check-em-bad check-hold-buffers-bad check-reset-domains-bad check-bad
 
-# Swap DMA rate under saturating store traffic, at unit level: storing tiles, banks (2 = both), hold rule
-DMA_FILES := rtl/masbaton_pkg.sv rtl/clock_gate.sv rtl/sram_1p_256x64.sv rtl/xbar_input_buffer.sv rtl/hub_arbiter.sv \
-	rtl/xbar.sv rtl/swap_residency.sv rtl/swap_dma.sv rtl/ctx_store.sv tests/dma/dma_saturation_tb.sv
-DMA_CASES := 0,2,0 1,2,0 2,0,0 2,2,0 3,2,0 3,0,0 3,1,0 3,2,1 3,0,1 3,1,1
+# Swap DMA rate under saturating store traffic, at unit level: storing tiles, banks (2 = both), hold rule.
+# DMA_ROOT takes the sources from a patched copy; with DMA_LIMIT set, a hold-rule case above it fails.
+DMA_ROOT ?= .
+DMA_LIMIT ?=
+DMA_FILES = $(addprefix $(DMA_ROOT)/,rtl/masbaton_pkg.sv rtl/clock_gate.sv rtl/sram_1p_256x64.sv rtl/xbar_input_buffer.sv \
+	rtl/hub_arbiter.sv) $(wildcard $(DMA_ROOT)/rtl/store_arbiter.sv) $(addprefix $(DMA_ROOT)/,rtl/xbar.sv \
+	rtl/swap_residency.sv rtl/swap_dma.sv rtl/ctx_store.sv tests/dma/dma_saturation_tb.sv)
+DMA_CASES := 0,2,0 1,2,0 2,0,0 2,2,0 3,2,0 3,0,0 3,1,0 1,2,1 2,2,1 2,0,1 3,2,1 3,0,1 3,1,1
+DMA_WORK ?= $(CHECK_WORK)/dma
 dma-saturation:
-	@mkdir -p $(CHECK_WORK)/dma
-	@for case in $(DMA_CASES); do \
+	@mkdir -p $(DMA_WORK)
+	@failed=0; for case in $(DMA_CASES); do \
 	  set -- $$(echo $$case | tr , ' '); \
+	  log=$(DMA_WORK)/tiles$$1_bank$$2_hold$$3.log; \
 	  $(CHECK_SIMULATE) --top dma_saturation_tb $(DMA_FILES) $(CHECK_MODELS) +tiles=$$1 +bank=$$2 +hold=$$3 \
-	    > $(CHECK_WORK)/dma/tiles$$1_bank$$2_hold$$3.log 2>&1 || exit 1; \
-	  grep "cycles per swap" $(CHECK_WORK)/dma/tiles$$1_bank$$2_hold$$3.log | sed "s/^/tiles $$1, bank $$2, hold $$3: /"; \
-	done
+	    > $$log 2>&1 || exit 1; \
+	  cycles=$$(sed -n 's/.*, \([0-9.]*\) cycles per swap.*/\1/p' $$log); \
+	  if [ -z "$$cycles" ]; then echo "tiles $$1, bank $$2, hold $$3: no rate in $$log"; exit 1; fi; \
+	  verdict=""; \
+	  if [ -n "$(DMA_LIMIT)" ] && [ $$3 = 1 ]; then \
+	    if awk -v c=$$cycles -v l=$(DMA_LIMIT) 'BEGIN { exit !(c > l) }'; then verdict=" FAIL, above $(DMA_LIMIT)"; failed=1; \
+	    else verdict=" pass, at most $(DMA_LIMIT)"; fi; \
+	  fi; \
+	  echo "tiles $$1, bank $$2, hold $$3: $$cycles cycles per swap$$verdict"; \
+	done; exit $$failed
 
 .PHONY: dma-saturation

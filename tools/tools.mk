@@ -87,15 +87,16 @@ build/final/$(TOP).def: $(FLOW_RESULTS)/6_final.odb tools/export_layout.tcl
 	cp $(FLOW_RESULTS)/6_final.gds build/final/$(TOP).gds
 
 # Equivalence of the placed netlist with the RTL, scan held off
-EQCHECK_DIR := build/equivalence
+EQCHECK_DIR ?= build/equivalence
+EQUIVALENCE_LAYOUT ?= placed
 
-equivalence: build/placed/$(TOP).def $(SYNTH_DIR)/$(TOP).v tools/eqcheck_job.py
-	@echo "equivalence: placed netlist against the RTL"
+equivalence: build/$(EQUIVALENCE_LAYOUT)/$(TOP).def $(SYNTH_DIR)/$(TOP).v tools/eqcheck_job.py
+	@echo "equivalence: $(EQUIVALENCE_LAYOUT) netlist against the RTL of $(DESIGN_JSON)"
 	rm -rf $(EQCHECK_DIR) && mkdir -p $(EQCHECK_DIR)/in
 	$(GATESYN) ref --top $(TOP) $(addprefix --lib ,$(STDCELL_LIB) $(SRAM_LIBS)) --ignore-assertions \
 	  --remove-port scan_out -G SEQUENCERS=$(SEQUENCERS) --findings $(EQCHECK_DIR)/in/ref.findings \
 	  -o $(EQCHECK_DIR)/in/ref.v $(RTL_FILES) > $(EQCHECK_DIR)/ref.log 2>&1 || { cat $(EQCHECK_DIR)/ref.log; exit 1; }
-	$(PYTHON) tools/eqcheck_job.py --work $(EQCHECK_DIR) --netlist build/placed/$(TOP).v \
+	$(PYTHON) tools/eqcheck_job.py --work $(EQCHECK_DIR) --netlist build/$(EQUIVALENCE_LAYOUT)/$(TOP).v \
 	  --hints $(SYNTH_DIR)/hints --findings $(EQCHECK_DIR)/in/ref.findings --top $(TOP) $(addprefix --lib ,$(STDCELL_LIB) $(SRAM_LIBS)) \
 	  --clock core_clk --clock link_clk --clock hclk --constant scan_en=0 --remove-port scan_out \
 	  --threads $(THREADS)
@@ -168,13 +169,15 @@ build/repaired/$(TOP).gds build/b/$(TOP).gds: build/%/$(TOP).gds: build/%/$(TOP)
 	test -f $@
 
 # B netlist against the A netlist, register by register in every mode, macros compared at their pins
-EQCHECK_B_DIR := build/equivalence-b
+EQCHECK_B_DIR ?= build/equivalence-b
 EQCHECK_B_LIBS = $(foreach lib,$(STDCELL_LIB) $(SRAM_LIBS),'$(lib)')
-equivalence-b: build/repaired/$(TOP).def build/b/$(TOP).def
-	@echo "equivalence-b: B netlist against the A netlist"
+EQUIVALENCE_B_START ?= repaired
+EQUIVALENCE_B_LAYOUT ?= b
+equivalence-b: build/$(EQUIVALENCE_B_START)/$(TOP).def build/$(EQUIVALENCE_B_LAYOUT)/$(TOP).def
+	@echo "equivalence-b: $(EQUIVALENCE_B_LAYOUT) netlist against the $(EQUIVALENCE_B_START) netlist"
 	rm -rf $(EQCHECK_B_DIR) && mkdir -p $(EQCHECK_B_DIR)/in
-	cp build/repaired/$(TOP).v $(EQCHECK_B_DIR)/in/a.v
-	cp build/b/$(TOP).v $(EQCHECK_B_DIR)/in/b.v
+	cp build/$(EQUIVALENCE_B_START)/$(TOP).v $(EQCHECK_B_DIR)/in/a.v
+	cp build/$(EQUIVALENCE_B_LAYOUT)/$(TOP).v $(EQCHECK_B_DIR)/in/b.v
 	printf '%s\n' "input_paths: ['in/a.v', 'in/b.v']" "verilog_design1_top: $(TOP)" "verilog_design2_top: $(TOP)" \
 	  "liberty_files: [$(shell echo $(EQCHECK_B_LIBS) | sed 's/ /, /g')]" \
 	  "registers: paired" "mode: strict" "clock: [core_clk, link_clk, hclk]" "control_rule: off" \
