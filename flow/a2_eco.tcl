@@ -1,0 +1,660 @@
+# A2 functional ECO on the routed A layout
+
+# Read the A layout under the A constraints
+# The flow's written copy of the constraints fixes each port's reference pin, so the session reads the
+# source file, which picks them again from this layout's tree.
+set constraints $::env(RESULTS_DIR)/6_0_a2.sdc
+set channel [open $constraints w]
+puts $channel "set ::clock_tree_built 1"
+puts $channel "source [file join $::env(BLOCK_ROOT) constraints flow.sdc]"
+close $channel
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_0_a.odb 6_0_a2.sdc
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set reports $::env(REPORTS_DIR)
+set plan_file $::env(ECO_PLAN)
+set summary {}
+
+# Extract with the technology LEF's via resistance, as the sign-off does
+source [file join $::env(BLOCK_ROOT) flow corner_parasitics.tcl]
+set_kit_via_resistance $::env(TECH_LEF)
+
+# Print a line for the ECO report
+proc note {text} {
+  puts "a2_eco: $text"
+  lappend ::summary $text
+}
+
+# Report slack and electrical misses
+set timing_rows {}
+proc report_stage {stage} {
+  set names {}
+  foreach name [dict keys $::touched_nets] {
+    if {[$::block findNet $name] ne "NULL"} {
+      lappend names $name
+    }
+  }
+  set nets [get_nets -quiet $names]
+  set row [list $stage]
+  set eco_row {}
+  foreach corner {slow fast} {
+    foreach side {max min} {
+      set path [lindex [find_timing_paths -path_delay $side -corner $corner -sort_by_slack] 0]
+      set slack [get_property $path slack]
+      lappend row [format %.3f $slack]
+      puts [format "a2_eco: %s, %s corner, worst %s slack %.3f ns" $stage $corner $side $slack]
+      set path ""
+      if {[llength $nets]} {
+        set path [lindex [find_timing_paths -through $nets -path_delay $side -corner $corner -sort_by_slack] 0]
+      }
+      if {$path eq ""} {
+        lappend eco_row -
+      } else {
+        set slack [get_property $path slack]
+        lappend eco_row [format %.3f $slack]
+        puts [format "a2_eco: %s, %s corner, worst %s slack through the changed nets %.3f ns" $stage $corner \
+                $side $slack]
+      }
+    }
+  }
+  set misses [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
+                [sta::max_fanout_violation_count]]
+  puts "a2_eco: $stage, slew, capacitance and fanout misses: [join $misses {, }]"
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $::reports/6_0_a2_${stage}_checks.rpt
+  lappend ::timing_rows [concat $row $eco_row $misses]
+}
+
+# List every cell's master and place
+proc placement_snapshot {block} {
+  set cells [dict create]
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $cells
+}
+
+# Time the A layout
+set touched_nets [dict create]
+read_corner_parasitics a
+report_stage a
+set a_cells [placement_snapshot $block]
+
+# Take the fill out, and remember it
+set fill [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isFiller]} {
+    dict set fill [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+}
+remove_fillers
+global_route -start_incremental
+
+# Free the A layout's dont_touch cells and nets
+set held_cells {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    lappend held_cells [$inst getName]
+    $inst setDoNotTouch 0
+  }
+}
+set held_nets {}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    lappend held_nets [$net getName]
+    $net setDoNotTouch 0
+  }
+}
+
+# Plan names
+# The plan gives the names of the netlist, plain or as escaped Verilog identifiers. The database holds
+# the brackets of flat names escaped and those of port bits plain, so a name is looked up in both forms,
+# and new names get escaped brackets as the A names have.
+proc plain_name {name} {
+  if {[string index $name 0] eq "\\"} {
+    set name [string trimright [string range $name 1 end]]
+  }
+  return [string map {\\\[ \[ \\\] \]} $name]
+}
+
+proc escaped_name {name} {
+  return [string map {\[ \\\[ \] \\\]} [plain_name $name]]
+}
+
+proc find_object {kind name} {
+  set found {}
+  foreach form [list [plain_name $name] [escaped_name $name]] {
+    set object [$::block find$kind $form]
+    if {$object ne "NULL" && $object ni $found} {
+      lappend found $object
+    }
+  }
+  if {[llength $found] > 1} {
+    error "a2_eco: [dict get {Inst cell Net net} $kind] name $name fits [llength $found] objects"
+  }
+  return [expr {[llength $found] ? [lindex $found 0] : "NULL"}]
+}
+
+proc require_object {kind name command} {
+  set object [find_object $kind $name]
+  if {$object eq "NULL"} {
+    error "a2_eco: $command: no [dict get {Inst cell Net net} $kind] $name"
+  }
+  return $object
+}
+
+# Record what the plan changes
+set counts [dict create]
+set touched_cells [dict create]
+set added_cells [dict create]
+set removed_cells {}
+set reconnected {}
+
+proc touch_net {net} {
+  if {$net ne "NULL" && ![$net isSpecial]} {
+    dict set ::touched_nets [$net getName] 1
+  }
+}
+
+proc signal_term {inst pin command} {
+  set term [$inst findITerm $pin]
+  if {$term eq "NULL"} {
+    error "a2_eco: $command: [[$inst getMaster] getName] [$inst getName] has no pin $pin"
+  }
+  if {[$term getSigType] in {POWER GROUND}} {
+    error "a2_eco: $command: [$inst getName]/$pin is a supply pin, which global_connect joins"
+  }
+  return $term
+}
+
+# Plan commands
+proc eco_add_net {name} {
+  if {[find_object Net $name] ne "NULL"} {
+    error "a2_eco: eco_add_net: net $name is there already"
+  }
+  set net [odb::dbNet_create $::block [escaped_name $name]]
+  if {$net eq "NULL" || [find_object Net $name] ne $net} {
+    error "a2_eco: eco_add_net: net $name was not made"
+  }
+  touch_net $net
+  dict incr ::counts eco_add_net
+}
+
+proc eco_add_cell {name master_name x y} {
+  if {![string match eco_a2_* [plain_name $name]]} {
+    error "a2_eco: eco_add_cell: new cell $name does not start with eco_a2_"
+  }
+  if {[find_object Inst $name] ne "NULL"} {
+    error "a2_eco: eco_add_cell: cell $name is there already"
+  }
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "a2_eco: eco_add_cell: no master $master_name for $name"
+  }
+  if {![string is double -strict $x] || ![string is double -strict $y]} {
+    error "a2_eco: eco_add_cell: place of $name is not in microns: $x $y"
+  }
+  set inst [odb::dbInst_create $::block $master [escaped_name $name]]
+  if {$inst eq "NULL" || [find_object Inst $name] ne $inst} {
+    error "a2_eco: eco_add_cell: cell $name was not made"
+  }
+
+  # Place the cell at its suggested corner, kept inside the core
+  set core [$::block getCoreArea]
+  set x_dbu [expr {min(max([ord::microns_to_dbu $x], [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y_dbu [expr {min(max([ord::microns_to_dbu $y], [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $inst setLocation $x_dbu $y_dbu
+  $inst setPlacementStatus PLACED
+  dict set ::added_cells [$inst getName] [list $master_name $x_dbu $y_dbu]
+  dict incr ::counts eco_add_cell
+}
+
+proc eco_connect {cell pin net_name} {
+  set inst [require_object Inst $cell eco_connect]
+  set net [require_object Net $net_name eco_connect]
+  set term [signal_term $inst $pin eco_connect]
+  set old [$term getNet]
+  if {$old eq $net} {
+    error "a2_eco: eco_connect: [$inst getName]/$pin is on [$net getName] already"
+  }
+  if {$old ne "NULL"} {
+    touch_net $old
+    $term disconnect
+  }
+  $term connect $net
+  if {[$term getNet] ne $net} {
+    error "a2_eco: eco_connect: [$inst getName]/$pin did not join [$net getName]"
+  }
+  touch_net $net
+  dict set ::touched_cells [$inst getName] 1
+  set where "[plain_name [$inst getName]]/$pin"
+  if {$old ne "NULL"} {
+    lappend ::reconnected "$where from [plain_name [$old getName]] to [plain_name [$net getName]]"
+  } elseif {![dict exists $::added_cells [$inst getName]]} {
+    lappend ::reconnected "$where to [plain_name [$net getName]]"
+  }
+  dict incr ::counts eco_connect
+}
+
+proc eco_disconnect {cell pin} {
+  set inst [require_object Inst $cell eco_disconnect]
+  set term [signal_term $inst $pin eco_disconnect]
+  set old [$term getNet]
+  if {$old eq "NULL"} {
+    error "a2_eco: eco_disconnect: [$inst getName]/$pin is not connected"
+  }
+  touch_net $old
+  $term disconnect
+  if {[$term getNet] ne "NULL"} {
+    error "a2_eco: eco_disconnect: [$inst getName]/$pin is still on [$old getName]"
+  }
+  dict set ::touched_cells [$inst getName] 1
+  lappend ::reconnected "[plain_name [$inst getName]]/$pin from [plain_name [$old getName]] to nothing"
+  dict incr ::counts eco_disconnect
+}
+
+proc eco_remove_cell {cell} {
+  set inst [require_object Inst $cell eco_remove_cell]
+  set name [$inst getName]
+  set master_name [[$inst getMaster] getName]
+  foreach term [$inst getITerms] {
+    touch_net [$term getNet]
+  }
+  odb::dbInst_destroy $inst
+  if {[find_object Inst $cell] ne "NULL"} {
+    error "a2_eco: eco_remove_cell: cell $name is still there"
+  }
+  if {[dict exists $::added_cells $name]} {
+    dict unset ::added_cells $name
+  } else {
+    lappend ::removed_cells "[plain_name $name] $master_name"
+  }
+  dict unset ::touched_cells $name
+  dict incr ::counts eco_remove_cell
+}
+
+# Carry out the plan
+# Every line of the plan must be one of the five commands, so the commands run are counted against the
+# plan's lines, and a line of anything else stops the run.
+set channel [open $plan_file r]
+set plan_lines 0
+foreach line [split [read $channel] "\n"] {
+  if {[string trim $line] ne "" && ![string match #* [string trim $line]]} {
+    incr plan_lines
+  }
+}
+close $channel
+source $plan_file
+set commands [tcl::mathop::+ 0 {*}[dict values $counts]]
+if {$commands != $plan_lines} {
+  error "a2_eco: $plan_file has $plan_lines command lines, of which $commands were ECO commands"
+}
+note "plan $plan_file, $commands commands"
+foreach command {eco_add_net eco_add_cell eco_connect eco_disconnect eco_remove_cell} {
+  note [format "  %-16s %d" $command [expr {[dict exists $counts $command] ? [dict get $counts $command] : 0}]]
+}
+
+# Check the nets that the plan changed
+# A net left without pins is removed. A net with loads must have exactly one driver, a port or an
+# output, and a net that drives nothing is reported.
+set emptied {}
+foreach name [dict keys $touched_nets] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    dict unset touched_nets $name
+    continue
+  }
+  set drivers 0
+  set loads 0
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      incr drivers
+    } elseif {[$term isInputSignal]} {
+      incr loads
+    }
+  }
+  foreach port [$net getBTerms] {
+    if {[$port getIoType] eq "INPUT"} {
+      incr drivers
+    } else {
+      incr loads
+    }
+  }
+  if {$drivers + $loads == 0} {
+    lappend emptied $name
+    odb::dbNet_destroy $net
+    dict unset touched_nets $name
+  } elseif {$loads > 0 && $drivers == 0} {
+    error "a2_eco: net $name has $loads loads and no driver after the plan"
+  } elseif {$drivers > 1} {
+    error "a2_eco: net $name has $drivers drivers after the plan"
+  } elseif {$loads == 0} {
+    note "net $name drives nothing after the plan"
+  }
+}
+note "[llength $emptied] nets left without pins removed"
+
+# Check the inputs of changed cells
+foreach name [concat [dict keys $added_cells] [dict keys $touched_cells]] {
+  foreach term [[$block findInst $name] getITerms] {
+    if {[$term isInputSignal] && [$term getNet] eq "NULL"} {
+      error "a2_eco: input $name/[[$term getMTerm] getName] is open after the plan"
+    }
+  }
+}
+
+# Tie the new cells to the supplies
+global_connect
+foreach name [dict keys $added_cells] {
+  foreach term [[$block findInst $name] getITerms] {
+    if {[$term getSigType] in {POWER GROUND} && [$term getNet] eq "NULL"} {
+      error "a2_eco: supply pin $name/[[$term getMTerm] getName] is open after global_connect"
+    }
+  }
+}
+
+# Legalize all but the kept cells
+proc place_others {kept} {
+  set locked {}
+  foreach inst [$::block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $kept [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+# Place the new cells between the A cells
+place_others $a_cells
+set moved 0
+set moves {}
+dict for {name entry} $added_cells {
+  lassign $entry master_name x y
+  lassign [[$block findInst $name] getLocation] x_placed y_placed
+  if {$x_placed != $x || $y_placed != $y} {
+    incr moved
+    set distance [ord::dbu_to_microns [expr {abs($x_placed - $x) + abs($y_placed - $y)}]]
+    lappend moves [format "%s from %.2f %.2f to %.2f %.2f, %.2f um" [plain_name $name] [ord::dbu_to_microns $x] \
+                     [ord::dbu_to_microns $y] [ord::dbu_to_microns $x_placed] [ord::dbu_to_microns $y_placed] $distance]
+  }
+}
+note "$moved of [dict size $added_cells] new cells moved by legalization"
+report_stage plan
+
+# Hold every A cell and every net that the plan left alone
+# The repair may then buffer and size only the changed logic, and no A cell or unchanged net moves.
+set frozen_cells {}
+foreach inst [$block getInsts] {
+  if {[dict exists $a_cells [$inst getName]]} {
+    $inst setDoNotTouch 1
+    lappend frozen_cells $inst
+  }
+}
+set frozen_nets {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && ![dict exists $touched_nets [$net getName]]} {
+    $net setDoNotTouch 1
+    lappend frozen_nets $net
+  }
+}
+
+# Repair slew, capacitance and fanout on the changed nets
+# The slew aim is the A repair's 0.75 ns under the 1.0 ns limit, because slew read after routing comes
+# out higher than the repair's estimate of the new wires.
+set slew_limit 1.0
+set slew_aim 0.75
+set planned_cells [placement_snapshot $block]
+repair_design -slew_margin [expr {100.0 * (1.0 - $slew_aim / $slew_limit)}] -cap_margin $::env(CAP_MARGIN)
+
+# Repair setup, then hold, on the changed paths
+repair_timing -setup -setup_margin 0.05 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
+  -skip_cell_moves -skip_placing_again
+repair_timing -hold -hold_margin 0.05 -hold_missed_only -setup_margin 0.05 -skip_cell_moves -skip_placing_again
+
+foreach inst $frozen_cells {
+  $inst setDoNotTouch 0
+}
+foreach net $frozen_nets {
+  $net setDoNotTouch 0
+}
+
+# Place the repair's cells in free sites
+place_others $planned_cells
+global_connect
+report_stage repaired
+write_db $::env(RESULTS_DIR)/6_0_a2_placed.odb
+
+# Collect the nets of every new, resized or moved cell
+set added_masters [dict create]
+set repair_masters [dict create]
+set resized {}
+set changed_a_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master_name [[$inst getMaster] getName]
+  if {[dict exists $a_cells $name]} {
+    if {[dict get $a_cells $name] eq [list $master_name {*}[$inst getLocation] [$inst getOrient]]} {
+      continue
+    }
+    lappend changed_a_cells $name
+  } elseif {[dict exists $added_cells $name]} {
+    set planned [lindex [dict get $added_cells $name] 0]
+    dict incr added_masters $planned
+    if {$master_name ne $planned} {
+      lappend resized "[plain_name $name] from $planned to $master_name"
+    }
+  } else {
+    dict incr repair_masters $master_name
+  }
+  foreach term [$inst getITerms] {
+    touch_net [$term getNet]
+  }
+}
+if {[llength $changed_a_cells]} {
+  error "a2_eco: [llength $changed_a_cells] A cells moved or resized, such as [lindex $changed_a_cells 0]"
+}
+
+# Remove the wires of the touched nets
+set rerouted 0
+foreach name [dict keys $touched_nets] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+note "$rerouted nets to route"
+
+# Count a router report's violations
+proc drc_count {report} {
+  set count 0
+  set channel [open $report r]
+  while {[gets $channel line] >= 0} {
+    if {[regexp -nocase {^\s*violation type} $line]} {
+      incr count
+    }
+  }
+  close $channel
+  return $count
+}
+
+# Route in detail, and count the violations left
+# A pin with no access point (DRT-1231) can stop the route on a net the ECO did not touch. The wires of
+# the nets named in the error are then removed as well, and the route runs once more.
+proc route_in_detail {report} {
+  set_thread_count $::env(NUM_CORES)
+  set command [list detailed_route -output_drc $report \
+                 -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+                 -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+                 -verbose 1]
+  if {[catch $command message options]} {
+    if {![string match *DRT-1231* $message]} {
+      return -options $options $message
+    }
+    set nets [dict create]
+    foreach word [regexp -all -inline {[^\s,;:'"()]+} $message] {
+      set net [find_object Net $word]
+      if {$net eq "NULL" && [regexp {^(.+)/([^/]+)$} $word -> cell pin]} {
+        set inst [find_object Inst $cell]
+        if {$inst ne "NULL" && [$inst findITerm $pin] ne "NULL"} {
+          set net [[$inst findITerm $pin] getNet]
+        }
+      }
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+    if {![dict size $nets]} {
+      return -options $options $message
+    }
+    dict for {name net} $nets {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "a2_eco: DRT-1231 on [dict size $nets] nets, their wires removed, routing again"
+    {*}$command
+  }
+  return [drc_count $report]
+}
+
+# Route the touched nets
+global_route -end_incremental
+set violations [route_in_detail $reports/6_0_a2_drc.rpt]
+note "$violations DRC violations after detailed routing"
+
+# Check antennas and repair them
+for {set round 1} {$round <= 3} {incr round} {
+  set antennas [check_antennas -report_file $reports/6_0_a2_antennas.log]
+  note "antenna round $round, $antennas violations"
+  if {$antennas == 0} {
+    break
+  }
+  set before_diodes [placement_snapshot $block]
+  repair_antennas sg13g2_antennanp -ratio_margin 30
+  place_others $before_diodes
+  set violations [route_in_detail $reports/6_0_a2_drc.rpt]
+  note "$violations DRC violations after antenna repair"
+}
+
+# Put the fill back
+# Fill keeps its name and place wherever no new cell overlaps it, and only the gaps beside new and
+# removed cells get new fill. The new cells are listed by the rows that they cover, so that each fill
+# cell, one row high, is compared only with those in its own row.
+set row_height [[[ord::get_db] findMaster [lindex [dict values $fill] 0 0]] getHeight]
+set new_boxes [dict create]
+foreach inst [$block getInsts] {
+  if {![dict exists $a_cells [$inst getName]]} {
+    set box [$inst getBBox]
+    for {set bottom [$box yMin]} {$bottom < [$box yMax]} {incr bottom $row_height} {
+      dict lappend new_boxes $bottom [list [$box xMin] [$box xMax]]
+    }
+  }
+}
+set restored 0
+dict for {name entry} $fill {
+  lassign $entry master_name x y orient
+  set master [[ord::get_db] findMaster $master_name]
+  set x_max [expr {$x + [$master getWidth]}]
+  set clear 1
+  if {[dict exists $new_boxes $y]} {
+    foreach box [dict get $new_boxes $y] {
+      lassign $box left right
+      if {$x < $right && $x_max > $left} {
+        set clear 0
+        break
+      }
+    }
+  }
+  if {$clear} {
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr restored
+  }
+}
+note "[dict size $fill] fill cells, $restored put back"
+filler_placement -prefix A2_FILL_ $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# Time the ECO layout
+read_corner_parasitics a2
+report_stage a2
+
+# Restore the A layout's dont_touch
+foreach name $held_cells {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    $inst setDoNotTouch 1
+  }
+}
+foreach name $held_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    $net setDoNotTouch 1
+  }
+}
+
+# Write the ECO report
+proc write_section {channel title entries} {
+  puts $channel "\n$title"
+  if {![llength $entries]} {
+    puts $channel "  none"
+  }
+  foreach entry $entries {
+    puts $channel "  $entry"
+  }
+}
+
+set report $reports/6_0_a2_eco.rpt
+set channel [open $report w]
+puts $channel "A2 ECO of $plan_file"
+write_section $channel "Run" $summary
+write_section $channel "Cells added by the plan" [lmap {master_name number} $added_masters {
+  format "%4d %s" $number $master_name
+}]
+write_section $channel "Cells added by the repair" [lmap {master_name number} $repair_masters {
+  format "%4d %s" $number $master_name
+}]
+write_section $channel "New cells resized by the repair" $resized
+write_section $channel "A cells removed" $removed_cells
+write_section $channel "Pins reconnected" $reconnected
+write_section $channel "New cells moved by legalization" $moves
+
+set layout "%-9s [string repeat { %9s} 4] [string repeat { %12s} 4] %6s %6s %6s"
+set columns {stage "slow max" "slow min" "fast max" "fast min" "ECO slow max" "ECO slow min" "ECO fast max"
+  "ECO fast min" slew cap fanout}
+write_section $channel \
+  "Worst slack in ns, on all paths and on those through the changed nets, and electrical misses" \
+  [lmap row [concat [list $columns] $timing_rows] {format $layout {*}$row}]
+
+set checks [open $reports/6_0_a2_a2_checks.rpt r]
+write_section $channel "Electrical misses left" [split [string trim [read $checks]] "\n"]
+close $checks
+close $channel
+
+puts "a2_eco: report in $report"
+dict for {master_name number} $added_masters {
+  puts "a2_eco:   plan added $number x $master_name"
+}
+dict for {master_name number} $repair_masters {
+  puts "a2_eco:   repair added $number x $master_name"
+}
+puts "a2_eco: [llength $removed_cells] A cells removed, [llength $reconnected] pins reconnected"
+
+# Write the layout for the final report
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force $constraints $::env(RESULTS_DIR)/6_1_fill.sdc
