@@ -41,6 +41,7 @@ STAMP := sh flow/content_stamp.sh
 include tools/tools.mk
 include tools/checks.mk
 include tools/views.mk
+include tools/eco.mk
 
 # Content stamps
 # A stamp's date moves only when the content behind it changes, so a stage is redone when its inputs
