@@ -182,6 +182,20 @@ signoff:
 	$(MAKE) --no-print-directory repair b-eco
 	$(MAKE) --no-print-directory -k -j2 signoff-a signoff-b
 
+# Layout sums, and a comparison of rebuilt GDS with released copies by an XOR of their contents.
+# The GDS writer puts the write time into the file, so a rebuilt GDS is compared by content, not by its sum.
+COMPARED_LAYOUTS ?= repaired b
+LAYOUT_REFERENCE ?=
+layout-sums:
+	@for layout in $(COMPARED_LAYOUTS); do sha256sum build/$$layout/$(TOP).def || exit 1; done
+
+layout-compare: layout-sums
+	@test -n "$(LAYOUT_REFERENCE)" || { echo "layout-compare: give LAYOUT_REFERENCE, a folder of LAYOUT/$(TOP).gds"; exit 1; }
+	@for layout in $(COMPARED_LAYOUTS); do \
+	  echo "layout-compare: build/$$layout/$(TOP).gds against $(LAYOUT_REFERENCE)/$$layout/$(TOP).gds"; \
+	  strmxor --threads=$(THREADS) $(LAYOUT_REFERENCE)/$$layout/$(TOP).gds build/$$layout/$(TOP).gds || exit 1; \
+	done
+
 # Protocol models, outside CI
 model:
 	sh model/run_models.sh
@@ -189,4 +203,4 @@ model:
 clean:
 	rm -rf build/synth build/synth-* build/flow build/placed build/final build/repaired build/b build/views build/equivalence build/bench build/model
 
-.PHONY: eco-tree eco-synth all synth floorplan place cts route final repair b-eco check-all-b floorplan-check early ci signoff signoff-a signoff-b model clean flow-inputs picture placement-picture power-sources FORCE
+.PHONY: layout-sums layout-compare eco-tree eco-synth all synth floorplan place cts route final repair b-eco check-all-b floorplan-check early ci signoff signoff-a signoff-b model clean flow-inputs picture placement-picture power-sources FORCE

@@ -40,4 +40,24 @@ Both reports give ``"release": true``, verdict PASS and no check left out, and `
 
 The project's checks then passed on both layouts (``check-all: all passed`` twice): the scan shift through all eight chains (9,750 of 9,750 scan flops), the four-state reset, the idle share at 11.03%, the grid current density, the hold-buffer share at 1.64%, and no reset-domain crossing. The call ended with exit 0.
 
+Layout sums
+-----------
+
+The DEFs of release 1.0 have these SHA-256 sums (``make layout-sums``). A rebuild from a clean checkout must give the same.
+
+.. list-table:: Released DEFs
+   :header-rows: 1
+
+   * - Stepping
+     - DEF
+     - SHA-256
+   * - A
+     - ``build/repaired/masbaton_seq.def``
+     - ``347240560bbf07a81bc1b2d710d6c5f764d2aaadf946822907148acea9c2be3c``
+   * - B
+     - ``build/b/masbaton_seq.def``
+     - ``71b8c1b5a1d1367a1ae605de898ab6a9efc020a2389b41e88b0d12872a173f37``
+
+The GDS writer puts the write time into the file's header, so a rebuilt GDS has another sum. Compare it with a released copy by content instead, with ``make layout-compare LAYOUT_REFERENCE=FOLDER``, which runs KLayout's ``strmxor`` on each layout. After the layout's thread count was pinned at 8 (commit ``dabb153``), ``make repair b-eco`` rebuilt both steppings from the floorplan in 6 minutes: both DEFs gave the sums above, and ``strmxor`` found no differences between each rebuilt GDS and the one of the release clone (6.7 and 7.3 minutes at 6 to 8 threads).
+
 What the release leaves out is what every run of this design leaves out: the kit's extra DRC rules above 10,000 cells, glitch power, the inside of the SRAMs in DRC and LVS, and a proof of the reset crossings beyond their listed scheme. The known gaps of the README stand, among them the swap DMA's shortfall under saturating store traffic, which the workload does not reach.
