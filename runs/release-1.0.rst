@@ -60,4 +60,23 @@ The DEFs of release 1.0 have these SHA-256 sums (``make layout-sums``). A rebuil
 
 The GDS writer puts the write time into the file's header, so a rebuilt GDS has another sum. Compare it with a released copy by content instead, with ``make layout-compare LAYOUT_REFERENCE=FOLDER``, which runs KLayout's ``strmxor`` on each layout. After the layout's thread count was pinned at 8 (commit ``dabb153``), ``make repair b-eco`` rebuilt both steppings from the floorplan in 6 minutes: both DEFs gave the sums above, and ``strmxor`` found no differences between each rebuilt GDS and the one of the release clone (6.7 and 7.3 minutes at 6 to 8 threads).
 
-What the release leaves out is what every run of this design leaves out: the kit's extra DRC rules above 10,000 cells, glitch power, the inside of the SRAMs in DRC and LVS, and a proof of the reset crossings beyond their listed scheme. The known gaps of the README stand, among them the swap DMA's shortfall under saturating store traffic, which the workload does not reach.
+Density rules
+-------------
+
+The sign-off runs the kit's main DRC rules but not its density rules, because the block carries no metal or active fill: its fill is filler cells only, and the chip fills its metal layers, TopMetal2 included, once the blocks are placed. The density deck was run once on the released A layout with the sign-off's own DRC (``[decks] density`` set in a configuration of its own, ``--only drc``, 31 minutes). Every layer with a minimum lies below it, as a block without fill must:
+
+::
+
+  Activ      Density % = 33.24%  [Min = 35.00%,  Max = 55.00%]
+  GatPoly    Density % = 22.79%  [Min = 15.00%]
+  Metal1     Density % = 26.55%  [Min = 35.00%,  Max = 60.00%]
+  Metal2     Density % = 15.83%  [Min = 35.00%,  Max = 60.00%]
+  Metal3     Density % = 20.80%  [Min = 35.00%,  Max = 60.00%]
+  Metal4     Density % = 18.17%  [Min = 35.00%,  Max = 60.00%]
+  Metal5     Density % = 15.39%  [Min = 35.00%,  Max = 60.00%]
+  TopMetal1  Density % = 15.82%  [Min = 25.00%,  Max = 70.00%]
+  TopMetal2  Density % =  0.00%  [Min = 25.00%,  Max = 70.00%]
+
+The density rules are therefore unchecked in every release of the block. No maximum is exceeded. The chip's fill must bring Activ and Metal1 to Metal5 to 35% and the two top metals to 25% over the block's area, and the integration notes say so.
+
+What the release leaves out is what every run of this design leaves out: the kit's density rules (above), the kit's extra DRC rules above 10,000 cells, glitch power, the inside of the SRAMs in DRC and LVS, and a proof of the reset crossings beyond their listed scheme. The known gaps of the README stand, among them the swap DMA's shortfall under saturating store traffic, which the workload does not reach.
