@@ -94,3 +94,68 @@ The plan was reviewed before any design work, against the requirements and the p
      - ``test=swap_order,swap_same_slot,swap_wait`` (``swap_wait``: contended stores, a swap and an ``EVENT_WAIT`` at once, six rounds)
 
 The review also worked through the macro area and the outline at 52%, the pin counts and pitches on every edge, the one-cycle request and grant path over the planned distances, the port budgets, the idle-power share of the ungated clock trunk (about 6% of the clock load), the current density in the straps, and the DMA's share of 8 cycles in 32 on each bank, and found them sound.
+
+Release 1.1
+-----------
+
+The plan of the late change to the swap DMA (release 1.1) was reviewed against the requirements, the released design and the plan, before its RTL was written. The change itself, an architecture change of the DMA and of the store banks' arbiters, was then reviewed against the requirements, this specification and the patch, by a reviewer who had no part in it. Both reviews are in the table below, R17 to R21 from the plan and R22 onwards from the change.
+
+.. list-table:: Review findings, release 1.1
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R17
+     - A larger round-robin share for the DMA alone leaves 32 cycles per swap as the floor: the next swap starts only at the previous swap's last port-B write, and port B does 16 reads and 16 writes at one a cycle. The DMA's rate then equals the three tiles' demand exactly, and a request raised late, because a tile drains its input buffer first, delays every later swap, so the backlog never shrinks.
+     - high
+     - The next swap starts its port-B reads while the previous swap still writes, on another tile, with the bank buffers keeping read-after-write order. The store banks' arbiters also alternate between the DMA and the tiles. The saturation run must give 28 cycles per swap or fewer in every hold-rule row.
+     - ``make dma-saturation DMA_LIMIT=28`` on the patched copy, and the workload's second window
+   * - R18
+     - The first window has no edge error only because every swap completes at the same loop phase at both reads. Under store traffic each completion is late by the current backlog, so one swap can fall outside the window, and 1,874 swaps read 4.3732. The figure also cannot read above the demand.
+     - high
+     - A second window in which each tile asks again as soon as its swap is done and stores between requests, so the DMA sets the count. The no-wait check stays on the first window.
+     - ``test=workload`` and its figure ``swap_rate_contended_msps``
+   * - R19
+     - The requirements define B as a timing ECO on the A database with the RTL, macro placement, pins and clock tree frozen, and cells only added, resized or moved. The same functional change made on the B database would change the logic, add clock-tree sinks and remove cells.
+     - high
+     - A2 is the functional ECO on the A layout, with its removed cells and new flops listed as exceptions of its frozen check. B2 is the B stepping's timing ECO run on A2, frozen against A2 with the B stepping's keep list.
+     - the frozen checks of A2 and B2, and the equivalence of B2 with A2
+   * - R20
+     - CI places only the release 1.0 RTL, so an early sign-off of A2 and B2 on that layout would pass a new unconstrained flop and fail an exception that matches only new logic.
+     - medium
+     - CI builds the patched copy, synthesizes it, and runs the early sign-off of A2 and B2 on that netlist.
+     - CI
+   * - R21
+     - The flow's GDS writer puts the write time into the GDS header, so a GDS rebuilt from the same commit has another SHA-256.
+     - low
+     - Release records give the DEFs' SHA-256, and a rebuilt GDS is compared with a released one by an XOR of the two layouts.
+     - the release records
+   * - R22
+     - The change's target was not measured at the block's top: the RTL change touched no bench or firmware file, the workload run printed only its first window's 4.3755 M swaps/s, which the demand sets, and the A2 and B2 sign-offs hold a goal on a contended figure that nothing printed. The 28-cycle target was held only at unit level.
+     - high
+     - The workload run's second, contended window (its own patch, landed before the RTL change), which prints ``swap_rate_contended_msps`` and fails below 4.375. The 28-cycle bound stays with the unit-level saturation run, whose hold-rule rows fail above it.
+     - ``test=workload`` (4.1165 on release 1.0, which fails; 8.268 on release 1.1) and ``make dma-saturation DMA_LIMIT=28``
+   * - R23
+     - The protocol model still described the 1.0 schedule. The specification said that each bank takes the DMA's accesses in swap order, but a later swap's save write can enter ahead of an earlier swap's last read (seen at cycles 399 and 400 of a unit run). A read's credit returned through a one-bit sum of a taken load word and a discarded response, so a cycle with both on one bank would have lost a credit, and two such cycles would hang the DMA. No run reached that cycle, and nothing stated why.
+     - medium
+     - The model follows the 1.1 schedule, with fence reads and their credits, the two-level arbiter and writes ahead of earlier reads. The specification states the real order and why it is harmless. Both credits return in one cycle, and an assertion holds each bank's count equal to its reads in flight plus its waiting words.
+     - ``make model``, and the assertion in every bench and unit run
+   * - R24
+     - The specification gave a tile that asks alone one swap every 32 cycles, but a unit run with one tile asking again at once gave 36.97: release at cycle 427, swap-done 429, taken 430, checked 431, promoted 432, reads from 433 and writes to 464. The interface's "at most 17 cycles" was beaten by the measured 17.01.
+     - low
+     - The documents give 37 cycles for a lone tile (32 of port B and 5 of hand-off) and 16.3 to 17.0 under saturation.
+     - the one-tile rows of ``make dma-saturation``
+   * - R25
+     - The schedule table put a swap's four writes on a bank before its four reads, but each row's read follows its own write (bank 0 at cycles 5 and 6, 9 and 10, 13 and 14, 17 and 18).
+     - low
+     - The table gives the real order.
+     - the uncontended row of ``make dma-saturation``
+   * - R26
+     - The unit saturation bench printed the gap between promotions as the time from promotion to release (16 cycles, where a swap takes 32), and checked no data: a mutant that lets a store read go before its own save write still printed 16.78 cycles per swap.
+     - low
+     - The saturation bench times each swap from its own promotion. A data-checking unit bench checks every store word and area against a reference model, with every kind of swap, loads of slots that an earlier swap in flight saves, resets in mid-swap and the arbiters' bounds.
+     - ``make dma-check`` (fails on that mutant and on a store arbiter mutant that the sign-off's draw left alive)

@@ -289,20 +289,53 @@ Context swap
 
 Word k of slot s (eight 64-bit words) lies in bank k[0] at row 4s + k[2:1], so each slot has four words in each bank. A swap request names the context area and an outgoing slot, an incoming slot, or both. The DMA serves waiting requests round-robin over the tiles.
 
-.. list-table:: Swap schedule
+The DMA runs two swaps at once, on two different tiles. The front swap saves its area: it reads the area through its tile's port B, 16 reads in 16 cycles, pairs the 32-bit words, and writes the four 64-bit words of each bank into the outgoing slot. Once its 16 reads are issued and the back swap has finished, it becomes the back swap, which loads the area: 16 port-B writes, each as soon as its store word has arrived. A swap with only an incoming slot goes to the back at once, and one with only an outgoing slot finishes at the back when the store reads that follow its writes have returned. Swaps therefore finish in the order in which the DMA took them, and the next swap starts its reads while the previous one still writes. A swap for the tile whose area the back swap loads waits until that swap has finished, because the two would share one port B.
+
+.. list-table:: Swap schedule without contention, swaps n and n + 1 on tiles A and B
    :header-rows: 1
 
-   * - Cycles of a swap
-     - Scratch port B
-     - Store banks
+   * - Cycles
+     - Port B of tile A
+     - Port B of tile B
+     - Each store bank
    * - 0 to 15
-     - 16 reads that save the outgoing area
-     - 4 writes of the outgoing slot and 4 reads of the incoming slot on each bank
+     - 16 reads that save swap n's outgoing area
+     -
+     - swap n's 4 writes of its outgoing slot, each row's read of the incoming slot after that row's write
    * - 16 to 31
-     - 16 writes that load the incoming area
-     - the next swap's first accesses
+     - 16 writes that load swap n's incoming area
+     - 16 reads that save swap n + 1's outgoing area
+     - swap n's last reads, then swap n + 1's writes and reads
+   * - 32 to 47
+     - the next swap of tile A, if another tile's swap has run between
+     - 16 writes that load swap n + 1's incoming area
+     - swap n + 1's last reads, then the next swap's
 
-The store reads for the incoming slot are issued while the save runs. A swap holds port B of its tile for 32 cycles, and without contention the DMA completes one swap every 32 cycles, 140 MHz / 32 = 4.375 M swaps/s. The next swap is promoted only at the previous swap's last port-B write, so swaps do not overlap. Each bank is busy 8 cycles in 32, which equals the DMA's round-robin share of a bank when three tiles contend for it as well, but the swap's fill and drain of about 13 cycles then add to its granted accesses: with three tiles storing in every cycle a swap takes 44 cycles, and with the tiles' own hold rule 37 (run dma-saturation). The workload does not store in its window. A tile whose firmware takes 96 cycles per command asks for one swap per 96 cycles, so three tiles ask for 3 x 140 / 96 = 4.375 M swaps/s, which is the whole of the DMA's rate. The demand has no margin: a tile that stretches a command to 97 cycles lowers the rate to 4.33 M swaps/s.
+A swap holds its tile's port B for 32 cycles. Without contention, and with requests from different tiles, the DMA completes one swap every 16 cycles (8.75 M swaps/s at 140 MHz), so three tiles that each ask once per 96 cycles use half of its rate. A tile that asks alone and asks again at once gets one swap every 37 cycles: the 32 cycles of port B and 5 of hand-off (swap-done, taking the request, the residency check and the promotion).
+
+Each store bank takes the DMA's accesses through the DMA's in-order input buffer of that bank. A save word that is ready goes first, so a later swap's save write can enter ahead of an earlier swap's last reads. That order is harmless, because the earlier swap's incoming slot is resident, and a save into it is refused. The store reads belong to the oldest swap that still has reads to issue, and each read waits for the save write of its own row in its own swap, so a swap that saves and loads one slot reads what it saved. Because a swap's reads start only after every read of the swaps before it, and those followed their own writes, a swap that loads a slot which an earlier, overlapped swap saves reads the saved words. At most two reads per bank are outstanding, counting the load words that wait for port B, one in the DMA and one in the crossbar's response register. A read's credit returns when port B takes its word, or with its response for a discarded word, and both can return in one cycle. An assertion holds the count equal to the reads in flight and the words waiting. A swap with only an outgoing slot still reads each of its four rows of each bank, and discards the words. Its last read on each bank returns only after its writes there, so it finishes after its writes have been granted.
+
+The store banks' arbiters give the DMA a larger share than the other targets' arbiters give any initiator. Each is a round-robin over two levels: while the DMA asks, the grants alternate between the DMA and the tiles, and the tiles are served round-robin among themselves. Under full contention the DMA thus receives every second grant of a bank, and the eight accesses of a swap on one bank take at most 16 cycles. A tile that keeps asking is granted within 2 x SEQUENCERS = 6 cycles of reaching the head of its input buffer, and the DMA within 2. Without the DMA the arbiter is the round-robin of the other targets, and a load without contention still returns within 5 cycles.
+
+.. list-table:: Swap rate under saturating store traffic (run dma-saturation)
+   :header-rows: 1
+
+   * - Store traffic
+     - Release 1.0, cycles per swap
+     - Release 1.1, cycles per swap
+   * - none
+     - 32.00
+     - 16.00
+   * - three tiles, with the tiles' hold rule
+     - 36.63 to 37.31
+     - 16.78 to 17.01
+   * - three tiles storing in every cycle
+     - 44.05
+     - 17.01
+
+In release 1.0 the next swap started only at the previous swap's last port-B write, so 32 cycles per swap was the floor in every case. The DMA's rate then equalled the three tiles' demand, and a request that a tile raised late, because its input buffer had to drain first, delayed every later swap. Under store traffic the swap's fill and drain of about 13 cycles also added to its paced bank grants.
+
+A tile whose firmware takes 96 cycles per command asks for one swap per 96 cycles, so three tiles ask for 3 x 140 / 96 = 4.375 M swaps/s. The workload measures this demand in its first window, in which no tile stores, and in its second window every tile asks again as soon as its swap is done and stores to both banks between requests, so the DMA sets the count.
 
 Ordering follows three rules. A tile's swap request goes to the DMA only when the tile's own input buffer is empty, so its posted stores to the store are granted first. Swap-done is raised only after the DMA's store writes have been granted and the area has been loaded. Firmware reads a swapped-out slot directly only after swap-done. The bank buffers are in order, which orders a write and a later read of one slot across overlapped swaps. The DMA keeps a residency table of the 64 slots and refuses a load of a slot that is resident in another tile, with an error status. It counts completed swaps in a register that AHB can read.
 
