@@ -156,3 +156,31 @@ dma-saturation:
 	done; exit $$failed
 
 .PHONY: dma-saturation
+
+# Swap DMA data, swap order, read credits and store bank grant waits against a reference model, at unit
+# level, one line per run. The runs mix every swap kind, bursts of store traffic and core resets.
+# Without rtl/store_arbiter.sv (release 1.0) each store bank is one round-robin over four initiators, and
+# every grant is checked against 4 cycles. The release 1.0 checkout holds no check testbench, so you set
+# DMA_CHECK_BENCH to a patched copy's to run it there.
+DMA_CHECK_BENCH ?= $(DMA_ROOT)/tests/dma/dma_check_tb.sv
+DMA_CHECK_FILES = $(filter-out %/dma_saturation_tb.sv,$(DMA_FILES)) $(DMA_ROOT)/rtl/sram_2p_256x32.sv $(DMA_CHECK_BENCH)
+DMA_CHECK_WAITS = $(if $(wildcard $(DMA_ROOT)/rtl/store_arbiter.sv),,+tile_wait=4 +dma_wait=4)
+DMA_CHECK_CYCLES ?= 40000
+DMA_CHECK_RUNS := seed=1 seed=2,swap=90,traffic=70,burst=8 seed=3,swap=90,kinds=5,traffic=70,traffic_bank=0,burst=6 \
+	seed=4,swap=90,kinds=4,traffic=90 seed=5,swap=60,traffic=90,burst=4,reset_every=400 \
+	seed=6,swap=50,kinds=4d,traffic=30,reset_every=300 seed=7,swap=90,kinds=7,traffic=60,traffic_bank=1 \
+	seed=8,swap=90,traffic=100
+dma-check:
+	@mkdir -p $(DMA_WORK)
+	@test -f $(DMA_CHECK_BENCH) || { echo "dma-check: no testbench $(DMA_CHECK_BENCH)"; exit 1; }
+	@echo "dma-check: sources in $(DMA_ROOT), $(if $(DMA_CHECK_WAITS),release 1.0 store arbiter with $(DMA_CHECK_WAITS),two-level store arbiter)"
+	@failed=0; run=0; for settings in $(DMA_CHECK_RUNS); do \
+	  run=$$((run + 1)); plusargs="+$$(echo $$settings | sed 's/,/ +/g')"; log=$(DMA_WORK)/check$$run.log; \
+	  $(CHECK_SIMULATE) --top dma_check_tb $(DMA_CHECK_FILES) $(CHECK_MODELS) +cycles=$(DMA_CHECK_CYCLES) \
+	    $(DMA_CHECK_WAITS) $$plusargs > $$log 2>&1; status=$$?; \
+	  summary=$$(sed -n 's/^dma_check: PASS, //p' $$log); \
+	  if [ $$status = 0 ] && [ -n "$$summary" ]; then echo "run $$run, $$plusargs: pass, $$summary"; \
+	  else echo "run $$run, $$plusargs: FAIL, see $$log"; grep -m 3 -E "ERROR|FATAL|error:" $$log; failed=1; fi; \
+	done; exit $$failed
+
+.PHONY: dma-check
