@@ -87,6 +87,10 @@ timing='s/^  TIMING_RUN: false;/  TIMING_RUN: true;/'
 expect_pass residency residency.m stuck
 expect_pass swap_pipeline_data swap_pipeline.m stuttering
 expect_pass swap_pipeline_timing swap_pipeline.m stuttering "$timing"
+expect_pass swap_pipeline_three_tiles swap_pipeline.m stuttering "$timing" \
+    's/^  STORES: true;/  STORES: false;/' \
+    's/^  TILE_COUNT: 2;/  TILE_COUNT: 3;/' \
+    's/^  THIRD_TILE_ACTIONS: 1;/  THIRD_TILE_ACTIONS: 12;/'
 
 # Counterexamples on request
 if [ "${1:-}" = counterexamples ]; then

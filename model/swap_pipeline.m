@@ -1,49 +1,70 @@
 -- Swap pipeline, cycle by cycle
 
 const
+  TILE_COUNT: 2;
   SLOT_COUNT: 2;
   WORD_COUNT: 8;
+  INDEX_COUNT: 16;
+  ROW_COUNT: 4;
   BUFFER_DEPTH: 2;
-  RESPONSE_DEPTH: 2;
   READ_LIMIT: 2;
-  DMA_PORT: 3;
-  NOT_RESIDENT: 2;
+  DMA: TILE_COUNT;
+  NO_GRANT: TILE_COUNT + 1;
+  NOT_RESIDENT: TILE_COUNT;
   NO_SLOT: SLOT_COUNT;
+  TILE_GRANT_BOUND: 2 * TILE_COUNT;
+  DMA_GRANT_BOUND: 2;
+  STALL_LIMIT: 4;
+  ACTION_COUNT: 12;
+
+  -- 1 for two tiles, ACTION_COUNT for three
+  THIRD_TILE_ACTIONS: 1;
 
   -- Set to false for a tile that keeps issuing stores while its swap
   -- request waits for an empty input buffer.
   HOLD_LATER_REQUESTS: true;
 
-  -- Set to false for store reads issued as soon as their save write is
-  -- pushed, with no limit on the reads outstanding.
+  -- Set to false for store reads issued with no limit on the words that
+  -- wait for port B.
   READS_LIMITED: true;
 
-  -- Set to false for a load stage that writes the scratch on its fixed cycles.
+  -- Set to false for a back swap that writes port B whether or not its
+  -- store word has arrived.
   LOAD_WAITS_FOR_DATA: true;
 
-  -- The data run follows one store word of each slot, chosen at reset, with
-  -- tile 2 loading that word's bank. The timing run follows no data and
-  -- takes every request without the table, but adds stores from tiles 0
-  -- and 1 on both banks and checks for deadlock.
+  -- The data run follows one store word, chosen at reset, and keeps the
+  -- residency table. The timing run follows no data, takes every request
+  -- into slot 0 and lets the tiles store, unless STORES is false.
   TIMING_RUN: false;
+  STORES: true;
 
 type
-  swap_tile_t: 0..1;
-  port_t: 0..3;
+  tile_t: 0..TILE_COUNT-1;
+  requester_t: 0..TILE_COUNT;
+  grant_t: 0..NO_GRANT;
   slot_t: 0..SLOT_COUNT-1;
+  bank_t: 0..1;
+  half_t: 0..1;
+  index_t: 0..INDEX_COUNT-1;
+  count_t: 0..ROW_COUNT;
   word_t: 0..WORD_COUNT-1;
   tracked_t: 0..WORD_COUNT;
-  bank_t: 0..1;
+  row_t: 0..ROW_COUNT-1;
+  version_t: 0..TILE_COUNT;
   owner_t: 0..NOT_RESIDENT;
   holding_t: 0..NO_SLOT;
   fill_t: 0..BUFFER_DEPTH;
   entry_t: 0..BUFFER_DEPTH-1;
-  response_fill_t: 0..RESPONSE_DEPTH;
-  response_entry_t: 0..RESPONSE_DEPTH-1;
+  stage_t: 1..3;
+  wait_t: 0..TILE_GRANT_BOUND;
+  stall_t: 0..STALL_LIMIT;
 
-  -- firmware action of tile 0 or tile 1 in one cycle
-  action_t: 0..15;
-  firmware_t: 0..26;
+  -- 0 none, 1 and 2 a store to bank 0 or 1, 3 an area write, 4 to 11 SWAP_REQ
+  action_t: 0..ACTION_COUNT-1;
+  third_action_t: 0..THIRD_TILE_ACTIONS-1;
+
+  -- input buffer head of a tile: 0 empty, or 1 + the bank it asks for
+  head_t: 0..2;
 
   request_t: record
     out_valid: boolean;
@@ -52,25 +73,63 @@ type
     in_slot: slot_t;
   end;
 
-  swap_state_t: enum { IDLE, HELD, PENDING, BUSY };
-
-  -- tile input buffer entry; only the tracked word carries a slot and data
-  tile_access_t: record
-    bank: bank_t;
+  -- Only the followed store word carries a value, in both halves alike.
+  data_t: record
     tracked: boolean;
-    is_store: boolean;
-    slot: slot_t;
     value: boolean;
   end;
 
-  tile_buffer_t: record
-    fill: fill_t;
-    entry: array [entry_t] of tile_access_t;
+  -- store read data, tagged with the reading swap's tile and the row
+  load_t: record
+    tile: tile_t;
+    row: row_t;
+    tracked: boolean;
+    value: boolean;
+  end;
+
+  tile_state_t: record
+    head: head_t;
+    swap_pending: boolean;
+    swap_valid: boolean;
+    swap_busy: boolean;
+    request: request_t;
+
+    -- the head was queued before the SWAP_REQ write
+    ahead: boolean;
+
+    area: array [half_t] of boolean;
+  end;
+
+  swap_t: record
+    valid: boolean;
+    tile: tile_t;
+    request: request_t;
+    index: index_t;
+    read_done: boolean;
+  end;
+
+  -- scratch read on its way to the DMA, tagged as in the RTL
+  read_stage_t: record
+    valid: boolean;
+    tile: tile_t;
+    index: index_t;
+    slot: slot_t;
+    data: data_t;
+  end;
+
+  -- save word waiting for its bank buffer; the tile tag is the model's own
+  hold_t: record
+    valid: boolean;
+    tile: tile_t;
+    row: row_t;
+    slot: slot_t;
+    data: data_t;
   end;
 
   dma_access_t: record
     is_write: boolean;
-    tile: swap_tile_t;
+    tile: tile_t;
+    row: row_t;
     tracked: boolean;
     slot: slot_t;
     value: boolean;
@@ -81,12 +140,23 @@ type
     entry: array [entry_t] of dma_access_t;
   end;
 
-  -- granted access in the bank's request register; only tracked writes
-  -- and reads are kept
+  kind_queue_t: record
+    valid: array [entry_t] of boolean;
+    store: array [entry_t] of boolean;
+    fence: array [entry_t] of boolean;
+  end;
+
+  arbiter_t: record
+    served: array [requester_t] of boolean;
+    tile_served: array [tile_t] of boolean;
+  end;
+
+  -- a DMA access in the bank's request register; tile accesses carry nothing
   bank_access_t: record
     valid: boolean;
     is_write: boolean;
-    to_dma: boolean;
+    tile: tile_t;
+    row: row_t;
     tracked: boolean;
     slot: slot_t;
     value: boolean;
@@ -94,84 +164,97 @@ type
 
   read_data_t: record
     valid: boolean;
-    to_dma: boolean;
-    tracked: boolean;
-    value: boolean;
-  end;
-
-  response_t: record
-    tracked: boolean;
-    value: boolean;
-  end;
-
-  response_queue_t: record
-    fill: response_fill_t;
-    entry: array [response_entry_t] of response_t;
-  end;
-
-  tile_state_t: record
-    swap_state: swap_state_t;
-    request: request_t;
-    drain: fill_t;
-    area: boolean;
-    buffer: tile_buffer_t;
-  end;
-
-  save_stage_t: record
-    valid: boolean;
-    tile: swap_tile_t;
-    step: 0..2*WORD_COUNT-1;
-  end;
-
-  -- last word's store write, and the wait for the load stage
-  tail_stage_t: record
-    valid: boolean;
-    tile: swap_tile_t;
-    pushed: boolean;
-    handed: boolean;
-  end;
-
-  load_stage_t: record
-    valid: boolean;
-    tile: swap_tile_t;
-    step: 0..2*WORD_COUNT;
+    data: load_t;
   end;
 
   state_t: record
-    tiles: array [swap_tile_t] of tile_state_t;
-    load_busy: boolean;
-    load_slot: slot_t;
-    load_expected: boolean;
+    tiles: array [tile_t] of tile_state_t;
 
-    store: array [slot_t] of boolean;
-    bank_pointer: array [bank_t] of port_t;
-    request_register: array [bank_t] of bank_access_t;
-    sram_output: array [bank_t] of read_data_t;
-    bank_response: array [bank_t] of read_data_t;
+    -- DMA
+    take_served: array [tile_t] of boolean;
+    swap_accept: array [tile_t] of boolean;
+    swap_done: array [tile_t] of boolean;
+    swap_error: array [tile_t] of boolean;
+    next_valid: boolean;
+    next_checked: boolean;
+    next_tile: tile_t;
+    next_request: request_t;
+    front: swap_t;
+    back: swap_t;
+    stage: array [stage_t] of read_stage_t;
+    save_low: data_t;
+    save_low_tile: tile_t;
+    save_low_index: index_t;
+    hold: array [bank_t] of hold_t;
+    front_writes: array [bank_t] of count_t;
+    front_reads: array [bank_t] of count_t;
+    back_writes: array [bank_t] of count_t;
+    back_reads: array [bank_t] of count_t;
+    front_fenced: array [bank_t] of boolean;
+    back_fenced: array [bank_t] of boolean;
+    -- wider than in the RTL, for the run without the read limit
+    outstanding: array [bank_t] of 0..7;
 
+    kind: array [bank_t] of kind_queue_t;
+    held: array [bank_t] of boolean;
+    parked: array [bank_t] of boolean;
+    load_data: array [bank_t] of load_t;
+    finish_valid: boolean;
+    finish_tile: tile_t;
+
+    -- crossbar and store
     dma_buffer: array [bank_t] of dma_buffer_t;
-    dma_response: array [bank_t] of response_queue_t;
-    take_pointer: swap_tile_t;
-    save: save_stage_t;
-    tail: tail_stage_t;
-    load: load_stage_t;
-    writes_left: array [swap_tile_t] of 0..WORD_COUNT;
-    read_count: array [swap_tile_t] of array [bank_t] of 0..WORD_COUNT/2;
-    outstanding: array [bank_t] of 0..WORD_COUNT;
-    load_expected_area: array [swap_tile_t] of boolean;
+    arbiter: array [bank_t] of arbiter_t;
+    grant: array [bank_t] of grant_t;
+    bank_request: array [bank_t] of bank_access_t;
+    read_pending: array [bank_t] of read_data_t;
+    bank_response: array [bank_t] of read_data_t;
+    dma_response_valid: array [bank_t] of boolean;
+    dma_response_data: array [bank_t] of load_t;
+    store: array [slot_t] of boolean;
 
+    -- checks of the timing run: cycles each requester has asked in vain,
+    -- and the tile of the last swap whose write of a row was granted
+    waiting: array [bank_t] of array [requester_t] of wait_t;
+    store_version: array [bank_t] of array [row_t] of version_t;
+
+    -- cycles in which the DMA had work and nothing moved
+    stalled: stall_t;
+
+    -- residency table and expected data
     slot_owner: array [slot_t] of owner_t;
-    area_slot: array [swap_tile_t] of holding_t;
-
+    area_slot: array [tile_t] of holding_t;
     expected_store: array [slot_t] of boolean;
-    taken_fill: 0..2;
-    taken: array [0..1] of swap_tile_t;
+    expected_area: array [tile_t] of boolean;
+    taken_fill: 0..TILE_COUNT;
+    taken: array [tile_t] of tile_t;
   end;
 
 var
   tracked_word: tracked_t;
-  quiet: boolean;
   now: state_t;
+
+-- Index and word helpers
+
+function odd(i: index_t): boolean;
+begin
+  return i % 2 = 1;
+end;
+
+function index_bank(i: index_t): bank_t;
+begin
+  return (i / 2) % 2;
+end;
+
+function index_tracked(i: index_t): boolean;
+begin
+  return i / 2 = tracked_word;
+end;
+
+function row_tracked(b: bank_t; row: count_t): boolean;
+begin
+  return tracked_word < WORD_COUNT & b = tracked_word % 2 & row = tracked_word / 2;
+end;
 
 -- Request codes: 0..1 save only, 2..3 load only, 4..7 save and load
 
@@ -191,115 +274,9 @@ begin
   return r;
 end;
 
-function names_slot(r: request_t; s: slot_t): boolean;
-begin
-  return (r.out_valid & r.out_slot = s) | (r.in_valid & r.in_slot = s);
-end;
-
-function active_request_names(t: swap_tile_t; s: slot_t): boolean;
-begin
-  return now.tiles[t].swap_state != IDLE & names_slot(now.tiles[t].request, s);
-end;
-
-function tile0_uses_slot(s: slot_t): boolean;
-begin
-  if now.load_busy & now.load_slot = s then
-    return true;
-  end;
-  for i: entry_t do
-    if i < now.tiles[0].buffer.fill then
-      if now.tiles[0].buffer.entry[i].tracked & now.tiles[0].buffer.entry[i].slot = s then
-        return true;
-      end;
-    end;
-  end;
-  return false;
-end;
-
--- Tile 0 uses the store window on a slot only while no swap can move it.
-function direct_access_allowed(s: slot_t): boolean;
-begin
-  return now.slot_owner[s] = NOT_RESIDENT
-    & !active_request_names(0, s)
-    & !active_request_names(1, s);
-end;
-
-function bank_of(w: word_t): bank_t;
-begin
-  return w % 2;
-end;
-
-function traffic_bank_allowed(b: bank_t): boolean;
-begin
-  return TIMING_RUN | b = bank_of(tracked_word);
-end;
-
--- Tile actions: 0 idle, 1 area write, 2..9 SWAP_REQ. Tile 0 also has
--- 10..11 tracked store, 12..13 tracked load and 14..15 other store to bank
--- 0 or 1, and tile 1 has 11 other store to bank 1.
-function action_allowed(t: swap_tile_t; a: action_t): boolean;
-var r: request_t;
-begin
-  alias tile: now.tiles[t] do
-    if a = 0 then
-      return true;
-    elsif quiet | (t = 0 & now.load_busy) then
-      return false;
-    elsif a = 1 then
-      return tile.swap_state = IDLE & !TIMING_RUN;
-    elsif a <= 9 then
-      if tile.swap_state != IDLE then
-        return false;
-      end;
-      -- The timing run asks only for swaps with a load part, to stay within
-      -- five minutes. Save-only swaps are in the data run.
-      if TIMING_RUN then
-        return a = 4 | a = 6;
-      end;
-      if t = 1 then
-        r := decode_request(a - 2);
-        for s: slot_t do
-          if names_slot(r, s) & tile0_uses_slot(s) then
-            return false;
-          end;
-        end;
-      end;
-      return true;
-    elsif tile.buffer.fill = BUFFER_DEPTH then
-      return false;
-    elsif HOLD_LATER_REQUESTS & (tile.swap_state = HELD | tile.swap_state = PENDING) then
-      return false;
-    elsif t = 1 then
-      -- Tile 1 stores to bank 1 only, to keep the timing run within five
-      -- minutes. Bank 1 still sees all four initiators.
-      return TIMING_RUN & a = 11;
-    elsif a <= 13 then
-      return !TIMING_RUN & tile.swap_state = IDLE & direct_access_allowed((a - 10) % 2);
-    end;
-    return TIMING_RUN;
-  end;
-end;
-
--- One firmware action per cycle: 0 none, 1..15 tile 0, 16..26 tile 1
-function firmware_tile(f: firmware_t): swap_tile_t;
-begin
-  if f <= 15 then
-    return 0;
-  end;
-  return 1;
-end;
-
-function firmware_action(f: firmware_t): action_t;
-begin
-  if f <= 15 then
-    return f;
-  end;
-  return f - 15;
-end;
-
 -- Residency rules
 
-function out_legal(t: swap_tile_t; r: request_t): boolean;
+function out_legal(t: tile_t; r: request_t): boolean;
 begin
   if !r.out_valid then
     return true;
@@ -318,509 +295,863 @@ begin
   return now.slot_owner[r.in_slot] = NOT_RESIDENT;
 end;
 
+-- Store bank arbiter
+
+function requests_bank(p: requester_t; b: bank_t): boolean;
+begin
+  if p = DMA then
+    return now.dma_buffer[b].fill > 0;
+  end;
+  return now.tiles[p].head = b + 1;
+end;
+
+-- Requests above the last winner first, then the lowest
+function bank_grant(b: bank_t): grant_t;
+begin
+  for p: requester_t do
+    if requests_bank(p, b) & !now.arbiter[b].served[p] then
+      return p;
+    end;
+  end;
+  for p: requester_t do
+    if requests_bank(p, b) then
+      return p;
+    end;
+  end;
+  return NO_GRANT;
+end;
+
+function tile_granted(t: tile_t): boolean;
+begin
+  return now.tiles[t].head != 0 & now.grant[now.tiles[t].head - 1] = t;
+end;
+
+-- Firmware actions
+
+function action_allowed(t: tile_t; a: action_t): boolean;
+begin
+  alias tile: now.tiles[t] do
+    if a = 0 then
+      return true;
+    elsif a <= 2 then
+      -- Only the timing run has stores, and only tile 0 stores to bank 0, to
+      -- keep the run within five minutes.
+      if !TIMING_RUN | !STORES | (t != 0 & a = 1) then
+        return false;
+      elsif HOLD_LATER_REQUESTS & tile.swap_pending then
+        return false;
+      end;
+      return tile.head = 0 | tile_granted(t);
+    elsif a = 3 then
+      return !TIMING_RUN & !tile.swap_busy;
+    elsif tile.swap_busy then
+      return false;
+    elsif TIMING_RUN then
+      -- one slot is enough without the table
+      return a = 4 | a = 6 | a = 8;
+    end;
+    return true;
+  end;
+end;
+
 -- Buffer helpers, applied to the next state
 
-procedure pop_tile(var b: tile_buffer_t);
+procedure pop_dma(var q: dma_buffer_t);
 begin
-  for i: entry_t do
-    if i + 1 < b.fill then
-      b.entry[i] := b.entry[i + 1];
-    end;
-  end;
-  b.fill := b.fill - 1;
-  undefine b.entry[b.fill];
-end;
-
-procedure pop_dma(var b: dma_buffer_t);
-begin
-  for i: entry_t do
-    if i + 1 < b.fill then
-      b.entry[i] := b.entry[i + 1];
-    end;
-  end;
-  b.fill := b.fill - 1;
-  undefine b.entry[b.fill];
-end;
-
-procedure pop_response(var q: response_queue_t);
-begin
-  for i: response_entry_t do
-    if i + 1 < q.fill then
-      q.entry[i] := q.entry[i + 1];
-    end;
+  if q.fill = 2 then
+    q.entry[0] := q.entry[1];
   end;
   q.fill := q.fill - 1;
   undefine q.entry[q.fill];
 end;
 
-procedure clear_access(var a: bank_access_t);
+procedure push_dma(var q: dma_buffer_t; e: dma_access_t);
 begin
-  undefine a;
-  a.valid := false;
+  q.entry[q.fill] := e;
+  q.fill := q.fill + 1;
 end;
 
-procedure clear_read(var d: read_data_t);
+procedure clear_stage(var s: read_stage_t);
 begin
-  undefine d;
-  d.valid := false;
+  undefine s;
+  s.valid := false;
 end;
 
--- Arbitration
-
-function requests_bank(p: port_t; b: bank_t; other_bank: 0..2): boolean;
+procedure clear_swap(var s: swap_t);
 begin
-  if p = DMA_PORT then
-    return now.dma_buffer[b].fill > 0;
-  elsif p = 2 then
-    return other_bank = b + 1;
-  end;
-  return now.tiles[p].buffer.fill > 0 & now.tiles[p].buffer.entry[0].bank = b;
+  undefine s;
+  s.valid := false;
 end;
 
--- Firmware actions, applied to the next state
-
-procedure apply_action(var next: state_t; t: swap_tile_t; a: action_t);
-var s: slot_t;
+procedure clear_kind(var k: kind_queue_t; i: entry_t);
 begin
-  if a = 0 then
-    return;
-  end;
-  alias tile: next.tiles[t] do
-    if a = 1 then
-      tile.area := !now.tiles[t].area;
-    elsif a <= 9 then
-      tile.swap_state := HELD;
-      tile.request := decode_request(a - 2);
-      tile.drain := tile.buffer.fill;
-    else
-      alias e: tile.buffer.entry[tile.buffer.fill] do
-        if t = 0 & a <= 13 then
-          s := (a - 10) % 2;
-          e.bank := bank_of(tracked_word);
-          e.tracked := true;
-          e.is_store := a <= 11;
-          e.slot := s;
-          if a <= 11 then
-            next.expected_store[s] := !now.expected_store[s];
-            e.value := next.expected_store[s];
-          else
-            next.load_busy := true;
-            next.load_slot := s;
-            next.load_expected := now.expected_store[s];
-          end;
-        else
-          if t = 0 then
-            e.bank := a - 14;
-          else
-            e.bank := a - 10;
-          end;
-          e.tracked := false;
-          e.is_store := true;
-        end;
-      end;
-      tile.buffer.fill := tile.buffer.fill + 1;
+  k.valid[i] := false;
+  k.store[i] := false;
+  k.fence[i] := false;
+end;
+
+-- A write of this tile's swap that has not been granted yet
+function write_pending(t: tile_t): boolean;
+begin
+  for s: stage_t do
+    if now.stage[s].valid & now.stage[s].tile = t then
+      return true;
     end;
   end;
-end;
-
--- Store write or read of word w for the swap of tile t. A full bank buffer
--- holds the issue, and a part that the request does not have is skipped.
-procedure push_dma(var next: state_t; t: swap_tile_t; w: word_t; is_write: boolean; var pushed: boolean);
-var r: request_t;
-begin
-  r := now.tiles[t].request;
-  pushed := true;
-  if (is_write & r.out_valid) | (!is_write & r.in_valid) then
-    if now.dma_buffer[bank_of(w)].fill = BUFFER_DEPTH then
-      pushed := false;
-    else
-      alias q: next.dma_buffer[bank_of(w)] do
-        q.entry[q.fill].is_write := is_write;
-        q.entry[q.fill].tile := t;
-        q.entry[q.fill].tracked := w = tracked_word;
-        if w = tracked_word then
-          if is_write then
-            q.entry[q.fill].slot := r.out_slot;
-            q.entry[q.fill].value := now.tiles[t].area;
-          else
-            q.entry[q.fill].slot := r.in_slot;
-          end;
-        end;
-        q.fill := q.fill + 1;
-      end;
+  for b: bank_t do
+    if now.hold[b].valid & now.hold[b].tile = t then
+      return true;
     end;
-  end;
-end;
-
--- Word k's save write is in its bank buffer once the save stage has passed
--- step 2k+2, or the tail has pushed it for the last word.
-function write_pushed(t: swap_tile_t; k: word_t): boolean;
-begin
-  if now.save.valid & now.save.tile = t then
-    return now.save.step > 2 * k + 2;
-  elsif now.tail.valid & now.tail.tile = t then
-    return k < WORD_COUNT - 1 | now.tail.pushed;
-  end;
-  return true;
-end;
-
--- The store read of a word follows its save write. A younger swap reads
--- only once the older one has pushed every write and read.
-function read_ready(t: swap_tile_t; b: bank_t; i: 0..1): boolean;
-var r: request_t;
-var older: swap_tile_t;
-begin
-  r := now.tiles[t].request;
-  if !r.in_valid | now.read_count[t][b] = WORD_COUNT / 2 then
-    return false;
-  end;
-  if r.out_valid & !write_pushed(t, 2 * now.read_count[t][b] + b) then
-    return false;
-  end;
-  if i = 1 then
-    older := now.taken[0];
-    if !write_pushed(older, WORD_COUNT - 1) then
-      return false;
-    end;
-    if now.tiles[older].request.in_valid then
-      for c: bank_t do
-        if now.read_count[older][c] < WORD_COUNT / 2 then
-          return false;
+    for i: entry_t do
+      if i < now.dma_buffer[b].fill then
+        if now.dma_buffer[b].entry[i].is_write & now.dma_buffer[b].entry[i].tile = t then
+          return true;
         end;
       end;
     end;
   end;
-  return true;
+  return false;
 end;
 
--- Tile 2 is traffic only: other_bank is 0 for no request or 1 + its bank.
-procedure clock(f: firmware_t; other_bank: 0..2);
+-- Latest swap that saves, among those in flight and taken before the one
+-- of tile x. Each tile has one swap at a time.
+function older_saver(x: tile_t): version_t;
+var saver: version_t;
+begin
+  saver := TILE_COUNT;
+  for i: tile_t do
+    if i < now.taken_fill then
+      if now.taken[i] = x then
+        return saver;
+      elsif now.tiles[now.taken[i]].request.out_valid then
+        saver := now.taken[i];
+      end;
+    end;
+  end;
+  error "store access for a swap not taken";
+  return saver;
+end;
+
+function read_version(x: tile_t): version_t;
+begin
+  if now.tiles[x].request.out_valid then
+    return x;
+  end;
+  return older_saver(x);
+end;
+
+-- Inverting every data value gives an equivalent state, because the
+-- checks only compare values. Keep the one with slot 0 of the store false.
+procedure invert(var v: boolean);
+begin
+  if !isundefined(v) then
+    v := !v;
+  end;
+end;
+
+procedure invert_data();
+begin
+  for t: tile_t do
+    invert(now.tiles[t].area[0]);
+    invert(now.tiles[t].area[1]);
+    invert(now.expected_area[t]);
+  end;
+  for s: slot_t do
+    invert(now.store[s]);
+    invert(now.expected_store[s]);
+  end;
+  for s: stage_t do
+    invert(now.stage[s].data.value);
+  end;
+  invert(now.save_low.value);
+  for b: bank_t do
+    invert(now.hold[b].data.value);
+    for i: entry_t do
+      invert(now.dma_buffer[b].entry[i].value);
+    end;
+    invert(now.bank_request[b].value);
+    invert(now.read_pending[b].data.value);
+    invert(now.bank_response[b].data.value);
+    invert(now.dma_response_data[b].value);
+    invert(now.load_data[b].value);
+  end;
+end;
+
+-- One core cycle
+
+procedure clock(action_0: action_t; action_1: action_t; action_2: third_action_t);
 var next: state_t;
-var winner: port_t;
-var found: boolean;
-var p: port_t;
-var t: swap_tile_t;
+var action: array [tile_t] of action_t;
+var grant: array [bank_t] of grant_t;
+var pick: boolean;
+var pick_tile: tile_t;
+var check: boolean;
+var legal: boolean;
+var refuse: boolean;
+var promote: boolean;
+var ready: array [bank_t] of boolean;
+var hold_free: array [bank_t] of boolean;
+var usable: array [bank_t] of boolean;
+var decide_read: boolean;
+var decide_write: boolean;
+var front_finished: boolean;
+var front_move: boolean;
+var release_swap: boolean;
+var back_after_valid: boolean;
+var back_after_tile: tile_t;
+var response_fence: array [bank_t] of boolean;
+var response_store: array [bank_t] of boolean;
+var back_fence_arrives: array [bank_t] of boolean;
+var front_fence_arrives: array [bank_t] of boolean;
+var front_fenced_now: array [bank_t] of boolean;
+var arrival_high: array [bank_t] of boolean;
+var back_owns_read: array [bank_t] of boolean;
+var back_owns_write: array [bank_t] of boolean;
+var owner_valid: boolean;
+var owner: swap_t;
+var owner_writes: count_t;
+var owner_reads: count_t;
+var read_request: array [bank_t] of boolean;
+var write_push: array [bank_t] of boolean;
+var read_issue: array [bank_t] of boolean;
+var front_writes_now: array [bank_t] of count_t;
+var front_reads_now: array [bank_t] of count_t;
+var stored: array [bank_t] of boolean;
+var consume: array [bank_t] of boolean;
+var discard: array [bank_t] of boolean;
+var access: dma_access_t;
+var load_word: load_t;
+var bank: bank_t;
 var r: request_t;
-var k: word_t;
-var taken: boolean;
-var pushed: boolean;
-var tail_pushing: boolean;
-var reading: boolean;
-var granted_fill: array [bank_t] of fill_t;
+var t: tile_t;
+var request_code: 0..7;
+var progress: boolean;
+var work: boolean;
 begin
   next := now;
+  for u: tile_t do
+    if u = 0 then
+      action[u] := action_0;
+    elsif u = 1 then
+      action[u] := action_1;
+    else
+      action[u] := action_2;
+    end;
+  end;
 
-  -- Grant one request per bank, round-robin from the pointer
+  -- Take the grants found at the end of the last cycle
   for b: bank_t do
-    found := false;
-    winner := 0;
-    for i: port_t do
-      p := (now.bank_pointer[b] + i) % 4;
-      if !found & requests_bank(p, b, other_bank) then
-        found := true;
-        winner := p;
+    grant[b] := now.grant[b];
+  end;
+
+  -- Take a waiting request, round-robin over the tiles
+  pick := false;
+  for i: 0..1 do
+    for u: tile_t do
+      if !pick & !now.next_valid & now.tiles[u].swap_valid & !now.swap_accept[u]
+         & (i = 1 | !now.take_served[u]) then
+        pick := true;
+        pick_tile := u;
       end;
     end;
-    clear_access(next.request_register[b]);
-    if found then
-      next.bank_pointer[b] := (winner + 1) % 4;
-      if winner = DMA_PORT then
-        alias e: now.dma_buffer[b].entry[0] do
-          if e.is_write then
-            if next.writes_left[e.tile] = 0 then
-              error "DMA write granted for a swap with no write left";
-            end;
-            next.writes_left[e.tile] := next.writes_left[e.tile] - 1;
-          end;
-          if e.tracked | !e.is_write then
-            next.request_register[b].valid := true;
-            next.request_register[b].is_write := e.is_write;
-            next.request_register[b].to_dma := true;
-            next.request_register[b].tracked := e.tracked;
-            if e.tracked then
-              next.request_register[b].slot := e.slot;
-              if e.is_write then
-                next.request_register[b].value := e.value;
-              end;
-            end;
-          end;
-        end;
-        pop_dma(next.dma_buffer[b]);
-      elsif winner < 2 then
-        alias e: now.tiles[winner].buffer.entry[0] do
-          if e.tracked then
-            next.request_register[b].valid := true;
-            next.request_register[b].is_write := e.is_store;
-            next.request_register[b].to_dma := false;
-            next.request_register[b].tracked := true;
-            next.request_register[b].slot := e.slot;
-            if e.is_store then
-              next.request_register[b].value := e.value;
-            end;
-          end;
-        end;
-        pop_tile(next.tiles[winner].buffer);
-        if next.tiles[winner].drain > 0 then
-          next.tiles[winner].drain := next.tiles[winner].drain - 1;
-        end;
+  end;
+  for u: tile_t do
+    next.swap_accept[u] := pick & pick_tile = u;
+    if pick then
+      next.take_served[u] := pick_tile >= u;
+    end;
+  end;
+
+  -- Check the taken request against residency
+  check := now.next_valid & !now.next_checked;
+  legal := true;
+  if check & !TIMING_RUN then
+    legal := out_legal(now.next_tile, now.next_request) & in_legal(now.next_request);
+  end;
+  refuse := check & !legal;
+
+  -- Port B schedule and the moves between the swap registers
+  for b: bank_t do
+    ready[b] := now.dma_buffer[b].fill < BUFFER_DEPTH;
+    hold_free[b] := !now.hold[b].valid | ready[b];
+    usable[b] := now.held[b] | now.dma_response_valid[b];
+    response_store[b] := now.kind[b].store[0];
+    response_fence[b] := now.kind[b].fence[0];
+  end;
+
+  decide_read := false;
+  if now.front.valid then
+    decide_read := now.front.request.out_valid & !now.front.read_done
+                   & (!odd(now.front.index) | hold_free[index_bank(now.front.index)]);
+  end;
+
+  decide_write := false;
+  if now.back.valid then
+    if now.back.request.in_valid then
+      if usable[index_bank(now.back.index)] then
+        decide_write := true;
+      elsif !LOAD_WAITS_FOR_DATA then
+        error "load writes the scratch before its data has arrived";
       end;
     end;
   end;
 
-  -- SRAM cycle, then bank response register
   for b: bank_t do
-    clear_read(next.sram_output[b]);
-    alias a: now.request_register[b] do
+    back_fence_arrives[b] := false;
+    if now.dma_response_valid[b] & response_fence[b] & now.back.valid then
+      back_fence_arrives[b] := !now.back.request.in_valid & !now.back_fenced[b];
+    end;
+    front_fence_arrives[b] := now.dma_response_valid[b] & response_fence[b] & !back_fence_arrives[b];
+    front_fenced_now[b] := now.front_fenced[b] | front_fence_arrives[b];
+  end;
+
+  release_swap := decide_write & now.back.index = INDEX_COUNT - 1;
+  if now.back.valid then
+    if !now.back.request.in_valid & now.back_fenced[0] & now.back_fenced[1] then
+      release_swap := true;
+    end;
+  end;
+
+  front_move := false;
+  if now.front.valid then
+    front_finished := !now.front.request.out_valid | now.front.read_done
+                      | (decide_read & now.front.index = INDEX_COUNT - 1);
+    front_move := front_finished & (!now.back.valid | release_swap);
+  end;
+  back_after_valid := front_move | (now.back.valid & !release_swap);
+  if front_move then
+    back_after_tile := now.front.tile;
+  elsif now.back.valid then
+    back_after_tile := now.back.tile;
+  end;
+
+  -- A swap on the tile that the back swap loads waits for it
+  promote := now.next_valid & now.next_checked & (!now.front.valid | front_move);
+  if promote & back_after_valid then
+    promote := back_after_tile != now.next_tile;
+  end;
+
+  -- Port B of the front and back tiles
+  if decide_read & decide_write & now.front.tile = now.back.tile then
+    error "port B of one tile driven by both swaps";
+  end;
+
+  clear_stage(next.stage[1]);
+  if decide_read then
+    alias s: next.stage[1] do
+      s.valid := true;
+      s.tile := now.front.tile;
+      s.index := now.front.index;
+      s.slot := now.front.request.out_slot;
+      s.data.tracked := index_tracked(now.front.index);
+      if s.data.tracked then
+        s.data.value := now.tiles[now.front.tile].area[now.front.index % 2];
+      end;
+    end;
+  end;
+  next.stage[2] := now.stage[1];
+  next.stage[3] := now.stage[2];
+
+  if decide_write then
+    bank := index_bank(now.back.index);
+    if now.held[bank] then
+      load_word := now.load_data[bank];
+    else
+      load_word := now.dma_response_data[bank];
+    end;
+    if load_word.tile != now.back.tile | load_word.row != now.back.index / 4 then
+      error "load writes a word read for another swap or row";
+    end;
+    if index_tracked(now.back.index) then
+      if !load_word.tracked then
+        error "load writes another store word into the area";
+      end;
+      next.tiles[now.back.tile].area[now.back.index % 2] := load_word.value;
+    elsif load_word.tracked then
+      error "load writes the followed store word at the wrong index";
+    end;
+  end;
+
+  -- Pair the save halves
+  if now.stage[3].valid & !odd(now.stage[3].index) then
+    next.save_low := now.stage[3].data;
+    next.save_low_tile := now.stage[3].tile;
+    next.save_low_index := now.stage[3].index;
+  end;
+
+  -- Store ports of the DMA, one bank at a time
+  for b: bank_t do
+    arrival_high[b] := now.stage[3].valid & odd(now.stage[3].index) & index_bank(now.stage[3].index) = b;
+
+    -- Reads belong to the back swap until it has issued four
+    back_owns_read[b] := now.back.valid & now.back_reads[b] < ROW_COUNT;
+    owner_valid := back_owns_read[b] | now.front.valid;
+    if back_owns_read[b] then
+      owner := now.back;
+      owner_writes := now.back_writes[b];
+      owner_reads := now.back_reads[b];
+    else
+      owner := now.front;
+      owner_writes := now.front_writes[b];
+      owner_reads := now.front_reads[b];
+    end;
+
+    read_request[b] := false;
+    if owner_valid then
+      read_request[b] := owner_reads < ROW_COUNT & !now.hold[b].valid
+                         & (!READS_LIMITED | now.outstanding[b] != READ_LIMIT)
+                         & (!owner.request.out_valid | owner_writes > owner_reads);
+    end;
+    write_push[b] := now.hold[b].valid & ready[b];
+    read_issue[b] := read_request[b] & ready[b];
+
+    -- Pop the granted head, then push the new access
+    if grant[b] = DMA then
+      pop_dma(next.dma_buffer[b]);
+    end;
+    if write_push[b] then
+      undefine access;
+      access.is_write := true;
+      access.tile := now.hold[b].tile;
+      access.row := now.hold[b].row;
+      access.tracked := now.hold[b].data.tracked;
+      if access.tracked then
+        access.slot := now.hold[b].slot;
+        access.value := now.hold[b].data.value;
+      end;
+      push_dma(next.dma_buffer[b], access);
+    elsif read_issue[b] then
+      undefine access;
+      access.is_write := false;
+      access.tile := owner.tile;
+      access.row := owner_reads;
+      access.tracked := row_tracked(b, owner_reads);
+      if access.tracked then
+        if owner.request.in_valid then
+          access.slot := owner.request.in_slot;
+        else
+          access.slot := owner.request.out_slot;
+        end;
+      end;
+      push_dma(next.dma_buffer[b], access);
+    end;
+
+    -- Hold register of the save word
+    if arrival_high[b] then
+      if now.hold[b].valid & !ready[b] then
+        error "save word overwrites a held save word";
+      end;
+      if now.stage[3].tile != now.save_low_tile | now.stage[3].index != now.save_low_index + 1
+         | now.stage[3].data.tracked != now.save_low.tracked then
+        error "save pairs the halves of two store words";
+      end;
+      if now.stage[3].data.tracked then
+        if now.stage[3].data.value != now.save_low.value then
+          error "save pairs the halves of two store words";
+        end;
+      end;
+      next.hold[b].valid := true;
+      next.hold[b].tile := now.stage[3].tile;
+      next.hold[b].row := now.stage[3].index / 4;
+      next.hold[b].data := now.stage[3].data;
+      if now.stage[3].data.tracked then
+        next.hold[b].slot := now.stage[3].slot;
+      else
+        undefine next.hold[b].slot;
+      end;
+      undefine next.save_low;
+      undefine next.save_low_tile;
+      undefine next.save_low_index;
+    elsif write_push[b] then
+      undefine next.hold[b];
+      next.hold[b].valid := false;
+    end;
+
+    -- Count writes and reads, and carry the front swap's counts back with it
+    back_owns_write[b] := false;
+    if now.back.valid then
+      back_owns_write[b] := now.back.request.out_valid & now.back_writes[b] < ROW_COUNT;
+    end;
+    if write_push[b] & !back_owns_write[b] & !now.front.valid then
+      error "save write with no swap to count it";
+    end;
+    front_writes_now[b] := now.front_writes[b];
+    if write_push[b] & !back_owns_write[b] then
+      front_writes_now[b] := now.front_writes[b] + 1;
+    end;
+    front_reads_now[b] := now.front_reads[b];
+    if read_issue[b] & !back_owns_read[b] then
+      front_reads_now[b] := now.front_reads[b] + 1;
+    end;
+    if promote then
+      next.front_writes[b] := 0;
+      next.front_reads[b] := 0;
+    else
+      next.front_writes[b] := front_writes_now[b];
+      next.front_reads[b] := front_reads_now[b];
+    end;
+    if front_move then
+      next.back_writes[b] := front_writes_now[b];
+      next.back_reads[b] := front_reads_now[b];
+    else
+      if write_push[b] & back_owns_write[b] then
+        next.back_writes[b] := now.back_writes[b] + 1;
+      end;
+      if read_issue[b] & back_owns_read[b] then
+        next.back_reads[b] := now.back_reads[b] + 1;
+      end;
+    end;
+
+    -- Note what each read returns: a load word, or a fence of a save alone
+    alias k: next.kind[b] do
+      if now.dma_response_valid[b] then
+        if !now.kind[b].valid[0] then
+          error "store read data arrives for no read";
+        end;
+        k.valid[0] := now.kind[b].valid[1];
+        k.store[0] := now.kind[b].store[1];
+        k.fence[0] := now.kind[b].fence[1];
+        clear_kind(k, 1);
+      end;
+      if read_issue[b] then
+        if now.kind[b].valid[1] & !now.dma_response_valid[b] then
+          error "DMA response queue overflows";
+        end;
+        if (now.dma_response_valid[b] & !now.kind[b].valid[1])
+           | (!now.dma_response_valid[b] & !now.kind[b].valid[0]) then
+          k.valid[0] := true;
+          k.store[0] := owner.request.in_valid;
+          k.fence[0] := !owner.request.in_valid & owner_reads = ROW_COUNT - 1;
+        else
+          k.valid[1] := true;
+          k.store[1] := owner.request.in_valid;
+          k.fence[1] := !owner.request.in_valid & owner_reads = ROW_COUNT - 1;
+        end;
+      end;
+    end;
+
+    next.front_fenced[b] := !promote & front_fenced_now[b];
+    if front_move then
+      next.back_fenced[b] := front_fenced_now[b];
+    else
+      next.back_fenced[b] := (now.back_fenced[b] | back_fence_arrives[b]) & !release_swap;
+    end;
+
+    -- One load word here and one in the crossbar's response register
+    stored[b] := now.dma_response_valid[b] & response_store[b];
+    discard[b] := now.dma_response_valid[b] & !response_store[b];
+    consume[b] := decide_write & odd(now.back.index) & index_bank(now.back.index) = b;
+    next.held[b] := (now.held[b] & !consume[b]) | now.parked[b] | stored[b];
+    next.parked[b] := now.held[b] & !consume[b] & (now.parked[b] | stored[b]);
+    if (stored[b] & !now.held[b]) | (consume[b] & (now.parked[b] | stored[b])) then
+      next.load_data[b] := now.dma_response_data[b];
+    elsif !next.held[b] then
+      undefine next.load_data[b];
+    end;
+    if read_issue[b] then
+      next.outstanding[b] := now.outstanding[b] + 1;
+    end;
+    if consume[b] then
+      next.outstanding[b] := next.outstanding[b] - 1;
+    end;
+    if discard[b] then
+      next.outstanding[b] := next.outstanding[b] - 1;
+    end;
+  end;
+
+  -- Completion, one edge after the last port B write
+  next.finish_valid := release_swap;
+  if release_swap then
+    next.finish_tile := now.back.tile;
+  else
+    undefine next.finish_tile;
+  end;
+  for u: tile_t do
+    next.swap_done[u] := (now.finish_valid & now.finish_tile = u) | (refuse & now.next_tile = u);
+    next.swap_error[u] := refuse & now.next_tile = u;
+  end;
+
+  if now.finish_valid then
+    t := now.finish_tile;
+    assert now.taken_fill > 0 & now.taken[0] = t "swaps complete out of order";
+    for i: tile_t do
+      if i + 1 < now.taken_fill then
+        next.taken[i] := now.taken[i + 1];
+      end;
+    end;
+    next.taken_fill := now.taken_fill - 1;
+    undefine next.taken[next.taken_fill];
+    if write_pending(t) then
+      error "swap done before its store writes are granted";
+    end;
+    for b: bank_t do
+      for row: row_t do
+        if now.store_version[b][row] = t then
+          next.store_version[b][row] := TILE_COUNT;
+        end;
+      end;
+    end;
+    if !isundefined(now.expected_area[t]) then
+      assert now.tiles[t].area[0] = now.expected_area[t] & now.tiles[t].area[1] = now.expected_area[t]
+        "loaded context is stale";
+      undefine next.expected_area[t];
+    end;
+  end;
+
+  -- Next, front and back swap registers
+  if pick then
+    next.next_valid := true;
+    next.next_checked := false;
+    next.next_tile := pick_tile;
+    next.next_request := now.tiles[pick_tile].request;
+  elsif refuse | promote then
+    next.next_valid := false;
+    undefine next.next_checked;
+    undefine next.next_tile;
+    undefine next.next_request;
+  elsif check then
+    next.next_checked := true;
+  end;
+
+  if promote then
+    next.front.valid := true;
+    next.front.tile := now.next_tile;
+    next.front.request := now.next_request;
+    next.front.index := 0;
+    next.front.read_done := false;
+  elsif front_move then
+    clear_swap(next.front);
+  elsif decide_read then
+    next.front.index := (now.front.index + 1) % INDEX_COUNT;
+    if now.front.index = INDEX_COUNT - 1 then
+      next.front.read_done := true;
+    end;
+  end;
+
+  if front_move then
+    next.back := now.front;
+    next.back.index := 0;
+    undefine next.back.read_done;
+  elsif release_swap then
+    clear_swap(next.back);
+  elsif decide_write then
+    next.back.index := now.back.index + 1;
+  end;
+
+  -- Residency table, updated when the check passes
+  if check & legal then
+    t := now.next_tile;
+    r := now.next_request;
+    next.taken[next.taken_fill] := t;
+    next.taken_fill := next.taken_fill + 1;
+    if !TIMING_RUN then
+      if r.out_valid then
+        next.slot_owner[r.out_slot] := NOT_RESIDENT;
+        if now.area_slot[t] = r.out_slot then
+          next.area_slot[t] := NO_SLOT;
+        end;
+        next.expected_store[r.out_slot] := now.tiles[t].area[0];
+      end;
+      if r.in_valid then
+        if next.area_slot[t] != NO_SLOT then
+          next.slot_owner[next.area_slot[t]] := NOT_RESIDENT;
+        end;
+        next.slot_owner[r.in_slot] := t;
+        next.area_slot[t] := r.in_slot;
+        next.expected_area[t] := next.expected_store[r.in_slot];
+      end;
+    end;
+  end;
+
+  -- Store banks: grant, request register, array, response registers
+  for b: bank_t do
+    undefine next.bank_request[b];
+    next.bank_request[b].valid := false;
+    if grant[b] = DMA then
+      alias e: now.dma_buffer[b].entry[0] do
+        -- With one slot for every swap, each read must find the row as its
+        -- own save or the older swap's save left it, and each write must
+        -- follow the older swap's write of the row.
+        if TIMING_RUN then
+          if e.is_write then
+            if now.store_version[b][e.row] != older_saver(e.tile) then
+              error "save write overtakes another access to its row";
+            end;
+            next.store_version[b][e.row] := e.tile;
+          elsif now.store_version[b][e.row] != read_version(e.tile) then
+            error "store read does not see the last save of its row";
+          end;
+        end;
+        if !e.is_write | e.tracked then
+          next.bank_request[b].valid := true;
+          next.bank_request[b].is_write := e.is_write;
+          next.bank_request[b].tracked := e.tracked;
+          if !e.is_write then
+            next.bank_request[b].tile := e.tile;
+            next.bank_request[b].row := e.row;
+          end;
+          if e.tracked then
+            next.bank_request[b].slot := e.slot;
+            if e.is_write then
+              next.bank_request[b].value := e.value;
+            end;
+          end;
+        end;
+      end;
+    elsif grant[b] != NO_GRANT then
+      next.tiles[grant[b]].head := 0;
+    end;
+
+    if grant[b] != NO_GRANT then
+      if grant[b] = DMA then
+        next.arbiter[b].served[DMA] := true;
+        for u: tile_t do
+          next.arbiter[b].served[u] := now.arbiter[b].tile_served[u];
+        end;
+      else
+        next.arbiter[b].served[DMA] := false;
+        for u: tile_t do
+          next.arbiter[b].served[u] := requests_bank(DMA, b) | grant[b] >= u;
+          next.arbiter[b].tile_served[u] := grant[b] >= u;
+        end;
+      end;
+    end;
+
+    -- A requester that keeps asking is granted within its bound
+    for p: requester_t do
+      if TIMING_RUN & requests_bank(p, b) & grant[b] != p then
+        next.waiting[b][p] := now.waiting[b][p] + 1;
+        if p = DMA & next.waiting[b][p] >= DMA_GRANT_BOUND then
+          error "DMA waits longer than its bound at a store bank";
+        elsif p != DMA & next.waiting[b][p] >= TILE_GRANT_BOUND then
+          error "tile waits longer than its bound at a store bank";
+        end;
+      else
+        next.waiting[b][p] := 0;
+      end;
+    end;
+
+    undefine next.read_pending[b];
+    next.read_pending[b].valid := false;
+    alias a: now.bank_request[b] do
       if a.valid then
         if a.is_write then
           next.store[a.slot] := a.value;
         else
-          next.sram_output[b].valid := true;
-          next.sram_output[b].to_dma := a.to_dma;
-          next.sram_output[b].tracked := a.tracked;
+          next.read_pending[b].valid := true;
+          next.read_pending[b].data.tile := a.tile;
+          next.read_pending[b].data.row := a.row;
+          next.read_pending[b].data.tracked := a.tracked;
           if a.tracked then
-            next.sram_output[b].value := now.store[a.slot];
+            next.read_pending[b].data.value := now.store[a.slot];
           end;
         end;
       end;
     end;
-    next.bank_response[b] := now.sram_output[b];
-  end;
+    next.bank_response[b] := now.read_pending[b];
 
-  -- Load stage: one scratch write per cycle, each pair from one store word
-  if now.load.valid then
-    t := now.load.tile;
-    r := now.tiles[t].request;
-    if r.in_valid & now.load.step < 2 * WORD_COUNT then
-      k := now.load.step / 2;
-      if now.dma_response[bank_of(k)].fill > 0 then
-        alias head: now.dma_response[bank_of(k)].entry[0] do
-          if head.tracked != (k = tracked_word) then
-            error "read data out of order";
-          end;
-          if now.load.step % 2 = 1 then
-            if head.tracked then
-              next.tiles[t].area := head.value;
-            end;
-            pop_response(next.dma_response[bank_of(k)]);
-            next.outstanding[bank_of(k)] := now.outstanding[bank_of(k)] - 1;
-          end;
-        end;
-        next.load.step := now.load.step + 1;
-      elsif !LOAD_WAITS_FOR_DATA then
-        error "load writes the scratch before its data has arrived";
+    next.dma_response_valid[b] := now.bank_response[b].valid;
+    if now.bank_response[b].valid then
+      if now.parked[b] & !consume[b] then
+        error "DMA response queue overflows";
       end;
-    elsif now.writes_left[t] = 0 then
-      -- swap done, in the order taken
-      assert now.taken_fill > 0 & now.taken[0] = t "swaps complete out of order";
-      if now.taken_fill = 2 then
-        next.taken[0] := now.taken[1];
-      else
-        undefine next.taken[0];
-      end;
-      undefine next.taken[1];
-      next.taken_fill := now.taken_fill - 1;
-      if r.in_valid & !TIMING_RUN then
-        assert now.tiles[t].area = now.load_expected_area[t] "loaded context is stale";
-      end;
-      next.tiles[t].swap_state := IDLE;
-      undefine next.tiles[t].request;
-      undefine next.load_expected_area[t];
-      for b: bank_t do
-        next.read_count[t][b] := 0;
-      end;
-      next.load.valid := false;
-      undefine next.load.tile;
-      undefine next.load.step;
+      next.dma_response_data[b] := now.bank_response[b].data;
+    elsif !next.parked[b] then
+      undefine next.dma_response_data[b];
     end;
   end;
 
-  -- Initiator response registers
+  -- The DMA moves at least once in every few cycles while it has work
+  progress := pick | check | promote | front_move | release_swap | decide_read | decide_write;
+  work := now.next_valid | now.front.valid | now.back.valid | now.finish_valid;
   for b: bank_t do
-    alias d: now.bank_response[b] do
-      if d.valid then
-        if d.to_dma then
-          alias q: next.dma_response[b] do
-            if q.fill = RESPONSE_DEPTH then
-              error "DMA response queue overflows";
-            end;
-            q.entry[q.fill].tracked := d.tracked;
-            if d.tracked then
-              q.entry[q.fill].value := d.value;
-            end;
-            q.fill := q.fill + 1;
-          end;
-        elsif !now.load_busy then
-          error "load data reaches tile 0 without a load";
-        else
-          assert d.value = now.load_expected "direct load returns stale data";
-          next.load_busy := false;
-          undefine next.load_slot;
-          undefine next.load_expected;
-        end;
+    progress := progress | write_push[b] | read_issue[b] | grant[b] = DMA | now.dma_response_valid[b]
+                | now.bank_request[b].valid | now.read_pending[b].valid | now.bank_response[b].valid;
+    work := work | now.hold[b].valid | now.held[b] | now.dma_buffer[b].fill > 0;
+  end;
+  for s: stage_t do
+    progress := progress | now.stage[s].valid;
+  end;
+  for u: tile_t do
+    work := work | now.tiles[u].swap_valid;
+  end;
+  if progress | !work then
+    next.stalled := 0;
+  elsif now.stalled = STALL_LIMIT - 1 then
+    error "DMA makes no progress";
+  else
+    next.stalled := now.stalled + 1;
+  end;
+
+  -- Tiles: swap request registers and firmware
+  for u: tile_t do
+    alias tile: next.tiles[u] do
+      if (now.swap_done[u] | now.swap_error[u]) & !now.tiles[u].swap_busy then
+        error "swap done reaches a tile with no swap";
+      end;
+      if now.tiles[u].swap_pending & !now.tiles[u].swap_valid & now.tiles[u].head != 0
+         & !now.tiles[u].ahead then
+        error "swap request waits behind a later store";
+      end;
+      if now.swap_accept[u] then
+        tile.swap_pending := false;
+        tile.swap_valid := false;
+        undefine tile.ahead;
+      elsif now.tiles[u].swap_pending & !now.tiles[u].swap_valid & now.tiles[u].head = 0 then
+        tile.swap_valid := true;
+      end;
+      if now.swap_done[u] | now.swap_error[u] then
+        tile.swap_busy := false;
+        undefine tile.request;
+      end;
+      if tile.swap_pending & tile.head = 0 then
+        tile.ahead := false;
+      end;
+
+      if action[u] = 1 | action[u] = 2 then
+        tile.head := action[u];
+      elsif action[u] = 3 then
+        tile.area[0] := !now.tiles[u].area[0];
+        tile.area[1] := tile.area[0];
+      elsif action[u] >= 4 then
+        request_code := action[u] - 4;
+        tile.swap_pending := true;
+        tile.swap_busy := true;
+        tile.request := decode_request(request_code);
+        tile.ahead := tile.head != 0;
       end;
     end;
   end;
 
-  -- Note each bank buffer's fill after the grants
-  for b: bank_t do
-    granted_fill[b] := next.dma_buffer[b].fill;
-  end;
-
-  -- Tail: store write of the last word, then the hand-over
-  tail_pushing := now.tail.valid & !now.tail.pushed;
-  if now.tail.valid then
-    t := now.tail.tile;
-    if tail_pushing then
-      push_dma(next, t, WORD_COUNT - 1, true, pushed);
-      next.tail.pushed := pushed;
-    end;
-    if !now.tail.handed & !now.load.valid then
-      next.tail.handed := true;
-      next.load.valid := true;
-      next.load.tile := t;
-      next.load.step := 0;
-    end;
-    if next.tail.pushed & next.tail.handed then
-      next.tail.valid := false;
-      undefine next.tail.tile;
-      undefine next.tail.pushed;
-      undefine next.tail.handed;
-    end;
-  end;
-
-  -- Save stage: scratch reads in steps 0 to 15, store write of word k in
-  -- step 2k+2, the last word in the tail
-  if now.save.valid then
-    t := now.save.tile;
-    pushed := true;
-    if now.save.step >= 2 & now.save.step % 2 = 0 then
-      if tail_pushing then
-        pushed := false;
-      else
-        push_dma(next, t, (now.save.step - 2) / 2, true, pushed);
-      end;
-    end;
-    if pushed then
-      if now.save.step < 2 * WORD_COUNT - 1 then
-        next.save.step := now.save.step + 1;
-      elsif !now.tail.valid then
-        next.tail.valid := true;
-        next.tail.tile := t;
-        next.tail.pushed := false;
-        next.tail.handed := false;
-        next.save.valid := false;
-        undefine next.save.tile;
-        undefine next.save.step;
-      end;
-    end;
-  end;
-
-  -- Issue store reads, oldest swap first, one push for each bank in a cycle
-  for b: bank_t do
-    reading := false;
-    for i: 0..1 do
-      if !reading & i < now.taken_fill then
-        t := now.taken[i];
-        if read_ready(t, b, i) then
-          reading := true;
-          if now.dma_buffer[b].fill < BUFFER_DEPTH & next.dma_buffer[b].fill = granted_fill[b]
-             & (!READS_LIMITED | now.outstanding[b] < READ_LIMIT) then
-            k := 2 * now.read_count[t][b] + b;
-            alias q: next.dma_buffer[b] do
-              q.entry[q.fill].is_write := false;
-              q.entry[q.fill].tile := t;
-              q.entry[q.fill].tracked := k = tracked_word;
-              if k = tracked_word then
-                q.entry[q.fill].slot := now.tiles[t].request.in_slot;
-              end;
-              q.fill := q.fill + 1;
-            end;
-            next.read_count[t][b] := now.read_count[t][b] + 1;
-            next.outstanding[b] := next.outstanding[b] + 1;
-          end;
-        end;
-      end;
-    end;
-  end;
-
-  -- Take a pending request round-robin when the save stage is free
-  taken := false;
-  if !now.save.valid then
-    for i: swap_tile_t do
-      t := (now.take_pointer + i) % 2;
-      if !taken & now.tiles[t].swap_state = PENDING then
-        taken := true;
-        next.take_pointer := (t + 1) % 2;
-        r := now.tiles[t].request;
-        if !TIMING_RUN & !(out_legal(t, r) & in_legal(r)) then
-          -- refused, done with error
-          next.tiles[t].swap_state := IDLE;
-          undefine next.tiles[t].request;
-        else
-          next.tiles[t].swap_state := BUSY;
-          next.taken[next.taken_fill] := t;
-          next.taken_fill := next.taken_fill + 1;
-          next.save.valid := true;
-          next.save.tile := t;
-          next.save.step := 0;
-          if TIMING_RUN then
-            -- timing run: every request is taken and the table is not kept
-            if r.out_valid then
-              next.writes_left[t] := WORD_COUNT;
-            end;
-          elsif r.out_valid then
-            next.slot_owner[r.out_slot] := NOT_RESIDENT;
-            if now.area_slot[t] = r.out_slot then
-              next.area_slot[t] := NO_SLOT;
-            end;
-            next.writes_left[t] := WORD_COUNT;
-            next.expected_store[r.out_slot] := now.tiles[t].area;
-          end;
-          if !TIMING_RUN & r.in_valid then
-            if next.area_slot[t] != NO_SLOT then
-              next.slot_owner[next.area_slot[t]] := NOT_RESIDENT;
-            end;
-            next.slot_owner[r.in_slot] := t;
-            next.area_slot[t] := r.in_slot;
-            next.load_expected_area[t] := next.expected_store[r.in_slot];
-          end;
-        end;
-      end;
-    end;
-  end;
-
-  -- Held requests leave the tile
-  for u: swap_tile_t do
-    alias tile: now.tiles[u] do
-      if tile.swap_state = HELD then
-        if tile.buffer.fill = 0 then
-          next.tiles[u].swap_state := PENDING;
-        elsif tile.drain = 0 then
-          error "swap request waits behind a later store";
-        end;
-      end;
-    end;
-  end;
-
-  apply_action(next, firmware_tile(f), firmware_action(f));
-
+  -- Arbitrate for the coming cycle, so that the rule guards see the grants
   now := next;
+  for b: bank_t do
+    now.grant[b] := bank_grant(b);
+  end;
+  if now.store[0] then
+    invert_data();
+  end;
 end;
 
 function all_idle(): boolean;
 begin
-  if now.load_busy | now.save.valid | now.tail.valid | now.load.valid then
+  if now.next_valid | now.front.valid | now.back.valid | now.finish_valid then
     return false;
   end;
-  for t: swap_tile_t do
-    if now.tiles[t].swap_state != IDLE | now.tiles[t].buffer.fill > 0 then
+  for t: tile_t do
+    if now.tiles[t].swap_busy | now.tiles[t].head != 0 | now.swap_done[t] then
+      return false;
+    end;
+  end;
+  for s: stage_t do
+    if now.stage[s].valid then
       return false;
     end;
   end;
   for b: bank_t do
-    if now.dma_buffer[b].fill > 0 | now.dma_response[b].fill > 0
-       | now.request_register[b].valid | now.sram_output[b].valid | now.bank_response[b].valid then
+    if now.hold[b].valid | now.held[b] | now.kind[b].valid[0] | now.dma_buffer[b].fill > 0
+       | now.bank_request[b].valid | now.read_pending[b].valid | now.bank_response[b].valid
+       | now.dma_response_valid[b] then
       return false;
     end;
   end;
@@ -835,68 +1166,78 @@ ruleset word: word_t do
     else
       tracked_word := word;
     end;
-    quiet := false;
     undefine now;
-    for t: swap_tile_t do
-      now.tiles[t].swap_state := IDLE;
-      now.tiles[t].drain := 0;
-      now.tiles[t].area := false;
-      now.tiles[t].buffer.fill := 0;
-      now.writes_left[t] := 0;
-      for b: bank_t do
-        now.read_count[t][b] := 0;
-      end;
+    for t: tile_t do
+      now.tiles[t].head := 0;
+      now.tiles[t].swap_pending := false;
+      now.tiles[t].swap_valid := false;
+      now.tiles[t].swap_busy := false;
+      now.tiles[t].area[0] := false;
+      now.tiles[t].area[1] := false;
+      now.take_served[t] := false;
+      now.swap_accept[t] := false;
+      now.swap_done[t] := false;
+      now.swap_error[t] := false;
       now.area_slot[t] := NO_SLOT;
     end;
-    now.load_busy := false;
+    now.next_valid := false;
+    now.front.valid := false;
+    now.back.valid := false;
+    for s: stage_t do
+      now.stage[s].valid := false;
+    end;
+    for b: bank_t do
+      now.hold[b].valid := false;
+      now.front_writes[b] := 0;
+      now.front_reads[b] := 0;
+      now.back_writes[b] := 0;
+      now.back_reads[b] := 0;
+      now.front_fenced[b] := false;
+      now.back_fenced[b] := false;
+      now.outstanding[b] := 0;
+      for i: entry_t do
+        clear_kind(now.kind[b], i);
+      end;
+      now.held[b] := false;
+      now.parked[b] := false;
+      now.dma_buffer[b].fill := 0;
+      for p: requester_t do
+        now.arbiter[b].served[p] := false;
+        now.waiting[b][p] := 0;
+      end;
+      for row: row_t do
+        now.store_version[b][row] := TILE_COUNT;
+      end;
+      for t: tile_t do
+        now.arbiter[b].tile_served[t] := false;
+      end;
+      now.bank_request[b].valid := false;
+      now.read_pending[b].valid := false;
+      now.bank_response[b].valid := false;
+      now.dma_response_valid[b] := false;
+    end;
+    now.finish_valid := false;
     for s: slot_t do
       now.store[s] := false;
       now.expected_store[s] := false;
       now.slot_owner[s] := NOT_RESIDENT;
     end;
-    for b: bank_t do
-      now.bank_pointer[b] := 0;
-      now.request_register[b].valid := false;
-      now.sram_output[b].valid := false;
-      now.bank_response[b].valid := false;
-      now.dma_buffer[b].fill := 0;
-      now.dma_response[b].fill := 0;
-      now.outstanding[b] := 0;
-    end;
-    now.take_pointer := 0;
     now.taken_fill := 0;
-    now.save.valid := false;
-    now.tail.valid := false;
-    now.load.valid := false;
+    now.stalled := 0;
+    for b: bank_t do
+      now.grant[b] := NO_GRANT;
+    end;
   end;
 end;
 
-ruleset f: firmware_t; other_bank: 0..2 do
+ruleset action_0: action_t; action_1: action_t; action_2: third_action_t do
   rule "clock"
-    (f = 0 | action_allowed(firmware_tile(f), firmware_action(f)))
-    & (other_bank = 0 | (!quiet & traffic_bank_allowed(other_bank - 1)))
+    action_allowed(0, action_0) & action_allowed(1, action_1)
+    & (action_2 = 0 | action_allowed(TILE_COUNT - 1, action_2))
   ==>
   begin
-    clock(f, other_bank);
+    clock(action_0, action_1, action_2);
   end;
-end;
-
--- Progress
-
--- Firmware and tile 2 stop for good, so that only the DMA and the store
--- move. The checker treats a clock that changes nothing as a deadlock.
-rule "firmware stops"
-  TIMING_RUN & !quiet
-==>
-begin
-  quiet := true;
-end;
-
-rule "firmware resumes"
-  quiet & all_idle()
-==>
-begin
-  quiet := false;
 end;
 
 -- Ownership
@@ -907,11 +1248,20 @@ invariant "slot owner holds the slot"
   end;
 
 invariant "area holds a slot owned by it"
-  forall t: swap_tile_t do
+  forall t: tile_t do
     now.area_slot[t] != NO_SLOT -> now.slot_owner[now.area_slot[t]] = t
+  end;
+
+-- Credits
+
+invariant "each credit is a read in flight or a waiting load word"
+  forall b: bank_t do
+    now.outstanding[b] = (now.kind[b].valid[0] ? 1 : 0) + (now.kind[b].valid[1] ? 1 : 0)
+                         + (now.held[b] ? 1 : 0) + (now.parked[b] ? 1 : 0)
   end;
 
 -- Data at rest
 
 invariant "idle store holds the last values"
   all_idle() -> forall s: slot_t do now.store[s] = now.expected_store[s] end;
+
