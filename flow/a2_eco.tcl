@@ -90,7 +90,14 @@ foreach inst [$block getInsts] {
   }
 }
 remove_fillers
-global_route -start_incremental
+
+# Route incrementally, or the whole layout again
+# The change's cells crowd the hub, where the A routes leave no room for their nets, so by default every
+# signal net is routed again from the same placement, as the A flow routed it.
+set full_route [expr {[info exists ::env(A2_FULL_ROUTE)] ? $::env(A2_FULL_ROUTE) : 1}]
+if {!$full_route} {
+  global_route -start_incremental
+}
 
 # Free the A layout's dont_touch cells and nets
 set held_cells {}
@@ -182,9 +189,10 @@ proc eco_add_net {name} {
   dict incr ::counts eco_add_net
 }
 
+# New logic is named eco_a2_*, and a new register keeps its RTL name, which the equivalence checks pair
 proc eco_add_cell {name master_name x y} {
-  if {![string match eco_a2_* [plain_name $name]]} {
-    error "a2_eco: eco_add_cell: new cell $name does not start with eco_a2_"
+  if {![string match eco_a2_* [plain_name $name]] && ![string match sg13g2_sdf* $master_name]} {
+    error "a2_eco: eco_add_cell: new cell $name is neither named eco_a2_* nor a scan flop"
   }
   if {[find_object Inst $name] ne "NULL"} {
     error "a2_eco: eco_add_cell: cell $name is there already"
@@ -217,7 +225,8 @@ proc eco_connect {cell pin net_name} {
   set term [signal_term $inst $pin eco_connect]
   set old [$term getNet]
   if {$old eq $net} {
-    error "a2_eco: eco_connect: [$inst getName]/$pin is on [$net getName] already"
+    dict incr ::counts eco_connect
+    return
   }
   if {$old ne "NULL"} {
     touch_net $old
@@ -345,6 +354,77 @@ foreach name [concat [dict keys $added_cells] [dict keys $touched_cells]] {
   }
 }
 
+# Spread the new flops over their unit's clock leaves
+# The tree was built to eight sinks a leaf, the Liberty's fanout limit, so a leaf that the plan gave more
+# sinks hands its new flops to the nearest leaf of the same tree with room left.
+set leaf_limit 8
+proc term_direction {term} {
+  return [[$term getMTerm] getIoType]
+}
+proc sink_count {net} {
+  set count 0
+  foreach term [$net getITerms] {
+    if {[term_direction $term] eq "INPUT"} {
+      incr count
+    }
+  }
+  return $count
+}
+proc term_location {term} {
+  set box [[$term getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set leaves [dict create]
+foreach net [$block getNets] {
+  if {[regexp {^clknet_leaf_\d+_(.*)$} [$net getName] -> root]} {
+    dict lappend leaves $root $net
+  }
+}
+set moved_sinks 0
+dict for {root nets} $leaves {
+  foreach net $nets {
+    set excess [expr {[sink_count $net] - $leaf_limit}]
+    if {$excess <= 0} {
+      continue
+    }
+    set new_sinks {}
+    foreach term [$net getITerms] {
+      if {[term_direction $term] eq "INPUT" && [dict exists $added_cells [[$term getInst] getName]]} {
+        lappend new_sinks $term
+      }
+    }
+    foreach term [lrange $new_sinks 0 [expr {$excess - 1}]] {
+      lassign [term_location $term] x y
+      set best ""
+      set best_distance 0
+      foreach other $nets {
+        if {$other eq $net || [sink_count $other] >= $leaf_limit} {
+          continue
+        }
+        foreach driver [$other getITerms] {
+          if {[term_direction $driver] eq "OUTPUT"} {
+            lassign [term_location $driver] x_driver y_driver
+            set distance [expr {abs($x - $x_driver) + abs($y - $y_driver)}]
+            if {$best eq "" || $distance < $best_distance} {
+              set best $other
+              set best_distance $distance
+            }
+          }
+        }
+      }
+      if {$best eq ""} {
+        error "a2_eco: no leaf of the tree of [$net getName] has room for [[$term getInst] getName]"
+      }
+      $term disconnect
+      $term connect $best
+      touch_net $net
+      touch_net $best
+      incr moved_sinks
+    }
+  }
+}
+note "$moved_sinks new flops moved to clock leaves with room"
+
 # Tie the new cells to the supplies
 global_connect
 foreach name [dict keys $added_cells] {
@@ -410,13 +490,24 @@ foreach net [$block getNets] {
 # out higher than the repair's estimate of the new wires.
 set slew_limit 1.0
 set slew_aim 0.75
-set planned_cells [placement_snapshot $block]
 repair_design -slew_margin [expr {100.0 * (1.0 - $slew_aim / $slew_limit)}] -cap_margin $::env(CAP_MARGIN)
 
 # Repair setup, then hold, on the changed paths
 repair_timing -setup -setup_margin 0.05 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
   -skip_cell_moves -skip_placing_again
 repair_timing -hold -hold_margin 0.05 -hold_missed_only -setup_margin 0.05 -skip_cell_moves -skip_placing_again
+
+# Put back any A cell that the repair's own legalization shifted to make room for its buffers
+set restored 0
+foreach inst $frozen_cells {
+  lassign [dict get $a_cells [$inst getName]] master_name x y orient
+  if {[list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient]} {
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    incr restored
+  }
+}
+note "$restored A cells shifted by the repair's legalization put back"
 
 foreach inst $frozen_cells {
   $inst setDoNotTouch 0
@@ -425,8 +516,8 @@ foreach net $frozen_nets {
   $net setDoNotTouch 0
 }
 
-# Place the repair's cells in free sites
-place_others $planned_cells
+# Place the repair's and the plan's cells in free sites around the A cells
+place_others $a_cells
 global_connect
 report_stage repaired
 write_db $::env(RESULTS_DIR)/6_0_a2_placed.odb
@@ -461,11 +552,10 @@ if {[llength $changed_a_cells]} {
   error "a2_eco: [llength $changed_a_cells] A cells moved or resized, such as [lindex $changed_a_cells 0]"
 }
 
-# Remove the wires of the touched nets
+# Remove the wires of the touched nets, or of every signal net
 set rerouted 0
-foreach name [dict keys $touched_nets] {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
+foreach net [$block getNets] {
+  if {[$net isSpecial] || (!$full_route && ![dict exists $touched_nets [$net getName]])} {
     continue
   }
   set wire [$net getWire]
@@ -530,7 +620,18 @@ proc route_in_detail {report} {
 }
 
 # Route the touched nets
-global_route -end_incremental
+if {$full_route} {
+  source [file join $::env(BLOCK_ROOT) flow routing_layers.tcl]
+  global_route -congestion_iterations 30 -congestion_report_iter_step 5 -verbose \
+    -congestion_report_file $reports/6_0_a2_congestion.rpt
+
+  # Protect gates near the antenna ratio, as the A flow does after its global route
+  set before_diodes [placement_snapshot $block]
+  repair_antennas sg13g2_antennanp -ratio_margin 30
+  place_others $before_diodes
+} else {
+  global_route -end_incremental
+}
 set violations [route_in_detail $reports/6_0_a2_drc.rpt]
 note "$violations DRC violations after detailed routing"
 
@@ -546,6 +647,85 @@ for {set round 1} {$round <= 3} {incr round} {
   place_others $before_diodes
   set violations [route_in_detail $reports/6_0_a2_drc.rpt]
   note "$violations DRC violations after antenna repair"
+}
+
+# Repair again on the extracted wires, as the A layout's post-route repair does
+# The repair before routing works on estimates, and the change's long wires read slower once routed.
+for {set round 1} {$round <= 2} {incr round} {
+  read_corner_parasitics a2_routed_$round
+  report_stage routed_$round
+  set slack_ok 1
+  foreach corner {slow fast} {
+    foreach side {max min} {
+      set path [lindex [find_timing_paths -path_delay $side -corner $corner -sort_by_slack] 0]
+      if {[get_property $path slack] < 0.0} {
+        set slack_ok 0
+      }
+    }
+  }
+  if {$slack_ok && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0} {
+    break
+  }
+
+  global_route -start_incremental
+  set before_repair [placement_snapshot $block]
+  foreach inst $frozen_cells {
+    if {[$inst getName] ne "" && [$block findInst [$inst getName]] eq $inst} {
+      $inst setDoNotTouch 1
+    }
+  }
+  set frozen_nets {}
+  repair_design -slew_margin [expr {100.0 * (1.0 - $slew_aim / $slew_limit)}] -cap_margin $::env(CAP_MARGIN)
+  repair_timing -setup -setup_margin 0.05 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
+    -skip_cell_moves -skip_placing_again
+  repair_timing -hold -hold_margin 0.05 -hold_missed_only -setup_margin 0.05 -skip_cell_moves -skip_placing_again
+
+  # Put back A cells that the repair's legalization shifted, and place the rest around them
+  set restored 0
+  foreach inst $frozen_cells {
+    lassign [dict get $a_cells [$inst getName]] master_name x y orient
+    if {[list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient]} {
+      $inst setOrient $orient
+      $inst setLocation $x $y
+      incr restored
+    }
+    $inst setDoNotTouch 0
+  }
+  foreach net $frozen_nets {
+    $net setDoNotTouch 0
+  }
+  note "routed repair round $round: $restored A cells put back"
+  place_others $a_cells
+  global_connect
+
+  # Route the nets of every cell that the round added, resized or moved
+  set rerouted 0
+  dict for {name entry} [placement_snapshot $block] {
+    if {[dict exists $before_repair $name] && [dict get $before_repair $name] eq $entry} {
+      continue
+    }
+    foreach term [[$block findInst $name] getITerms] {
+      set net [$term getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        touch_net $net
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+        incr rerouted
+      }
+    }
+  }
+  global_route -end_incremental
+  set violations [route_in_detail $reports/6_0_a2_drc.rpt]
+  note "routed repair round $round: $rerouted pins' nets routed again, $violations DRC violations"
+  set antennas [check_antennas -report_file $reports/6_0_a2_antennas.log]
+  if {$antennas > 0} {
+    set before_diodes [placement_snapshot $block]
+    repair_antennas sg13g2_antennanp -ratio_margin 30
+    place_others $before_diodes
+    set violations [route_in_detail $reports/6_0_a2_drc.rpt]
+    note "routed repair round $round: $antennas antenna violations repaired, $violations DRC violations"
+  }
 }
 
 # Put the fill back
