@@ -25,6 +25,8 @@ FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_CONFIG_B := signoff/$(TOP)_b.toml
+SIGNOFF_CONFIG_A2 := signoff/$(TOP)_a2.toml
+SIGNOFF_CONFIG_B2 := signoff/$(TOP)_b2.toml
 
 # Synthesis settings
 SYNTH_DIR ?= build/synth
@@ -42,6 +44,7 @@ include tools/tools.mk
 include tools/checks.mk
 include tools/views.mk
 include tools/eco.mk
+include tools/eco_plan.mk
 
 # Content stamps
 # A stamp's date moves only when the content behind it changes, so a stage is redone when its inputs
@@ -106,6 +109,12 @@ early: build/placed/$(TOP).def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG_B) -j $(THREADS) --early build/placed/$(TOP).def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --only macros,grid -D layout=placed --out build/signoff/placed
 
+# Sign-off of the patched copy's bench, and of A2 and B2 on its synthesized netlist
+early-eco: eco-synth
+	$(SIGNOFF) run $(SIGNOFF_CONFIG_A2) -j $(THREADS) --only lock,design,bench --out build/signoff/bench-a2
+	$(SIGNOFF) run $(SIGNOFF_CONFIG_A2) -j $(THREADS) --early $(ECO_SYNTH_DIR)/$(TOP).v
+	$(SIGNOFF) run $(SIGNOFF_CONFIG_B2) -j $(THREADS) --early $(ECO_SYNTH_DIR)/$(TOP).v
+
 # Layout picture for the README, from the latest layout
 LAYOUT_FOR_PICTURE ?= build/placed/$(TOP).def
 picture: $(LAYOUT_FOR_PICTURE)
@@ -138,6 +147,35 @@ eco-tree:
 eco-synth: eco-tree
 	$(MAKE) --no-print-directory synth DESIGN_JSON=$(ECO_DESIGN) SYNTH_DIR=$(ECO_SYNTH_DIR) STAMPS=$(ECO_DIR)/stamps
 
+# Plan of the A2 change: the repaired A netlist against the patched copy's synthesis, redone when the
+# content of its inputs changes
+ECO_PLAN_DIR := $(ECO_DIR)/plan
+ECO_PLAN_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(foreach macro,$(MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+ECO_FROZEN := signoff/$(TOP)_a2.frozen.toml
+
+eco-plan: eco-synth build/repaired/$(TOP).def
+	@if $(STAMP) $(ECO_DIR)/stamps/plan.sha flow/eco_plan.py $(ECO_SYNTH_DIR)/$(TOP).v build/repaired/$(TOP).v \
+	    build/repaired/$(TOP).def | grep -q changed || [ ! -f $(ECO_PLAN_DIR)/plan.tcl ]; then \
+	  echo "eco-plan: planning into $(ECO_PLAN_DIR)"; \
+	  rm -f $(ECO_PLAN_DIR)/plan.tcl; \
+	  $(PYTHON) flow/eco_plan.py --placed build/repaired/$(TOP).v --def build/repaired/$(TOP).def \
+	    --new $(ECO_SYNTH_DIR)/$(TOP).v $(addprefix --lib ,$(ECO_PLAN_LIBS)) --out $(ECO_PLAN_DIR) \
+	    --netlist $(ECO_PLAN_DIR)/a2_expected.v > $(ECO_DIR)/plan.log 2>&1 || { rm -f $(ECO_DIR)/stamps/plan.sha; \
+	    tail -20 $(ECO_DIR)/plan.log; exit 1; }; \
+	  tail -3 $(ECO_DIR)/plan.log; \
+	else echo "eco-plan: $(ECO_PLAN_DIR)/plan.tcl is up to date"; fi
+	$(PYTHON) flow/eco_frozen.py --plan $(ECO_PLAN_DIR)/plan.json --except-list $(ECO_PLAN_DIR)/frozen_except.txt \
+	  --out $(ECO_PLAN_DIR)/frozen.toml
+
+# The committed frozen table of A2 must be the one that the plan gives
+eco-frozen-check:
+	cmp $(ECO_PLAN_DIR)/frozen.toml $(ECO_FROZEN) \
+	  || { echo "eco-frozen-check: $(ECO_FROZEN) differs from the plan's; run make eco-frozen-update"; exit 1; }
+
+eco-frozen-update:
+	cp $(ECO_PLAN_DIR)/frozen.toml $(ECO_FROZEN)
+
 # Checks of every landing
 ci:
 	@echo "ci: lock, design and bench"
@@ -153,6 +191,8 @@ ci:
 	$(MAKE) --no-print-directory early
 	@echo "ci: floorplan and scan targets"
 	$(MAKE) --no-print-directory floorplan-check
+	@echo "ci: the patched copy of the late change, its bench and the constraints of A2 and B2 on its netlist"
+	$(MAKE) --no-print-directory early-eco
 
 # Project checks on the B layout, with the B sign-off's current files
 check-all-b:
@@ -176,11 +216,48 @@ signoff-b:
 	  $(MAKE) --no-print-directory check-all-b || status=1; \
 	  exit $$status
 
-# Both steppings from a clean build, their sign-offs side by side
+# A2 and B2: equivalence with the patched RTL and with A2, the sign-off, and the project checks on the
+# patched copy's RTL and bench
+A2_CHECKS = DESIGN_JSON=$(ECO_DESIGN) CHECK_LAYOUT=a2 CHECK_WORK=build/checks-a2 RESET_DOMAINS_NETLIST=build/a2/$(TOP).v \
+	EM_CURRENTS="VDD=build/signoff/$(TOP)_a2/ir/VDD.current.csv VSS=build/signoff/$(TOP)_a2/ir/VSS.current.csv"
+B2_CHECKS = DESIGN_JSON=$(ECO_DESIGN) CHECK_LAYOUT=b2 CHECK_WORK=build/checks-b2 RESET_DOMAINS_NETLIST=build/b2/$(TOP).v \
+	EM_CURRENTS="VDD=build/signoff/$(TOP)_b2/ir/VDD.current.csv VSS=build/signoff/$(TOP)_b2/ir/VSS.current.csv"
+
+equivalence-a2:
+	$(MAKE) --no-print-directory equivalence DESIGN_JSON=$(ECO_DESIGN) SYNTH_DIR=$(ECO_SYNTH_DIR) \
+	  EQUIVALENCE_LAYOUT=a2 EQCHECK_DIR=build/equivalence-a2
+
+equivalence-b2:
+	$(MAKE) --no-print-directory equivalence-b EQUIVALENCE_B_START=a2 EQUIVALENCE_B_LAYOUT=b2 EQCHECK_B_DIR=build/equivalence-b2
+
+check-all-a2:
+	$(MAKE) --no-print-directory check-all $(A2_CHECKS)
+
+check-all-b2:
+	$(MAKE) --no-print-directory check-all $(B2_CHECKS)
+
+signoff-a2:
+	status=0; \
+	  $(MAKE) --no-print-directory eco-frozen-check || status=1; \
+	  $(MAKE) --no-print-directory equivalence-a2 || status=1; \
+	  $(SIGNOFF) run $(SIGNOFF_CONFIG_A2) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || status=1; \
+	  $(MAKE) --no-print-directory check-all-a2 || status=1; \
+	  exit $$status
+
+signoff-b2:
+	status=0; \
+	  $(MAKE) --no-print-directory equivalence-b2 || status=1; \
+	  $(SIGNOFF) run $(SIGNOFF_CONFIG_B2) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || status=1; \
+	  $(MAKE) --no-print-directory check-all-b2 || status=1; \
+	  exit $$status
+
+# Every stepping from a clean build: A and B, then A2 and B2, each pair's sign-offs side by side
 signoff:
-	rm -rf build/synth build/flow build/placed build/final build/repaired build/b
+	rm -rf build/synth build/flow build/placed build/final build/repaired build/b $(ECO_DIR) build/a2 build/b2
 	$(MAKE) --no-print-directory repair b-eco
+	$(MAKE) --no-print-directory b2
 	$(MAKE) --no-print-directory -k -j2 signoff-a signoff-b
+	$(MAKE) --no-print-directory -k -j2 signoff-a2 signoff-b2
 
 # Layout sums, and a comparison of rebuilt GDS with released copies by an XOR of their contents.
 # The GDS writer puts the write time into the file, so a rebuilt GDS is compared by content, not by its sum.
@@ -203,4 +280,5 @@ model:
 clean:
 	rm -rf build/synth build/synth-* build/flow build/placed build/final build/repaired build/b build/views build/equivalence build/bench build/model
 
-.PHONY: layout-sums layout-compare eco-tree eco-synth all synth floorplan place cts route final repair b-eco check-all-b floorplan-check early ci signoff signoff-a signoff-b model clean flow-inputs picture placement-picture power-sources FORCE
+PHONY_ECO := eco-plan eco-frozen-check eco-frozen-update early-eco equivalence-a2 equivalence-b2 check-all-a2 check-all-b2 signoff-a2 signoff-b2
+.PHONY: $(PHONY_ECO) layout-sums layout-compare eco-tree eco-synth all synth floorplan place cts route final repair b-eco check-all-b floorplan-check early ci signoff signoff-a signoff-b model clean flow-inputs picture placement-picture power-sources FORCE

@@ -177,6 +177,35 @@ Hand-off views
 
 Each Liberty file is written with its own corner alone loaded. The views are timed by the router's own timer, which read the worst ``core_clk`` setup path 0.107 ns more pessimistic than the sign-off did (0.274 against 0.381 ns in run ``signoff-5``), so the Liberty arcs err on the safe side for setup. Hold in the views agrees with the sign-off to 1 ps. The constraints leave out their driving cells when a view is written, so no arc of the Liberty counts a driver that the chip replaces with its own. The fast Liberty takes the SRAMs from the kit's fast view at 1.32 V and -55 C, the only fast SRAM view that the kit has.
 
+Context swap rate
+-----------------
+
+Each tile's firmware asks the swap DMA for one context swap per command. The rate that a chip sees depends on the release and on whether the firmware stores to the context store while it swaps.
+
+.. list-table:: Swap rate by release, at 140 MHz
+   :header-rows: 1
+
+   * - Case
+     - Release 1.0 (A and B)
+     - Release 1.1 (A2 and B2)
+   * - without store traffic, requests from different tiles
+     - one swap every 32 cycles, 4.375 M swaps/s, the whole demand of three tiles at 96 cycles per command
+     - one swap every 16 cycles, 8.75 M swaps/s
+   * - one tile asking alone, again at once
+     - one swap every 37 cycles
+     - one swap every 37 cycles
+   * - every tile storing to the store as fast as the tiles' hold rule lets it (unit-level saturation runs)
+     - 36.6 to 37.3 cycles per swap, 3.75 to 3.82 M swaps/s, so the tiles wait
+     - 16.3 to 17.0 cycles per swap, above 8.2 M swaps/s
+   * - the workload's contended window (RTL, testbench's second window)
+     - 4.1165 M swaps/s, below the specification's 4.375
+     - 8.268 M swaps/s
+   * - longest wait of a tile's request at the head of its input buffer, at a store bank
+     - 4 cycles (one round-robin over three tiles and the DMA)
+     - 6 cycles (the DMA takes every second grant while it asks)
+
+Release 1.1 changes only the DMA's schedule and the store banks' arbiters, so firmware, registers and ports are the same in both releases. A 1.0 chip meets the specification's 4.375 M swaps/s only with firmware that does not store to the context store while its swaps run; a 1.1 chip meets it under any store traffic. The Masbaton-SEQ specification (Context swap) gives both schedules.
+
 B stepping
 ----------
 

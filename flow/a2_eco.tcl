@@ -64,6 +64,8 @@ proc report_stage {stage} {
                 [sta::max_fanout_violation_count]]
   puts "a2_eco: $stage, slew, capacitance and fanout misses: [join $misses {, }]"
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $::reports/6_0_a2_${stage}_checks.rpt
+  report_checks -path_delay max -corner slow -slack_max 0.0 -group_path_count 5 -format full_clock_expanded \
+    > $::reports/6_0_a2_${stage}_setup.rpt
   lappend ::timing_rows [concat $row $eco_row $misses]
 }
 
@@ -91,10 +93,10 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 
-# Route incrementally, or the whole layout again
-# The change's cells crowd the hub, where the A routes leave no room for their nets, so by default every
-# signal net is routed again from the same placement, as the A flow routed it.
-set full_route [expr {[info exists ::env(A2_FULL_ROUTE)] ? $::env(A2_FULL_ROUTE) : 1}]
+# Route the changed nets incrementally, or, with A2_FULL_ROUTE set, every signal net again
+# Routing everything again from the unchanged A placement left 68 slew misses that the A route did not
+# have, so the A routes are kept by default.
+set full_route [expr {[info exists ::env(A2_FULL_ROUTE)] ? $::env(A2_FULL_ROUTE) : 0}]
 if {!$full_route} {
   global_route -start_incremental
 }
@@ -667,7 +669,9 @@ for {set round 1} {$round <= 2} {incr round} {
     break
   }
 
-  global_route -start_incremental
+  if {!$full_route} {
+    global_route -start_incremental
+  }
   set before_repair [placement_snapshot $block]
   foreach inst $frozen_cells {
     if {[$inst getName] ne "" && [$block findInst [$inst getName]] eq $inst} {
@@ -698,7 +702,7 @@ for {set round 1} {$round <= 2} {incr round} {
   place_others $a_cells
   global_connect
 
-  # Route the nets of every cell that the round added, resized or moved
+  # Route the nets of every cell that the round added, resized or moved, or route everything again
   set rerouted 0
   dict for {name entry} [placement_snapshot $block] {
     if {[dict exists $before_repair $name] && [dict get $before_repair $name] eq $entry} {
@@ -715,7 +719,17 @@ for {set round 1} {$round <= 2} {incr round} {
       }
     }
   }
-  global_route -end_incremental
+  if {$full_route} {
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -congestion_iterations 30 -congestion_report_iter_step 5 -verbose \
+      -congestion_report_file $reports/6_0_a2_congestion.rpt
+  } else {
+    global_route -end_incremental
+  }
   set violations [route_in_detail $reports/6_0_a2_drc.rpt]
   note "routed repair round $round: $rerouted pins' nets routed again, $violations DRC violations"
   set antennas [check_antennas -report_file $reports/6_0_a2_antennas.log]
