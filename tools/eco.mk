@@ -51,8 +51,26 @@ build/a2/$(TOP).v build/a2/$(TOP).gds: build/a2/$(TOP).def
 build/b2/$(TOP).v build/b2/$(TOP).gds: build/b2/$(TOP).def
 	test -f $@
 
-a2: build/a2/$(TOP).def
+# The plan is made first, and is redone only when its inputs' content changes
+a2:
+	$(MAKE) --no-print-directory eco-plan
+	$(MAKE) --no-print-directory eco-equivalence
+	$(MAKE) --no-print-directory build/a2/$(TOP).def
 
-b2: a2 build/b2/$(TOP).def
+b2: a2
+	$(MAKE) --no-print-directory build/b2/$(TOP).def
 
 .PHONY: a2 b2
+
+# Hand-off views of A2 and B2, beside those of A and B
+VIEW_A2_DB ?= $(A2_RESULTS)/6_final.odb
+VIEW_A2_GDS ?= build/a2/$(TOP).gds
+VIEW_B2_DB ?= $(B2_RESULTS)/6_final.odb
+VIEW_B2_GDS ?= build/b2/$(TOP).gds
+
+$(eval $(call VIEW_STEPPING,a2,$(VIEW_A2_DB),$(VIEW_A2_GDS),$(VIEW_A_FUNC_SDC),$(VIEW_A_SHIFT_SDC)))
+$(eval $(call VIEW_STEPPING,b2,$(VIEW_B2_DB),$(VIEW_B2_GDS),$(VIEW_B_FUNC_SDC),$(VIEW_B_SHIFT_SDC)))
+
+views: views-a2 views-b2
+
+.PHONY: views-a2 views-b2
