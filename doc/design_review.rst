@@ -138,7 +138,7 @@ The plan of the late change to the swap DMA (release 1.1) was reviewed against t
      - The change's target was not measured at the block's top: the RTL change touched no bench or firmware file, the workload run printed only its first window's 4.3755 M swaps/s, which the demand sets, and the A2 and B2 sign-offs hold a goal on a contended figure that nothing printed. The 28-cycle target was held only at unit level.
      - high
      - The workload run's second, contended window (its own patch, landed before the RTL change), which prints ``swap_rate_contended_msps`` and fails below 4.375. The 28-cycle bound stays with the unit-level saturation run, whose hold-rule rows fail above it.
-     - ``test=workload`` (4.1165 on release 1.0, which fails; 8.268 on release 1.1) and ``make dma-saturation DMA_LIMIT=28``
+     - ``test=workload`` (4.1165 on release 1.0, which fails; 7.869 on release 1.1) and ``make dma-saturation DMA_LIMIT=28``
    * - R23
      - The protocol model still described the 1.0 schedule. The specification said that each bank takes the DMA's accesses in swap order, but a later swap's save write can enter ahead of an earlier swap's last read (seen at cycles 399 and 400 of a unit run). A read's credit returned through a one-bit sum of a taken load word and a discarded response, so a cycle with both on one bank would have lost a credit, and two such cycles would hang the DMA. No run reached that cycle, and nothing stated why.
      - medium
@@ -147,7 +147,7 @@ The plan of the late change to the swap DMA (release 1.1) was reviewed against t
    * - R24
      - The specification gave a tile that asks alone one swap every 32 cycles, but a unit run with one tile asking again at once gave 36.97: release at cycle 427, swap-done 429, taken 430, checked 431, promoted 432, reads from 433 and writes to 464. The interface's "at most 17 cycles" was beaten by the measured 17.01.
      - low
-     - The documents give 37 cycles for a lone tile (32 of port B and 5 of hand-off) and 16.3 to 17.0 under saturation.
+     - The documents give the lone tile's measured rate (38 cycles in release 1.1, 37 in release 1.0) and the measured rates under saturation.
      - the one-tile rows of ``make dma-saturation``
    * - R25
      - The schedule table put a swap's four writes on a bank before its four reads, but each row's read follows its own write (bank 0 at cycles 5 and 6, 9 and 10, 13 and 14, 17 and 18).

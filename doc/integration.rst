@@ -190,16 +190,16 @@ Each tile's firmware asks the swap DMA for one context swap per command. The rat
      - Release 1.1 (A2 and B2)
    * - without store traffic, requests from different tiles
      - one swap every 32 cycles, 4.375 M swaps/s, the whole demand of three tiles at 96 cycles per command
-     - one swap every 16 cycles, 8.75 M swaps/s
+     - one swap every 17 cycles, 8.24 M swaps/s
    * - one tile asking alone, again at once
      - one swap every 37 cycles
-     - one swap every 37 cycles
+     - one swap every 38 cycles
    * - every tile storing to the store as fast as the tiles' hold rule lets it (unit-level saturation runs)
      - 36.6 to 37.3 cycles per swap, 3.75 to 3.82 M swaps/s, so the tiles wait
-     - 16.3 to 17.0 cycles per swap, above 8.2 M swaps/s
+     - 17.0 cycles per swap, 8.23 M swaps/s
    * - the workload's contended window (RTL, testbench's second window)
      - 4.1165 M swaps/s, below the specification's 4.375
-     - 8.268 M swaps/s
+     - 7.869 M swaps/s
    * - longest wait of a tile's request at the head of its input buffer, at a store bank
      - 4 cycles (one round-robin over three tiles and the DMA)
      - 6 cycles (the DMA takes every second grant while it asks)

@@ -332,7 +332,7 @@ Context swaps
 
 A tile asks for a swap with one write to ``SWAP_REQ``. The request names a context area of the tile, an outgoing slot to save the area into, an incoming slot to load the area from, or both. The request is passed to the DMA only when the tile's crossbar input buffer is empty, so every store that the tile issued before the request reaches the store first. Until the DMA has taken the request, the tile holds every later load and store to a shared target, so the buffer drains and the request cannot wait for ever. A tile has at most one swap busy.
 
-The DMA serves waiting requests round-robin over the tiles. It runs the swaps of two different tiles at once, one saving its area while the other loads, so it completes one swap every 16 core cycles while requests from different tiles are waiting, and one every 32 cycles for a tile that asks alone. A tile that asks alone and again at once gets one swap every 37 cycles. With every tile storing to the store between its requests, the DMA completes one swap every 16.3 to 17.0 cycles on average (unit-level saturation runs), more than 8 M swaps/s at 140 MHz. Release 1.0 ran one swap at a time: one every 32 cycles without contention, and one every 36.6 to 37.3 cycles under that store traffic. It keeps a residency table of the 64 slots. When it takes a request it checks:
+The DMA serves waiting requests round-robin over the tiles. It runs the swaps of two different tiles at once, one saving its area while the other loads, so it completes one swap every 17 core cycles while requests from different tiles are waiting, and one every 32 cycles for a tile that asks alone. A tile that asks alone and again at once gets one swap every 38 cycles (37 in release 1.0). With every tile storing to the store between its requests, the DMA completes one swap every 17.0 cycles on average (unit-level saturation runs), 8.2 M swaps/s at 140 MHz. Release 1.0 ran one swap at a time: one every 32 cycles without contention, and one every 36.6 to 37.3 cycles under that store traffic. It keeps a residency table of the 64 slots. When it takes a request it checks:
 
 * ``out_slot`` must not be resident, or must be the slot that is resident in this same tile and area.
 * ``in_slot`` must not be resident once the save has been applied, so ``in_slot`` = ``out_slot`` is allowed.

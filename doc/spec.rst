@@ -289,7 +289,7 @@ Context swap
 
 Word k of slot s (eight 64-bit words) lies in bank k[0] at row 4s + k[2:1], so each slot has four words in each bank. A swap request names the context area and an outgoing slot, an incoming slot, or both. The DMA serves waiting requests round-robin over the tiles.
 
-The DMA runs two swaps at once, on two different tiles. The front swap saves its area: it reads the area through its tile's port B, 16 reads in 16 cycles, pairs the 32-bit words, and writes the four 64-bit words of each bank into the outgoing slot. Once its 16 reads are issued and the back swap has finished, it becomes the back swap, which loads the area: 16 port-B writes, each as soon as its store word has arrived. A swap with only an incoming slot goes to the back at once, and one with only an outgoing slot finishes at the back when the store reads that follow its writes have returned. Swaps therefore finish in the order in which the DMA took them, and the next swap starts its reads while the previous one still writes. A swap for the tile whose area the back swap loads waits until that swap has finished, because the two would share one port B.
+The DMA runs two swaps at once, on two different tiles. The front swap saves its area: it reads the area through its tile's port B, 16 reads in 16 cycles, pairs the 32-bit words, and writes the four 64-bit words of each bank into the outgoing slot. In the cycle after its last read, once the back swap has finished, it becomes the back swap, which loads the area: 16 port-B writes, each as soon as its store word has arrived. A swap with only an incoming slot goes to the back at once, and one with only an outgoing slot finishes at the back when the store reads that follow its writes have returned. Swaps therefore finish in the order in which the DMA took them, and the next swap starts its reads while the previous one still writes. The move waits for the registered end of the reads rather than the last read's decision, which keeps the read decision out of the promotion's timing path and costs one cycle a swap. A swap for the tile whose area the back swap loads waits until that swap has finished, because the two would share one port B.
 
 .. list-table:: Swap schedule without contention, swaps n and n + 1 on tiles A and B
    :header-rows: 1
@@ -302,16 +302,16 @@ The DMA runs two swaps at once, on two different tiles. The front swap saves its
      - 16 reads that save swap n's outgoing area
      -
      - swap n's 4 writes of its outgoing slot, each row's read of the incoming slot after that row's write
-   * - 16 to 31
-     - 16 writes that load swap n's incoming area
+   * - 17 to 32
+     - 16 writes that load swap n's incoming area, each as its word arrives
      - 16 reads that save swap n + 1's outgoing area
      - swap n's last reads, then swap n + 1's writes and reads
-   * - 32 to 47
+   * - 34 to 49
      - the next swap of tile A, if another tile's swap has run between
      - 16 writes that load swap n + 1's incoming area
      - swap n + 1's last reads, then the next swap's
 
-A swap holds its tile's port B for 32 cycles. Without contention, and with requests from different tiles, the DMA completes one swap every 16 cycles (8.75 M swaps/s at 140 MHz), so three tiles that each ask once per 96 cycles use half of its rate. A tile that asks alone and asks again at once gets one swap every 37 cycles: the 32 cycles of port B and 5 of hand-off (swap-done, taking the request, the residency check and the promotion).
+A swap holds its tile's port B for 32 cycles. Without contention, and with requests from different tiles, the DMA completes one swap every 17 cycles (8.24 M swaps/s at 140 MHz), so three tiles that each ask once per 96 cycles use 53% of its rate. A tile that asks alone and asks again at once gets one swap every 38 cycles: the 32 cycles of port B and 6 of hand-off (the move to the back, swap-done, taking the request, the residency check and the promotion). Release 1.0 gave it one every 37.
 
 Each store bank takes the DMA's accesses through the DMA's in-order input buffer of that bank. A save word that is ready goes first, so a later swap's save write can enter ahead of an earlier swap's last reads. That order is harmless, because the earlier swap's incoming slot is resident, and a save into it is refused. The store reads belong to the oldest swap that still has reads to issue, and each read waits for the save write of its own row in its own swap, so a swap that saves and loads one slot reads what it saved. Because a swap's reads start only after every read of the swaps before it, and those followed their own writes, a swap that loads a slot which an earlier, overlapped swap saves reads the saved words. At most two reads per bank are outstanding, counting the load words that wait for port B, one in the DMA and one in the crossbar's response register. A read's credit returns when port B takes its word, or with its response for a discarded word, and both can return in one cycle. An assertion holds the count equal to the reads in flight and the words waiting. A swap with only an outgoing slot still reads each of its four rows of each bank, and discards the words. Its last read on each bank returns only after its writes there, so it finishes after its writes have been granted.
 
@@ -325,10 +325,10 @@ The store banks' arbiters give the DMA a larger share than the other targets' ar
      - Release 1.1, cycles per swap
    * - none
      - 32.00
-     - 16.00
+     - 17.01
    * - three tiles, with the tiles' hold rule
      - 36.63 to 37.31
-     - 16.78 to 17.01
+     - 17.01
    * - three tiles storing in every cycle
      - 44.05
      - 17.01
