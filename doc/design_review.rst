@@ -138,7 +138,7 @@ The plan of the late change to the swap DMA (release 1.1) was reviewed against t
      - The change's target was not measured at the block's top: the RTL change touched no bench or firmware file, the workload run printed only its first window's 4.3755 M swaps/s, which the demand sets, and the A2 and B2 sign-offs hold a goal on a contended figure that nothing printed. The 28-cycle target was held only at unit level.
      - high
      - The workload run's second, contended window (its own patch, landed before the RTL change), which prints ``swap_rate_contended_msps`` and fails below 4.375. The 28-cycle bound stays with the unit-level saturation run, whose hold-rule rows fail above it.
-     - ``test=workload`` (4.1165 on release 1.0, which fails; 7.869 on release 1.1) and ``make dma-saturation DMA_LIMIT=28``
+     - ``test=workload`` (4.1165 on release 1.0, which fails; 8.002 on release 1.1) and ``make dma-saturation DMA_LIMIT=28``
    * - R23
      - The protocol model still described the 1.0 schedule. The specification said that each bank takes the DMA's accesses in swap order, but a later swap's save write can enter ahead of an earlier swap's last read (seen at cycles 399 and 400 of a unit run). A read's credit returned through a one-bit sum of a taken load word and a discarded response, so a cycle with both on one bank would have lost a credit, and two such cycles would hang the DMA. No run reached that cycle, and nothing stated why.
      - medium

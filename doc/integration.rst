@@ -199,7 +199,7 @@ Each tile's firmware asks the swap DMA for one context swap per command. The rat
      - 17.0 cycles per swap, 8.23 M swaps/s
    * - the workload's contended window (RTL, testbench's second window)
      - 4.1165 M swaps/s, below the specification's 4.375
-     - 7.869 M swaps/s
+     - 8.002 M swaps/s
    * - longest wait of a tile's request at the head of its input buffer, at a store bank
      - 4 cycles (one round-robin over three tiles and the DMA)
      - 6 cycles (the DMA takes every second grant while it asks)

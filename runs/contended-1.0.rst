@@ -3,7 +3,7 @@ Contended swap window on release 1.0
 
 The ``workload`` run now measures the swap rate a second time, while every tile stores to both store banks between its swap requests. On the release 1.0 RTL this window reads 4.1165 M swaps/s and the run fails, because the DMA that runs one swap at a time falls behind one swap per 32 cycles under store traffic. On the RTL with the overlapped DMA it reads 8.2680 M swaps/s and the run passes. In both cases the DMA, not the tiles' firmware, sets the count. The change is ``eco/10-contended-window.patch``, which touches only the testbench, the firmware and the bench's data list in ``design.json``. The overlapped DMA is ``eco/20-swap-overlap.patch``.
 
-The overlapped DMA measured in this record is the first version of the change. The version that the A2 and B2 layouts carry moves the front swap back one cycle later, to keep the read decision out of the promotion's timing path, and reads 1,124 swaps, 7.8689 M swaps/s, in the same window (sign-off bench check on the patched copy).
+The overlapped DMA measured in this record is the first version of the change. The version in ``eco/20-swap-overlap.patch`` now moves the front swap back one cycle later and decides its store reads a cycle ahead, both for timing, and reads 1,143 swaps, 8.002 M swaps/s, in the same window (the sign-off's bench check on the patched copy).
 
 Window
 ------
