@@ -8,6 +8,8 @@ The picture shows the routed A layout of run `signoff-5` (commit `a50e9b9`): ins
 
 ## Status
 
+**Release 1.1**, the swap DMA's rate under store traffic, is in progress and not declared. The failing test came first: a second, contended window in the workload run, in which every tile stores to the context store between its swap requests, reads 4.1165 M swaps/s on the release 1.0 RTL and fails ([runs/contended-1.0.rst](runs/contended-1.0.rst)). The change overlaps two swaps in the DMA and gives it every second grant of a store bank. Both stand as patches in `eco/`, which `make eco-tree` applies to a copy, so the release 1.0 sources are untouched. On the patched RTL the bench passes with 4.3755 M swaps/s in the first window and 8.002 in the contended one, the unit-level saturation run gives 17.0 cycles per swap in every row against a bound of 28, the data-checking unit run passes, and coverage (99.8% of lines, 99.5% of branches) and mutants (26 of 30, control 19 of 20) hold their bars. The A2 ECO plan changes 849 cells (1.2% of A) and is proved equal to the patched RTL, but no A2 layout meets the A limits yet ([runs/a2-trials.rst](runs/a2-trials.rst)), so A2 and B2 have no sign-off.
+
 **Release 1.0** rests on commit `a886e56` and runs `release-a` and `release-b`: from a clean clone, `make signoff` rebuilt both steppings and both sign-offs ran with `--release`, ending SIGNOFF PASS with nothing pending, and the project's checks passed on both layouts ([runs/release-1.0.rst](runs/release-1.0.rst)).
 
 Both steppings are signed off. The A stepping's whole sign-off, run `signoff-5`, and the B stepping's, run `signoff-b1`, both end SIGNOFF PASS on the layouts of commit `a50e9b9`, and the project's own checks all pass on both layouts. A clean checkout rebuilds both layouts bit for bit (the same DEF).
@@ -41,7 +43,9 @@ Runs: A is `signoff-5` and B is `signoff-b1`, both on commit `a50e9b9`; their re
 - The kit's extra DRC rules are left out above 10,000 cells, as at a release; the main rules run in full.
 - The technology LEF's via current density is read per um2 of cut, the stricter of its two possible readings (the other gives under 3%).
 - The A flow's post-route repair extracts with the platform's via resistance (2 ohm, a tenth of the technology LEF's), so it judged slew lower than the sign-off. A's limit is met, and the B ECO, which extracts as the sign-off does, mends the four nets over 0.75 ns.
-- Under saturating store traffic the swap DMA falls short of one swap per 32 cycles: 44.05 cycles per swap with every tile storing in every cycle, 36.6 to 37.3 with the tiles' own hold rule (`make dma-saturation`). The swap's fill and drain add to the store banks' one-in-four grants. The workload does not reach that case, and its figure equals the demand, so it shows no margin.
+- Release 1.0's swap DMA falls short of one swap per 32 cycles under saturating store traffic: 44.05 cycles per swap with every tile storing in every cycle, 36.6 to 37.3 with the tiles' own hold rule (`make dma-saturation`), and 4.1165 M swaps/s in the workload's contended window. Release 1.1 mends it and is not yet signed off.
+- A store arbiter mutant (`store_arbiter.sv`, tile 2 left out of the masked candidates) survives the top-level bench in the sign-off's draw of the patched copy. The unit data check (`make dma-check`) catches it, but the sign-off's mutant check runs only the top-level bench.
+- The kit's density rules are not run, because the block carries no metal fill; a run on the A layout gave every layer below its minimum ([runs/release-1.0.rst](runs/release-1.0.rst)).
 - `rx_ready` falls at the third link edge after `core_rst_n` is asserted, not in the same cycle as the plan said, because a port that changes off its own clock edge can split a transfer (design review R14).
 - Four mutants survive: two clock-gate enables held on, which only move timing that the interface specification leaves open, and two that change nothing at the ports; the verification guide gives each.
 - The built floorplan departs from the plan in places: the tag table's logic lies south of the hub row while its pins face north, and the host's completion registers sit 290 to 490 um from their pins. Timing is met, and the specification's floorplan section lists these.
@@ -55,20 +59,26 @@ You need the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD-flow-scripts in `$FLOW_HOME
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design and testbench checks, synthesis and placement, the reset-domain check, equivalence of the placed netlist with the RTL, the early sign-off of both steppings on the placed layout, and the floorplan check |
+| `make ci` | the test command: lock, design and testbench checks, synthesis and placement, the reset-domain check, equivalence of the placed netlist with the RTL, the early sign-off of both steppings on the placed layout, the floorplan check, and the patched copy's bench with the early sign-off of A2 and B2 on its synthesized netlist |
 | `make synth` | synthesis into `build/synth` |
 | `make place` | the flow through detailed placement, and the placed DEF in `build/placed` |
 | `make repair` | the A flow to GDS and its post-route repair stage, with the A layout in `build/repaired` |
 | `make b-eco` | the B ECO on a copy of the repaired A database, with the B layout in `build/b` |
 | `make equivalence-b` | the proof that the B netlist equals the A netlist |
 | `make check-all`, `make check-all-b` | the project's own checks on the A or the B layout: scan shift, four-state reset, idle power, grid current density, hold-buffer share, reset domains |
-| `make views` | the hand-off views of both steppings (GDS, LEF, Liberty and SPEF at three corners, netlist, SDC by mode, timing reports) in `build/views/a` and `build/views/b` |
-| `make signoff` | both steppings from a clean build, then both whole sign-offs side by side (`signoff-a`, `signoff-b`, each with its project checks); `SIGNOFF_ARGS=--record` or `--release` passes on |
-| `make dma-saturation` | the swap DMA's rate under saturating store traffic, at unit level |
+| `make views` | the hand-off views of every stepping (GDS, LEF, Liberty and SPEF at three corners, netlist, SDC by mode, timing reports) in `build/views/a`, `b`, `a2` and `b2` |
+| `make signoff` | A, B, A2 and B2 from a clean build, then the whole sign-offs, A and B side by side and then A2 and B2 (`signoff-a`, `signoff-b`, `signoff-a2`, `signoff-b2`, each with its project checks); `SIGNOFF_ARGS=--record` or `--release` passes on |
+| `make dma-saturation` | the swap DMA's rate under saturating store traffic, at unit level; `DMA_ROOT=build/eco/src DMA_LIMIT=28` judges the patched copy |
+| `make dma-check DMA_ROOT=build/eco/src` | the swap DMA's data, ordering and arbiter bounds against a reference model, at unit level |
+| `make eco-tree`, `make eco-synth` | the patched copy of the sources (`eco/*.patch` applied in name order) in `build/eco/src`, and its synthesis |
+| `make eco-plan`, `make eco-equivalence` | the A2 change worked out from the repaired A netlist, and its netlist proved equal to the patched RTL |
+| `make a2`, `make b2` | the A2 functional ECO on a copy of the repaired A database, and the B ECO on a copy of A2 |
+| `make signoff-a2`, `make signoff-b2` | their equivalence, whole sign-off and project checks |
+| `make layout-sums`, `make layout-compare` | the layouts' DEF sums, and a rebuilt GDS against a released copy by an XOR of the two |
 | `make cell-counts` | synthesis with two, three and four tiles, and their cell counts |
 | `make model` | the Murphi models of context residency and the swap pipeline (needs the Debian package `rumur`; not run in CI) |
 
-The layouts are built at `THREADS=8`, with which they repeat exactly; `SIGNOFF_THREADS` sets the sign-off's own.
+The layouts are built at 8 threads (`LAYOUT_THREADS`, fixed in the Makefile), with which they repeat exactly; `THREADS` sets the sign-off's, the checks' and CI's, and `SIGNOFF_THREADS` the whole sign-off's own.
 A stage is redone when the content of its inputs changes, not their dates.
 
 ## Documents
