@@ -1304,7 +1304,8 @@ class Planner:
                 fail(f"{cell} of the new netlist has {pin} open")
         return master.name, inputs
 
-    # Move the loads of one A net inside a group's cone onto a new function
+    # Move the loads of one or two A nets inside a group's cone onto new functions. A site lists the loads
+    # that take one new function, each with a flag where it takes the complement instead
 
     def cone(self, design, net, limit, current):
         depth = {net: 0}
@@ -1461,43 +1462,76 @@ class Planner:
                 fixed.append(key)
         return values, fixed
 
-    # Find the bits that a replacement must set and clear, from runs with its loads held at 0 and 1
-    def requirements(self, loads, group):
+    # Find the values each endpoint lets the sites take, from runs with every site's loads held at constants
+    def allowances(self, sites, group):
         runs = []
-        for constant in (0, self.mask):
-            overrides = {load: constant for load in loads}
+        for combo in range(1 << len(sites)):
+            overrides = {}
+            for index, entries in enumerate(sites):
+                constant = self.mask if combo >> index & 1 else 0
+                for load, inverted in entries:
+                    overrides[load] = self.mask ^ constant if inverted else constant
             values, endpoints = self.propagate(overrides)
             if values is None:
                 return None
             runs.append((self.pin_values(overrides, values), endpoints))
-        must_set = 0
-        must_clear = 0
-        for key in sorted(runs[0][1] | runs[1][1] | set(group), key=str):
+        keys = set(group)
+        for _, endpoints in runs:
+            keys |= endpoints
+        mandatory = [self.mask] * len(runs)
+        allowed = {}
+        for key in sorted(keys, key=str):
             if key not in group and key in self.broken:
                 continue
-            low = self.endpoint_value(key, runs[0][0])
-            high = self.endpoint_value(key, runs[1][0])
-            if low is None or high is None:
-                if key in group:
-                    return None
+            results = [self.endpoint_value(key, value) for value, _ in runs]
+            if key not in group and None in results:
                 continue
-            if None in (low[0], high[0], low[1]):
+            if any(result is None or None in result for result in results):
+                if key in group:
+                    continue
                 return None
-            good_low = self.mask ^ (low[0] ^ low[1])
-            good_high = self.mask ^ (high[0] ^ high[1])
-            if (good_low | good_high) != self.mask:
-                return None
-            must_set |= good_high & ~good_low
-            must_clear |= good_low & ~good_high
-        if must_set & must_clear:
+            good = [self.mask ^ (result[0] ^ result[1]) for result in results]
+            if key in group:
+                if union(good) == self.mask:
+                    allowed[key] = good
+            else:
+                mandatory = [have & value for have, value in zip(mandatory, good)]
+        if union(mandatory) != self.mask:
             return None
-        return must_set, must_clear
+        return mandatory, allowed
+
+    # Pick the group endpoints that one set of site values can fix together
+    def agreeing(self, mandatory, allowed, keys):
+        keys = [key for key in keys if key in allowed]
+        combined = mandatory
+        for key in keys:
+            combined = [have & value for have, value in zip(combined, allowed[key])]
+        if union(combined) == self.mask:
+            return combined, keys
+
+        # Add the endpoints that clash with the fewest others first, so that a few odd bits do not block a bank
+        clashes = {key: 0 for key in keys}
+        for index, first in enumerate(keys):
+            base = [have & value for have, value in zip(mandatory, allowed[first])]
+            for second in keys[index + 1:]:
+                if union([have & value for have, value in zip(base, allowed[second])]) != self.mask:
+                    clashes[first] += 1
+                    clashes[second] += 1
+        combined = mandatory
+        chosen = []
+        for key in sorted(keys, key=lambda key: (clashes[key], str(key))):
+            trial = [have & value for have, value in zip(combined, allowed[key])]
+            if union(trial) == self.mask:
+                combined = trial
+                chosen.append(key)
+        return combined, chosen
 
     # List the endpoints that still read a removed register through the present connections
     def stale_endpoints(self):
         keys = set()
         seen = set()
-        work = sorted(self.tainted)
+        work = sorted(self.pin_net(cell, pin) for cell in self.doomed for pin in self.master_of(cell).outputs()
+                      if self.pin_net(cell, pin) is not None)
         while work:
             net = work.pop()
             if net in seen:
@@ -1667,7 +1701,9 @@ class Planner:
             self.random_checks += 1
             return compare(self.long_world) is True
 
-    def verify(self, loads, node, group):
+    # Check a fix exactly, with each site's loads given its node's value or the complement of it
+    def verify(self, sites, nodes, group):
+        loads = [load for entries in sites for load, _ in entries]
         reached = self.downstream(loads)
         keys = set(group)
         for load in loads:
@@ -1679,10 +1715,13 @@ class Planner:
             return False
 
         def compare(world):
-            value = self.fresh_node(world, node)
-            if value is None:
-                return None
-            override = {load: value for load in loads}
+            override = {}
+            for entries, node in zip(sites, nodes):
+                value = self.fresh_node(world, node)
+                if value is None:
+                    return None
+                for load, inverted in entries:
+                    override[load] = world.mask ^ value if inverted else value
             cache = {}
             for key in sorted(keys, key=str):
                 result = self.fresh_endpoint(world, key, override, cache)
@@ -1731,7 +1770,7 @@ class Planner:
         return keys
 
     # List the endpoints behind logic that only one side has, where equal signatures may hide a rare difference
-    def suspects(self):
+    def suspects(self, added):
         a, n = self.a, self.n
         n_values = {value for value in n.signature.values() if value is not None}
         a_values = {value for value in a.signature.values() if value is not None}
@@ -1743,7 +1782,12 @@ class Planner:
 
         from_a = self.reached(a, one_sided(a, n_values), self.gate_sinks)
         from_n = self.reached(n, one_sided(n, a_values), self.n_gate_sinks)
-        return sorted(from_a | from_n, key=lambda key: (key not in from_n, key not in from_a, str(key)))
+
+        # Compare first what reads an added register, which can match A only where the register is masked
+        outputs = [n.net_of(cell, pin) for cell in added for pin in n.master_of(cell).outputs()]
+        from_added = self.reached(n, [net for net in outputs if net is not None], self.n_gate_sinks)
+        return sorted(from_a | from_n | from_added,
+                      key=lambda key: (key not in from_added, key not in from_n, key not in from_a, str(key)))
 
     def endpoint_differs(self, key):
         def compare(world):
@@ -1756,100 +1800,292 @@ class Planner:
 
         return not self.settle(compare)
 
-    def rectify(self, group):
-        limit = self.options.rectify_cone
-        a_cones = [self.cone(self.a, self.pin_net(*self.endpoint_pin(key)), limit, True) for key in group]
-        n_cones = [self.cone(self.n, self.endpoint_net(self.n, key), limit, False) for key in group]
-        if any(not cone or cone[0] is None for cone in a_cones + n_cones):
-            return None
-        shared = set(a_cones[0])
-        for cone in a_cones[1:]:
-            shared &= set(cone)
-        points = [net for net in a_cones[0] if net in shared and self.current_signature(net) is not None]
-        cone_cells = set()
-        for cone in a_cones:
-            for net in cone:
-                source = self.current_driver(net)
-                if source and source[0] != PORT:
-                    cone_cells.add(source[0])
-        group_pins = {self.endpoint_pin(key) for key in group}
+    # Follow buffers and inverters up to the net that a whole buffer tree copies
+    def tree_root(self, net):
+        seen = {net}
+        while True:
+            source = self.current_driver(net)
+            if source is None or source[0] == PORT:
+                return net
+            master = self.master_of(source[0])
+            if master.kind != "comb" or master.buffer_input is None:
+                return net
+            upstream = self.pin_net(source[0], master.buffer_input)
+            if upstream is None or upstream in seen or self.current_signature(upstream) is None:
+                return net
+            seen.add(upstream)
+            net = upstream
 
-        # Candidate functions: nets of the new netlist's cones, alone or combined with the point's own net
+    # Fix a share of a group where that takes fewer cells than rebuilding it, and return the endpoints fixed
+    def rectify(self, members, alone=False):
+        limit = self.options.rectify_cone
+        budget = self.options.rectify_alone_points if alone else self.options.rectify_points
+        a_cones = {}
+        n_cones = []
+        for key in members:
+            a_cone = self.cone(self.a, self.pin_net(*self.endpoint_pin(key)), limit, True)
+            n_cone = self.cone(self.n, self.endpoint_net(self.n, key), limit, False)
+            if a_cone and a_cone[0] is not None and n_cone and n_cone[0] is not None:
+                a_cones[key] = a_cone
+                n_cones.append(n_cone)
+        members = [key for key in members if key in a_cones]
+        if not members:
+            return None
+
+        # Rank the points by the endpoints they reach
+        cover = defaultdict(list)
+        position = {}
+        for key in members:
+            for index, net in enumerate(a_cones[key]):
+                cover[net].append(key)
+                position[net] = min(position.get(net, index), index)
+        points = sorted((net for net in cover if self.current_signature(net) is not None),
+                        key=lambda net: (-len(cover[net]), position[net], net))
+        cone_cells = set()
+        for net in cover:
+            source = self.current_driver(net)
+            if source and source[0] != PORT:
+                cone_cells.add(source[0])
+        group_pins = {self.endpoint_pin(key) for key in members}
+
+        # Candidate functions: nets of the new netlist's cones, their complements, or either combined with the point
         targets = {}
         for cone in n_cones:
             for net in cone:
                 value = self.n.sig(net)
                 if value is not None and value not in targets:
                     targets[value] = net
-        costs = {value: self.build_cost(net, set()) for value, net in targets.items()}
+        menu = []
+        for value, net in targets.items():
+            cost = self.build_cost(net, set())
+            if cost == float("inf"):
+                continue
+            menu.append((cost, 0, net, "target", value))
+            menu.append((cost + 1, 1, net, "inverse", value))
+            for name, _ in OPERATIONS:
+                menu.append((cost + 1, 2, net, name, value))
+        menu.append((1, 3, "", "not", None))
+        menu.sort(key=lambda item: item[:4])
         seen = set()
-        fallback = sum(self.build_cost(self.wanted_node(key), seen) for key in group)
-        if fallback < self.options.rectify_above:
+        rebuild = {key: self.build_cost(self.wanted_node(key), seen) for key in sorted(members, key=str)}
+        if sum(rebuild.values()) < self.options.rectify_above:
             return None
-        best = None
-        for point in points[:self.options.rectify_points]:
-            loads = [load for load in self.current_loads(point)
-                     if load[0] != PORT and (load[0] in cone_cells or load in group_pins)]
+        search = {"menu": menu, "rebuild": rebuild, "best": None}
+
+        def site(net):
+            return [load for load in self.current_loads(net)
+                    if load[0] != PORT and (load[0] in cone_cells or load in group_pins)]
+
+        # Index the points by function
+        by_value = defaultdict(list)
+        for net in points:
+            by_value[self.current_signature(net)].append(net)
+        roots = {net: self.tree_root(net) for net in points}
+
+        # Try single points first, then a point with a copy or complement that has a tree of its own
+        for point in points[:budget]:
+            best = search["best"]
+            if best and best["total"] < 1 and len(best["covered"]) == len(members):
+                break
+            if self.points_tried >= self.options.rectify_limit:
+                break
+            loads = site(point)
             if not loads:
                 continue
             self.points_tried += 1
-            needed = self.requirements(loads, group)
-            if needed is None:
+            keys = cover[point]
+            own = point if point not in self.tainted else None
+            found = self.single_fix([[(load, False) for load in loads]], [point], keys, own, search)
+            if found is not None and len(found) == len(keys):
                 continue
-            must_set, must_clear = needed
-            here = self.current_signature(point)
-            options = []
-            if must_set | must_clear == self.mask and must_set in self.table:
-                options.append((0, ("table", must_set)))
-            combine = point not in self.tainted
-            for value, net in targets.items():
-                if value & must_set == must_set and not value & must_clear:
-                    options.append((costs[value], net))
-                for name, operation in OPERATIONS if combine else ():
-                    combined = operation(here, value, self.mask)
-                    if combined & must_set == must_set and not combined & must_clear:
-                        options.append((1 + costs[value], (name, point, net)))
-            inverse = self.mask ^ here
-            if combine and inverse & must_set == must_set and not inverse & must_clear:
-                options.append((1, ("not", point, None)))
-            for cost, node in sorted(options, key=lambda item: (item[0], str(item[1]))):
-                total = cost + 0.01 * len(loads)
-                if total >= fallback or (best and total >= best[0]):
-                    break
-                if node[0] == "table":
-                    forbidden = self.downstream(loads) | {point}
-                    allowed = [net for net in self.table[node[1]] if net not in forbidden]
-                    if not allowed:
-                        continue
-                    node = ("net", min(allowed))
-                    resolved = node
-                elif isinstance(node, tuple) and node[0] != "net":
-                    resolved = operation_node(node, self.options)
-                else:
-                    resolved = node
-                if not self.verify(loads, resolved, group):
-                    self.rejected += 1
+            value = self.current_signature(point)
+            partners = [net for net in by_value.get(value, []) + by_value.get(self.mask ^ value, [])
+                        if roots[net] != roots[point]]
+            for partner in partners[:self.options.rectify_partners]:
+                partner_loads = [load for load in site(partner) if load not in loads]
+                if not partner_loads:
                     continue
-                best = (total, point, resolved, loads)
-                break
-            if best and best[0] < 1:
-                break
+                self.points_tried += 1
+                inverted = self.current_signature(partner) != value
+                entries = [(load, False) for load in loads] + [(load, inverted) for load in partner_loads]
+                keys = sorted(set(cover[point]) | set(cover[partner]), key=str)
+                self.single_fix([entries], [point, partner], keys, None, search)
+
+        # Then two points with functions of their own, where the rest of the group is worth the search
+        best = search["best"]
+        left = sum(rebuild[key] for key in members if best is None or key not in best["covered"])
+        if left >= self.options.rectify_pair_above and not alone:
+            chosen = []
+            for net in points[:budget]:
+                if len(chosen) >= self.options.rectify_pairs:
+                    break
+                if site(net) and all(roots[net] != roots[other] for other in chosen):
+                    chosen.append(net)
+            fanin = {net: set(self.cone(self.a, net, limit, True)) for net in chosen}
+            for index, first in enumerate(chosen):
+                for second in chosen[index + 1:]:
+                    if self.points_tried >= self.options.rectify_limit:
+                        break
+                    if second in fanin[first] or first in fanin[second]:
+                        continue
+                    first_loads = site(first)
+                    second_loads = [load for load in site(second) if load not in first_loads]
+                    if not second_loads:
+                        continue
+                    self.points_tried += 1
+                    sites = [[(load, False) for load in first_loads], [(load, False) for load in second_loads]]
+                    keys = sorted(set(cover[first]) | set(cover[second]), key=str)
+                    self.pair_fix(sites, [first, second], keys, search)
+        best = search["best"]
         if best is None:
             return None
-        total, point, node, loads = best
+        return self.build_fix(best)
 
-        # Build the new function away from the cone it feeds, so that no loop forms
-        self.forbidden = self.downstream(loads) | {point}
-        source = self.current_driver(point)
+    # Return the value and resolver node of a menu entry for a point
+    def menu_entry(self, item, point, here):
+        _, _, net, name, value = item
+        if name == "target":
+            return value, net
+        if name == "inverse":
+            return self.mask ^ value, (self.options.inverter, {"A": net})
+        if name == "not":
+            return self.mask ^ here, operation_node(("not", point, None), self.options)
+        operation = dict(OPERATIONS)[name]
+        return operation(here, value, self.mask), operation_node((name, point, net), self.options)
+
+    # Keep a verified fix when it saves more cells than the best so far
+    def offer(self, search, sites, nodes, points, covered, cost):
+        loads = [load for entries in sites for load, _ in entries]
+        total = cost + 0.01 * len(loads)
+        saving = sum(search["rebuild"].get(key, 0) for key in covered) - total
+        best = search["best"]
+        if saving <= 0 or (best and saving <= best["saving"]):
+            return False
+        if not self.verify(sites, nodes, covered):
+            self.rejected += 1
+            return False
+        search["best"] = {"saving": saving, "total": total, "sites": sites, "nodes": nodes, "points": points,
+                          "covered": covered}
+        return True
+
+    # Find the cheapest single function for one set of sites, with the endpoints it fixes
+    def single_fix(self, sites, points, keys, own, search):
+        needed = self.allowances(sites, keys)
+        if needed is None:
+            return None
+        mandatory, allowed = needed
+        combined, chosen = self.agreeing(mandatory, allowed, keys)
+        if not chosen:
+            return None
+        rebuild = search["rebuild"]
+        ceiling = sum(rebuild.get(key, 0) for key in allowed)
+        best = search["best"]
+        if ceiling < self.options.rectify_above or (best and ceiling <= best["saving"]):
+            return None
+        loads = [load for entries in sites for load, _ in entries]
+        must_set = self.mask ^ combined[0]
+        must_clear = self.mask ^ combined[1]
+        here = self.current_signature(own) if own else None
+
+        # Reuse an A net outright where the function is known at every vector
+        if must_set | must_clear == self.mask and must_set in self.table:
+            forbidden = self.downstream(loads) | set(points)
+            reusable = [net for net in self.table[must_set] if net not in forbidden]
+            if reusable:
+                covered = [key for key in keys if key in allowed and
+                           not violations(allowed[key], [must_set], self.mask)]
+                if self.offer(search, sites, [("net", min(reusable))], points, covered, 0):
+                    return covered
+        for item in search["menu"]:
+            cost = item[0]
+            best = search["best"]
+            if cost + 0.01 * len(loads) >= ceiling - (best["saving"] if best else 0):
+                break
+            if item[3] not in ("target", "inverse") and here is None:
+                continue
+            value, node = self.menu_entry(item, own, here)
+            if value & must_set != must_set or value & must_clear:
+                continue
+            covered = [key for key in keys if key in allowed and not violations(allowed[key], [value], self.mask)]
+            if self.offer(search, sites, [node], points, covered, cost):
+                return covered
+        return None
+
+    # Find two functions for two sites, the first from the menu and the second from what the first leaves open
+    def pair_fix(self, sites, points, keys, search):
+        needed = self.allowances(sites, keys)
+        if needed is None:
+            return None
+        mandatory, allowed = needed
+        combined, chosen = self.agreeing(mandatory, allowed, keys)
+        if len(chosen) < 2:
+            return None
+        rebuild = search["rebuild"]
+        ceiling = sum(rebuild.get(key, 0) for key in chosen)
+        best = search["best"]
+        if ceiling < self.options.rectify_above or (best and ceiling <= best["saving"]):
+            return None
+        loads = [load for entries in sites for load, _ in entries]
+        plain = [item for item in search["menu"] if item[3] in ("target", "inverse")]
+        current = [self.current_signature(point) for point in points]
+        low_first = combined[0] | combined[2]
+        high_first = combined[1] | combined[3]
+        found = None
+        tried = 0
+        for first in plain:
+            if found and first[0] >= found[0]:
+                break
+            if first[0] + 0.01 * len(loads) >= ceiling:
+                break
+            value, node = self.menu_entry(first, None, None)
+            zero = self.mask ^ value
+            if value == current[0] or zero & ~low_first or value & ~high_first:
+                continue
+            tried += 1
+            if tried > self.options.rectify_pair_functions:
+                break
+            must_set = self.mask ^ ((zero & combined[0]) | (value & combined[1]))
+            must_clear = self.mask ^ ((zero & combined[2]) | (value & combined[3]))
+            for second in plain:
+                cost = first[0] + second[0]
+                if found and cost >= found[0]:
+                    break
+                other, other_node = self.menu_entry(second, None, None)
+                if other == current[1] or other & must_set != must_set or other & must_clear:
+                    continue
+                found = (cost, value, node, other, other_node)
+                break
+        if found is None:
+            return None
+        cost, value, node, other, other_node = found
+        covered = [key for key in keys if key in allowed and not violations(allowed[key], [value, other], self.mask)]
+        if self.offer(search, sites, [node, other_node], points, covered, cost):
+            return covered
+        return None
+
+    # Build the chosen functions away from the cone they feed, so that no loop forms, and move the loads
+    def build_fix(self, best):
+        sites, nodes, points, covered = best["sites"], best["nodes"], best["points"], best["covered"]
+        loads = [load for entries in sites for load, _ in entries]
+        self.forbidden = self.downstream(loads) | set(points)
+        source = self.current_driver(points[0])
         anchor = centroid([self.a.location.get(cell) for cell, _ in loads if cell != PORT]) or \
             (self.a.location.get(source[0]) if source else None)
-        net = self.resolve(node, anchor)
+        nets = [self.resolve(node, anchor) for node in nodes]
+        complements = {}
+        for entries, net in zip(sites, nets):
+            if any(inverted for _, inverted in entries):
+                complements[net] = self.resolve((self.options.inverter, {"A": ("net", net)}), anchor)
         self.forbidden = set()
-        result = self.check_overrides({load: self.current_signature(net) for load in loads}, group)
+        moves = {}
+        for entries, net in zip(sites, nets):
+            for load, inverted in entries:
+                moves[load] = complements[net] if inverted else net
+        result = self.check_overrides({load: self.current_signature(net) for load, net in moves.items()}, covered)
         if result is None:
-            fail(f"rectification at {point} does not hold once built")
+            fail(f"rectification at {' and '.join(points)} does not hold once built")
         values, fixed = result
-        for cell, pin in loads:
+        for (cell, pin), net in moves.items():
             self.connect(cell, pin, net)
         self.long_world.a_cache.clear()
 
@@ -1864,9 +2100,15 @@ class Planner:
                 if not self.table[old_value]:
                     del self.table[old_value]
             self.a.signature[changed] = new_value
-            self.table[new_value].append(changed)
-        self.rectified.append({"net": point, "loads": len(loads), "cells": round(total), "fallback": fallback,
-                               "endpoints": len(fixed)})
+
+            # Leave nets behind removed registers out of the index, because they may still read one
+            if changed not in self.tainted:
+                self.table[new_value].append(changed)
+        kind = "pair" if len(sites) > 1 else ("single" if len(points) == 1 else
+                                               "complement" if len(complements) else "copy")
+        self.rectified.append({"net": " and ".join(points), "kind": kind, "loads": len(loads),
+                               "cells": round(best["total"]),
+                               "fallback": round(best["saving"] + best["total"]), "endpoints": len(fixed)})
         return fixed
 
     def wanted_node(self, key):
@@ -1914,6 +2156,24 @@ def clock_sinks(design):
                 if chain:
                     sinks[chain[-1]].append((cell, master.kind))
     return sinks
+
+
+def union(values):
+    result = 0
+    for value in values:
+        result |= value
+    return result
+
+
+# Return the vectors at which some functions of the sites take a combination that an endpoint does not allow
+def violations(allowed, functions, mask):
+    bad = 0
+    for combo, permitted in enumerate(allowed):
+        match = mask
+        for index, function in enumerate(functions):
+            match &= function if combo >> index & 1 else mask ^ function
+        bad |= match & (mask ^ permitted)
+    return bad
 
 
 OPERATIONS = (
@@ -2046,7 +2306,7 @@ def plan_eco(a, n, masters, options, mask, fresh_vector):
         if key[0] in ("flop", "clear") and (key[1] not in old_flops or key[1] not in new_flops):
             continue
         forced.add(key)
-    suspects = [key for key in planner.suspects() if key not in listed and key not in forced]
+    suspects = [key for key in planner.suspects(added) if key not in listed and key not in forced]
     compared = 0
     for key in suspects:
         if key[0] in ("flop", "clear") and (key[1] not in old_flops or key[1] not in new_flops):
@@ -2198,21 +2458,34 @@ def plan_eco(a, n, masters, options, mask, fresh_vector):
             else:
                 groups[key].append(key)
         for name in sorted(groups, key=str):
-            members = [key for key in groups[name] if key in planner.broken]
-            if not members:
-                continue
-            if planner.points_tried >= options.rectify_limit:
-                progress("rectification stopped at its limit of points, the rest is rebuilt")
-                break
-            fixed = planner.rectify(members)
-            if fixed:
-                planner.broken -= set(fixed)
-                for key in fixed:
-                    planner.changed.append({"kind": key[0], "name": key[1], "pin": key[2] if len(key) > 2 else None,
-                                            "why": f"rectified at {planner.rectified[-1]['net']}"})
+            parts = [(groups[name], False)]
+            while parts and planner.points_tried < options.rectify_limit:
+                part, alone = parts.pop(0)
+                members = [key for key in part if key in planner.broken]
+                if not members:
+                    continue
+
+                # Fix the largest share of a part that one rectification can, then try the rest again
+                fixed = planner.rectify(members, alone)
+                if fixed:
+                    parts.insert(0, (members, alone))
+                    planner.broken -= set(fixed)
+                    for key in fixed:
+                        planner.changed.append({"kind": key[0], "name": key[1], "pin": key[2] if len(key) > 2 else None,
+                                                "why": f"rectified at {planner.rectified[-1]['net']}"})
+
+                # Try the endpoints of a small part one by one, because points of their own rank low in a group
+                elif 1 < len(members) <= options.rectify_alone:
+                    parts[0:0] = [([key], True) for key in members]
+        if planner.points_tried >= options.rectify_limit:
+            progress("rectification stopped at its limit of points, the rest is rebuilt")
+        kinds = defaultdict(int)
+        for item in planner.rectified:
+            kinds[item["kind"]] += 1
         progress(f"{len(planner.rectified)} rectifications fix {len(broken) - len(planner.broken)} of "
                  f"{len(broken)} endpoints, {planner.rejected} candidates failed their check "
                  f"({time.time() - started:.0f} s)")
+        progress("rectifications by kind: " + ", ".join(f"{count} {kind}" for kind, count in sorted(kinds.items())))
         for cell in list(data_fixes):
             if cell in old_flops and cell not in moves and ("flop", cell) not in planner.broken:
                 del data_fixes[cell]
@@ -2288,7 +2561,11 @@ def plan_eco(a, n, masters, options, mask, fresh_vector):
             planner.connect(cell, roles["scan_enable"][0], a.net_of(neighbour, enable_pin))
 
     stitch_scan(planner)
+
+    # Drop unread new cells on both sides of the sweep, because each can leave the other's cells unread
+    drop_unread(planner)
     sweep(planner)
+    drop_unread(planner)
     return planner
 
 
@@ -2574,6 +2851,33 @@ def stitch_scan(planner):
 
 # Remove what drives nothing any more
 
+# Drop new cells that nothing reads, which a later rectification can leave behind
+def drop_unread(planner):
+    _, loads = final_connectivity(planner)
+    dropped = set()
+    for cell in reversed(planner.new_order):
+        master = planner.master_of(cell)
+        if master.kind != "comb":
+            continue
+        pins = planner.new_cells[cell]["pins"]
+        outputs = [net for pin, net in pins.items() if master.direction.get(pin) == "output"]
+        if any(load[0] not in dropped for net in outputs for load in loads.get(net, [])):
+            continue
+        dropped.add(cell)
+    unread = set()
+    for cell in sorted(dropped):
+        master = planner.master_of(cell)
+        for pin, net in planner.new_cells[cell]["pins"].items():
+            if master.direction.get(pin) == "output":
+                planner.new_driver.pop(net, None)
+                unread.add(net)
+            elif (cell, pin) in planner.extra_loads.get(net, []):
+                planner.extra_loads[net].remove((cell, pin))
+        del planner.new_cells[cell]
+    planner.new_order = [cell for cell in planner.new_order if cell not in dropped]
+    planner.new_nets = [net for net in planner.new_nets if net not in unread]
+
+
 def sweep(planner):
     a = planner.a
     drivers, loads = final_connectivity(planner)
@@ -2807,7 +3111,17 @@ def main():
                         help="rebuild every changed cone from its endpoint")
     parser.add_argument("--rectify-cone", type=int, default=600, help="nets of each cone searched")
     parser.add_argument("--rectify-points", type=int, default=60)
-    parser.add_argument("--rectify-limit", type=int, default=4000, help="points tried in the whole search")
+    parser.add_argument("--rectify-partners", type=int, default=2,
+                        help="copies or complements of a point tried with it")
+    parser.add_argument("--rectify-pairs", type=int, default=10, help="points of a group paired with each other")
+    parser.add_argument("--rectify-pair-functions", type=int, default=40,
+                        help="functions of the first point of a pair tried")
+    parser.add_argument("--rectify-pair-above", type=int, default=4,
+                        help="cells the rest of a group's rebuild must take at least for pairs to be tried")
+    parser.add_argument("--rectify-alone", type=int, default=16,
+                        help="endpoints of a group that failed as a whole tried one by one at most")
+    parser.add_argument("--rectify-alone-points", type=int, default=20, help="points of an endpoint tried alone")
+    parser.add_argument("--rectify-limit", type=int, default=6000, help="points tried in the whole search")
     parser.add_argument("--rectify-above", type=int, default=2, help="cells a group's rebuild must take at least")
     parser.add_argument("--rectify-evaluations", type=int, default=4000)
     parser.add_argument("--reuse-tries", type=int, default=3, help="nets of one signature checked for reuse")
@@ -2903,6 +3217,9 @@ def main():
     removed_by_master = defaultdict(int)
     for cell in planner.removed:
         removed_by_master[a.netlist.cells[cell].master] += 1
+    rectified_by_kind = defaultdict(int)
+    for item in planner.rectified:
+        rectified_by_kind[item["kind"]] += 1
     summary = {
         "inputs": {"placed": options.placed, "def": options.def_file, "new": options.new},
         "counts": {
@@ -2918,6 +3235,7 @@ def main():
             "nets_reused": planner.reused,
             "reuses_refused": planner.refused_reuse,
             "rectifications": len(planner.rectified),
+            "rectifications_by_kind": dict(sorted(rectified_by_kind.items())),
             "rectifications_refused": planner.rejected,
             "rectification_points": planner.points_tried,
             "suspects_compared": planner.suspect_count[1],
@@ -2933,6 +3251,7 @@ def main():
         "new_registers": planner.new_flops,
         "moved_registers": planner.moved_flops,
         "changed_endpoints": planner.changed,
+        "rectified": planner.rectified,
         "scan": planner.notes,
     }
     with open(os.path.join(options.out, "plan.json"), "w") as stream:
