@@ -93,10 +93,10 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 
-# Route the changed nets incrementally, or, with A2_FULL_ROUTE set, every signal net again
-# Routing everything again from the unchanged A placement left 68 slew misses that the A route did not
-# have, so the A routes are kept by default.
-set full_route [expr {[info exists ::env(A2_FULL_ROUTE)] ? $::env(A2_FULL_ROUTE) : 0}]
+# Route every signal net again, or, with A2_FULL_ROUTE set to 0, the changed nets alone
+# Incremental routing of the change does not converge in the channel west of the tag table, where the A
+# routes fill the tracks. Routing everything again clears it, at the price of some A nets' detours.
+set full_route [expr {[info exists ::env(A2_FULL_ROUTE)] ? $::env(A2_FULL_ROUTE) : 1}]
 if {!$full_route} {
   global_route -start_incremental
 }
@@ -627,6 +627,29 @@ if {$full_route} {
   global_route -congestion_iterations 30 -congestion_report_iter_step 5 -verbose \
     -congestion_report_file $reports/6_0_a2_congestion.rpt
 
+  # Repair on the global routes, as the A flow does, with the A cells kept as they are
+  estimate_parasitics -global_routing
+  report_stage global_routes
+  global_route -start_incremental
+  foreach inst $frozen_cells {
+    $inst setDoNotTouch 1
+  }
+  repair_design -slew_margin [expr {100.0 * (1.0 - $slew_aim / $slew_limit)}] -cap_margin $::env(CAP_MARGIN)
+  repair_timing -setup -setup_margin 0.05 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
+    -skip_cell_moves -skip_placing_again
+  repair_timing -hold -hold_margin 0.05 -hold_missed_only -setup_margin 0.05 -skip_cell_moves -skip_placing_again
+  foreach inst $frozen_cells {
+    lassign [dict get $a_cells [$inst getName]] master_name x y orient
+    if {[list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient]} {
+      $inst setOrient $orient
+      $inst setLocation $x $y
+    }
+    $inst setDoNotTouch 0
+  }
+  place_others $a_cells
+  global_connect
+  global_route -end_incremental
+
   # Protect gates near the antenna ratio, as the A flow does after its global route
   set before_diodes [placement_snapshot $block]
   repair_antennas sg13g2_antennanp -ratio_margin 30
@@ -669,9 +692,7 @@ for {set round 1} {$round <= 2} {incr round} {
     break
   }
 
-  if {!$full_route} {
-    global_route -start_incremental
-  }
+  global_route -start_incremental
   set before_repair [placement_snapshot $block]
   foreach inst $frozen_cells {
     if {[$inst getName] ne "" && [$block findInst [$inst getName]] eq $inst} {
@@ -702,7 +723,7 @@ for {set round 1} {$round <= 2} {incr round} {
   place_others $a_cells
   global_connect
 
-  # Route the nets of every cell that the round added, resized or moved, or route everything again
+  # Route the nets of every cell that the round added, resized or moved
   set rerouted 0
   dict for {name entry} [placement_snapshot $block] {
     if {[dict exists $before_repair $name] && [dict get $before_repair $name] eq $entry} {
@@ -719,17 +740,7 @@ for {set round 1} {$round <= 2} {incr round} {
       }
     }
   }
-  if {$full_route} {
-    foreach net [$block getNets] {
-      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    global_route -congestion_iterations 30 -congestion_report_iter_step 5 -verbose \
-      -congestion_report_file $reports/6_0_a2_congestion.rpt
-  } else {
-    global_route -end_incremental
-  }
+  global_route -end_incremental
   set violations [route_in_detail $reports/6_0_a2_drc.rpt]
   note "routed repair round $round: $rerouted pins' nets routed again, $violations DRC violations"
   set antennas [check_antennas -report_file $reports/6_0_a2_antennas.log]

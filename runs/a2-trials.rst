@@ -31,12 +31,16 @@ The ECO share goal of the A2 sign-off counts cells added, removed, resized and m
      - 696
      - 311
      - 1.5%
-   * - the final RTL, whose front swap moves back a cycle after its last read
+   * - the RTL whose front swap moves back a cycle after its last read
      - 616
      - 217
      - 1.2%
+   * - the current RTL, which also decides its store reads a cycle ahead
+     - 619
+     - 230
+     - 1.2%
 
-The last plan adds 112 registers, all scan flops on their unit's gated clock, and makes 122 scan-chain edits. ``make eco-equivalence`` proved its netlist equal to the patched RTL (``Verdict: EQUIVALENT``, scan_en held at 0).
+The current plan adds 116 registers, all scan flops on their unit's gated clock, and makes 127 scan-chain edits. ``make eco-equivalence`` proved its netlist equal to the patched RTL (``Verdict: EQUIVALENT``, scan_en held at 0), and ``make eco-plan`` gives it again byte for byte.
 
 Layout
 ------
@@ -74,20 +78,25 @@ Layout
      - 0
      - -1.158 ns
      - 41
-   * - plan of 616 cells (final RTL)
+   * - plan of 616 cells
      - every net again, repaired on the global routes, then incremental
      - 0 after the first route
      - -0.855 ns after the first route
      - 69
+   * - plan of 619 cells (current RTL)
+     - every net again, repaired on the global routes, then two incremental rounds
+     - 0
+     - -0.146 ns
+     - 20
 
 Incremental routing of the changed nets leaves the global routes over capacity at one spot, up to 569% of the tracks near (1152, 605) um, in the channel west of the tag table where the A routes already fill the tracks and the DMA's logic sits. The detailed router then does not converge there. Routing every signal net again clears the DRC, but the control run with an empty plan shows that it routes the unchanged A placement worse than the A flow did (104 slew misses where A has none), so part of the remaining misses is the reroute's and not the change's.
 
-The worst setup paths of the last two trials run through the change's new decision logic into wide register banks: first from ``hold_valid`` through the read decision and the promotion into the front swap's registers (-1.158 ns), which the final RTL removes by moving the front swap back a cycle later, and then from ``current_valid`` through the read owner's compare and the DMA's request valid into the crossbar's DMA buffer (-0.855 ns). On both, A cells that kept their size drive nets to which the change added far loads (``rebuffer18251``, an inverter of size 1, adds 0.6 ns), because the ECO's repair may not resize A cells.
+The worst setup paths of the two trials before the current RTL run through the change's new decision logic into wide register banks: first from ``hold_valid`` through the read decision and the promotion into the front swap's registers (-1.158 ns), which the final RTL removes by moving the front swap back a cycle later, and then from ``current_valid`` through the read owner's compare and the DMA's request valid into the crossbar's DMA buffer (-0.855 ns). On both, A cells that kept their size drive nets to which the change added far loads (``rebuffer18251``, an inverter of size 1, adds 0.6 ns), because the ECO's repair may not resize A cells.
 
 Next steps
 ----------
 
-* Register the DMA's read-request eligibility one cycle ahead, so that its request valid leaves a flop, as the release 1.0 DMA's nearly did.
+* The current RTL registers the DMA's read eligibility a cycle ahead, which brought the worst setup slack from -0.855 to -0.146 ns. Its layout has 0 DRC violations, hold +0.047 ns at the fast corner and 20 pins over the 1.0 ns slew limit after two repair rounds.
 * Let the ECO's repair resize an A cell whose net gained loads, counted in the ECO share, and keep the repair's other limits.
 * Keep the change's new cells out of the channel west of the tag table, and route incrementally, so that the A routes stay.
 * Then build B2 on A2, run both whole sign-offs, and a clean ``make signoff`` of all four layouts.
