@@ -201,6 +201,23 @@ for {set round 1} {$round <= 3 && $misses > 0} {incr round} {
   repair_timing -hold -hold_margin $hold_margin -hold_missed_only -setup_margin 0.05 -skip_cell_moves -skip_placing_again
   write_db $::env(RESULTS_DIR)/6_0_b_${round}_hold.odb
 
+  # Put back any start cell that the repair's own legalization shifted to make room for its buffers
+  set shifted 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $round_cells $name]} {
+      continue
+    }
+    lassign [dict get $round_cells $name] master_name x y orient
+    if {[$inst getMaster] eq [[ord::get_db] findMaster $master_name]
+        && [list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient]} {
+      $inst setOrient $orient
+      $inst setLocation $x $y
+      incr shifted
+    }
+  }
+  puts "b_eco: round $round, $shifted cells shifted by the repair put back"
+
   # Place the new cells alone
   set locked {}
   foreach inst [$block getInsts] {
