@@ -124,3 +124,12 @@ Each row is one run of the flow on the full design (three tiles, 13 macros). Set
      - none
      - 0 (main rules), LVS clean
      - 1,146,006, 1,146,200
+   * - `a2-trial-1 <a2-trials.rst>`_
+     - patched copy of ``9d1dd0e``, A2 plan of 849 cells on the layout of ``a50e9b9``
+     - A2 functional ECO, whole sign-off as a trial: slack, electrical and clocks fail
+     - -0.063 (sign-off)
+     - -0.166
+     - +0.047 (fast, flow's timing)
+     - none
+     - 0 (main rules), LVS clean
+     -

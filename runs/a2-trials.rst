@@ -1,7 +1,7 @@
 A2 trials
 =========
 
-A2 is the functional ECO that carries the swap DMA change (``eco/20-swap-overlap.patch``) into the routed A database: ``make eco-plan`` works out the netlist changes, ``make eco-equivalence`` proves the planned netlist equal to the patched RTL, and ``flow/a2_eco.tcl`` places, repairs and routes them on a copy of the repaired A layout (``make a2``). This record gives the trials that have been run so far. None of them gave a layout that meets the A limits, so A2 and B2 have had no whole sign-off yet.
+A2 is the functional ECO that carries the swap DMA change (``eco/20-swap-overlap.patch``) into the routed A database: ``make eco-plan`` works out the netlist changes, ``make eco-equivalence`` proves the planned netlist equal to the patched RTL, and ``flow/a2_eco.tcl`` places, repairs and routes them on a copy of the repaired A layout (``make a2``). This record gives the trials that have been run so far. None of them gave a layout that meets the A limits. The best was signed off once as a trial (run ``a2-trial-1``, below), and B2 has not been built on it yet.
 
 Plan size
 ---------
@@ -93,15 +93,35 @@ Incremental routing of the changed nets leaves the global routes over capacity a
 
 The worst setup paths of the two trials before the current RTL run through the change's new decision logic into wide register banks: first from ``hold_valid`` through the read decision and the promotion into the front swap's registers (-1.158 ns), which the final RTL removes by moving the front swap back a cycle later, and then from ``current_valid`` through the read owner's compare and the DMA's request valid into the crossbar's DMA buffer (-0.855 ns). On both, A cells that kept their size drive nets to which the change added far loads (``rebuffer18251``, an inverter of size 1, adds 0.6 ns), because the ECO's repair may not resize A cells.
 
+Sign-off of the best trial
+--------------------------
+
+Run ``a2-trial-1`` is the whole A2 sign-off (``signoff run signoff/masbaton_seq_a2.toml -j 6``) of the layout of the current plan, with the A2 frozen table of commit ``9894fba``. The logic checks pass: ``equiv`` proves the routed A2 netlist equal to the patched copy's synthesis, ``rtl`` to the patched RTL, and ``frozen`` keeps ports, pins, pin order, outline, placement and clock tree against the A layout with the 230 removed cells and 116 new flops as its exceptions. So do the bench, the gate simulation of all twelve runs, coverage, crossings, structure, placement, grid, antenna, routing, power, IR drop, DRC and LVS. Three checks fail:
+
+::
+
+  FAIL  electrical   13 of 19 items passed
+        fail slew/func/slow_1p08V_125C: 20 pins over; worst load_slew31125/A 1.79 ns (at most 1)
+  FAIL  slack        41 of 42 items passed
+        fail setup/func/slow_1p08V_125C: -0.063449 ns (at least 0), u_dma.current_tile[1]$_DFFE_PP0P_/Q to
+        u_dma.save_low[29]$_DFFE_PP0P_/D; 3 of 21153 endpoints miss, by 0.1663 ns in all
+  FAIL  clocks       19 of 22 items passed
+        fail port_skew/func/slow_1p08V_125C/core_clk: 0.70456 ns (at most 0.5), u_dma.front_reads[0][2]$_DFF_PP0_/CLK
+        fail slew/func/typ_1p20V_25C: 697.62 ps (at most 150), u_dma.front_reads[0][0]$_DFF_PP0_/CLK; 72 of 9866 pins over
+
+The slew misses sit on the repair's buffers of A nets that the full reroute detoured, and the setup miss runs through the released save path (``current_tile`` to ``save_low``) over two of them. The clock misses are the new flops: each was moved to the nearest clock leaf of its unit with room under the fanout limit of 8, and some of those leaves are far from the flop, so their clock pins see 0.7 ns of slew at the typical corner.
+
+B2 on this layout stopped twice in the B ECO's legalization. The first time the fill that the script puts back overlapped 32 A2 cells that the repair had shifted; ``flow/b_eco.tcl`` now puts such cells back (commit ``85feb51``). The second time, in the B ECO's second round, two of its long-wire repeaters overlapped A2 buffers after that put-back (DPL-0033).
+
 Next steps
 ----------
 
-* The current RTL registers the DMA's read eligibility a cycle ahead, which brought the worst setup slack from -0.855 to -0.146 ns. Its layout has 0 DRC violations, hold +0.047 ns at the fast corner and 20 pins over the 1.0 ns slew limit after two repair rounds.
-* Let the ECO's repair resize an A cell whose net gained loads, counted in the ECO share, and keep the repair's other limits.
-* Keep the change's new cells out of the channel west of the tag table, and route incrementally, so that the A routes stay.
-* Then build B2 on A2, run both whole sign-offs, and a clean ``make signoff`` of all four layouts.
+* Give the new flops clock leaves of their own: clone a leaf buffer of the unit's tree beside each group of up to eight new flops, listed as clock-tree exceptions, in place of hanging them on distant leaves.
+* Run more repair rounds on the extracted wires, or mend the last slew pins and the three setup ends by a scripted ECO on the routed A2 database, as the release 1.0 repair did.
+* Keep the change's cells out of the channel west of the tag table, so that incremental routing converges and the A routes stay.
+* Make the B ECO's legalization of its own repeaters tolerate the start cells that it puts back, then build B2, run both whole sign-offs, the clean ``make signoff`` of all four layouts, and the release runs.
 
 Not run
 -------
 
-No whole sign-off of A2 or B2, no B2 layout, no netlist equivalence of a routed A2, and none of the project's checks on an A2 or B2 layout.
+No B2 layout and no B2 sign-off, no ``make equivalence-a2`` beside the sign-off's own ``equiv`` and ``rtl``, and none of the project's checks (scan shift, four-state reset, idle power, grid current density, hold-buffer share, reset domains) on an A2 or B2 layout. The trial sign-off's mutants, goals and record checks had not ended when this record was written.

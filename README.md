@@ -8,7 +8,7 @@ The picture shows the routed A layout of run `signoff-5` (commit `a50e9b9`): ins
 
 ## Status
 
-**Release 1.1**, the swap DMA's rate under store traffic, is in progress and not declared. The failing test came first: a second, contended window in the workload run, in which every tile stores to the context store between its swap requests, reads 4.1165 M swaps/s on the release 1.0 RTL and fails ([runs/contended-1.0.rst](runs/contended-1.0.rst)). The change overlaps two swaps in the DMA and gives it every second grant of a store bank. Both stand as patches in `eco/`, which `make eco-tree` applies to a copy, so the release 1.0 sources are untouched. On the patched RTL the bench passes with 4.3755 M swaps/s in the first window and 8.002 in the contended one, the unit-level saturation run gives 17.0 cycles per swap in every row against a bound of 28, the data-checking unit run passes, and coverage (99.8% of lines, 99.5% of branches) and mutants (26 of 30, control 19 of 20) hold their bars. The A2 ECO plan changes 849 cells (1.2% of A) and is proved equal to the patched RTL, but no A2 layout meets the A limits yet ([runs/a2-trials.rst](runs/a2-trials.rst)), so A2 and B2 have no sign-off.
+**Release 1.1**, the swap DMA's rate under store traffic, is in progress and not declared. The failing test came first: a second, contended window in the workload run, in which every tile stores to the context store between its swap requests, reads 4.1165 M swaps/s on the release 1.0 RTL and fails ([runs/contended-1.0.rst](runs/contended-1.0.rst)). The change overlaps two swaps in the DMA and gives it every second grant of a store bank. Both stand as patches in `eco/`, which `make eco-tree` applies to a copy, so the release 1.0 sources are untouched. On the patched RTL the bench passes with 4.3755 M swaps/s in the first window and 8.002 in the contended one, the unit-level saturation run gives 17.0 cycles per swap in every row against a bound of 28, the data-checking unit run passes, and coverage (99.8% of lines, 99.5% of branches) and mutants (26 of 30, control 19 of 20) hold their bars. The A2 ECO plan changes 849 cells (1.2% of A) and is proved equal to the patched RTL. The best A2 layout so far passes the sign-off's logic, frozen, routing, power, DRC and LVS checks, but misses setup by 0.063 ns on three ends, has 20 pins over the 1.0 ns slew limit, and its new flops' clock pins see up to 0.7 ns of slew ([runs/a2-trials.rst](runs/a2-trials.rst)). B2 has not been built on it yet, so neither is signed off.
 
 **Release 1.0** rests on commit `a886e56` and runs `release-a` and `release-b`: from a clean clone, `make signoff` rebuilt both steppings and both sign-offs ran with `--release`, ending SIGNOFF PASS with nothing pending, and the project's checks passed on both layouts ([runs/release-1.0.rst](runs/release-1.0.rst)).
 
