@@ -58,7 +58,7 @@ The DEFs of release 1.0 have these SHA-256 sums (``make layout-sums``). A rebuil
      - ``build/b/masbaton_seq.def``
      - ``71b8c1b5a1d1367a1ae605de898ab6a9efc020a2389b41e88b0d12872a173f37``
 
-The GDS writer puts the write time into the file's header, so a rebuilt GDS has another sum. Compare it with a released copy by content instead, with ``make layout-compare LAYOUT_REFERENCE=FOLDER``, which runs KLayout's ``strmxor`` on each layout. After the layout's thread count was pinned at 8 (commit ``dabb153``), ``make repair b-eco`` rebuilt both steppings from the floorplan in 6 minutes: both DEFs gave the sums above, and ``strmxor`` found no differences between each rebuilt GDS and the one of the release clone (6.7 and 7.3 minutes at 6 to 8 threads).
+The GDS writer puts the write time into the file's header, so a rebuilt GDS has another sum. Compare it with a released copy by content instead, with ``make layout-compare LAYOUT_REFERENCE=FOLDER``, which runs KLayout's ``strmxor`` on each layout. After the layout's thread count was pinned at 8 (commit ``dabb153``), ``make repair b-eco`` rebuilt both steppings from the floorplan in 6 minutes: both DEFs gave the sums above, and ``strmxor`` found no differences between each rebuilt GDS and the one of the release clone (6.7 and 7.3 minutes at 6 to 8 threads). After the B ECO script learned to put back start cells that its repair shifts (commit ``85feb51``), ``make b-eco`` rebuilt B with the same DEF sum, since on A its repair shifts none.
 
 Density rules
 -------------
