@@ -96,7 +96,7 @@ The worst setup paths of the two trials before the current RTL run through the c
 Sign-off of the best trial
 --------------------------
 
-Run ``a2-trial-1`` is the whole A2 sign-off (``signoff run signoff/masbaton_seq_a2.toml -j 6``) of the layout of the current plan, with the A2 frozen table of commit ``9894fba``. The logic checks pass: ``equiv`` proves the routed A2 netlist equal to the patched copy's synthesis, ``rtl`` to the patched RTL, and ``frozen`` keeps ports, pins, pin order, outline, placement and clock tree against the A layout with the 230 removed cells and 116 new flops as its exceptions. So do the bench, the gate simulation of all twelve runs, coverage, crossings, structure, placement, grid, antenna, routing, power, IR drop, DRC and LVS. Three checks fail:
+Run ``a2-trial-1`` is the whole A2 sign-off (``signoff run signoff/masbaton_seq_a2.toml -j 6``) of the layout of the current plan, with the A2 frozen table of commit ``9894fba``. The logic checks pass: ``equiv`` proves the routed A2 netlist equal to the patched copy's synthesis, ``rtl`` to the patched RTL, and ``frozen`` keeps ports, pins, pin order, outline, placement and clock tree against the A layout with the 230 removed cells and 116 new flops as its exceptions. So do the bench, the gate simulation of all twelve runs, coverage, mutants, crossings, structure, placement, grid, antenna, routing, power, IR drop, DRC, LVS and the goals: the ECO share is 3.18% (1,935 cells added, counting the repair's, and 230 removed, against 68,112), the contended swap rate 8.002 M swaps/s, and the die area unchanged. The workload draws 94.10 mW with a static drop of 0.12%, against 92.16 mW and 0.08% in release 1.0. The run ends SIGNOFF FAIL with 27 checks passed. The record check has no row for A2 yet, and three checks fail:
 
 ::
 
@@ -124,4 +124,4 @@ Next steps
 Not run
 -------
 
-No B2 layout and no B2 sign-off, no ``make equivalence-a2`` beside the sign-off's own ``equiv`` and ``rtl``, and none of the project's checks (scan shift, four-state reset, idle power, grid current density, hold-buffer share, reset domains) on an A2 or B2 layout. The trial sign-off's mutants, goals and record checks had not ended when this record was written.
+No B2 layout and no B2 sign-off, no ``make equivalence-a2`` beside the sign-off's own ``equiv`` and ``rtl``, and none of the project's checks (scan shift, four-state reset, idle power, grid current density, hold-buffer share, reset domains) on an A2 or B2 layout.
