@@ -219,9 +219,13 @@ for {set round 1} {$round <= 3 && $misses > 0} {incr round} {
   puts "b_eco: round $round, $shifted cells shifted by the repair put back"
 
   # Place the new cells alone
+  # A cell that an earlier round added and this round resized is placed again too, since it may now
+  # overlap its neighbour; every other cell of the round's start keeps its place.
   set locked {}
   foreach inst [$block getInsts] {
-    if {[dict exists $round_cells [$inst getName]]} {
+    set name [$inst getName]
+    if {[dict exists $round_cells $name]
+        && [lindex [dict get $round_cells $name] 0] eq [[$inst getMaster] getName]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
