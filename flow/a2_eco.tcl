@@ -96,7 +96,10 @@ remove_fillers
 # Route every signal net again, or, with A2_FULL_ROUTE set to 0, the changed nets alone
 # Incremental routing of the change does not converge in the channel west of the tag table, where the A
 # routes fill the tracks. Routing everything again clears it, at the price of some A nets' detours.
+# The global router takes the A flow's layers and adjustments in either mode: without them it packs the
+# lower layers beyond what detailed routing can fill.
 set full_route [expr {[info exists ::env(A2_FULL_ROUTE)] ? $::env(A2_FULL_ROUTE) : 1}]
+source [file join $::env(BLOCK_ROOT) flow routing_layers.tcl]
 if {!$full_route} {
   global_route -start_incremental
 }
@@ -356,77 +359,6 @@ foreach name [concat [dict keys $added_cells] [dict keys $touched_cells]] {
   }
 }
 
-# Spread the new flops over their unit's clock leaves
-# The tree was built to eight sinks a leaf, the Liberty's fanout limit, so a leaf that the plan gave more
-# sinks hands its new flops to the nearest leaf of the same tree with room left.
-set leaf_limit 8
-proc term_direction {term} {
-  return [[$term getMTerm] getIoType]
-}
-proc sink_count {net} {
-  set count 0
-  foreach term [$net getITerms] {
-    if {[term_direction $term] eq "INPUT"} {
-      incr count
-    }
-  }
-  return $count
-}
-proc term_location {term} {
-  set box [[$term getInst] getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-set leaves [dict create]
-foreach net [$block getNets] {
-  if {[regexp {^clknet_leaf_\d+_(.*)$} [$net getName] -> root]} {
-    dict lappend leaves $root $net
-  }
-}
-set moved_sinks 0
-dict for {root nets} $leaves {
-  foreach net $nets {
-    set excess [expr {[sink_count $net] - $leaf_limit}]
-    if {$excess <= 0} {
-      continue
-    }
-    set new_sinks {}
-    foreach term [$net getITerms] {
-      if {[term_direction $term] eq "INPUT" && [dict exists $added_cells [[$term getInst] getName]]} {
-        lappend new_sinks $term
-      }
-    }
-    foreach term [lrange $new_sinks 0 [expr {$excess - 1}]] {
-      lassign [term_location $term] x y
-      set best ""
-      set best_distance 0
-      foreach other $nets {
-        if {$other eq $net || [sink_count $other] >= $leaf_limit} {
-          continue
-        }
-        foreach driver [$other getITerms] {
-          if {[term_direction $driver] eq "OUTPUT"} {
-            lassign [term_location $driver] x_driver y_driver
-            set distance [expr {abs($x - $x_driver) + abs($y - $y_driver)}]
-            if {$best eq "" || $distance < $best_distance} {
-              set best $other
-              set best_distance $distance
-            }
-          }
-        }
-      }
-      if {$best eq ""} {
-        error "a2_eco: no leaf of the tree of [$net getName] has room for [[$term getInst] getName]"
-      }
-      $term disconnect
-      $term connect $best
-      touch_net $net
-      touch_net $best
-      incr moved_sinks
-    }
-  }
-}
-note "$moved_sinks new flops moved to clock leaves with room"
-
 # Tie the new cells to the supplies
 global_connect
 foreach name [dict keys $added_cells] {
@@ -438,6 +370,8 @@ foreach name [dict keys $added_cells] {
 }
 
 # Legalize all but the kept cells
+# Keeping the change's cells out of the channels between the macros by placement blockages was tried:
+# repair then put its buffers at the channels' mouths, where routing no longer converged.
 proc place_others {kept} {
   set locked {}
   foreach inst [$::block getInsts] {
@@ -452,6 +386,76 @@ proc place_others {kept} {
   }
   check_placement -verbose
 }
+
+# Move the new cells to the median of what they join
+# The plan suggests for each new cell the centroid of the cells around it. The swap DMA lies both south
+# and north of the row of the store banks and the tag table, so such a centroid often falls on the
+# macros, and legalization then put about half of the new cells north of the row and half south, with
+# nets that cross the row through channels that the A routes already fill. Each new cell moves instead
+# to the median of its nets' other pins, three times over so that new cells follow one another, which
+# puts it on the side of the row where most of its connections are. Clock and scan nets and nets of
+# more than 50 pins do not count.
+proc cell_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc median {values} {
+  set values [lsort -integer $values]
+  return [lindex $values [expr {[llength $values] / 2}]]
+}
+for {set pass 0} {$pass < 3} {incr pass} {
+  set places {}
+  dict for {name entry} $added_cells {
+    set inst [$block findInst $name]
+    set xs {}
+    set ys {}
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"
+          || [[$term getMTerm] getName] in {SCD SCE}} {
+        continue
+      }
+      set terms [$net getITerms]
+      set ports [$net getBTerms]
+      if {[llength $terms] + [llength $ports] > 50} {
+        continue
+      }
+      set x 0
+      set y 0
+      set count 0
+      foreach other $terms {
+        if {[$other getInst] eq $inst} {
+          continue
+        }
+        lassign [cell_centre [$other getInst]] xo yo
+        incr x $xo
+        incr y $yo
+        incr count
+      }
+      foreach port $ports {
+        set box [$port getBBox]
+        incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+        incr count
+      }
+      if {$count} {
+        lappend xs [expr {$x / $count}]
+        lappend ys [expr {$y / $count}]
+      }
+    }
+    if {[llength $xs]} {
+      lappend places $inst [median $xs] [median $ys]
+    }
+  }
+  set core [$block getCoreArea]
+  foreach {inst x y} $places {
+    set master [$inst getMaster]
+    set x [expr {min(max($x - [$master getWidth] / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max($y - [$master getHeight] / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $inst setLocation $x $y
+  }
+}
+note "new cells moved to the median of their nets' other pins"
 
 # Place the new cells between the A cells
 place_others $a_cells
@@ -468,6 +472,204 @@ dict for {name entry} $added_cells {
   }
 }
 note "$moved of [dict size $added_cells] new cells moved by legalization"
+
+# Give the new flops clock leaves near them
+# The plan hangs each new flop on a clock leaf of its unit's gated tree. A leaf keeps a new flop while it
+# stays within the Liberty's fanout limit of 8 and lies within 60 um of the flop. The other new flops of a
+# tree are gathered in groups of up to eight that lie within 150 um of the group's first flop, and each
+# group gets a leaf of its own: an inverter like its siblings, on the branch of the same tree whose driver
+# is nearest the group and has room under the fanout limit. Its clock arrival then matches its siblings',
+# where a distant leaf gave the flops 0.7 ns of clock slew.
+set leaf_limit 8
+set leaf_reach [ord::microns_to_dbu 60]
+set group_reach [ord::microns_to_dbu 150]
+proc term_direction {term} {
+  return [[$term getMTerm] getIoType]
+}
+proc sink_count {net} {
+  set count 0
+  foreach term [$net getITerms] {
+    if {[term_direction $term] eq "INPUT"} {
+      incr count
+    }
+  }
+  return $count
+}
+proc net_driver {net} {
+  foreach term [$net getITerms] {
+    if {[term_direction $term] eq "OUTPUT"} {
+      return $term
+    }
+  }
+  return ""
+}
+proc term_location {term} {
+  set box [[$term getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+proc signal_pins {master} {
+  set pins {}
+  foreach direction {INPUT OUTPUT} {
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] ni {POWER GROUND} && [$mterm getIoType] eq $direction} {
+        lappend pins [$mterm getName]
+      }
+    }
+  }
+  return $pins
+}
+
+# Gather the new flops that their planned leaf cannot keep
+set gathered [dict create]
+set kept_on_leaf 0
+foreach net [$block getNets] {
+  if {![regexp {^clknet_leaf_\d+_(.*)$} [$net getName] -> root]} {
+    continue
+  }
+  set driver [net_driver $net]
+  if {$driver eq ""} {
+    continue
+  }
+  set origin [term_location $driver]
+  set old_sinks 0
+  set new_sinks {}
+  foreach term [$net getITerms] {
+    if {[term_direction $term] ne "INPUT"} {
+      continue
+    }
+    if {[dict exists $added_cells [[$term getInst] getName]]} {
+      lappend new_sinks [list [distance [term_location $term] $origin] $term]
+    } else {
+      incr old_sinks
+    }
+  }
+  set room [expr {$leaf_limit - $old_sinks}]
+  foreach entry [lsort -integer -index 0 $new_sinks] {
+    lassign $entry reach term
+    if {$room > 0 && $reach <= $leaf_reach} {
+      incr room -1
+      incr kept_on_leaf
+    } else {
+      dict lappend gathered $root $term
+    }
+  }
+}
+
+# Branches of each tree that drive its leaves, with their room
+set branches [dict create]
+foreach net [$block getNets] {
+  if {![regexp {^clknet_leaf_\d+_(.*)$} [$net getName] -> root]} {
+    continue
+  }
+  set driver [net_driver $net]
+  if {$driver eq ""} {
+    continue
+  }
+  set input [lindex [signal_pins [[$driver getInst] getMaster]] 0]
+  set branch [[[$driver getInst] findITerm $input] getNet]
+  if {$branch eq "NULL" || [dict exists $branches $root [$branch getName]]} {
+    continue
+  }
+  set branch_driver [net_driver $branch]
+  if {$branch_driver eq ""} {
+    continue
+  }
+  dict set branches $root [$branch getName] [list [expr {$leaf_limit - [sink_count $branch]}] \
+    [term_location $branch_driver] [[[$driver getInst] getMaster] getName] [$net getName]]
+}
+
+# Group the gathered flops and give each group a leaf
+set leaf_count 0
+set clock_leaves {}
+foreach root [lsort [dict keys $gathered]] {
+  set left [lsort -command {apply {{a b} {
+    lassign [term_location $a] xa ya
+    lassign [term_location $b] xb yb
+    expr {$xa != $xb ? ($xa < $xb ? -1 : 1) : ($ya < $yb ? -1 : ($ya > $yb ? 1 : 0))}
+  }}} [dict get $gathered $root]]
+  while {[llength $left]} {
+    set seed [lindex $left 0]
+    set origin [term_location $seed]
+    set near {}
+    foreach term [lrange $left 1 end] {
+      set reach [distance [term_location $term] $origin]
+      if {$reach <= $group_reach} {
+        lappend near [list $reach $term]
+      }
+    }
+    set group [list $seed]
+    foreach entry [lrange [lsort -integer -index 0 $near] 0 [expr {$leaf_limit - 2}]] {
+      lappend group [lindex $entry 1]
+    }
+    set rest {}
+    foreach term $left {
+      if {$term ni $group} {
+        lappend rest $term
+      }
+    }
+    set left $rest
+    set x 0
+    set y 0
+    foreach term $group {
+      lassign [term_location $term] xt yt
+      incr x $xt
+      incr y $yt
+    }
+    set centre [list [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]]
+
+    # The nearest branch of the tree with room
+    set best ""
+    set best_reach 0
+    if {[dict exists $branches $root]} {
+      dict for {name entry} [dict get $branches $root] {
+        lassign $entry room place
+        if {$room > 0 && ($best eq "" || [distance $place $centre] < $best_reach)} {
+          set best $name
+          set best_reach [distance $place $centre]
+        }
+      }
+    }
+    if {$best eq ""} {
+      error "a2_eco: no branch of the clock tree $root has room for a new leaf"
+    }
+    lassign [dict get $branches $root $best] room place master_name sibling
+    dict set branches $root $best [list [expr {$room - 1}] $place $master_name $sibling]
+
+    # The leaf: an inverter or buffer as its siblings', on that branch
+    set master [[ord::get_db] findMaster $master_name]
+    lassign [signal_pins $master] input output
+    set name eco_a2_clock_leaf_$leaf_count
+    set inst [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block eco_a2_clock_leaf_net_$leaf_count]
+    $net setSigType CLOCK
+    set sibling_net [$block findNet $sibling]
+    if {[$sibling_net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule [$sibling_net getNonDefaultRule]
+    }
+    [$inst findITerm $input] connect [$block findNet $best]
+    [$inst findITerm $output] connect $net
+    set half_width [expr {[$master getWidth] / 2}]
+    $inst setLocation [expr {[lindex $centre 0] - $half_width}] [lindex $centre 1]
+    $inst setPlacementStatus PLACED
+    dict set added_cells $name [list $master_name {*}[$inst getLocation]]
+    touch_net [$block findNet $best]
+    touch_net $net
+    foreach term $group {
+      touch_net [$term getNet]
+      $term disconnect
+      $term connect $net
+    }
+    lappend clock_leaves [format "%s on %s, %d flops, %.0f um from the branch's driver" $name $best \
+                            [llength $group] [ord::dbu_to_microns $best_reach]]
+    incr leaf_count
+  }
+}
+note "$kept_on_leaf new flops kept on their planned leaf, $leaf_count new clock leaves for the rest"
+global_connect
+place_others $a_cells
 report_stage plan
 
 # Hold every A cell and every net that the plan left alone
@@ -621,15 +823,20 @@ proc route_in_detail {report} {
   return [drc_count $report]
 }
 
-# Route the touched nets
-if {$full_route} {
-  source [file join $::env(BLOCK_ROOT) flow routing_layers.tcl]
+# Route every signal net from scratch, and repair on the global routes first
+# Repair on the global routes sees the detours that the router takes where the channels are full, as
+# the A flow's repair after its global route does, with the A cells kept as they are.
+proc route_everything {stage} {
+  global block frozen_cells a_cells slew_aim slew_limit reports
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
   global_route -congestion_iterations 30 -congestion_report_iter_step 5 -verbose \
-    -congestion_report_file $reports/6_0_a2_congestion.rpt
-
-  # Repair on the global routes, as the A flow does, with the A cells kept as they are
+    -congestion_report_file $reports/6_0_a2_${stage}_congestion.rpt
   estimate_parasitics -global_routing
-  report_stage global_routes
+  report_stage ${stage}_global_routes
   global_route -start_incremental
   foreach inst $frozen_cells {
     $inst setDoNotTouch 1
@@ -654,6 +861,11 @@ if {$full_route} {
   set before_diodes [placement_snapshot $block]
   repair_antennas sg13g2_antennanp -ratio_margin 30
   place_others $before_diodes
+}
+
+# Route the touched nets, or every net
+if {$full_route} {
+  route_everything first
 } else {
   global_route -end_incremental
 }
@@ -674,9 +886,104 @@ for {set round 1} {$round <= 3} {incr round} {
   note "$violations DRC violations after antenna repair"
 }
 
+# Put a repeater at the far end of each detour
+# Where the channels between the macros are full, the router takes some nets round a macro, up to ten
+# times their span, and their slew misses. Repair buffers a net along its straight tree, so its pieces
+# detour again. A repeater at the point of the route farthest from the net's driver and missing load
+# splits such a net where it turns instead. Nets of up to four pins whose route is more than twice the
+# distance between those two ends and 100 um are split so.
+proc route_extreme {net from to} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return ""
+  }
+  set best ""
+  set best_reach -1
+  set shapes [odb::dbWireShapeItr]
+  $shapes begin $wire
+  set shape [odb::dbShape]
+  while {[$shapes next $shape]} {
+    if {[$shape isVia]} {
+      continue
+    }
+    set point [list [expr {([$shape xMin] + [$shape xMax]) / 2}] [expr {([$shape yMin] + [$shape yMax]) / 2}]]
+    set reach [expr {[distance $point $from] + [distance $point $to]}]
+    if {$reach > $best_reach} {
+      set best $point
+      set best_reach $reach
+    }
+  }
+  return [list $best $best_reach]
+}
+
+proc split_detours {aim limit} {
+  set_max_transition $aim [current_design]
+  with_output_to_variable text [list report_check_types -max_slew -violators -corner slow]
+  set_max_transition $limit [current_design]
+  set count 0
+  set done {}
+  foreach line [split $text "\n"] {
+    if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+      continue
+    }
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq "" || [get_property $pin direction] ne "input"} {
+      continue
+    }
+    set sta_net [get_nets -of_objects $pin]
+    set driver [lindex [get_pins -quiet -of_objects $sta_net -filter "direction == output"] 0]
+    if {$driver eq "" || [get_full_name $sta_net] in $done} {
+      continue
+    }
+    set load_inst [$::block findInst [get_full_name [get_cells -of_objects $pin]]]
+    set driver_inst [$::block findInst [get_full_name [get_cells -of_objects $driver]]]
+    if {$load_inst eq "NULL" || $driver_inst eq "NULL"} {
+      continue
+    }
+    set pin_term [$load_inst findITerm [lindex [split $pin_name /] end]]
+    if {$pin_term eq "NULL"} {
+      continue
+    }
+    set net [$pin_term getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] > 4} {
+      continue
+    }
+    set from [cell_centre $driver_inst]
+    set to [cell_centre $load_inst]
+    set span [distance $from $to]
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set length [$wire getLength]
+    if {$length <= 2 * $span + [ord::microns_to_dbu 100]} {
+      continue
+    }
+    lassign [route_extreme $net $from $to] point reach
+    if {$point eq ""} {
+      continue
+    }
+    lappend done [get_full_name $sta_net]
+    set held [list [$driver_inst isDoNotTouch] [$load_inst isDoNotTouch]]
+    $driver_inst setDoNotTouch 0
+    $load_inst setDoNotTouch 0
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin \
+      -location [list [ord::dbu_to_microns [lindex $point 0]] [ord::dbu_to_microns [lindex $point 1]]] \
+      -buffer_name eco_a2_detour -net_name eco_a2_detour_net
+    $driver_inst setDoNotTouch [lindex $held 0]
+    $load_inst setDoNotTouch [lindex $held 1]
+    note [format "repeater for %s at %.1f %.1f um: route %.0f um between ends %.0f um apart" $pin_name \
+            [ord::dbu_to_microns [lindex $point 0]] [ord::dbu_to_microns [lindex $point 1]] \
+            [ord::dbu_to_microns $length] [ord::dbu_to_microns $span]]
+    incr count
+  }
+  return $count
+}
+
 # Repair again on the extracted wires, as the A layout's post-route repair does
 # The repair before routing works on estimates, and the change's long wires read slower once routed.
-for {set round 1} {$round <= 2} {incr round} {
+set routed_rounds [expr {[info exists ::env(A2_ROUTED_ROUNDS)] ? $::env(A2_ROUTED_ROUNDS) : 5}]
+for {set round 1} {$round <= $routed_rounds} {incr round} {
   read_corner_parasitics a2_routed_$round
   report_stage routed_$round
   set slack_ok 1
@@ -700,6 +1007,7 @@ for {set round 1} {$round <= 2} {incr round} {
     }
   }
   set frozen_nets {}
+  note "routed repair round $round: [split_detours $slew_aim $slew_limit] repeaters at the far end of detours"
   repair_design -slew_margin [expr {100.0 * (1.0 - $slew_aim / $slew_limit)}] -cap_margin $::env(CAP_MARGIN)
   repair_timing -setup -setup_margin 0.05 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
     -skip_cell_moves -skip_placing_again
@@ -724,6 +1032,8 @@ for {set round 1} {$round <= 2} {incr round} {
   global_connect
 
   # Route the nets of every cell that the round added, resized or moved
+  # Routing every net again in each round was tried: each new route took other A nets round the macros,
+  # so that slack and slew wandered from round to round instead of converging.
   set rerouted 0
   dict for {name entry} [placement_snapshot $block] {
     if {[dict exists $before_repair $name] && [dict get $before_repair $name] eq $entry} {
@@ -828,7 +1138,7 @@ set report $reports/6_0_a2_eco.rpt
 set channel [open $report w]
 puts $channel "A2 ECO of $plan_file"
 write_section $channel "Run" $summary
-write_section $channel "Cells added by the plan" [lmap {master_name number} $added_masters {
+write_section $channel "Cells added by the plan and as clock leaves" [lmap {master_name number} $added_masters {
   format "%4d %s" $number $master_name
 }]
 write_section $channel "Cells added by the repair" [lmap {master_name number} $repair_masters {
@@ -838,6 +1148,7 @@ write_section $channel "New cells resized by the repair" $resized
 write_section $channel "A cells removed" $removed_cells
 write_section $channel "Pins reconnected" $reconnected
 write_section $channel "New cells moved by legalization" $moves
+write_section $channel "New clock leaves" $clock_leaves
 
 set layout "%-9s [string repeat { %9s} 4] [string repeat { %12s} 4] %6s %6s %6s"
 set columns {stage "slow max" "slow min" "fast max" "fast min" "ECO slow max" "ECO slow min" "ECO fast max"

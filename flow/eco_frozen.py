@@ -32,11 +32,14 @@ def main():
         "except = [",
     ]
     lines += [f'  "{name}",' for name in names]
+    # The ECO script names each clock leaf that it adds for new flops eco_a2_clock_leaf_<n>
+    lines += ['  "eco_a2_clock_leaf_*",']
     lines += [
         "]",
         f'reason = "A2 is a functional ECO on the routed A layout: it removes the {removed} cells whose logic the '
         f'change replaces or leaves without loads, and puts its {added_flops} new flops and {moved_flops} moved '
-        'flops on their unit\'s gated clock; every other A cell, the ports, pins, pin order, outline and the rest '
+        'flops on their unit\'s gated clock, on new leaves of that tree where the planned leaf is full or far; '
+        'every other A cell, the ports, pins, pin order, outline and the rest '
         'of the clock tree stay"',
         "",
     ]

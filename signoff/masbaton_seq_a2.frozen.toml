@@ -350,5 +350,6 @@ except = [
   "u_xbar.g_store_target[1].u_arbiter.tile_served[0]$_DFFE_PP0P_",
   "u_xbar.g_store_target[1].u_arbiter.tile_served[1]$_DFFE_PP0P_",
   "u_xbar.g_store_target[1].u_arbiter.tile_served[2]$_DFFE_PP0P_",
+  "eco_a2_clock_leaf_*",
 ]
-reason = "A2 is a functional ECO on the routed A layout: it removes the 230 cells whose logic the change replaces or leaves without loads, and puts its 116 new flops and 0 moved flops on their unit's gated clock; every other A cell, the ports, pins, pin order, outline and the rest of the clock tree stay"
+reason = "A2 is a functional ECO on the routed A layout: it removes the 230 cells whose logic the change replaces or leaves without loads, and puts its 116 new flops and 0 moved flops on their unit's gated clock, on new leaves of that tree where the planned leaf is full or far; every other A cell, the ports, pins, pin order, outline and the rest of the clock tree stay"
