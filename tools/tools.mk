@@ -87,17 +87,22 @@ build/final/$(TOP).def: $(FLOW_RESULTS)/6_final.odb tools/export_layout.tcl
 	cp $(FLOW_RESULTS)/6_final.gds build/final/$(TOP).gds
 
 # Equivalence of the placed netlist with the RTL, scan held off
+# The RTL and the synthesis hints may be another design's (the patched copy's for A2): they have names of
+# their own, since overriding DESIGN_JSON or SYNTH_DIR would rebuild the layout chain from that design.
 EQCHECK_DIR ?= build/equivalence
 EQUIVALENCE_LAYOUT ?= placed
+EQUIVALENCE_DESIGN ?= $(DESIGN_JSON)
+EQUIVALENCE_SYNTH_DIR ?= $(SYNTH_DIR)
+EQUIVALENCE_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(EQUIVALENCE_DESIGN)"))["files"]))')
 
-equivalence: build/$(EQUIVALENCE_LAYOUT)/$(TOP).def $(SYNTH_DIR)/$(TOP).v tools/eqcheck_job.py
-	@echo "equivalence: $(EQUIVALENCE_LAYOUT) netlist against the RTL of $(DESIGN_JSON)"
+equivalence: build/$(EQUIVALENCE_LAYOUT)/$(TOP).def $(EQUIVALENCE_SYNTH_DIR)/$(TOP).v tools/eqcheck_job.py
+	@echo "equivalence: $(EQUIVALENCE_LAYOUT) netlist against the RTL of $(EQUIVALENCE_DESIGN)"
 	rm -rf $(EQCHECK_DIR) && mkdir -p $(EQCHECK_DIR)/in
 	$(GATESYN) ref --top $(TOP) $(addprefix --lib ,$(STDCELL_LIB) $(SRAM_LIBS)) --ignore-assertions \
 	  --remove-port scan_out -G SEQUENCERS=$(SEQUENCERS) --findings $(EQCHECK_DIR)/in/ref.findings \
-	  -o $(EQCHECK_DIR)/in/ref.v $(RTL_FILES) > $(EQCHECK_DIR)/ref.log 2>&1 || { cat $(EQCHECK_DIR)/ref.log; exit 1; }
+	  -o $(EQCHECK_DIR)/in/ref.v $(EQUIVALENCE_RTL) > $(EQCHECK_DIR)/ref.log 2>&1 || { cat $(EQCHECK_DIR)/ref.log; exit 1; }
 	$(PYTHON) tools/eqcheck_job.py --work $(EQCHECK_DIR) --netlist build/$(EQUIVALENCE_LAYOUT)/$(TOP).v \
-	  --hints $(SYNTH_DIR)/hints --findings $(EQCHECK_DIR)/in/ref.findings --top $(TOP) $(addprefix --lib ,$(STDCELL_LIB) $(SRAM_LIBS)) \
+	  --hints $(EQUIVALENCE_SYNTH_DIR)/hints --findings $(EQCHECK_DIR)/in/ref.findings --top $(TOP) $(addprefix --lib ,$(STDCELL_LIB) $(SRAM_LIBS)) \
 	  --clock core_clk --clock link_clk --clock hclk --constant scan_en=0 --remove-port scan_out \
 	  --threads $(THREADS)
 	cd $$(realpath $(EQCHECK_DIR)) && { $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
