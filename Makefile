@@ -224,7 +224,8 @@ B2_CHECKS = DESIGN_JSON=$(ECO_DESIGN) CHECK_LAYOUT=b2 CHECK_WORK=build/checks-b2
 	EM_CURRENTS="VDD=build/signoff/$(TOP)_b2/ir/VDD.current.csv VSS=build/signoff/$(TOP)_b2/ir/VSS.current.csv"
 
 equivalence-a2:
-	$(MAKE) --no-print-directory equivalence DESIGN_JSON=$(ECO_DESIGN) SYNTH_DIR=$(ECO_SYNTH_DIR) \
+	$(MAKE) --no-print-directory eco-synth
+	$(MAKE) --no-print-directory equivalence EQUIVALENCE_DESIGN=$(ECO_DESIGN) EQUIVALENCE_SYNTH_DIR=$(ECO_SYNTH_DIR) \
 	  EQUIVALENCE_LAYOUT=a2 EQCHECK_DIR=build/equivalence-a2
 
 equivalence-b2:
