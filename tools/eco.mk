@@ -1,6 +1,7 @@
 # Late functional change of the A and B steppings, included by the Makefile after tools.mk
 
-A2_RESULTS := $(FLOW_WORK)/results/$(PLATFORM)/$(TOP)/a2_eco
+A2_ECO_RESULTS := $(FLOW_WORK)/results/$(PLATFORM)/$(TOP)/a2_eco
+A2_RESULTS := $(FLOW_WORK)/results/$(PLATFORM)/$(TOP)/a2
 B2_RESULTS := $(FLOW_WORK)/results/$(PLATFORM)/$(TOP)/b2_eco
 A2_PLAN ?= build/eco/plan/plan.tcl
 
@@ -9,16 +10,30 @@ $(STAMPS)/a2_eco.sha: $(A2_PLAN) FORCE
 	@$(STAMP) $@ $(A2_PLAN) flow/a2_eco.tcl flow/corner_parasitics.tcl constraints/flow.sdc $(FUNC_SDC) $(FLOW_CONFIG)
 
 # A2 ECO on a copy of the repaired A layout, as a flow variant of its own
-$(A2_RESULTS)/6_1_fill.odb: $(REPAIR_RESULTS)/6_final.odb $(STAMPS)/a2_eco.sha
-	@mkdir -p $(A2_RESULTS)
+$(A2_ECO_RESULTS)/6_1_fill.odb: $(REPAIR_RESULTS)/6_final.odb $(STAMPS)/a2_eco.sha
+	@mkdir -p $(A2_ECO_RESULTS)
 	rm -f $@
-	cp $(REPAIR_RESULTS)/6_final.odb $(A2_RESULTS)/6_0_a.odb
+	cp $(REPAIR_RESULTS)/6_final.odb $(A2_ECO_RESULTS)/6_0_a.odb
 	ECO_PLAN=$(abspath $(A2_PLAN)) \
 	$(FLOW_MAKE) FLOW_VARIANT=a2_eco RUN_SCRIPT=$(CURDIR)/flow/a2_eco.tcl RUN_LOG_NAME_STEM=6_0_a2_eco run
 	test -f $@
 
+# The last fix of A2's setup paths on a copy of the ECO's layout, with the A cells named by the A layout
+$(STAMPS)/a2_fix.sha: FORCE
+	@$(STAMP) $@ flow/a2_fix.tcl flow/corner_parasitics.tcl flow/routing_layers.tcl constraints/flow.sdc $(FLOW_CONFIG)
+
+$(A2_RESULTS)/6_1_fill.odb: $(A2_ECO_RESULTS)/6_1_fill.odb $(STAMPS)/a2_fix.sha build/repaired/$(TOP).def
+	@mkdir -p $(A2_RESULTS)
+	rm -f $@
+	cp $(A2_ECO_RESULTS)/6_1_fill.odb $(A2_RESULTS)/6_0_a2.odb
+	awk '/^COMPONENTS/ { inside = 1; next } /^END COMPONENTS/ { inside = 0 } inside && $$1 == "-" { print $$2 }' \
+	  build/repaired/$(TOP).def > $(A2_RESULTS)/a_cells.txt
+	A_CELLS=$(A2_RESULTS)/a_cells.txt \
+	$(FLOW_MAKE) FLOW_VARIANT=a2 RUN_SCRIPT=$(CURDIR)/flow/a2_fix.tcl RUN_LOG_NAME_STEM=6_0_a2_fix run
+	test -f $@
+
 $(A2_RESULTS)/6_final.odb: $(A2_RESULTS)/6_1_fill.odb
-	$(FLOW_MAKE) FLOW_VARIANT=a2_eco do-6_report do-gds
+	$(FLOW_MAKE) FLOW_VARIANT=a2 do-6_report do-gds
 
 build/a2/$(TOP).def: $(A2_RESULTS)/6_final.odb tools/export_layout.tcl
 	@mkdir -p build/a2
