@@ -480,6 +480,54 @@ dict for {net_name pin_names} $slew_loads {
 }
 note "$repeaters repeaters for loads over $slew_target ns"
 
+# Output ports over 0.68 ns get a buffer of their own on free sites halfway between their driver and
+# their pin: the sign-off read 0.7525 ns at a port that this session put under 0.72 ns. The port's net
+# keeps its name, which is the port's, and the driver and any other loads move to a new net.
+set_max_transition 0.68 [current_design]
+with_output_to_variable text {report_check_types -max_slew -violators -corner slow}
+set_max_transition 1.0 [current_design]
+set port_buffers 0
+foreach line [split $text "\n"] {
+  if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> port_name]} {
+    continue
+  }
+  set port [get_ports -quiet $port_name]
+  if {$port eq "" || [get_property $port direction] ne "output"} {
+    continue
+  }
+  set bterm [$block findBTerm [get_full_name $port]]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  set net [$bterm getNet]
+  set driver ""
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      set driver $term
+    }
+  }
+  if {$driver eq ""} {
+    continue
+  }
+  set box [$bterm getBBox]
+  lassign [cell_centre [$driver getInst]] x_driver y_driver
+  set x [expr {($x_driver + ([$box xMin] + [$box xMax]) / 2) / 2}]
+  set y [expr {($y_driver + ([$box yMin] + [$box yMax]) / 2) / 2}]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] eco_a2_port_buffer_$port_buffers]
+  set in_net [odb::dbNet_create $block eco_a2_port_net_$port_buffers]
+  foreach term [$net getITerms] {
+    $term disconnect
+    $term connect $in_net
+  }
+  [$buffer findITerm A] connect $in_net
+  [$buffer findITerm X] connect $net
+  place_free $buffer $x $y
+  incr port_buffers
+  note [format "buffer %s for port %s at %.1f %.1f um" [$buffer getName] [get_full_name $port] \
+          {*}[lmap v [$buffer getLocation] {ord::dbu_to_microns $v}]]
+}
+note "$port_buffers buffers for output ports over 0.68 ns"
+
 # Legalize the change's cells around the A cells, which keep their places
 set locked {}
 foreach inst $a_cells {
