@@ -113,15 +113,127 @@ The slew misses sit on the repair's buffers of A nets that the full reroute deto
 
 B2 on this layout stopped twice in the B ECO's legalization. The first time the fill that the script puts back overlapped 32 A2 cells that the repair had shifted; ``flow/b_eco.tcl`` now puts such cells back (commit ``85feb51``). The second time, in the B ECO's second round, two of its long-wire repeaters overlapped A2 buffers after that put-back (DPL-0033).
 
-Next steps
-----------
+Why the routes detour
+---------------------
 
-* Give the new flops clock leaves of their own: clone a leaf buffer of the unit's tree beside each group of up to eight new flops, listed as clock-tree exceptions, in place of hanging them on distant leaves.
-* Run more repair rounds on the extracted wires, or mend the last slew pins and the three setup ends by a scripted ECO on the routed A2 database, as the release 1.0 repair did.
-* Keep the change's cells out of the channel west of the tag table, so that incremental routing converges and the A routes stay.
-* Make the B ECO's legalization of its own repeaters tolerate the start cells that it puts back, then build B2, run both whole sign-offs, the clean ``make signoff`` of all four layouts, and the release runs.
+The slew misses of run ``a2-trial-1`` sit on nets whose routes are up to ten times their span: a two-pin net 24 x 166 um across was routed over 2,204 um. All of them cross the row of the store banks and the tag table (y 529.2 to 648.0 um), which the tracks can only cross in the channels between the macros, since the macros block Metal2 to Metal4 and Metal5 runs east to west. In the A layout the channel west of the tag table (x 1,164.2 to 1,244.2 um) already carries 17,936 um of Metal2 and 18,666 um of Metal4 over its 119 um height, about nine in ten of its vertical tracks, and the channel east of it as much. The swap DMA lies on both sides of that row (of its registers between x 900 and 1,900 um, 268 are south of the row and 91 north of it), so the change adds nets that cross it. A net that does not fit through a channel goes round a bank, some 800 um each way. Three further findings shaped the script:
 
-Not run
--------
+* Legalization filled the channel west of the tag table with the change's cells (452 cells in it, against 58 in A), since the A placement had left it empty. The plan places a new cell at the centroid of the cells around it, which for the DMA often falls on the macros, and legalization then put 411 new cells north of the row and 406 south of it.
+* The new flops hung on leaves of their unit's tree up to 500 um away, which gave their clock pins 0.7 ns of slew.
+* Repair buffers a net along its straight tree, so that the two halves of a detoured net detour again.
 
-No B2 layout and no B2 sign-off, no ``make equivalence-a2`` beside the sign-off's own ``equiv`` and ``rtl``, and none of the project's checks (scan shift, four-state reset, idle power, grid current density, hold-buffer share, reset domains) on an A2 or B2 layout.
+Trials of this session
+----------------------
+
+Each trial ran ``flow/a2_eco.tcl`` as it stood on a copy of the repaired A layout (flow variants ``a2_t1`` to ``a2_t9``, 7 threads; the last one gave the same figures as ``make a2`` at 8 threads, round by round). Slack is the worst setup slack at the slow corner under the flow's constraints, and slew misses count pins over 1.0 ns, after the routed repair round named.
+
+.. list-table:: Trials with new clock leaves for the new flops
+   :header-rows: 1
+
+   * - Trial
+     - Placement of the new cells
+     - Routing
+     - Result
+   * - ``a2_t1``
+     - plan's place; channels between macros blocked
+     - changed nets only
+     - global routing left 542% of what detailed routing can fill at (1,656.0, 532.8) um, the mouth of the channel east of the tag table; detailed routing at 274 violations after 32 passes (25 minutes); stopped
+   * - ``a2_t2``
+     - as ``a2_t1``
+     - every net, then changed nets per round
+     - after the first route -1.240 ns and 106 slew misses; the first round's route stayed at 40 to 50 violations; stopped
+   * - ``a2_t3``
+     - median of each new cell's connections; channels blocked
+     - changed nets only
+     - 580% at the same mouth; detailed routing at about 1,600 violations after 16 passes; stopped
+   * - ``a2_t4``
+     - as ``a2_t3``
+     - as ``a2_t3``, with the A flow's layer adjustments read again before the incremental route
+     - the same figures as ``a2_t3``, pass by pass: the adjustments were already in force; stopped
+   * - ``a2_t5``
+     - as ``a2_t3``
+     - every net, then changed nets per round
+     - after the first route -0.104 ns, 86 slew misses; the first round's route stayed at 14 to 67 violations for 30 minutes; stopped
+   * - ``a2_t6``
+     - as ``a2_t3``, and repeaters at the far end of detours
+     - as ``a2_t5``
+     - 127 repeaters; the same stall; stopped
+   * - ``a2_t7``
+     - as ``a2_t6``
+     - every net again in every round
+     - round 2: -0.876 ns on the reset's recovery path, whose A buffers the new route took round a macro; stopped
+   * - ``a2_t8``
+     - median, channels open, repeaters at detours
+     - every net again in every round
+     - -0.007, -0.035, -0.074, -0.812 ns and 69, 44, 17, 27 slew misses after rounds 1 to 4: no convergence; stopped
+   * - ``a2_t9``
+     - median, channels open, repeaters at detours
+     - every net once, then changed nets per round
+     - -0.007, -0.689, -0.009, -0.013 ns and 69, 34, 3, 1 slew misses after rounds 1 to 4, 0 DRC violations after each route; ``make a2`` at 8 threads gave the same figures round by round, so the trial was stopped and the build went on (below)
+
+The A2 layout
+-------------
+
+``make a2`` builds A2 in two stages from a copy of the repaired A layout: ``flow/a2_eco.tcl`` (flow variant ``a2_eco``) carries out the plan and routes it, and ``flow/a2_fix.tcl`` (variant ``a2``) mends the setup paths that the ECO's rounds leave short. The ECO stage now does what the trials above found:
+
+* each new cell starts at the median of its nets' other pins, three passes over, before legalization;
+* a new flop stays on its planned clock leaf only while that leaf keeps to eight sinks and lies within 60 um; the others get 20 new leaves, inverters like their siblings, each beside a group of up to eight new flops and on the nearest branch of the same gated tree with room (``eco_a2_clock_leaf_*``, listed as clock-tree exceptions in the frozen table);
+* every signal net is routed once, with repair on the global routes first, and then up to five repair rounds on the extracted wires, each of which puts a repeater at the far end of every detoured route that misses 0.75 ns before the usual repair, and routes only the nets of the cells that it changed.
+
+.. list-table:: The ECO stage of ``make a2``, worst setup slack at the slow corner under the flow's constraints and pins over 1.0 ns, after each route
+   :header-rows: 1
+
+   * - Stage
+     - Setup slack (ns)
+     - Slew misses
+     - Repeaters at detours
+     - Nets routed again
+     - DRC violations
+   * - first route
+     - -0.007
+     - 69
+     -
+     - every net
+     - 0
+   * - round 1
+     - -0.689
+     - 34
+     - 93
+     - 1,032 pins' nets
+     - 0
+   * - round 2
+     - -0.009
+     - 3
+     - 45
+     - 674
+     - 0
+   * - round 3
+     - -0.013
+     - 1
+     - 16
+     - 124
+     - 0
+   * - round 4
+     - -0.026
+     - 0
+     - 7
+     - 69
+     - 0
+   * - round 5, then fill
+     - -0.027
+     - 0
+     - 1
+     - 14
+     - 0
+
+The incremental routes of the rounds took 10 to 20 minutes each in the crowded channel mouths; the whole stage took 62 minutes at 8 threads. Its layout passed every check of the A2 sign-off but slack (run ``a2-trial-2``, ``signoff run signoff/masbaton_seq_a2.toml -j 6`` on the layout of commit ``5516a07``): SIGNOFF FAIL with 29 passed, setup -0.016 ns on one end, ``u_tag.u_table.u_macro/A_DOUT[9]`` to ``u_tag.entry[9]``, an A path whose net the first route took round the tag table. Electrical, clocks (the new leaves) and frozen passed, and so did the project's checks on that layout (``make check-all-a2``: scan shift of all 9,866 flops, four-state reset, idle power, grid current density, hold buffers 1.95% of cell area, reset domains). ``make equivalence-a2`` proved its netlist equal to the patched RTL. ECO share 3.60%, power 94.02 mW.
+
+The last fix stage works on that path. The ECO's repair may not resize A cells, and here the weak stages are A cells: the table's output buffer ``max_cap26411`` (size 1) and, on the next bit, ``max_cap26412``. A step either sizes up a cell on the worst path where the larger cell fits at its own origin (an A cell only into free sites, a cell of the change also over other cells of the change, which legalization moves), or gives the path's next pin to a clone of the cell on free sites beside it; the step that gains most on the timer's estimate is taken, until the path has 50 ps or no step gains. Sizing up ``remap25574`` or the change's ``rebuffer31227`` by itself lost slack; a repair_timing pass with sizing, pin swaps and cloning, with A cells sized back where they did not fit, left the path 0.05 ns worse, and was dropped. The stage then puts one repeater on free sites for the loads of every net over 0.72 ns, so that B2 starts under its own limit of 0.75 ns.
+
+On the layout of the five rounds the last fix stage took these steps in its first trial (flow variant ``a2_diag``):
+
+* ``max_cap26411`` cloned as ``eco_a2_clone_0`` (``sg13g2_buf_8``) for ``rebuffer31227/A``, ``max_cap26412`` cloned as ``eco_a2_clone_1`` (``sg13g2_buf_16``) for ``rebuffer31001/A``, and ``rebuffer31227`` sized from ``sg13g2_inv_2`` to ``sg13g2_inv_8``; the timer's estimate then gave the path to ``u_tag.entry[9]`` 0.038 ns, and no further step gained;
+* 34 repeaters (``eco_a2_slew*``) for the loads of nets over 0.72 ns;
+* 39 cells changed and 76 nets routed again, with 0 DRC and 0 antenna violations.
+
+It ended at -0.006 ns setup (slow corner) and +0.055 ns hold (fast corner) under the flow's constraints, with no pin over 1.0 ns. The sign-off's timer, run on it for parasitics, slack and electrical alone, read +0.0015 ns setup and no electrical miss under the A2 configuration, and under the B2 configuration one pin over 0.75 ns: the output port ``cpl_data[10]`` at 0.7525 ns, driven by a delay cell of A (``rebuffer10435``) over 614 um of wire, which the B ECO's own extraction put under 0.75 ns, so that B2 would have kept it. The stage therefore also gives every output port over 0.68 ns a buffer of its own. Its first form put the buffer beside the pin and moved the port to a new net: the sign-off's equivalence check then failed (``cpl_data[10]`` differs, and a loop through it), because the old net kept the port's name in the netlist, and the driver's wire to the buffer was 0.77 ns. The stage now keeps the port's net on the port and moves the driver to the new net, with the buffer halfway between driver and pin.
