@@ -117,8 +117,9 @@ early-eco: eco-synth
 
 # Layout picture for the README, from the latest layout
 LAYOUT_FOR_PICTURE ?= build/placed/$(TOP).def
+LAYOUT_PICTURE ?= doc/layout.png
 picture: $(LAYOUT_FOR_PICTURE)
-	LAYOUT_DEF=$(LAYOUT_FOR_PICTURE) LAYOUT_PICTURE=$(CURDIR)/doc/layout.png QT_QPA_PLATFORM=offscreen \
+	LAYOUT_DEF=$(LAYOUT_FOR_PICTURE) LAYOUT_PICTURE=$(abspath $(LAYOUT_PICTURE)) QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init -no_splash flow/layout_picture.tcl
 
 # Placement picture for the specification, cells coloured by unit
