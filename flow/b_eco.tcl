@@ -264,9 +264,12 @@ for {set round 1} {$round <= 3 && $misses > 0} {incr round} {
   # Put back the fill that the new cells leave free
   # Fill keeps its name and place wherever no new cell overlaps it, and only the gaps beside new cells
   # get new fill.
+  # A cell of an earlier round that this round resized and legalization moved counts as new here
   set new_boxes {}
   foreach inst [$block getInsts] {
-    if {![dict exists $round_cells [$inst getName]]} {
+    set name [$inst getName]
+    if {![dict exists $round_cells $name]
+        || [dict get $round_cells $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
       set box [$inst getBBox]
       lappend new_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
