@@ -133,3 +133,21 @@ Each row is one run of the flow on the full design (three tiles, 13 macros). Set
      - none
      - 0 (main rules), LVS clean
      -
+   * - `a2-trial-2 <a2-trials.rst>`_
+     - the same plan, A2 ECO of ``5516a07`` (median placement, new clock leaves, repeaters at detours, five rounds)
+     - A2 functional ECO, whole sign-off as a trial: only slack fails
+     - -0.016 (sign-off)
+     - -0.016
+     - +0.073
+     - none
+     - 0 (main rules), LVS clean
+     - 1,178,756
+   * - `signoff-a2-1 <signoff-a2.rst>`_
+     - the same plan, A2 ECO of ``5516a07`` and last fix of ``800fe1e``
+     - A2 whole sign-off with ``--record``: SIGNOFF PASS, 30 checks; project checks pass
+     - +0.003 (sign-off)
+     - 0.00
+     - +0.079 (fast)
+     - none
+     - 0 (main rules), LVS clean
+     - 1,179,652

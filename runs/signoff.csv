@@ -18,6 +18,27 @@ masbaton_seq,setup_slack_ns,0.380795
 masbaton_seq,synth_cells,50751
 masbaton_seq,timed_endpoints,60592
 masbaton_seq,wire_length_um,5.48552e+06
+masbaton_seq_a2,bench_idle_end_ns,273849
+masbaton_seq_a2,bench_idle_start_ns,220719
+masbaton_seq_a2,bench_shared_load_extra_cycles,5
+masbaton_seq_a2,bench_swap_rate_contended_msps,8.002
+masbaton_seq_a2,bench_swap_rate_msps,4.3755
+masbaton_seq_a2,bench_window_end_ns,567419
+masbaton_seq_a2,bench_window_start_ns,138899
+masbaton_seq_a2,cell_area_um2,1.17965e+06
+masbaton_seq_a2,core_area_um2,4.17177e+06
+masbaton_seq_a2,die_area_um2,4.23787e+06
+masbaton_seq_a2,eco_changed_cells_pct,3.65342
+masbaton_seq_a2,excepted_endpoints,20904
+masbaton_seq_a2,exceptions,28
+masbaton_seq_a2,hold_slack_ns,0.078933
+masbaton_seq_a2,max_delays_ns,7
+masbaton_seq_a2,period_ns,7.142
+masbaton_seq_a2,power_mw,94.0308
+masbaton_seq_a2,setup_slack_ns,0.002803
+masbaton_seq_a2,synth_cells,51271
+masbaton_seq_a2,timed_endpoints,61288
+masbaton_seq_a2,wire_length_um,6.12253e+06
 masbaton_seq_b,bench_idle_end_ns,273849
 masbaton_seq_b,bench_idle_start_ns,220719
 masbaton_seq_b,bench_shared_load_extra_cycles,5

@@ -8,7 +8,9 @@ The picture shows the routed A layout of run `signoff-5` (commit `a50e9b9`): ins
 
 ## Status
 
-**Release 1.1**, the swap DMA's rate under store traffic, is in progress and not declared. The failing test came first: a second, contended window in the workload run, in which every tile stores to the context store between its swap requests, reads 4.1165 M swaps/s on the release 1.0 RTL and fails ([runs/contended-1.0.rst](runs/contended-1.0.rst)). The change overlaps two swaps in the DMA and gives it every second grant of a store bank. Both stand as patches in `eco/`, which `make eco-tree` applies to a copy, so the release 1.0 sources are untouched. On the patched RTL the bench passes with 4.3755 M swaps/s in the first window and 8.002 in the contended one, the unit-level saturation run gives 17.0 cycles per swap in every row against a bound of 28, the data-checking unit run passes, and coverage (99.8% of lines, 99.5% of branches) and mutants (26 of 30, control 19 of 20) hold their bars. The A2 ECO plan changes 849 cells (1.2% of A) and is proved equal to the patched RTL. The best A2 layout so far passes the sign-off's logic, frozen, routing, power, DRC and LVS checks, but misses setup by 0.063 ns on three ends, has 20 pins over the 1.0 ns slew limit, and its new flops' clock pins see up to 0.7 ns of slew ([runs/a2-trials.rst](runs/a2-trials.rst)). B2 has not been built on it yet, so neither is signed off.
+**Release 1.1**, the swap DMA's rate under store traffic, is in progress and not declared. The failing test came first: a second, contended window in the workload run, in which every tile stores to the context store between its swap requests, reads 4.1165 M swaps/s on the release 1.0 RTL and fails ([runs/contended-1.0.rst](runs/contended-1.0.rst)). The change overlaps two swaps in the DMA and gives it every second grant of a store bank. Both stand as patches in `eco/`, which `make eco-tree` applies to a copy, so the release 1.0 sources are untouched. On the patched RTL the bench passes with 4.3755 M swaps/s in the first window and 8.002 in the contended one, the unit-level saturation run gives 17.0 cycles per swap in every row against a bound of 28, the data-checking unit run passes, and coverage (99.8% of lines, 99.5% of branches) and mutants (26 of 30, control 19 of 20) hold their bars. The A2 ECO plan changes 849 cells (1.2% of A) and is proved equal to the patched RTL.
+
+`make a2` builds A2 on a copy of the routed A layout in two stages: the functional ECO (new cells at the median of their connections, 20 new clock leaves for new flops, one full route and five incremental repair rounds that put repeaters at the far end of routes detoured round the store banks) and a last fix of the setup paths that the rounds leave short (two A buffers cloned larger, 34 repeaters for loads over 0.72 ns, a buffer for one output port), [runs/a2-trials.rst](runs/a2-trials.rst). A2 is signed off as a stepping: its whole sign-off, run `signoff-a2-1`, ends SIGNOFF PASS with 30 checks and its figures recorded, with setup +0.003 ns, hold +0.079 ns, 94.03 mW, an ECO share of 3.65% and the contended rate at 8.002 M swaps/s; it is proved equal to the patched RTL, and the project's checks pass on it ([runs/signoff-a2.rst](runs/signoff-a2.rst)). B2, the B ECO run on A2, is not signed off: on this A2 its first round turned one slew miss into 17, and its second round stopped in legalization (DPL-0033), because the fill that it put back overlapped a repeater of its first round that the second round had resized and moved; `flow/b_eco.tcl` now counts such a cell as new when it puts the fill back, and B2 has not been built again since. Not done yet: the clean `make signoff` of all four layouts, the `--release` runs, the views of A2 and B2, the swap-rate record and integration notes for 1.1, and the declaration.
 
 **Release 1.0** rests on commit `a886e56` and runs `release-a` and `release-b`: from a clean clone, `make signoff` rebuilt both steppings and both sign-offs ran with `--release`, ending SIGNOFF PASS with nothing pending, and the project's checks passed on both layouts ([runs/release-1.0.rst](runs/release-1.0.rst)).
 
@@ -43,7 +45,9 @@ Runs: A is `signoff-5` and B is `signoff-b1`, both on commit `a50e9b9`; their re
 - The kit's extra DRC rules are left out above 10,000 cells, as at a release; the main rules run in full.
 - The technology LEF's via current density is read per um2 of cut, the stricter of its two possible readings (the other gives under 3%).
 - The A flow's post-route repair extracts with the platform's via resistance (2 ohm, a tenth of the technology LEF's), so it judged slew lower than the sign-off. A's limit is met, and the B ECO, which extracts as the sign-off does, mends the four nets over 0.75 ns.
-- Release 1.0's swap DMA falls short of one swap per 32 cycles under saturating store traffic: 44.05 cycles per swap with every tile storing in every cycle, 36.6 to 37.3 with the tiles' own hold rule (`make dma-saturation`), and 4.1165 M swaps/s in the workload's contended window. Release 1.1 mends it and is not yet signed off.
+- Release 1.0's swap DMA falls short of one swap per 32 cycles under saturating store traffic: 44.05 cycles per swap with every tile storing in every cycle, 36.6 to 37.3 with the tiles' own hold rule (`make dma-saturation`), and 4.1165 M swaps/s in the workload's contended window. Release 1.1 mends it; its A stepping (A2) is signed off and its B stepping (B2) is not.
+- A2 meets setup by 3 ps: the routes that the change needs across the row of the store banks and the tag table do not fit the channels between them, so A2 routes every net once and some A nets go round a bank; the last of them, from the tag table to its entry registers, is mended by cloned buffers with little room left ([runs/a2-trials.rst](runs/a2-trials.rst)).
+- The A2 last fix's log line for port buffers names 0.72 ns where its threshold is 0.68 ns.
 - A store arbiter mutant (`store_arbiter.sv`, tile 2 left out of the masked candidates) survives the top-level bench in the sign-off's draw of the patched copy. The unit data check (`make dma-check`) catches it, but the sign-off's mutant check runs only the top-level bench.
 - The kit's density rules are not run, because the block carries no metal fill; a run on the A layout gave every layer below its minimum ([runs/release-1.0.rst](runs/release-1.0.rst)).
 - `rx_ready` falls at the third link edge after `core_rst_n` is asserted, not in the same cycle as the plan said, because a port that changes off its own clock edge can split a transfer (design review R14).
