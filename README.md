@@ -47,7 +47,6 @@ Runs: A is `signoff-5` and B is `signoff-b1`, both on commit `a50e9b9`; their re
 - The A flow's post-route repair extracts with the platform's via resistance (2 ohm, a tenth of the technology LEF's), so it judged slew lower than the sign-off. A's limit is met, and the B ECO, which extracts as the sign-off does, mends the four nets over 0.75 ns.
 - Release 1.0's swap DMA falls short of one swap per 32 cycles under saturating store traffic: 44.05 cycles per swap with every tile storing in every cycle, 36.6 to 37.3 with the tiles' own hold rule (`make dma-saturation`), and 4.1165 M swaps/s in the workload's contended window. Release 1.1 mends it; its A stepping (A2) is signed off and its B stepping (B2) is not.
 - A2 meets setup by 3 ps: the routes that the change needs across the row of the store banks and the tag table do not fit the channels between them, so A2 routes every net once and some A nets go round a bank; the last of them, from the tag table to its entry registers, is mended by cloned buffers with little room left ([runs/a2-trials.rst](runs/a2-trials.rst)).
-- The A2 last fix's log line for port buffers names 0.72 ns where its threshold is 0.68 ns.
 - A store arbiter mutant (`store_arbiter.sv`, tile 2 left out of the masked candidates) survives the top-level bench in the sign-off's draw of the patched copy. The unit data check (`make dma-check`) catches it, but the sign-off's mutant check runs only the top-level bench.
 - The kit's density rules are not run, because the block carries no metal fill; a run on the A layout gave every layer below its minimum ([runs/release-1.0.rst](runs/release-1.0.rst)).
 - `rx_ready` falls at the third link edge after `core_rst_n` is asserted, not in the same cycle as the plan said, because a port that changes off its own clock edge can split a transfer (design review R14).
