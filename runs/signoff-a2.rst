@@ -114,7 +114,7 @@ What went unchecked
 
 * The kit's extra DRC rules (over 10,000 cells) and its density rules were not run, as for release 1.0; the SRAM macros are black boxes to DRC and LVS.
 * The activity for power comes from a run without cell delays, so glitch power is left out.
-* B2 is not signed off. On this A2 the B ECO found one slew miss (0.76 ns), its first round turned it into 17, and its second round stopped in legalization (DPL-0033): the fill that it put back overlapped a first-round repeater that the second round had resized and moved. ``flow/b_eco.tcl`` now counts such a cell as new when it puts the fill back; B2 has not been built again since.
+* B2 is not signed off. On this A2 the B ECO found one slew miss (0.76 ns), its first round turned it into 17, and its second round stopped in legalization (DPL-0033): the fill that it put back overlapped a first-round repeater that the second round had resized and moved. ``flow/b_eco.tcl`` now counts such a cell as new when it puts the fill back. Built again with that fix (``make b2``), B2 ran all three rounds (66 cells added, no A2 cell resized or moved, each round's incremental route 10 to 25 minutes) and ended with 14 slew misses over 0.75 ns (12 at the slow corner, 2 at the fast) and -0.053 ns setup under the flow's B constraints; it was not put to the sign-off.
 * The clean ``make signoff`` of all four layouts and the ``--release`` runs of A2 and B2 have not been run; this A2 was built in a working tree, not a clean clone.
 
 The A layout was rebuilt during this work: ``make signoff-a2`` of an earlier commit overrode the synthesis folder and design for its equivalence check, which rebuilt the first stages of A's flow from the patched netlist (fixed in commits ``90bb99d`` and ``457b76a``). ``make repair b-eco`` then rebuilt A and B from the floorplan with the released DEF sums (``347240560b...`` and ``71b8c1b5...``), and A2 started from that A.

@@ -10,7 +10,7 @@ The picture shows the routed A layout of run `signoff-5` (commit `a50e9b9`): ins
 
 **Release 1.1**, the swap DMA's rate under store traffic, is in progress and not declared. The failing test came first: a second, contended window in the workload run, in which every tile stores to the context store between its swap requests, reads 4.1165 M swaps/s on the release 1.0 RTL and fails ([runs/contended-1.0.rst](runs/contended-1.0.rst)). The change overlaps two swaps in the DMA and gives it every second grant of a store bank. Both stand as patches in `eco/`, which `make eco-tree` applies to a copy, so the release 1.0 sources are untouched. On the patched RTL the bench passes with 4.3755 M swaps/s in the first window and 8.002 in the contended one, the unit-level saturation run gives 17.0 cycles per swap in every row against a bound of 28, the data-checking unit run passes, and coverage (99.8% of lines, 99.5% of branches) and mutants (26 of 30, control 19 of 20) hold their bars. The A2 ECO plan changes 849 cells (1.2% of A) and is proved equal to the patched RTL.
 
-`make a2` builds A2 on a copy of the routed A layout in two stages: the functional ECO (new cells at the median of their connections, 20 new clock leaves for new flops, one full route and five incremental repair rounds that put repeaters at the far end of routes detoured round the store banks) and a last fix of the setup paths that the rounds leave short (two A buffers cloned larger, 34 repeaters for loads over 0.72 ns, a buffer for one output port), [runs/a2-trials.rst](runs/a2-trials.rst). A2 is signed off as a stepping: its whole sign-off, run `signoff-a2-1`, ends SIGNOFF PASS with 30 checks and its figures recorded, with setup +0.003 ns, hold +0.079 ns, 94.03 mW, an ECO share of 3.65% and the contended rate at 8.002 M swaps/s; it is proved equal to the patched RTL, and the project's checks pass on it ([runs/signoff-a2.rst](runs/signoff-a2.rst)). B2, the B ECO run on A2, is not signed off: on this A2 its first round turned one slew miss into 17, and its second round stopped in legalization (DPL-0033), because the fill that it put back overlapped a repeater of its first round that the second round had resized and moved; `flow/b_eco.tcl` now counts such a cell as new when it puts the fill back, and B2 has not been built again since. Not done yet: the clean `make signoff` of all four layouts, the `--release` runs, the views of A2 and B2, the swap-rate record and integration notes for 1.1, and the declaration.
+`make a2` builds A2 on a copy of the routed A layout in two stages: the functional ECO (new cells at the median of their connections, 20 new clock leaves for new flops, one full route and five incremental repair rounds that put repeaters at the far end of routes detoured round the store banks) and a last fix of the setup paths that the rounds leave short (two A buffers cloned larger, 34 repeaters for loads over 0.72 ns, a buffer for one output port), [runs/a2-trials.rst](runs/a2-trials.rst). A2 is signed off as a stepping: its whole sign-off, run `signoff-a2-1`, ends SIGNOFF PASS with 30 checks and its figures recorded, with setup +0.003 ns, hold +0.079 ns, 94.03 mW, an ECO share of 3.65% and the contended rate at 8.002 M swaps/s; it is proved equal to the patched RTL, and the project's checks pass on it ([runs/signoff-a2.rst](runs/signoff-a2.rst)). B2, the B ECO run on A2, is not signed off: on this A2 its first round turned one slew miss into 17, and its second round stopped in legalization (DPL-0033), because the fill that it put back overlapped a repeater of its first round that the second round had resized and moved; `flow/b_eco.tcl` now counts such a cell as new when it puts the fill back. Built again with that fix, B2 ran all three rounds and ended with 14 slew misses over 0.75 ns and -0.053 ns setup under the flow's B constraints, so the B ECO's method does not converge on A2's crowded channels yet, and B2 was not put to the sign-off. Not done yet: the clean `make signoff` of all four layouts, the `--release` runs, the views of A2 and B2, the swap-rate record and integration notes for 1.1, and the declaration.
 
 **Release 1.0** rests on commit `a886e56` and runs `release-a` and `release-b`: from a clean clone, `make signoff` rebuilt both steppings and both sign-offs ran with `--release`, ending SIGNOFF PASS with nothing pending, and the project's checks passed on both layouts ([runs/release-1.0.rst](runs/release-1.0.rst)).
 
