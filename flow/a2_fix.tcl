@@ -5,7 +5,8 @@
 # of the change also over other cells of the change, which legalization then moves. Only the nets of the
 # cells that changed are routed again. A setup repair on this layout (sizing, pin swaps and cloned
 # gates, with A cells sized back where they did not fit) was tried first and left the worst path
-# 0.05 ns worse.
+# 0.05 ns worse. The stage then puts repeaters on the wires over the B stepping's slew aim, in rounds
+# that extract the routed layout again, so that B2 starts with no slew to mend.
 
 set constraints $::env(RESULTS_DIR)/6_0_a2_fix.sdc
 set channel [open $constraints w]
@@ -374,9 +375,13 @@ for {set step 0} {$step < $max_resizes} {incr step} {
 global_connect
 
 # Bring every slew under the B stepping's limit
-# B2 starts from this layout with a slew limit of 0.75 ns, where A has 1.0. The loads of a net that see
-# more than 0.72 ns get one repeater, on free sites at the far end of the route where it detours, else
-# halfway between the driver and those loads, so that the B ECO finds no slew to mend on A2's wires.
+# B2 starts from this layout with a slew limit of 0.75 ns, where A has 1.0, and its ECO repairs the whole
+# layout to 0.70 ns as soon as it finds one miss, which in A2's crowded channels does not converge. The
+# loads of a net that see more than the aim get one repeater, on free sites at the far end of the route
+# where it detours, else halfway between the driver and those loads. The first round aims at 0.72 ns on
+# the ECO's wires; each later round extracts the routed layout again and aims at 0.70 ns, so that the B
+# ECO finds no miss on A2's wires and the sign-off, which has read up to 0.03 ns more at a port, stays
+# under 0.75 ns.
 proc route_extreme {net from to} {
   set wire [$net getWire]
   if {$wire eq "NULL"} {
@@ -405,185 +410,260 @@ proc cell_centre {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
-set slew_target 0.72
-set_max_transition $slew_target [current_design]
-with_output_to_variable text {report_check_types -max_slew -violators -corner slow}
-set_max_transition 1.0 [current_design]
-set slew_loads [dict create]
-foreach line [split $text "\n"] {
-  if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
-    continue
-  }
-  set pin [get_pins -quiet $pin_name]
-  if {$pin eq "" || [get_property $pin direction] ne "input"} {
-    continue
-  }
-  set term [odb_term $pin]
-  if {$term eq "NULL" || [$term getNet] eq "NULL"} {
-    continue
-  }
-  dict lappend slew_loads [[$term getNet] getName] $pin_name
-}
-set repeaters 0
-dict for {net_name pin_names} $slew_loads {
-  set net [$block findNet $net_name]
-  set driver ""
-  foreach term [$net getITerms] {
-    if {[$term isOutputSignal]} {
-      set driver $term
-    }
-  }
-  if {$driver eq ""} {
-    continue
-  }
-  set from [cell_centre [$driver getInst]]
-  set x 0
-  set y 0
-  foreach pin_name $pin_names {
-    lassign [cell_centre [[odb_term [get_pins $pin_name]] getInst]] xl yl
-    incr x $xl
-    incr y $yl
-  }
-  set to [list [expr {$x / [llength $pin_names]}] [expr {$y / [llength $pin_names]}]]
-  set span [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
-  set point ""
-  if {[$net getWire] ne "NULL" && [[$net getWire] getLength] > 2 * $span + [ord::microns_to_dbu 100]} {
-    set point [route_extreme $net $from $to]
-  }
-  if {$point eq ""} {
-    set point [list [expr {([lindex $from 0] + [lindex $to 0]) / 2}] [expr {([lindex $from 1] + [lindex $to 1]) / 2}]]
-  }
-  set ends [list [$driver getInst]]
-  foreach pin_name $pin_names {
-    lappend ends [[odb_term [get_pins $pin_name]] getInst]
-  }
-  set held [lmap inst $ends {$inst isDoNotTouch}]
-  foreach inst $ends {
-    $inst setDoNotTouch 0
-  }
-  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $pin_names] \
-    -location [list [ord::dbu_to_microns [lindex $point 0]] [ord::dbu_to_microns [lindex $point 1]]] \
-    -buffer_name eco_a2_slew -net_name eco_a2_slew_net
-  foreach inst $ends flag $held {
-    $inst setDoNotTouch $flag
-  }
-  set load_term [odb_term [get_pins [lindex $pin_names 0]]]
-  foreach term [[$load_term getNet] getITerms] {
-    if {[$term isOutputSignal]} {
-      set repeater [$term getInst]
-    }
-  }
-  place_free $repeater {*}$point
-  incr repeaters
-  note [format "repeater %s for %d loads of %s at %.1f %.1f um" [$repeater getName] [llength $pin_names] $net_name \
-          [ord::dbu_to_microns [lindex [$repeater getLocation] 0]] [ord::dbu_to_microns [lindex [$repeater getLocation] 1]]]
-}
-note "$repeaters repeaters for loads over $slew_target ns"
 
-# Output ports over 0.68 ns get a buffer of their own on free sites halfway between their driver and
+# Pins over a limit at the slow corner, as the timer lists them
+proc slew_violators {limit} {
+  set_max_transition $limit [current_design]
+  with_output_to_variable text {report_check_types -max_slew -violators -corner slow}
+  set_max_transition 1.0 [current_design]
+  set names {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      lappend names $name
+    }
+  }
+  return $names
+}
+
+# One repeater for the loads of each net over the aim; returns the number added
+proc add_repeaters {aim} {
+  global block
+  set slew_loads [dict create]
+  foreach pin_name [slew_violators $aim] {
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq "" || [get_property $pin direction] ne "input"} {
+      continue
+    }
+    set term [odb_term $pin]
+    if {$term eq "NULL" || [$term getNet] eq "NULL"} {
+      continue
+    }
+    dict lappend slew_loads [[$term getNet] getName] $pin_name
+  }
+  set repeaters 0
+  dict for {net_name pin_names} $slew_loads {
+    set net [$block findNet $net_name]
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver $term
+      }
+    }
+    if {$driver eq ""} {
+      note "no driver cell on $net_name: its [llength $pin_names] loads over $aim ns keep their slew"
+      continue
+    }
+    set from [cell_centre [$driver getInst]]
+    set x 0
+    set y 0
+    foreach pin_name $pin_names {
+      lassign [cell_centre [[odb_term [get_pins $pin_name]] getInst]] xl yl
+      incr x $xl
+      incr y $yl
+    }
+    set to [list [expr {$x / [llength $pin_names]}] [expr {$y / [llength $pin_names]}]]
+    set span [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+    set point ""
+    if {[$net getWire] ne "NULL" && [[$net getWire] getLength] > 2 * $span + [ord::microns_to_dbu 100]} {
+      set point [route_extreme $net $from $to]
+    }
+    if {$point eq ""} {
+      set point [list [expr {([lindex $from 0] + [lindex $to 0]) / 2}] [expr {([lindex $from 1] + [lindex $to 1]) / 2}]]
+    }
+    set ends [list [$driver getInst]]
+    foreach pin_name $pin_names {
+      lappend ends [[odb_term [get_pins $pin_name]] getInst]
+    }
+    set held [lmap inst $ends {$inst isDoNotTouch}]
+    foreach inst $ends {
+      $inst setDoNotTouch 0
+    }
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $pin_names] \
+      -location [list [ord::dbu_to_microns [lindex $point 0]] [ord::dbu_to_microns [lindex $point 1]]] \
+      -buffer_name eco_a2_slew -net_name eco_a2_slew_net
+    foreach inst $ends flag $held {
+      $inst setDoNotTouch $flag
+    }
+    set load_term [odb_term [get_pins [lindex $pin_names 0]]]
+    foreach term [[$load_term getNet] getITerms] {
+      if {[$term isOutputSignal]} {
+        set repeater [$term getInst]
+      }
+    }
+    place_free $repeater {*}$point
+    incr repeaters
+    note [format "repeater %s for %d loads of %s at %.1f %.1f um" [$repeater getName] [llength $pin_names] $net_name \
+            [ord::dbu_to_microns [lindex [$repeater getLocation] 0]] [ord::dbu_to_microns [lindex [$repeater getLocation] 1]]]
+  }
+  note "$repeaters repeaters for loads over $aim ns"
+  return $repeaters
+}
+
+# Output ports over the aim get a buffer of their own on free sites halfway between their driver and
 # their pin: the sign-off read 0.7525 ns at a port that this session put under 0.72 ns. The port's net
 # keeps its name, which is the port's, and the driver and any other loads move to a new net.
-set_max_transition 0.68 [current_design]
-with_output_to_variable text {report_check_types -max_slew -violators -corner slow}
-set_max_transition 1.0 [current_design]
 set port_buffers 0
-foreach line [split $text "\n"] {
-  if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> port_name]} {
-    continue
-  }
-  set port [get_ports -quiet $port_name]
-  if {$port eq "" || [get_property $port direction] ne "output"} {
-    continue
-  }
-  set bterm [$block findBTerm [get_full_name $port]]
-  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
-    continue
-  }
-  set net [$bterm getNet]
-  set driver ""
-  foreach term [$net getITerms] {
-    if {[$term isOutputSignal]} {
-      set driver $term
+proc add_port_buffers {aim} {
+  global block port_buffers
+  set added 0
+  foreach port_name [slew_violators $aim] {
+    set port [get_ports -quiet $port_name]
+    if {$port eq "" || [get_property $port direction] ne "output"} {
+      continue
     }
+    set bterm [$block findBTerm [get_full_name $port]]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$bterm getNet]
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver $term
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    set box [$bterm getBBox]
+    lassign [cell_centre [$driver getInst]] x_driver y_driver
+    set x [expr {($x_driver + ([$box xMin] + [$box xMax]) / 2) / 2}]
+    set y [expr {($y_driver + ([$box yMin] + [$box yMax]) / 2) / 2}]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] eco_a2_port_buffer_$port_buffers]
+    set in_net [odb::dbNet_create $block eco_a2_port_net_$port_buffers]
+    foreach term [$net getITerms] {
+      $term disconnect
+      $term connect $in_net
+    }
+    [$buffer findITerm A] connect $in_net
+    [$buffer findITerm X] connect $net
+    place_free $buffer $x $y
+    incr port_buffers
+    incr added
+    note [format "buffer %s for port %s at %.1f %.1f um" [$buffer getName] [get_full_name $port] \
+            {*}[lmap v [$buffer getLocation] {ord::dbu_to_microns $v}]]
   }
-  if {$driver eq ""} {
-    continue
-  }
-  set box [$bterm getBBox]
-  lassign [cell_centre [$driver getInst]] x_driver y_driver
-  set x [expr {($x_driver + ([$box xMin] + [$box xMax]) / 2) / 2}]
-  set y [expr {($y_driver + ([$box yMin] + [$box yMax]) / 2) / 2}]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] eco_a2_port_buffer_$port_buffers]
-  set in_net [odb::dbNet_create $block eco_a2_port_net_$port_buffers]
-  foreach term [$net getITerms] {
-    $term disconnect
-    $term connect $in_net
-  }
-  [$buffer findITerm A] connect $in_net
-  [$buffer findITerm X] connect $net
-  place_free $buffer $x $y
-  incr port_buffers
-  note [format "buffer %s for port %s at %.1f %.1f um" [$buffer getName] [get_full_name $port] \
-          {*}[lmap v [$buffer getLocation] {ord::dbu_to_microns $v}]]
+  note "$added buffers for output ports over $aim ns"
+  return $added
 }
-note "$port_buffers buffers for output ports over 0.68 ns"
 
 # Legalize the change's cells around the A cells, which keep their places
-set locked {}
-foreach inst $a_cells {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-report_state sized
-
-# Route again the nets of every cell that changed, and put the fill back around them
-set nets [dict create]
-set changed 0
-set new_boxes [dict create]
-set row_height [[[ord::get_db] findMaster [lindex [dict values $fill] 0 0]] getHeight]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set entry [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $entry} {
-    continue
-  }
-  incr changed
-  if {[dict exists $a_names $name]} {
-    lassign [dict get $before $name] master_name x y
-    if {[lrange $entry 1 2] ne [list $x $y]} {
-      error "a2_fix: A cell $name moved"
+proc legalize_change {} {
+  global a_cells row_cells
+  set locked {}
+  foreach inst $a_cells {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  # Legalization may have moved cells of the change: index the rows again for the next round
+  set row_cells [dict create]
+  foreach inst [$::block getInsts] {
+    if {![[$inst getMaster] isFiller] && [$inst isPlaced]} {
+      index_cell $inst
+    }
+  }
+}
+
+# The cells added, resized or moved since a snapshot; no A cell may have moved
+proc changed_since {snapshot} {
+  global block a_names
+  set changed {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isFiller]} {
+      continue
+    }
+    set name [$inst getName]
+    set entry [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {[dict exists $snapshot $name] && [dict get $snapshot $name] eq $entry} {
+      continue
+    }
+    if {[dict exists $a_names $name] && [dict exists $::before $name]} {
+      lassign [dict get $::before $name] master_name x y
+      if {[lrange $entry 1 2] ne [list $x $y]} {
+        error "a2_fix: A cell $name moved"
+      }
+    }
+    lappend changed $inst
+  }
+  return $changed
+}
+
+# Route again the nets of the cells that changed since a snapshot
+proc route_changed {snapshot label} {
+  global block reports
+  set nets [dict create]
+  set changed [changed_since $snapshot]
+  foreach inst $changed {
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  note "$label: [llength $changed] cells added, resized or moved, [dict size $nets] nets to route"
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  if {[dict size $nets]} {
+    set_thread_count $::env(NUM_CORES)
+    detailed_route -output_drc $reports/6_0_a2_fix_drc.rpt \
+      -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+      -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+      -verbose 1
+  }
+}
+
+# First round, on the ECO's extracted wires and the estimates of the cells sized above
+add_repeaters 0.72
+add_port_buffers 0.68
+legalize_change
+report_state sized
+route_changed $before "round 1"
+
+# Later rounds, on the routed and extracted layout
+set slew_aim 0.70
+set port_aim 0.68
+set max_rounds 4
+for {set round 2} {$round <= $max_rounds} {incr round} {
+  read_corner_parasitics a2_fix_round_$round
+  set loads [llength [slew_violators $slew_aim]]
+  if {$loads == 0} {
+    note "round $round: no pin over $slew_aim ns at the slow corner"
+    break
+  }
+  note "round $round: $loads pins over $slew_aim ns at the slow corner"
+  set round_start [placement_snapshot]
+  global_route -start_incremental
+  set added [expr {[add_repeaters $slew_aim] + [add_port_buffers $port_aim]}]
+  if {$added == 0} {
+    global_route -end_incremental
+    note "round $round: no cell can be added for the pins left"
+    break
+  }
+  legalize_change
+  route_changed $round_start "round $round"
+}
+
+# Put the fill back where no cell of the change stands
+set new_boxes [dict create]
+set row_height [[[ord::get_db] findMaster [lindex [dict values $fill] 0 0]] getHeight]
+set changed [changed_since $before]
+note "[llength $changed] cells added, resized or moved in all"
+foreach inst $changed {
   set box [$inst getBBox]
   for {set bottom [$box yMin]} {$bottom < [$box yMax]} {incr bottom $row_height} {
     dict lappend new_boxes $bottom [list [$box xMin] [$box xMax]]
   }
-  foreach term [$inst getITerms] {
-    set net [$term getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set nets [$net getName] $net
-    }
-  }
-}
-note "$changed cells added, resized or moved, [dict size $nets] nets to route"
-dict for {name net} $nets {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-global_route -end_incremental
-if {[dict size $nets]} {
-  set_thread_count $::env(NUM_CORES)
-  detailed_route -output_drc $reports/6_0_a2_fix_drc.rpt \
-    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-    -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-    -verbose 1
 }
 set restored 0
 dict for {name entry} $fill {
