@@ -379,9 +379,11 @@ global_connect
 # layout to 0.70 ns as soon as it finds one miss, which in A2's crowded channels does not converge. The
 # loads of a net that see more than the aim get one repeater, on free sites at the far end of the route
 # where it detours, else halfway between the driver and those loads. The first round aims at 0.72 ns on
-# the ECO's wires; each later round extracts the routed layout again and aims at 0.70 ns, so that the B
-# ECO finds no miss on A2's wires and the sign-off, which has read up to 0.03 ns more at a port, stays
-# under 0.75 ns.
+# the ECO's wires. Each later round extracts the routed layout again and aims at 0.73 ns, so that the B
+# ECO finds no miss on A2's wires: on long internal nets this extraction read within 4 ps of the B
+# sign-off (0.800 against 0.803 ns, 0.790 against 0.786 ns), and a later aim of 0.70 ns put 28 repeaters
+# into the channels beside the tag table, whose incremental route did not converge in 40 minutes.
+# Output ports keep the aim of 0.68 ns, since the sign-off has read up to 0.03 ns more at a port.
 proc route_extreme {net from to} {
   set wire [$net getWire]
   if {$wire eq "NULL"} {
@@ -629,11 +631,12 @@ add_port_buffers 0.68
 legalize_change
 report_state sized
 route_changed $before "round 1"
+write_db $::env(RESULTS_DIR)/6_0_a2_fix_round_1.odb
 
 # Later rounds, on the routed and extracted layout
-set slew_aim 0.70
+set slew_aim 0.73
 set port_aim 0.68
-set max_rounds 4
+set max_rounds [expr {[info exists ::env(A2_FIX_ROUNDS)] ? $::env(A2_FIX_ROUNDS) : 4}]
 for {set round 2} {$round <= $max_rounds} {incr round} {
   read_corner_parasitics a2_fix_round_$round
   set loads [llength [slew_violators $slew_aim]]
@@ -652,6 +655,7 @@ for {set round 2} {$round <= $max_rounds} {incr round} {
   }
   legalize_change
   route_changed $round_start "round $round"
+  write_db $::env(RESULTS_DIR)/6_0_a2_fix_round_$round.odb
 }
 
 # Put the fill back where no cell of the change stands
