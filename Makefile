@@ -232,6 +232,19 @@ equivalence-a2:
 equivalence-b2:
 	$(MAKE) --no-print-directory equivalence-b EQUIVALENCE_B_START=a2 EQUIVALENCE_B_LAYOUT=b2 EQCHECK_B_DIR=build/equivalence-b2
 
+# Stand-in for the sign-off's frozen check on B2 while the B ECO leaves A2 unchanged: that check stops
+# when the start DEF's content equals the judged DEF's (signoff/pending); this one compares them byte for
+# byte, and its bad input is B2's DEF with one cell moved
+B2_SAME_DEF ?= build/b2/$(TOP).def
+check-b2-same:
+	$(PYTHON) checks/same_layout.py build/a2/$(TOP).def $(B2_SAME_DEF)
+
+check-b2-same-bad:
+	@mkdir -p build/checks-b2/cases
+	$(PYTHON) tests/cases/move_first_cell.py build/b2/$(TOP).def build/checks-b2/cases/moved.def
+	tests/cases/expect_failure.sh build/checks-b2/cases/same_layout.log "same layout" \
+	  $(MAKE) --no-print-directory check-b2-same B2_SAME_DEF=build/checks-b2/cases/moved.def
+
 check-all-a2:
 	$(MAKE) --no-print-directory check-all $(A2_CHECKS)
 
@@ -249,6 +262,7 @@ signoff-a2:
 signoff-b2:
 	status=0; \
 	  $(MAKE) --no-print-directory equivalence-b2 || status=1; \
+	  $(MAKE) --no-print-directory check-b2-same check-b2-same-bad || status=1; \
 	  $(SIGNOFF) run $(SIGNOFF_CONFIG_B2) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || status=1; \
 	  $(MAKE) --no-print-directory check-all-b2 || status=1; \
 	  exit $$status
@@ -282,5 +296,5 @@ model:
 clean:
 	rm -rf build/synth build/synth-* build/flow build/placed build/final build/repaired build/b build/views build/equivalence build/bench build/model
 
-PHONY_ECO := eco-plan eco-frozen-check eco-frozen-update early-eco equivalence-a2 equivalence-b2 check-all-a2 check-all-b2 signoff-a2 signoff-b2
+PHONY_ECO := check-b2-same check-b2-same-bad eco-plan eco-frozen-check eco-frozen-update early-eco equivalence-a2 equivalence-b2 check-all-a2 check-all-b2 signoff-a2 signoff-b2
 .PHONY: $(PHONY_ECO) layout-sums layout-compare eco-tree eco-synth all synth floorplan place cts route final repair b-eco check-all-b floorplan-check early ci signoff signoff-a signoff-b model clean flow-inputs picture placement-picture power-sources FORCE

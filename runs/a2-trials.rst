@@ -237,3 +237,14 @@ On the layout of the five rounds the last fix stage took these steps in its firs
 * 39 cells changed and 76 nets routed again, with 0 DRC and 0 antenna violations.
 
 It ended at -0.006 ns setup (slow corner) and +0.055 ns hold (fast corner) under the flow's constraints, with no pin over 1.0 ns. The sign-off's timer, run on it for parasitics, slack and electrical alone, read +0.0015 ns setup and no electrical miss under the A2 configuration, and under the B2 configuration one pin over 0.75 ns: the output port ``cpl_data[10]`` at 0.7525 ns, driven by a delay cell of A (``rebuffer10435``) over 614 um of wire, which the B ECO's own extraction put under 0.75 ns, so that B2 would have kept it. The stage therefore also gives every output port over 0.68 ns a buffer of its own. Its first form put the buffer beside the pin and moved the port to a new net: the sign-off's equivalence check then failed (``cpl_data[10]`` differs, and a loop through it), because the old net kept the port's name in the netlist, and the driver's wire to the buffer was 0.77 ns. The stage now keeps the port's net on the port and moves the driver to the new net, with the buffer halfway between driver and pin.
+
+Later rounds of the last fix, and B2
+------------------------------------
+
+On the A2 layout of run ``signoff-a2-1`` the B ECO found one pin over its limit of 0.75 ns, ``eco_a2_490/B`` at 0.76 ns: the net ``net30355``, 464 um long, driven by ``rebuffer31020``, a one-drive buffer of the ECO's own repair. The B ECO answers a single miss by repairing the whole layout to 0.70 ns, and its repeaters and incremental routes in the channels beside the tag table did not converge (14 slew misses and -0.053 ns after three rounds). The last fix therefore now extracts its routed layout again after its first round and adds repeaters in up to three more rounds, each saved as ``6_0_a2_fix_round_N.odb``, until no pin is over the round's aim, so that the B ECO finds nothing to mend.
+
+* A first form (commit ``6ab6a57``) aimed its later rounds at 0.70 ns. Its second round found 52 pins over 0.70 ns and put 28 repeaters, several of them in the channels west and east of the tag table. The detailed router then swung between 1 and 64 violations for 37 minutes, every one of them at x 1,163 to 1,183 um and y 572 to 651 um, the mouth of the channel west of the tag table; the run was stopped.
+* The slews of the first round's routed layout, read with the sign-off's extraction settings (``6_0_a2_fix_round_1.odb``, slow corner): ``eco_a2_490/B`` 0.76 ns and its driver's output 0.74 ns, six pins at 0.72 ns, and every other pin at 0.71 ns or less. On long internal nets this extraction read within 4 ps of the B sign-off in run ``signoff-b1`` (0.800 against 0.803 ns, 0.790 against 0.786 ns); only at output ports has the sign-off read up to 0.03 ns more, and ports keep their aim of 0.68 ns.
+* The later rounds now aim at 0.73 ns (commit ``ef767d4``). In ``make b2`` the second round found two pins over it, added one repeater for ``net30355`` and routed two nets again; the third round found none. The layout ended at -0.005 ns setup (slow) and +0.082 ns hold (fast) under the flow's constraints, with no pin over 0.75 ns.
+
+The B ECO (``flow/b_eco.tcl``, unchanged) then timed that A2 under the B constraints and found no slew over 0.75 ns and no hold miss at 60 ps (worst hold +0.062 ns, fast corner), so it added, resized and moved no cell: B2's DEF is A2's, byte for byte (SHA-256 ``f957b6560def...``), and B2 differs from A2 only in the constraints and limits it is signed off against.
