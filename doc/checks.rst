@@ -144,6 +144,15 @@ The B layout
 
    make check-all-b
 
+B2 against A2
+-------------
+
+The sign-off's ``frozen`` check judges a stepping against the layout that its ECO starts from, but it stops when the start DEF's content equals the judged DEF's ("frozen.start is the final layout itself"), whatever folder holds it. The B ECO changed nothing on A2, so B2's DEF is A2's, and the check and the ECO-share goal, which counts what the check finds, stand in ``signoff/pending`` with reasons that start with ``tool:``. ``checks/same_layout.py`` stands in for them: it compares the two DEFs byte for byte, passes when they are equal, since then every item that ``[frozen]`` names is unchanged and no cell is added, removed, resized or moved, and fails when they differ, naming the DEF sections that differ. A DEF that differs is for the sign-off's own check to judge. ``make check-b2-same`` runs it on ``build/a2`` and ``build/b2``, and ``make signoff-b2`` runs it with its bad input.
+
+.. code-block:: sh
+
+   make check-b2-same
+
 Bad inputs
 ----------
 
@@ -170,8 +179,11 @@ Each check has been seen to fail on a bad input, and a make target repeats it. T
    * - ``check-hold-buffers-bad``
      - a small DEF whose eight hold buffers are 18% of its cell area (``tests/cases/hold_buffers_over.def``)
      - ``hold buffer share``
+   * - ``check-b2-same-bad``
+     - B2's DEF with its first placed cell moved one site east (``tests/cases/move_first_cell.py``)
+     - ``same layout``
 
-``make check-bad`` runs all six.
+``make check-bad`` runs the bad inputs of the six checks of ``check-all``, the reset-domain case included; ``check-b2-same-bad`` needs the B2 layout and runs with ``make signoff-b2``.
 
 What the checks leave out
 -------------------------

@@ -88,6 +88,41 @@ The workload power is the sign-off's, on the typical corner with the extracted p
      - 5.68 (11.03%)
      - 5.68 (11.03%)
 
+Release 1.1 views (A2 and B2)
+-----------------------------
+
+``make views-a2 views-b2`` built the A2 and B2 sets from the routed databases of ``make a2`` and ``make b2`` in the working tree, with the layout scripts of commit ``ef767d4``, which later commits leave unchanged (``build/views/a2`` and ``build/views/b2``, 2 threads, 6 minutes for both). Their DEFs have the sums of the layouts of runs ``clean-a2`` and ``clean-b2``. openroad read every view back, and all 72 checks passed (36 for each stepping). The B ECO changed nothing on A2, so the two sets share their netlist, LEF and SPEF byte for byte; their Liberty files differ in the transition index, which ends at the 0.75 ns limit in B2, and their SDC and reports in the B constraints.
+
+.. list-table:: Worst slack by group, slow corner for setup, fast corner for hold (ns), release 1.1 views
+   :header-rows: 1
+
+   * - Stepping, mode
+     - ``core_clk`` setup
+     - asynchronous (recovery)
+     - ``core_clk`` hold
+     - ``link_clk`` hold
+     - ``hclk`` hold
+   * - A2, func
+     - -0.005
+     - 0.319
+     - 0.082
+     - 0.100
+     - 0.104
+   * - B2, func (60 ps)
+     - -0.005
+     - 0.319
+     - 0.062
+     - 0.080
+     - 0.084
+   * - A2 and B2, shift
+     - 20.499
+     - 0.241
+     -
+     -
+     -
+
+The router's timer reads the worst ``core_clk`` setup path of A2, from the tag table's ``A_DOUT[9]`` to ``u_tag.entry[9]``, at -0.005 ns, where the sign-off reads +0.003 ns on the same path (runs ``clean-a2`` and ``clean-b2``). Here the views are 8 ps more pessimistic than the sign-off, as they were 0.107 ns more pessimistic on A's worst path, and their setup report shows the path as violated. The path is internal, so no Liberty arc carries it. The worst slew in the views is 0.719 ns at ``_052634_/A1`` (the sign-off reads 0.730 ns at ``remap24436/A1``), and the worst load is 63 fF at the tag table's ``A_DOUT[9]`` against its 64 fF limit: the last fix's clone of that output's buffer, a larger buffer, adds its input there.
+
 Not checked
 -----------
 
