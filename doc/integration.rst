@@ -243,3 +243,73 @@ The B stepping is a timing ECO on the routed A database, called the B ECO. It ti
      - 92.16 mW, 0.95 mV
 
 A chip that meets the A budgets meets the B budgets, because the ports, their budgets and the clock arrivals are the same. The chip's own hold checks at the block's edge must use the B Liberty and 60 ps of uncertainty for the B stepping.
+
+Release 1.1 by stepping
+-----------------------
+
+Release 1.1 carries one functional change, the swap DMA's overlapped schedule and the store banks' two-level arbiters, into both steppings: A2 is the functional ECO on the routed A database, and B2 is the B ECO run on A2. The pins, pin order, outline, macros, supply straps and LEF are those of release 1.0, and so are the ports' behaviour, the registers seen over AHB and the firmware. What differs is the layout inside the outline, the timing views and the swap rate under store traffic. ``make views`` builds the A2 and B2 sets into ``build/views/a2`` and ``build/views/b2``.
+
+.. list-table:: Release 1.0 against release 1.1, runs signoff-5 (A), signoff-b1 (B), clean-a2 (A2) and clean-b2 (B2)
+   :header-rows: 1
+
+   * - Item
+     - A
+     - A2
+     - B
+     - B2
+   * - start of the stepping
+     - RTL freeze
+     - A's routed database, functional ECO
+     - A's routed database, B ECO
+     - A2's routed database, B ECO (it found nothing to mend)
+   * - placed cells, registers
+     - 68,112, 9,750
+     - 70,158, 9,866 (2,260 cells added, 230 removed, 3.65% of A)
+     - 68,129, 9,750
+     - 70,158, 9,866: A2's layout, byte for byte
+   * - worst setup slack, slow corner
+     - +0.381 ns
+     - +0.003 ns
+     - +0.380 ns
+     - +0.003 ns
+   * - worst hold slack, fast corner
+     - +0.086 ns at 40 ps
+     - +0.079 ns at 40 ps
+     - +0.066 ns at 60 ps
+     - +0.059 ns at 60 ps
+   * - worst slew, slow corner
+     - 0.803 ns
+     - 0.730 ns
+     - 0.702 ns
+     - 0.730 ns
+   * - mean ``core_clk`` arrival at the registers, slow, typical, fast
+     - 2.586, 1.618, 1.066 ns
+     - 2.729, 1.712, 1.130 ns
+     - as A
+     - as A2
+   * - ``core_clk`` port registers' spread about that mean, slow corner
+     - 0.14 ns
+     - 0.28 ns
+     - as A
+     - as A2
+   * - workload power, static drop
+     - 92.16 mW, 0.96 mV
+     - 94.03 mW, 1.11 mV
+     - 92.16 mW, 0.95 mV
+     - 94.03 mW, 1.11 mV
+   * - idle share of full load
+     - 11.03%
+     - 10.91%
+     - 11.03%
+     - 10.91%
+   * - swap rate, contended window of the workload
+     - 4.1165 M swaps/s
+     - 8.002 M swaps/s
+     - 4.1165 M swaps/s (the same RTL as A)
+     - 8.002 M swaps/s
+
+A chip moving from 1.0 to 1.1 keeps its floorplan, pin connections, supply straps and firmware. It takes the A2 or B2 views in place of A or B, and checks again the ``core_clk`` ports, whose registers are now clocked 0.14 ns later at the slow corner (0.09 ns typical, 0.06 ns fast) and spread up to 0.28 ns about their mean, within the sign-off's port-skew limit of 0.5 ns. The ``link_clk`` and ``hclk`` arrivals differ from A's by at most 4 ps. The port budgets of these notes are unchanged for 1.1.
+
+B2's GDS, netlist, SPEF and LEF are A2's, since the B ECO changed no cell, and B2's Liberty differs from A2's only by the 0.75 ns transition limit that its tables are indexed to. The chip's hold checks at the block's edge use the B2 Liberty and 60 ps of uncertainty for the B stepping, as for B. The B2 sign-off stands open on the one check that the sign-off could not run on a layout equal to its start, as the B2 sign-off record in ``runs/`` gives, and release 1.1 is not declared until it closes.
+
+The router's timer, which writes the timing views, reads the worst ``core_clk`` setup path of A2 and B2, from the tag table's output to ``u_tag.entry[9]``, at -0.005 ns where the sign-off reads +0.003 ns. The path lies inside the block, so no Liberty arc carries it, but the views' own setup report shows it as violated.

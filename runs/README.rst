@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow on the full design (three tiles, 13 macros). Setup figures are at the slow corner (1.08 V, 125 C) with the specification's 5% derates and uncertainty; before the clock tree they use ideal clocks. Hold before the clock tree is not meaningful and is left out. A record of each run that decided something is linked from the first column. Records up to run ``signoff-4`` call the post-route repair stage the ECO stage (``make eco``, ``build/eco``). ``runs/signoff.csv`` holds the main figures of the latest whole sign-off of each stepping (rows ``masbaton_seq`` and ``masbaton_seq_b``), written by the sign-off command's ``--record``; the sign-off's record check compares later runs with it. The swap-rate measurement is in `swap-rate <swap-rate.rst>`_, and the hand-off views and their timing and power reports in `handoff <handoff.rst>`_.
+Each row is one run of the flow on the full design (three tiles, 13 macros). Setup figures are at the slow corner (1.08 V, 125 C) with the specification's 5% derates and uncertainty; before the clock tree they use ideal clocks. Hold before the clock tree is not meaningful and is left out. A record of each run that decided something is linked from the first column. Records up to run ``signoff-4`` call the post-route repair stage the ECO stage (``make eco``, ``build/eco``). ``runs/signoff.csv`` holds the main figures of the latest whole sign-off of each stepping (rows ``masbaton_seq``, ``masbaton_seq_b``, ``masbaton_seq_a2`` and ``masbaton_seq_b2``), written by the sign-off command's ``--record``; the sign-off's record check compares later runs with it. The swap-rate measurement is in `swap-rate <swap-rate.rst>`_, and the hand-off views and their timing and power reports in `handoff <handoff.rst>`_.
 
 .. list-table:: Runs
    :header-rows: 1
@@ -151,3 +151,39 @@ Each row is one run of the flow on the full design (three tiles, 13 macros). Set
      - none
      - 0 (main rules), LVS clean
      - 1,179,652
+   * - `clean-a <signoff-1.1.rst>`_
+     - release 1.0 RTL, A rebuilt from a clean clone of ``c590f10`` (run ``clean-1.1``), release 1.0's DEF sum
+     - A whole sign-off with ``--record``: SIGNOFF PASS, 29 checks; project checks pass
+     - +0.381 (sign-off)
+     - 0.00
+     - +0.086 (fast)
+     - none
+     - 0 (main rules), LVS clean
+     - 1,146,006
+   * - `clean-b <signoff-1.1.rst>`_
+     - B ECO on that A, release 1.0's DEF sum (run ``clean-1.1``)
+     - B whole sign-off with ``--record``: SIGNOFF PASS, 30 checks; project checks pass
+     - +0.380 (sign-off)
+     - 0.00
+     - +0.066 (fast, 60 ps)
+     - none
+     - 0 (main rules), LVS clean
+     - 1,146,200
+   * - `clean-a2 <signoff-a2.rst>`_
+     - the same plan, A2 ECO of ``5516a07``, last fix with later rounds of ``ef767d4``, from a clean clone of ``c590f10`` (run ``clean-1.1``)
+     - A2 whole sign-off with ``--record``: SIGNOFF PASS, 30 checks; project checks pass
+     - +0.003 (sign-off)
+     - 0.00
+     - +0.079 (fast)
+     - none
+     - 0 (main rules), LVS clean
+     - 1,179,676
+   * - `clean-b2 <signoff-b2.rst>`_
+     - B ECO on the A2 of ``clean-a2``, which changed nothing (run ``clean-1.1``)
+     - B2 whole sign-off with ``--record``: SIGNOFF OPEN, frozen and the ECO-share goal pending (``tool:``); project checks pass
+     - +0.003 (sign-off)
+     - 0.00
+     - +0.059 (fast, 60 ps)
+     - none
+     - 0 (main rules), LVS clean
+     - 1,179,676

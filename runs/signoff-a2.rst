@@ -1,7 +1,9 @@
 Sign-off of A2
 ==============
 
-A2 is release 1.1's A stepping: the swap DMA change (``eco/20-swap-overlap.patch``) carried into the routed A layout by the functional ECO (``flow/a2_eco.tcl``) and the last fix of its setup paths (``flow/a2_fix.tcl``), both run by ``make a2`` (`a2-trials <a2-trials.rst>`_). This record gives its whole sign-off, run ``signoff-a2-1``: ``make signoff-a2 SIGNOFF_THREADS=7 SIGNOFF_ARGS=--record`` on the layout of commit ``800fe1e``, built in the working tree by ``make a2`` (the A layout rebuilt from nothing with its released DEF sum just before, since an earlier call had overwritten part of its flow; see below). It ended SIGNOFF PASS with 30 checks passed and its figures recorded in ``runs/signoff.csv`` (row ``masbaton_seq_a2``), and the project's checks passed on the layout (idle share 10.91%).
+A2 is release 1.1's A stepping: the swap DMA change (``eco/20-swap-overlap.patch``) carried into the routed A layout by the functional ECO (``flow/a2_eco.tcl``) and the last fix (``flow/a2_fix.tcl``), both run by ``make a2`` (`a2-trials <a2-trials.rst>`_). This record gives its whole sign-off in the clean ``make signoff`` of run ``clean-1.1`` (`signoff-1.1 <signoff-1.1.rst>`_), run ``clean-a2``, on the layout built there from commit ``c590f10``. It ended SIGNOFF PASS with 30 checks passed and its figures recorded in ``runs/signoff.csv`` (row ``masbaton_seq_a2``), and the project's checks passed on the layout (idle share 10.91%).
+
+The layout differs from that of the first A2 sign-off, run ``signoff-a2-1`` (commit ``800fe1e``), by one repeater: the last fix now extracts its routed layout again and puts a repeater on every pin still over 0.73 ns, which on this layout was ``eco_a2_490/B`` at 0.76 ns, so that the B ECO finds nothing to mend. Setup, hold (to 1 ps), the clock figures and the swap rates of both runs are the same; the added cell brings 2,260 cells added against 2,259, 70,158 placed against 70,157, 24 um2 more cell area, 79 um more wire and 4 uW more power, and the worst slew at the slow corner falls from 0.76 to 0.73 ns.
 
 The failing test before
 -----------------------
@@ -32,14 +34,14 @@ Checks
 The change by cells
 -------------------
 
-The sign-off counts 2,259 cells added and 230 removed against A's 68,112 placed cells, with no A cell resized or moved: an ECO share of 3.65% against the goal of 4%. Of the added cells, 619 are the plan's (116 of them scan flops), 20 are new clock leaves, and the rest are the repair's buffers, the repeaters at detours and the last fix's two clones, 34 repeaters and one port buffer. The A2 route is a full one: 30,280 nets differ from A's.
+The sign-off counts 2,260 cells added and 230 removed against A's 68,112 placed cells, with no A cell resized or moved: an ECO share of 3.65% against the goal of 4%. Of the added cells, 619 are the plan's (116 of them scan flops), 20 are new clock leaves, and the rest are the repair's buffers, the repeaters at detours and the last fix's two clones, 35 repeaters and one port buffer. The A2 route is a full one: 30,280 nets differ from A's.
 
 Timing and power against A and B
 --------------------------------
 
 A and B are the figures recorded in ``runs/signoff.csv`` for runs ``signoff-5`` and ``signoff-b1``.
 
-.. list-table:: Whole sign-offs, A (run ``signoff-5``), B (``signoff-b1``) and A2 (``signoff-a2-1``)
+.. list-table:: Whole sign-offs, A (run ``signoff-5``), B (``signoff-b1``) and A2 (``clean-a2``)
    :header-rows: 1
 
    * - Figure
@@ -69,11 +71,11 @@ A and B are the figures recorded in ``runs/signoff.csv`` for runs ``signoff-5`` 
    * - Standard-cell area (um2)
      - 1,146,006
      - 1,146,200
-     - 1,179,652
+     - 1,179,676
    * - Placed cells
      - 68,112
      - 68,129
-     - 70,157
+     - 70,158
    * - Registers
      - 9,750
      - 9,750
@@ -81,7 +83,11 @@ A and B are the figures recorded in ``runs/signoff.csv`` for runs ``signoff-5`` 
    * - Wire length (um)
      - 5,485,517
      - 5,481,823
-     - 6,122,532
+     - 6,122,611
+   * - Worst slew, slow corner (ns)
+     - 0.803
+     - 0.702
+     - 0.730
    * - Clock skew (ns)
      - 0.268
      - 0.268
@@ -107,15 +113,15 @@ A and B are the figures recorded in ``runs/signoff.csv`` for runs ``signoff-5`` 
      - 0.02
      - 3.65
 
-Setup slack is thin: +0.003 ns on the path from the tag table's output to ``u_tag.entry[9]``, an A path that the full route took round the tag table and that the last fix mended by cloning the table's output buffer. The clock skew and the clock-pin slew grew with the new leaves, within the limits.
+Setup slack is thin: +0.003 ns on the path from the tag table's output to ``u_tag.entry[9]``, an A path that the full route took round the tag table and that the last fix mended by cloning the table's output buffer. The clock skew and the clock-pin slew grew with the new leaves, within the limits. The router's timer, which writes the hand-off views, reads this path at -0.005 ns, 8 ps below the sign-off.
 
 What went unchecked
 -------------------
 
 * The kit's extra DRC rules (over 10,000 cells) and its density rules were not run, as for release 1.0; the SRAM macros are black boxes to DRC and LVS.
 * The activity for power comes from a run without cell delays, so glitch power is left out.
-* B2 is not signed off. On this A2 the B ECO found one slew miss (0.76 ns), its first round turned it into 17, and its second round stopped in legalization (DPL-0033): the fill that it put back overlapped a first-round repeater that the second round had resized and moved. ``flow/b_eco.tcl`` now counts such a cell as new when it puts the fill back. Built again with that fix (``make b2``), B2 ran all three rounds (66 cells added, no A2 cell resized or moved, each round's incremental route 10 to 25 minutes) and ended with 14 slew misses over 0.75 ns (12 at the slow corner, 2 at the fast) and -0.053 ns setup under the flow's B constraints; it was not put to the sign-off.
-* The clean ``make signoff`` of all four layouts and the ``--release`` runs of A2 and B2 have not been run; this A2 was built in a working tree, not a clean clone.
+* The ``--release`` run of A2 has not been run: release 1.1 waits for B2, whose sign-off stands open (`signoff-b2 <signoff-b2.rst>`_).
+* On the A2 of run ``signoff-a2-1`` the B ECO had found one slew miss (0.76 ns) and, repairing the whole layout to 0.70 ns, did not converge (14 slew misses and -0.053 ns setup after three rounds); the one added repeater of this A2 removes that miss (`a2-trials <a2-trials.rst>`_).
 
 The A layout was rebuilt during this work: ``make signoff-a2`` of an earlier commit overrode the synthesis folder and design for its equivalence check, which rebuilt the first stages of A's flow from the patched netlist (fixed in commits ``90bb99d`` and ``457b76a``). ``make repair b-eco`` then rebuilt A and B from the floorplan with the released DEF sums (``347240560b...`` and ``71b8c1b5...``), and A2 started from that A.
 
@@ -124,4 +130,4 @@ Picture
 
 .. image:: ../doc/layout-a2.png
 
-The routed A2 layout of this run, drawn by ``make picture LAYOUT_FOR_PICTURE=build/a2/masbaton_seq.def LAYOUT_PICTURE=doc/layout-a2.png``.
+The routed A2 layout of run ``clean-a2``, drawn from the same layout built in the working tree with the layout scripts of commit ``ef767d4`` (the DEF sums agree), by ``make picture LAYOUT_FOR_PICTURE=build/a2/masbaton_seq.def LAYOUT_PICTURE=doc/layout-a2.png``.

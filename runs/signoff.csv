@@ -25,20 +25,20 @@ masbaton_seq_a2,bench_swap_rate_contended_msps,8.002
 masbaton_seq_a2,bench_swap_rate_msps,4.3755
 masbaton_seq_a2,bench_window_end_ns,567419
 masbaton_seq_a2,bench_window_start_ns,138899
-masbaton_seq_a2,cell_area_um2,1.17965e+06
+masbaton_seq_a2,cell_area_um2,1.17968e+06
 masbaton_seq_a2,core_area_um2,4.17177e+06
 masbaton_seq_a2,die_area_um2,4.23787e+06
-masbaton_seq_a2,eco_changed_cells_pct,3.65342
+masbaton_seq_a2,eco_changed_cells_pct,3.65488
 masbaton_seq_a2,excepted_endpoints,20904
 masbaton_seq_a2,exceptions,28
-masbaton_seq_a2,hold_slack_ns,0.078933
+masbaton_seq_a2,hold_slack_ns,0.078931
 masbaton_seq_a2,max_delays_ns,7
 masbaton_seq_a2,period_ns,7.142
-masbaton_seq_a2,power_mw,94.0308
+masbaton_seq_a2,power_mw,94.0346
 masbaton_seq_a2,setup_slack_ns,0.002803
 masbaton_seq_a2,synth_cells,51271
 masbaton_seq_a2,timed_endpoints,61288
-masbaton_seq_a2,wire_length_um,6.12253e+06
+masbaton_seq_a2,wire_length_um,6.12261e+06
 masbaton_seq_b,bench_idle_end_ns,273849
 masbaton_seq_b,bench_idle_start_ns,220719
 masbaton_seq_b,bench_shared_load_extra_cycles,5
@@ -59,3 +59,23 @@ masbaton_seq_b,setup_slack_ns,0.380177
 masbaton_seq_b,synth_cells,50751
 masbaton_seq_b,timed_endpoints,60592
 masbaton_seq_b,wire_length_um,5.48182e+06
+masbaton_seq_b2,bench_idle_end_ns,273849
+masbaton_seq_b2,bench_idle_start_ns,220719
+masbaton_seq_b2,bench_shared_load_extra_cycles,5
+masbaton_seq_b2,bench_swap_rate_contended_msps,8.002
+masbaton_seq_b2,bench_swap_rate_msps,4.3755
+masbaton_seq_b2,bench_window_end_ns,567419
+masbaton_seq_b2,bench_window_start_ns,138899
+masbaton_seq_b2,cell_area_um2,1.17968e+06
+masbaton_seq_b2,core_area_um2,4.17177e+06
+masbaton_seq_b2,die_area_um2,4.23787e+06
+masbaton_seq_b2,excepted_endpoints,20904
+masbaton_seq_b2,exceptions,28
+masbaton_seq_b2,hold_slack_ns,0.058931
+masbaton_seq_b2,max_delays_ns,7
+masbaton_seq_b2,period_ns,7.142
+masbaton_seq_b2,power_mw,94.0346
+masbaton_seq_b2,setup_slack_ns,0.002803
+masbaton_seq_b2,synth_cells,51271
+masbaton_seq_b2,timed_endpoints,61288
+masbaton_seq_b2,wire_length_um,6.12261e+06

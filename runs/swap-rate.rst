@@ -1,7 +1,7 @@
 Sustained swap rate
 ===================
 
-Each of the three sequencer tiles asks the context-swap DMA for one swap per command. The specification sets the sustained rate at 4.375 M swaps/s, which is 140 MHz / 32, one swap every 32 core_clk cycles and the DMA's rate without contention (Masbaton-SEQ specification, Context swap). The sign-off holds the figure ``bench_swap_rate_msps`` to at least 4.375. This record gives how the figure is measured, its value on the RTL and on the netlists of both steppings, and the DMA's rate when every tile stores to the context store without pause.
+Each of the three sequencer tiles asks the context-swap DMA for one swap per command. The specification sets the sustained rate at 4.375 M swaps/s, which is 140 MHz / 32, one swap every 32 core_clk cycles and the DMA's rate without contention (Masbaton-SEQ specification, Context swap). The sign-off holds the figure ``bench_swap_rate_msps`` to at least 4.375. This record gives how the figure is measured, its value on the RTL and on the netlists of both steppings, and the DMA's rate when every tile stores to the context store without pause, for release 1.0 (A and B) and for release 1.1 (A2 and B2), whose DMA keeps its rate under store traffic.
 
 Measurement
 -----------
@@ -123,6 +123,63 @@ The loss comes from the schedule of a swap, and the arbiters are fair. Each stor
 In an uncontended swap the DMA is granted from cycle 7 to cycle 26 and the swap ends at cycle 32, so this fill and drain of about 13 cycles stays inside the 32. Under saturation it adds to the 29 cycles of paced grants. In a trace of one swap with three storing tiles, the swap is promoted at cycle 3002 and the DMA is granted bank 0 at cycles 3011, 3015 and so on to 3039. Port B waits at index 4 from cycle 3026 to 3035 for the third load word of bank 0, and the swap is released at cycle 3046, 44 cycles after its promotion.
 
 Against the workload's need of one swap per 32 cycles, three tiles storing in every cycle leave the DMA 27% short (3.18 M swaps/s), and with the hold rule 13% to 14% short (3.75 to 3.82 M swaps/s). The workload does not reach the case, because its tiles never access the store banks in the window. The loss would shrink if the DMA were granted ahead of the tiles while a swap is active, or if a swap's save reads could start before the previous swap's port-B writes end. Neither has been tried.
+
+Release 1.1
+-----------
+
+Release 1.1 (A2 and B2) overlaps two swaps in the DMA and gives it every second grant of a store bank (the Masbaton-SEQ specification, Context swap). The workload run has a second, contended window since then, in which every tile asks for its next swap as soon as its last one is done and stores to both banks between requests (`contended-1.0 <contended-1.0.rst>`_). It counts ``SWAP_COUNT`` over 20,000 core cycles, prints ``FIGURE swap_rate_contended_msps`` and fails below 4.375; the A2 and B2 sign-offs hold ``bench_swap_rate_contended_msps`` to at least 4.375 as a goal. The first window is unchanged.
+
+.. list-table:: Workload swap rate, release 1.1
+   :header-rows: 1
+
+   * - Run
+     - Design
+     - Simulator
+     - First window
+     - Contended window
+   * - release 1.0 RTL with the bench patch alone (`contended-1.0 <contended-1.0.rst>`_)
+     - release 1.0 RTL
+     - four-state
+     - 1,875 swaps, 4.3755
+     - 588 swaps, 4.1165: the run fails
+   * - clean-a2 and clean-b2, ``bench`` check
+     - patched RTL
+     - Verilator, as the sign-off builds it
+     - 1,875 swaps, 4.3755
+     - 1,143 swaps, 8.002
+   * - clean-a2 and clean-b2, ``gatesim`` check
+     - synthesized and final netlists of A2 and of B2, from three random starts and from all ones
+     - Verilator, cells from Liberty, no delays
+     - 1,875 in each of the 16 workload runs, 4.3755
+     - 1,143 in each, 8.002
+   * - clean-a2 and clean-b2, ``check-power``
+     - final netlist of each stepping
+     - four-state, the power check's netlist run
+     - 4.3755
+     - 8.002
+
+A2 and B2 have one netlist: the B ECO changed nothing on A2 (`signoff-b2 <signoff-b2.rst>`_), so the B2 rows repeat the A2 netlist's figures under the B stepping's sign-off.
+
+The DMA's rate under saturating store traffic comes from the unit-level run on the patched copy, ``make dma-saturation DMA_ROOT=build/eco/src DMA_LIMIT=28``: 17.01 cycles per swap (8.23 M swaps/s at 140 MHz) in every row, with and without the tiles' hold rule and with one, two or three storing tiles, against 32.00 to 44.05 for release 1.0 in the table above. With ``DMA_LIMIT=28`` a hold-rule row above 28 cycles per swap fails, and the same target fails on the release 1.0 RTL. A tile that asks alone and asks again at once gets one swap every 38 cycles (37 in release 1.0), since a swap still holds its tile's port B for 32 cycles; the workload's tiles ask in turn, so this case does not bind.
+
+.. list-table:: Swap rate by release, at 140 MHz
+   :header-rows: 1
+
+   * - Case
+     - Release 1.0 (A and B)
+     - Release 1.1 (A2 and B2)
+   * - workload, first window (demand of three tiles at 96 cycles per command)
+     - 4.3755 M swaps/s
+     - 4.3755 M swaps/s
+   * - workload, contended window
+     - 4.1165 M swaps/s, below 4.375
+     - 8.002 M swaps/s
+   * - unit level, three tiles storing with the hold rule
+     - 36.63 to 37.31 cycles per swap
+     - 17.01 cycles per swap
+   * - unit level, three tiles storing in every cycle
+     - 44.05 cycles per swap
+     - 17.01 cycles per swap
 
 Commands
 --------
