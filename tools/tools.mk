@@ -89,7 +89,8 @@ build/final/$(TOP).def: $(FLOW_RESULTS)/6_final.odb tools/export_layout.tcl
 # Equivalence of the placed netlist with the RTL, scan held off
 # The RTL and the synthesis hints may be another design's (the patched copy's for A2): they have names of
 # their own, since overriding DESIGN_JSON or SYNTH_DIR would rebuild the layout chain from that design.
-EQCHECK_DIR ?= build/equivalence
+EQUIVALENCE_DIR ?= build/equivalence
+EQCHECK_DIR = $(EQUIVALENCE_DIR)
 EQUIVALENCE_LAYOUT ?= placed
 EQUIVALENCE_DESIGN ?= $(DESIGN_JSON)
 EQUIVALENCE_SYNTH_DIR ?= $(SYNTH_DIR)
@@ -174,7 +175,8 @@ build/repaired/$(TOP).gds build/b/$(TOP).gds: build/%/$(TOP).gds: build/%/$(TOP)
 	test -f $@
 
 # B netlist against the A netlist, register by register in every mode, macros compared at their pins
-EQCHECK_B_DIR ?= build/equivalence-b
+EQUIVALENCE_B_DIR ?= build/equivalence-b
+EQCHECK_B_DIR = $(EQUIVALENCE_B_DIR)
 EQCHECK_B_LIBS = $(foreach lib,$(STDCELL_LIB) $(SRAM_LIBS),'$(lib)')
 EQUIVALENCE_B_START ?= repaired
 EQUIVALENCE_B_LAYOUT ?= b
