@@ -227,10 +227,10 @@ B2_CHECKS = DESIGN_JSON=$(ECO_DESIGN) CHECK_LAYOUT=b2 CHECK_WORK=build/checks-b2
 equivalence-a2:
 	$(MAKE) --no-print-directory eco-synth
 	$(MAKE) --no-print-directory equivalence EQUIVALENCE_DESIGN=$(ECO_DESIGN) EQUIVALENCE_SYNTH_DIR=$(ECO_SYNTH_DIR) \
-	  EQUIVALENCE_LAYOUT=a2 EQCHECK_DIR=build/equivalence-a2
+	  EQUIVALENCE_LAYOUT=a2 EQUIVALENCE_DIR=build/equivalence-a2
 
 equivalence-b2:
-	$(MAKE) --no-print-directory equivalence-b EQUIVALENCE_B_START=a2 EQUIVALENCE_B_LAYOUT=b2 EQCHECK_B_DIR=build/equivalence-b2
+	$(MAKE) --no-print-directory equivalence-b EQUIVALENCE_B_START=a2 EQUIVALENCE_B_LAYOUT=b2 EQUIVALENCE_B_DIR=build/equivalence-b2
 
 # Stand-in for the sign-off's frozen check on B2 while the B ECO leaves A2 unchanged: that check stops
 # when the start DEF's content equals the judged DEF's (signoff/pending); this one compares them byte for

@@ -46,7 +46,7 @@ The call ended with exit 0 after 1 hour 53 minutes. Each sign-off's last line an
   check-all: all passed                      (A2: idle share 10.91%, hold buffers 1.94%)
   check-all: all passed                      (B2: the same)
 
-``make equivalence-b`` proved B equal to A, ``make equivalence-a2`` A2 equal to the patched RTL and ``make equivalence-b2`` B2 equal to A2 (eqcheck, EQUIVALENT each), and ``make eco-frozen-check`` found the A2 sign-off's exception list equal to the plan's. With ``--record`` the record check has nothing to compare and is not applicable; the run wrote its figures into ``runs/signoff.csv``, whose A and B rows it left unchanged and whose A2 row it moved to this layout, and it added the B2 row.
+``make equivalence-b`` proved B equal to A, ``make equivalence-a2`` A2 equal to the patched RTL and ``make equivalence-b2`` B2 equal to A2 (the equivalence checker gave EQUIVALENT each time), and ``make eco-frozen-check`` found the A2 sign-off's exception list equal to the plan's. With ``--record`` the record check has nothing to compare and is not applicable; the run wrote its figures into ``runs/signoff.csv``, whose A and B rows it left unchanged and whose A2 row it moved to this layout, and it added the B2 row.
 
 .. list-table:: Main figures of run clean-1.1
    :header-rows: 1

@@ -29,7 +29,7 @@ Checks
   PASS  goals        5 of 5 items passed      (ECO share 3.65%, contended rate 8.002, die area)
   SIGNOFF PASS masbaton_seq_a2: 30 passed; not applicable: rebuilt, levels, faults, record
 
-``make equivalence-a2`` proved the routed A2 netlist equal to the patched RTL (eqcheck, EQUIVALENT, scan_en held at 0). ``make check-all-a2`` passed: all eight scan chains traced and shifted end to end with every one of the 9,866 flops, the new ones included; four-state reset; idle power; grid current density; hold buffers; reset domains.
+``make equivalence-a2`` proved the routed A2 netlist equal to the patched RTL (the equivalence checker: EQUIVALENT, scan_en held at 0). ``make check-all-a2`` passed: all eight scan chains traced and shifted end to end with every one of the 9,866 flops, the new ones included; four-state reset; idle power; grid current density; hold buffers; reset domains.
 
 The change by cells
 -------------------

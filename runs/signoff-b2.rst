@@ -39,7 +39,7 @@ Checks
 
 The sign-off's ``frozen`` check stops whenever the start DEF's content equals the judged DEF's. A byte copy of A2's DEF in another folder, named as the start in a scratch configuration, stopped it in the same way (``--only frozen``), so the check compares contents, not paths, and it cannot judge a stepping whose ECO changed nothing. The goal ``eco_changed_cells_pct`` counts the cells that ``frozen`` finds added, removed, resized and moved, and has no figure without it. ``make check-b2-same`` stands in for both: it compares the two DEFs byte for byte, passes when they are equal, since then every item that ``[frozen]`` names is unchanged and the ECO share is 0%, and fails otherwise. It is seen to fail on B2's DEF with its first placed cell moved one site (``make check-b2-same-bad``). ``make signoff-b2`` runs both.
 
-``make equivalence-b2`` proved the B2 netlist equal to A2's, register by register (eqcheck, EQUIVALENT). ``make check-all-b2`` passed: all eight scan chains shifted end to end with every one of the 9,866 flops, four-state reset, idle share 10.91%, grid current density, hold-buffer share 1.94% of standard-cell area, and no reset-domain crossing.
+``make equivalence-b2`` proved the B2 netlist equal to A2's, register by register (the equivalence checker: EQUIVALENT). ``make check-all-b2`` passed: all eight scan chains shifted end to end with every one of the 9,866 flops, four-state reset, idle share 10.91%, grid current density, hold-buffer share 1.94% of standard-cell area, and no reset-domain crossing.
 
 Timing and power against B and A2
 ---------------------------------
