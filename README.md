@@ -12,7 +12,7 @@ The picture shows the routed A layout of run `signoff-5` (commit `a50e9b9`): ins
 
 `make a2` builds A2 on a copy of the routed A layout in two stages: the functional ECO (new cells at the median of their connections, 20 new clock leaves for new flops, one full route and five incremental repair rounds that put repeaters at the far end of routes detoured round the store banks) and a last fix (two A buffers cloned larger for the setup path from the tag table, 34 repeaters for loads over 0.72 ns, a buffer for one output port, and, after routing, one more repeater for the one pin left over 0.73 ns), [runs/a2-trials.rst](runs/a2-trials.rst). `make b2` runs the B ECO on a copy of A2: it finds no slew over 0.75 ns and no hold miss at 60 ps, and changes nothing, so B2's layout is A2's byte for byte.
 
-One clean `make signoff` from a fresh clone (run `clean-1.1`, [runs/signoff-1.1.rst](runs/signoff-1.1.rst)) rebuilt all four layouts, A and B with their released DEF sums, and signed them off with their project checks: A, B and A2 end SIGNOFF PASS. A2 (run `clean-a2`, [runs/signoff-a2.rst](runs/signoff-a2.rst)) has setup +0.003 ns, hold +0.079 ns, worst slew 0.730 ns, 94.03 mW, an ECO share of 3.65% and the contended rate at 8.002 M swaps/s, and is proved equal to the patched RTL. B2 (run `clean-b2`, [runs/signoff-b2.rst](runs/signoff-b2.rst)) passes every check under the B limits (hold +0.059 ns at 60 ps, worst slew 0.730 ns against 0.75) but two, and ends SIGNOFF OPEN: the sign-off's `frozen` check stops when the start DEF equals the judged one ("frozen.start is the final layout itself", also for a byte copy in another folder), and the ECO-share goal takes its figures from that check. Both are pending rows whose reasons start with `tool:`; `make check-b2-same`, a byte comparison of the two DEFs that fails on one moved cell, stands in. The `--release` runs and the declaration wait for that row to close. The views of A2 and B2, the swap-rate record and the integration notes for 1.1 are done.
+One clean `make signoff` from a fresh clone (run `clean-1.1`, [runs/signoff-1.1.rst](runs/signoff-1.1.rst)) rebuilt all four layouts, A and B with their released DEF sums, and signed them off with their project checks: A, B and A2 end SIGNOFF PASS. A2 (run `clean-a2`, [runs/signoff-a2.rst](runs/signoff-a2.rst)) has setup +0.003 ns, hold +0.079 ns, worst slew 0.730 ns, 94.03 mW, an ECO share of 3.65% and the contended rate at 8.002 M swaps/s, and is proved equal to the patched RTL. B2 (run `clean-b2`, [runs/signoff-b2.rst](runs/signoff-b2.rst)) passes every check under the B limits (hold +0.059 ns at 60 ps, worst slew 0.730 ns against 0.75) but two, and ends SIGNOFF OPEN: the sign-off's `frozen` check stops when the start DEF equals the judged one ("frozen.start is the final layout itself", also for a byte copy in another folder), and the ECO-share goal takes its figures from that check. Both are pending rows whose reasons start with `tool:`; `make check-b2-same`, a byte comparison of the two DEFs that fails on one moved cell, stands in. The `--release` runs and the declaration wait for that row to close. The views of A2 and B2 are built and read back, and the swap-rate record and the integration notes give 1.1 for each stepping.
 
 **Release 1.0** rests on commit `a886e56` and runs `release-a` and `release-b`: from a clean clone, `make signoff` rebuilt both steppings and both sign-offs ran with `--release`, ending SIGNOFF PASS with nothing pending, and the project's checks passed on both layouts ([runs/release-1.0.rst](runs/release-1.0.rst)).
 
