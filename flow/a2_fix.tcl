@@ -1,12 +1,12 @@
-# A2 last fix: size up cells in place on the setup paths that the ECO's repair rounds left short
-# The ECO's repair may not resize A cells, and on the paths that it leaves short the A cells are the
-# weak stages. This stage takes the routed A2 layout and, on each path that misses, sizes up the cell
-# that gains most where the larger cell fits at its own origin: an A cell only into free sites, a cell
-# of the change also over other cells of the change, which legalization then moves. Only the nets of the
-# cells that changed are routed again. A setup repair on this layout (sizing, pin swaps and cloned
-# gates, with A cells sized back where they did not fit) was tried first and left the worst path
-# 0.05 ns worse. The stage then puts repeaters on the wires over the B stepping's slew aim, in rounds
-# that extract the routed layout again, so that B2 starts with no slew to mend.
+# A2 last fix: detours, setup paths and slews left by the ECO
+# The ECO routes every net again, and its repair rounds keep some A nets on the detours that the router
+# took round the macro row. This stage takes the routed A2 layout, first takes such chains of the
+# change's buffers out of the setup paths below its aim and routes their nets again alone, then, on each
+# path that still misses, sizes up or clones the cell that gains most. The ECO's repair may not resize
+# A cells, so an A cell is sized only into free sites, and a cell of the change also over other cells of
+# the change, which legalization then moves. Only the nets of the cells that changed are routed again.
+# The stage then puts repeaters on the wires over the B stepping's slew aim, in rounds that extract the
+# routed layout again, so that B2 starts with no slew to mend.
 
 set constraints $::env(RESULTS_DIR)/6_0_a2_fix.sdc
 set channel [open $constraints w]
@@ -239,11 +239,7 @@ proc place_free {inst x y} {
   index_cell $inst
 }
 
-# Mend the worst path one step at a time, with the step that gains most
-# A step either sizes up a cell on the path where the larger cell fits at its own origin, or gives the
-# path's next pin to a clone of the cell: a new cell of the same function, of that size or larger,
-# beside it and on the same inputs. Trials see a new net without wires, so the gain is checked again
-# after routing.
+# Cells and terminals of the timer's pins
 proc output_term {inst} {
   set outputs {}
   foreach term [$inst getITerms] {
@@ -289,6 +285,192 @@ proc undo_clone {record load} {
   odb::dbNet_destroy $net
 }
 
+# Take out the change's buffer chains that go round the macros
+# The ECO routed every net again, and where the channels beside the tag table were full the router took
+# some A nets far round the macro row. Its repair rounds then buffered those routes along their length, so
+# the detour stayed in the netlist: the tag table's outputs 9 and 10 reach their entry registers 100 um
+# away over five buffers and 2.9 mm of wire. A chain of the change's buffers and inverter pairs on a path
+# below the aim, whose wires are more than three times its ends' distance and 200 um, is taken out, and
+# its loads go back onto the net that fed it, which is routed again alone.
+proc centre_of {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc manhattan {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+proc driven_net {inst} {
+  foreach term [$inst getITerms] {
+    if {[$term isOutputSignal]} {
+      return [$term getNet]
+    }
+  }
+  return "NULL"
+}
+proc net_loads {net} {
+  set loads {}
+  foreach term [$net getITerms] {
+    if {[$term isInputSignal]} {
+      lappend loads $term
+    }
+  }
+  return $loads
+}
+proc wire_length {net} {
+  if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+    return 0
+  }
+  return [[$net getWire] getLength]
+}
+
+# Runs of the change's buffers and inverters on a path, each but the last with one load
+proc change_chains {path} {
+  set chains {}
+  set chain {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output" || [llength [get_ports -quiet [get_full_name $pin]]]} {
+      continue
+    }
+    set term [odb_term $pin]
+    set inst [expr {$term eq "NULL" ? "NULL" : [$term getInst]}]
+    if {$inst eq "NULL" || [dict exists $::a_names [$inst getName]]
+        || ![regexp {^sg13g2_(buf|inv)_\d+$} [[$inst getMaster] getName]]} {
+      if {[llength $chain]} {
+        lappend chains $chain
+      }
+      set chain {}
+      continue
+    }
+    lappend chain $inst
+    set net [driven_net $inst]
+    if {$net eq "NULL" || [llength [net_loads $net]] != 1 || [llength [$net getBTerms]]} {
+      lappend chains $chain
+      set chain {}
+    }
+  }
+  if {[llength $chain]} {
+    lappend chains $chain
+  }
+  return $chains
+}
+
+# A chain that detours, as a list of the net that feeds it, its loads and its length, or empty
+proc detour_of {chain} {
+  set inverters [llength [lsearch -all -regexp [lmap inst $chain {[$inst getMaster] getName}] {_inv_}]]
+  if {$inverters % 2} {
+    return {}
+  }
+  set input ""
+  foreach term [[lindex $chain 0] getITerms] {
+    if {[$term isInputSignal]} {
+      set input $term
+    }
+  }
+  set feed [expr {$input eq "" ? "NULL" : [$input getNet]}]
+  set tail [driven_net [lindex $chain end]]
+  if {$feed eq "NULL" || $tail eq "NULL" || [llength [$tail getBTerms]] || [llength [$feed getBTerms]]} {
+    return {}
+  }
+  set driver ""
+  foreach term [$feed getITerms] {
+    if {[$term isOutputSignal]} {
+      set driver [$term getInst]
+    }
+  }
+  if {$driver eq ""} {
+    return {}
+  }
+  set length 0
+  foreach inst $chain {
+    incr length [wire_length [driven_net $inst]]
+  }
+  set span 0
+  foreach load [net_loads $tail] {
+    set span [expr {max($span, [manhattan [centre_of $driver] [centre_of [$load getInst]]])}]
+  }
+  if {$length <= 3 * $span + [ord::microns_to_dbu 200]} {
+    return {}
+  }
+  return [list $feed [net_loads $tail] $length $span]
+}
+
+proc endpoints_within {margin} {
+  return [llength [find_timing_paths -path_delay max -corner slow -group_path_count 100000 \
+                     -endpoint_path_count 1 -slack_max $margin]]
+}
+note "[endpoints_within $setup_aim] endpoints within $setup_aim ns at the slow corner"
+
+set unwound [dict create]
+set fed_nets [dict create]
+foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 1000 -endpoint_path_count 1 \
+                -slack_max $setup_aim -sort_by_slack] {
+  foreach chain [change_chains $path] {
+    if {[dict exists $unwound [[lindex $chain 0] getName]]} {
+      continue
+    }
+    set detour [detour_of $chain]
+    if {$detour eq ""} {
+      continue
+    }
+    lassign $detour feed loads length span
+    set names [lmap inst $chain {$inst getName}]
+    note [format "chain %s to %s taken out: %.0f um of wire between ends %.0f um apart, for %s" \
+            [join $names ", "] [join [lmap load $loads {format %s/%s [[$load getInst] getName] [[$load getMTerm] getName]}] ", "] \
+            [ord::dbu_to_microns $length] [ord::dbu_to_microns $span] [get_full_name [get_property $path endpoint]]]
+    foreach load $loads {
+      $load disconnect
+      $load connect $feed
+    }
+    foreach inst $chain {
+      set net [driven_net $inst]
+      dict set unwound [$inst getName] 1
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL" && $net ne $feed} {
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+        odb::dbNet_destroy $net
+      }
+    }
+    dict set fed_nets [$feed getName] $feed
+  }
+}
+if {[dict size $fed_nets]} {
+  dict for {name net} $fed_nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  set_thread_count $::env(NUM_CORES)
+  detailed_route -output_drc $reports/6_0_a2_fix_drc.rpt \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+    -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -verbose 1
+  dict for {name net} $fed_nets {
+    note [format "net %s routed again: %.0f um" $name [ord::dbu_to_microns [wire_length $net]]]
+  }
+  read_corner_parasitics a2_fix_unwound
+  report_state unwound
+  note "[endpoints_within $setup_aim] endpoints within $setup_aim ns at the slow corner"
+  write_db $::env(RESULTS_DIR)/6_0_a2_fix_unwound.odb
+  global_route -start_incremental
+
+  # Index the rows again without the cells taken out
+  set row_cells [dict create]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isFiller] && [$inst isPlaced]} {
+      index_cell $inst
+    }
+  }
+}
+
+# Mend the worst path one step at a time, with the step that gains most
+# A step either sizes up a cell on the path where the larger cell fits at its own origin, or gives the
+# path's next pin to a clone of the cell: a new cell of the same function, of that size or larger,
+# beside it and on the same inputs. Trials see a new net without wires, so the gain is checked again
+# after routing.
 set steps {}
 for {set step 0} {$step < $max_resizes} {incr step} {
   set path [worst_path]
@@ -704,6 +886,7 @@ if {$antennas > 0} {
 
 read_corner_parasitics a2_fix
 set end_row [report_state end]
+note "[endpoints_within $setup_aim] endpoints within $setup_aim ns at the slow corner"
 set_max_transition 0.75 [current_design]
 note "[sta::max_slew_violation_count] pins over the B stepping's slew limit of 0.75 ns"
 set_max_transition 1.0 [current_design]
