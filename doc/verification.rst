@@ -232,6 +232,8 @@ The twelve runs group the tests that share a subject, so that the sign-off's lim
 
 In the ``sram_hold`` test ``test_mode`` holds the ``MEN`` pin of every SRAM low, while the ring counts, which are registers, go on as usual. Receive ring 0 therefore publishes the third frame over words that still hold the first, and the interpreter copies the first frame's header and payload to the transmit ring. No other SRAM is accessed while ``test_mode`` is high. The tiles wait in ``EVENT_WAIT`` and PHY 0 raises no event, because a tile woken with its instruction memory held off would fetch stale words. The reset synchronizers pass the reset pins straight through in test mode, which changes nothing while the pins are inactive. ``test_mode`` is driven 1 ns after a ``link_clk`` edge, as the lane inputs are.
 
+In release 1.1 the ``contention`` test also checks the store banks' grant bound. The interface specification (Where two requests meet) has a request at the head of a tile's input buffer granted within 2S = 6 core cycles. The check is part of the patched copy's bench (``eco/30-store-grant-bound.patch``), so you run it in the tree that ``make eco-tree`` builds. Each tile first times a load from each bank alone, with the interpreter's timed load. Then, on each bank and for each tile in turn, the other two tiles issue 192 stores back to back into that bank while the tile times six loads from it. A load alone is granted in its first cycle at the head, so a load under the two streams may take at most 5 cycles longer. A longer one fails the run with an error that gives the tile, the bank and the extra cycles. The check also fails when a stream ends before the last timed load, because the bound was then not under test. At the end each tile reads its streamed slots back against the reference model. On the RTL the loads take at most 1 cycle longer than alone. The DMA does not swap during the streams, so the check holds the tiles to the bound among themselves. A tile's turns behind the DMA are checked only at unit level, by ``make dma-check``.
+
 Every run also checks that a transmit lane in mid-frame, with ``tx_ready`` high, keeps ``tx_valid`` low for at most the 5 link cycles that the interface specification allows. The count restarts at every cycle with ``tx_ready`` low. The monitor cannot see the ring counts, so it relies on the firmware, which publishes every frame whole.
 
 Every run also checks that each output changes only in the time step of a rising edge of its own clock, or when its own domain's reset is asserted. The outputs of the core domain are ``cmd_ready``, ``cpl_valid`` and ``cpl_data``, those of the link domain ``rx_ready``, ``tx_valid``, ``tx_last`` and ``tx_data``, and those of the AHB domain ``hreadyout``, ``hresp`` and ``hrdata``. A change at any other time shows a path from another domain's reset pin to the port. The ``reset_edges`` test asserts each reset away from the edges of the other clocks to bring such paths out, and reports every port that moved off its edge.
