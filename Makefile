@@ -201,19 +201,24 @@ check-all-b:
 	  RESET_DOMAINS_NETLIST=build/b/$(TOP).v \
 	  EM_CURRENTS="VDD=build/signoff/$(TOP)_b/ir/VDD.current.csv VSS=build/signoff/$(TOP)_b/ir/VSS.current.csv"
 
-# Whole sign-off of each stepping and its project checks; SIGNOFF_ARGS takes --record or --release
+# Whole sign-off of each stepping and its project checks; SIGNOFF_ARGS takes --record or --release, and
+# SIGNOFF_ARGS_A, _B, _A2 and _B2 set one stepping's own
 SIGNOFF_ARGS ?=
+SIGNOFF_ARGS_A ?= $(SIGNOFF_ARGS)
+SIGNOFF_ARGS_B ?= $(SIGNOFF_ARGS)
+SIGNOFF_ARGS_A2 ?= $(SIGNOFF_ARGS)
+SIGNOFF_ARGS_B2 ?= $(SIGNOFF_ARGS)
 SIGNOFF_THREADS ?= $(THREADS)
 signoff-a:
 	status=0; \
-	  $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || status=1; \
+	  $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS_A) || status=1; \
 	  $(MAKE) --no-print-directory check-all || status=1; \
 	  exit $$status
 
 signoff-b:
 	status=0; \
 	  $(MAKE) --no-print-directory equivalence-b || status=1; \
-	  $(SIGNOFF) run $(SIGNOFF_CONFIG_B) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || status=1; \
+	  $(SIGNOFF) run $(SIGNOFF_CONFIG_B) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS_B) || status=1; \
 	  $(MAKE) --no-print-directory check-all-b || status=1; \
 	  exit $$status
 
@@ -255,7 +260,7 @@ signoff-a2:
 	status=0; \
 	  $(MAKE) --no-print-directory eco-frozen-check || status=1; \
 	  $(MAKE) --no-print-directory equivalence-a2 || status=1; \
-	  $(SIGNOFF) run $(SIGNOFF_CONFIG_A2) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || status=1; \
+	  $(SIGNOFF) run $(SIGNOFF_CONFIG_A2) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS_A2) || status=1; \
 	  $(MAKE) --no-print-directory check-all-a2 || status=1; \
 	  exit $$status
 
@@ -263,7 +268,7 @@ signoff-b2:
 	status=0; \
 	  $(MAKE) --no-print-directory equivalence-b2 || status=1; \
 	  $(MAKE) --no-print-directory check-b2-same check-b2-same-bad || status=1; \
-	  $(SIGNOFF) run $(SIGNOFF_CONFIG_B2) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || status=1; \
+	  $(SIGNOFF) run $(SIGNOFF_CONFIG_B2) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS_B2) || status=1; \
 	  $(MAKE) --no-print-directory check-all-b2 || status=1; \
 	  exit $$status
 
