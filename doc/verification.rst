@@ -357,6 +357,8 @@ With its default draw the sign-off's mutant check catches 26 of the 30 mutants d
      - ``A_REN`` high during writes to tile 2's instruction memory
      - The SRAM then writes through to its output, but every use of that output follows a new read.
 
+In release 1.1 the sign-off draws its mutants from the patched copy (``make eco-tree``), whose bench adds the contended window and the store banks' grant bound. Its draw over all modules catches 27 of the 30 mutants (90%, bar 85%) and its control draw 19 of 20 (95%, bar 70%), in the A2 sign-off of run ``record-a2``. Mutant 29 of that draw, tile 2 left out of the masked candidates of store bank 0's arbiter, is caught by the grant bound of the ``contention`` test. The survivors are 17, 21 and 25 of the first draw and 111 of the control draw, of the same kinds as 16, 21, 25 and 111 above: a clock-gate enable held on, the completion FIFO's read pointer not reset, ``A_REN`` high during instruction memory writes, and a term of the transmit link-side gate enable inverted.
+
 Known misses and weaknesses
 ---------------------------
 

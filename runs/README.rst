@@ -187,3 +187,21 @@ Each row is one run of the flow on the full design (three tiles, 13 macros). Set
      - none
      - 0 (main rules), LVS clean
      - 1,179,676
+   * - `record-a2 <a2-trials.rst>`_
+     - the same plan, A2 ECO of ``5516a07``, last fix of ``6970ee6`` (detour chains taken out), bench of ``6a11f78``
+     - A2 whole sign-off with ``--record``: SIGNOFF PASS, 30 checks; project checks pass
+     - +0.229 (sign-off)
+     - 0.00
+     - +0.061 (fast)
+     - none
+     - 0 (main rules), LVS clean
+     - 1,179,378
+   * - `record-b2 <a2-trials.rst>`_
+     - B ECO on the A2 of ``record-a2``, which changed nothing
+     - B2 whole sign-off with ``--record``: SIGNOFF OPEN, frozen and the ECO-share goal pending (``tool:``); project checks pass
+     - +0.229 (sign-off)
+     - 0.00
+     - +0.041 (fast, 60 ps)
+     - none
+     - 0 (main rules), LVS clean
+     - 1,179,378

@@ -248,3 +248,57 @@ On the A2 layout of run ``signoff-a2-1`` the B ECO found one pin over its limit 
 * The later rounds now aim at 0.73 ns (commit ``ef767d4``). In ``make b2`` the second round found two pins over it, added one repeater for ``net30355`` and routed two nets again; the third round found none. The layout ended at -0.005 ns setup (slow) and +0.082 ns hold (fast) under the flow's constraints, with no pin over 0.75 ns.
 
 The B ECO (``flow/b_eco.tcl``, unchanged) then timed that A2 under the B constraints and found no slew over 0.75 ns and no hold miss at 60 ps (worst hold +0.062 ns, fast corner), so it added, resized and moved no cell: B2's DEF is A2's, byte for byte (SHA-256 ``f957b6560def...``), and B2 differs from A2 only in the constraints and limits it is signed off against.
+
+The tag-table path at its cause
+-------------------------------
+
+In run ``clean-a2`` A2 met setup by 3 ps, and the router's timer, which writes the hand-off views, read the same path at -0.005 ns: ``u_tag.u_table.u_macro/A_DOUT[9]`` to ``u_tag.entry[9]``. Both timers were read on that path before the fix was chosen (the router's timer on the last fix's database, with the flow's extraction and again with the sign-off's SPEF; the sign-off's timer in its own report):
+
+* In A the table's output 9 drives ``max_cap26411`` (``sg13g2_buf_1``), which drives ``remap25574``, 257 um away, on the way to the entry register; the router's timer read that path at +0.872 ns in A.
+* In A2 the net from ``max_cap26411`` no longer reached ``remap25574`` directly. It went through five cells of the change, ``rebuffer31227`` and ``rebuffer31228`` (the ECO's repair), ``load_slew30319`` and ``load_slew30779`` (its slew repair) and ``eco_a2_detour30752`` (a repeater at a detour), over 2,932 um of wire between ends 257 um apart. The ECO's full route had taken the net round the tag table, because the channels beside it were full, and each later repair buffered the detour along its length instead of shortening it. Output 10 had the same kind of chain, ``rebuffer31001``, ``rebuffer31002``, ``eco_a2_detour30697``, ``load_slew30774`` and ``load_slew30775``, over 3,076 um for 256 um.
+* The two clones of the earlier last fix made the chain's first stage stronger but kept its 2.9 mm of wire and five stages. Taking the chain out gained the path 0.52 ns on the sign-off's timer (table below).
+
+The fix is therefore to take the detour out, not to drive it harder. The last fix (``flow/a2_fix.tcl``) now begins with that step: on every setup path below its aim of 50 ps at the slow corner it looks for runs of the change's buffers and inverters (``sg13g2_buf_*``, ``sg13g2_inv_*`` with an even count of inverters), each but the last with a single load, whose wires are longer than three times the distance between their ends plus 200 um. Each such run is taken out, its loads are connected back to the net that fed it, and that net alone is routed again (incremental global route, then the detailed router). A cells are not touched. The stage then goes on as before: sizing and cloning on any path still below the aim, and repeaters for slew.
+
+On the A2 of this release the step took out exactly the two chains above, 10 cells. The router then routed ``net25834`` (output 9) in 276 um and ``net25835`` (output 10) in 270 um, through the channel beside the table. No path was left below the aim, so no cell was sized or cloned. The slew rounds then put 35 repeaters and one port buffer, 5 and then 1 more repeater, and found no pin over 0.73 ns in the fourth round: 42 cells added, resized or moved by the stage, and 10 removed.
+
+.. list-table:: The tag-table path and the A2 layout before and after, slow corner for setup, fast corner for hold
+   :header-rows: 1
+
+   * - Figure
+     - Before: A2 of run ``clean-a2`` (last fix of commit ``ef767d4``)
+     - After: A2 of run ``record-a2`` (last fix of commit ``6970ee6``)
+   * - ``A_DOUT[9]`` to ``u_tag.entry[9]``, sign-off's timer
+     - +0.003 ns
+     - +0.524 ns
+   * - the same path, router's timer on the views' parasitics
+     - -0.005 ns
+     - +0.509 ns
+   * - ``A_DOUT[10]`` to ``u_tag.entry[10]``, sign-off's and router's timer
+     - +0.075, +0.065 ns
+     - +0.785, +0.770 ns
+   * - worst ``core_clk`` setup slack, func, sign-off's timer
+     - +0.003 ns (the tag path)
+     - +0.229 ns (``u_tx0.flushed[0]`` to ``g_seq[1].u_tile.u_core.execute_value_1[31]``, an A path)
+   * - worst setup slack, router's timer (the last fix's end, and the views' func report)
+     - -0.005 ns, -0.005 ns
+     - +0.183 ns, +0.183 ns
+   * - func endpoints within 50 ps at the slow corner, sign-off's timer
+     - 1
+     - 0 (of 21,618 setup and output ends)
+   * - the same, router's timer at the last fix's start and end, and in the views' session
+     - 2, then 1; not counted
+     - 2, then 0 (0 already after the chains were taken out); 0
+   * - worst hold slack, sign-off's timer, with 40 ps (A2) and 60 ps (B2) uncertainty
+     - +0.079, +0.059 ns
+     - +0.061, +0.041 ns
+   * - worst slew, sign-off's timer
+     - 0.730 ns
+     - 0.731 ns (``_058309_/B2``)
+   * - ECO share (cells added, removed, resized or moved, of A's 68,112)
+     - 3.65% (2,260 added, 230 removed)
+     - 3.65% (2,254 added, 230 removed)
+
+So the path that ended the margin now has half a nanosecond, and the worst setup path of A2 is an A path of the tiles, which the change did not touch; its wires are those of the ECO's full route (A's worst setup slack was +0.381 ns). Hold stays met at the fast corner: +0.061 ns with 40 ps of uncertainty, and +0.041 ns with B2's 60 ps (run ``record-b2``). The sign-off's timer counts 30,276 nets routed differently from A (``nets_rerouted``).
+
+``make b2`` ran the B ECO (``flow/b_eco.tcl``, unchanged) on this A2: it found no slew over 0.75 ns and no hold miss at 60 ps, and changed nothing, so B2's DEF is again A2's byte for byte (SHA-256 ``1f31fb003cd9...``). Two builds of ``make a2`` at 8 threads gave the same DEF.

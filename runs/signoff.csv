@@ -25,20 +25,20 @@ masbaton_seq_a2,bench_swap_rate_contended_msps,8.002
 masbaton_seq_a2,bench_swap_rate_msps,4.3755
 masbaton_seq_a2,bench_window_end_ns,567419
 masbaton_seq_a2,bench_window_start_ns,138899
-masbaton_seq_a2,cell_area_um2,1.17968e+06
+masbaton_seq_a2,cell_area_um2,1.17938e+06
 masbaton_seq_a2,core_area_um2,4.17177e+06
 masbaton_seq_a2,die_area_um2,4.23787e+06
-masbaton_seq_a2,eco_changed_cells_pct,3.65488
+masbaton_seq_a2,eco_changed_cells_pct,3.64608
 masbaton_seq_a2,excepted_endpoints,20904
 masbaton_seq_a2,exceptions,28
-masbaton_seq_a2,hold_slack_ns,0.078931
+masbaton_seq_a2,hold_slack_ns,0.060528
 masbaton_seq_a2,max_delays_ns,7
 masbaton_seq_a2,period_ns,7.142
-masbaton_seq_a2,power_mw,94.0346
-masbaton_seq_a2,setup_slack_ns,0.002803
+masbaton_seq_a2,power_mw,94.0403
+masbaton_seq_a2,setup_slack_ns,0.228953
 masbaton_seq_a2,synth_cells,51271
 masbaton_seq_a2,timed_endpoints,61288
-masbaton_seq_a2,wire_length_um,6.12261e+06
+masbaton_seq_a2,wire_length_um,6.11806e+06
 masbaton_seq_b,bench_idle_end_ns,273849
 masbaton_seq_b,bench_idle_start_ns,220719
 masbaton_seq_b,bench_shared_load_extra_cycles,5
@@ -66,16 +66,16 @@ masbaton_seq_b2,bench_swap_rate_contended_msps,8.002
 masbaton_seq_b2,bench_swap_rate_msps,4.3755
 masbaton_seq_b2,bench_window_end_ns,567419
 masbaton_seq_b2,bench_window_start_ns,138899
-masbaton_seq_b2,cell_area_um2,1.17968e+06
+masbaton_seq_b2,cell_area_um2,1.17938e+06
 masbaton_seq_b2,core_area_um2,4.17177e+06
 masbaton_seq_b2,die_area_um2,4.23787e+06
 masbaton_seq_b2,excepted_endpoints,20904
 masbaton_seq_b2,exceptions,28
-masbaton_seq_b2,hold_slack_ns,0.058931
+masbaton_seq_b2,hold_slack_ns,0.040528
 masbaton_seq_b2,max_delays_ns,7
 masbaton_seq_b2,period_ns,7.142
-masbaton_seq_b2,power_mw,94.0346
-masbaton_seq_b2,setup_slack_ns,0.002803
+masbaton_seq_b2,power_mw,94.0403
+masbaton_seq_b2,setup_slack_ns,0.228953
 masbaton_seq_b2,synth_cells,51271
 masbaton_seq_b2,timed_endpoints,61288
-masbaton_seq_b2,wire_length_um,6.12261e+06
+masbaton_seq_b2,wire_length_um,6.11806e+06

@@ -109,8 +109,7 @@ Run time
 
 The contention run simulates 429 us in place of 404 us. In 10 interleaved pairs of Verilator runs it took 0.878 s on average against 0.836 s without the change. All twelve runs together took 13.35 and 13.24 s with the change and 13.30 and 13.31 s without it, in the sign-off's bench check.
 
-Not run
--------
+In the whole sign-offs
+----------------------
 
-* The whole A2 and B2 sign-offs were not run with the new bench, because the A2 layout in the build folder was being rebuilt at the time. Their gate simulation of all twelve runs, the goals and the record check are therefore unjudged with it. Only the contention run was simulated on the A2 netlists, as above.
-* ``runs/signoff.csv`` was not recorded again. The change moves none of its figures.
+When this record was first written, the whole A2 and B2 sign-offs had not been run with the new bench, because the A2 layout in the build folder was being rebuilt. They were run later on the A2 and B2 of commit ``6970ee6`` with the bench patch of ``6a11f78`` (runs ``record-a2`` and ``record-b2``, ``--record``). In both the bench passed 17 of 17 items and the gate simulation of all twelve runs on the synthesized and final netlists 24 of 24. The A2 sign-off's mutant check, with its default draw, caught 27 of 30 (90%, bar 85%) and 19 of 20 in control logic (95%, bar 70%): mutant 29 is caught, and the survivors are 17, 21, 25 and 111, as in run ``mutants-eco30`` above. Coverage read 99.81% of lines and 99.55% of branches. The record runs wrote ``runs/signoff.csv`` again, for the new A2 layout; the bench's own figures in it did not move.
