@@ -249,7 +249,7 @@ Release 1.1 by stepping
 
 Release 1.1 carries one functional change, the swap DMA's overlapped schedule and the store banks' two-level arbiters, into both steppings: A2 is the functional ECO on the routed A database, and B2 is the B ECO run on A2. The pins, pin order, outline, macros, supply straps and LEF are those of release 1.0, and so are the ports' behaviour, the registers seen over AHB and the firmware. What differs is the layout inside the outline, the timing views and the swap rate under store traffic. ``make views`` builds the A2 and B2 sets into ``build/views/a2`` and ``build/views/b2``.
 
-.. list-table:: Release 1.0 against release 1.1, runs signoff-5 (A), signoff-b1 (B), clean-a2 (A2) and clean-b2 (B2)
+.. list-table:: Release 1.0 against release 1.1, runs release-1.1-a (A), release-1.1-b (B), release-1.1-a2 (A2) and release-1.1-b2 (B2)
    :header-rows: 1
 
    * - Item
@@ -264,39 +264,49 @@ Release 1.1 carries one functional change, the swap DMA's overlapped schedule an
      - A2's routed database, B ECO (it found nothing to mend)
    * - placed cells, registers
      - 68,112, 9,750
-     - 70,158, 9,866 (2,260 cells added, 230 removed, 3.65% of A)
+     - 70,152, 9,866 (2,254 cells added, 230 removed, 3.65% of A)
      - 68,129, 9,750
-     - 70,158, 9,866: A2's layout, byte for byte
-   * - worst setup slack, slow corner
+     - 70,152, 9,866: A2's layout, byte for byte
+   * - signal nets routed differently from A's
+     - reference
+     - 30,276
+     - 69
+     - as A2
+   * - worst setup slack, slow corner, sign-off's timer
      - +0.381 ns
-     - +0.003 ns
+     - +0.229 ns
      - +0.380 ns
-     - +0.003 ns
+     - +0.229 ns
+   * - worst setup slack, slow corner, the views' reports (router's timer)
+     - +0.274 ns
+     - +0.183 ns
+     - +0.273 ns
+     - +0.183 ns
    * - worst hold slack, fast corner
      - +0.086 ns at 40 ps
-     - +0.079 ns at 40 ps
+     - +0.061 ns at 40 ps
      - +0.066 ns at 60 ps
-     - +0.059 ns at 60 ps
+     - +0.041 ns at 60 ps
    * - worst slew, slow corner
      - 0.803 ns
-     - 0.730 ns
+     - 0.731 ns
      - 0.702 ns
-     - 0.730 ns
+     - 0.731 ns
    * - mean ``core_clk`` arrival at the registers, slow, typical, fast
      - 2.586, 1.618, 1.066 ns
-     - 2.729, 1.712, 1.130 ns
+     - 2.750, 1.725, 1.140 ns
      - as A
      - as A2
    * - ``core_clk`` port registers' spread about that mean, slow corner
      - 0.14 ns
-     - 0.28 ns
+     - 0.30 ns
      - as A
      - as A2
    * - workload power, static drop
      - 92.16 mW, 0.96 mV
-     - 94.03 mW, 1.11 mV
+     - 94.04 mW, 1.10 mV
      - 92.16 mW, 0.95 mV
-     - 94.03 mW, 1.11 mV
+     - 94.04 mW, 1.10 mV
    * - idle share of full load
      - 11.03%
      - 10.91%
@@ -308,8 +318,10 @@ Release 1.1 carries one functional change, the swap DMA's overlapped schedule an
      - 4.1165 M swaps/s (the same RTL as A)
      - 8.002 M swaps/s
 
-A chip moving from 1.0 to 1.1 keeps its floorplan, pin connections, supply straps and firmware. It takes the A2 or B2 views in place of A or B, and checks again the ``core_clk`` ports, whose registers are now clocked 0.14 ns later at the slow corner (0.09 ns typical, 0.06 ns fast) and spread up to 0.28 ns about their mean, within the sign-off's port-skew limit of 0.5 ns. The ``link_clk`` and ``hclk`` arrivals differ from A's by at most 4 ps. The port budgets of these notes are unchanged for 1.1.
+A chip moving from 1.0 to 1.1 keeps its floorplan, pin connections, supply straps and firmware. It takes the A2 or B2 views in place of A or B, and checks again the ``core_clk`` ports, whose registers are now clocked 0.16 ns later at the slow corner (0.11 ns typical, 0.07 ns fast) and spread up to 0.30 ns about their mean, within the sign-off's port-skew limit of 0.5 ns. The ``link_clk`` and ``hclk`` arrivals differ from A's by at most 4 ps. The port budgets of these notes are unchanged for 1.1.
 
-B2's GDS, netlist, SPEF and LEF are A2's, since the B ECO changed no cell, and B2's Liberty differs from A2's only by the 0.75 ns transition limit that its tables are indexed to. The chip's hold checks at the block's edge use the B2 Liberty and 60 ps of uncertainty for the B stepping, as for B. The B2 sign-off stands open on the one check that the sign-off could not run on a layout equal to its start, as the B2 sign-off record in ``runs/`` gives, and release 1.1 is not declared until it closes.
+A2 is not A with a few cells changed. Its functional ECO routed every signal net of the block again, and 30,276 of A2's nets came out with other wires than in A (the sign-off's count of nets routed differently), besides the 2,254 new cells. No part of A's SPEF, routes or timing views carries over to A2 or B2: take every view of the stepping being built.
 
-The router's timer, which writes the timing views, reads the worst ``core_clk`` setup path of A2 and B2, from the tag table's output to ``u_tag.entry[9]``, at -0.005 ns where the sign-off reads +0.003 ns. The path lies inside the block, so no Liberty arc carries it, but the views' own setup report shows it as violated.
+B2's GDS, netlist, SPEF and LEF are A2's, since the B ECO changed no cell, and B2's Liberty differs from A2's only by the 0.75 ns transition limit that its tables are indexed to. The chip's hold checks at the block's edge use the B2 Liberty and 60 ps of uncertainty for the B stepping, as for B. The sign-off command cannot run its frozen check on a layout equal to its start, so B2 is not signed off by it; its layout is A2's byte for byte and every other check of the B limits passes (``runs/release-1.1.rst``).
+
+The two timers read setup differently. The sign-off's timer, on the sign-off's own extraction, reads A2's worst ``core_clk`` setup path (``u_tx0.flushed[0]`` to ``g_seq[1].u_tile.u_core.execute_value_1[31]``) at +0.229 ns. The router's timer, which writes the views, reads the same path at +0.183 ns, 0.046 ns more pessimistic, as it reads A's worst path 0.107 ns more pessimistic. The path from the tag table to ``u_tag.entry[9]``, which set release 1.1's first A2 at +0.003 ns, now reads +0.524 ns (sign-off) and +0.509 ns (router's timer on the views' parasitics). The sign-off's timer is the one that signs off. The views' setup and hold reports of A2 and B2 show no violated path at any corner in either mode, so a chip that times the block from its Liberty is on the safe side of the sign-off for setup.

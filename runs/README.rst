@@ -205,3 +205,30 @@ Each row is one run of the flow on the full design (three tiles, 13 macros). Set
      - none
      - 0 (main rules), LVS clean
      - 1,179,378
+   * - `release-1.1-a, release-1.1-b <release-1.1.rst>`_
+     - release 1.0 RTL, A and B rebuilt from a clean clone of ``e36862d`` (run ``release-1.1``), release 1.0's DEF sums
+     - whole sign-offs with ``--release``: SIGNOFF PASS; project checks pass
+     - +0.381, +0.380 (sign-off)
+     - 0.00
+     - +0.086, +0.066 (fast, 60 ps for B)
+     - none
+     - 0 (main rules), LVS clean
+     - 1,146,006, 1,146,200
+   * - `release-1.1-a2 <signoff-a2.rst>`_
+     - the A2 of ``record-a2``, rebuilt from that clone (run ``release-1.1``)
+     - A2 whole sign-off with ``--release``: SIGNOFF PASS, nothing pending; project checks pass
+     - +0.229 (sign-off)
+     - 0.00
+     - +0.061 (fast)
+     - none
+     - 0 (main rules), LVS clean
+     - 1,179,378
+   * - `release-1.1-b2 <signoff-b2.rst>`_
+     - B ECO on that A2, which changed nothing (run ``release-1.1``)
+     - B2 whole sign-off with ``--record``: SIGNOFF OPEN, frozen and the ECO-share goal pending (``tool:``); project checks and ``make check-b2-same`` pass
+     - +0.229 (sign-off)
+     - 0.00
+     - +0.041 (fast, 60 ps)
+     - none
+     - 0 (main rules), LVS clean
+     - 1,179,378

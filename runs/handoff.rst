@@ -1,7 +1,7 @@
 Hand-off views and reports of both steppings
 ============================================
 
-``make views`` built the views of both steppings from the routed databases of runs ``signoff-5`` (A) and ``signoff-b1`` (B), at commit ``09097fa``, into ``build/views/a`` and ``build/views/b``. Each stepping's set holds the merged GDS, the LEF abstract, Liberty and SPEF at the slow, typical and fast corners, the Verilog netlist, the SDC of each mode and the timing reports. Every Liberty file was written in a session with its corner alone, from the functional constraints without driving cells. openroad read every view back, and all 72 checks passed (36 for each stepping).
+``make views`` built the views of both steppings from the routed databases of runs ``signoff-5`` (A) and ``signoff-b1`` (B), at commit ``09097fa``, into ``build/views/a`` and ``build/views/b``. Each stepping's set holds the merged GDS, the LEF abstract, Liberty and SPEF at the slow, typical and fast corners, the Verilog netlist, the SDC of each mode and the timing reports. Every Liberty file was written in a session with its corner alone, from the functional constraints without driving cells. openroad read every view back, and all 72 checks passed (36 for each stepping). The clone of run ``release-1.1`` built both sets again from its own databases with the same netlist, LEF, SPEF and Liberty files, byte for byte, and the same 72 checks passed (`release-1.1 <release-1.1.rst>`_).
 
 A first build took the cell library from the kit's folder, whose revision differs from the one that the flow and the sign-off read, and its fast hold report gave 0.018 ns where the sign-off gave 0.086 ns. The views now take the cell library from the flow platform's folder, and their hold agrees with the sign-off's to 1 ps.
 
@@ -91,7 +91,7 @@ The workload power is the sign-off's, on the typical corner with the extracted p
 Release 1.1 views (A2 and B2)
 -----------------------------
 
-``make views-a2 views-b2`` built the A2 and B2 sets from the routed databases of ``make a2`` and ``make b2`` in the working tree, with the layout scripts of commit ``ef767d4``, which later commits leave unchanged (``build/views/a2`` and ``build/views/b2``, 2 threads, 6 minutes for both). Their DEFs have the sums of the layouts of runs ``clean-a2`` and ``clean-b2``. openroad read every view back, and all 72 checks passed (36 for each stepping). The B ECO changed nothing on A2, so the two sets share their netlist, LEF and SPEF byte for byte; their Liberty files differ in the transition index, which ends at the 0.75 ns limit in B2, and their SDC and reports in the B constraints.
+``make views-a2 views-b2`` built the A2 and B2 sets from the routed databases of ``make a2`` and ``make b2`` in the working tree, with the layout scripts of commit ``e36862d`` (``build/views/a2`` and ``build/views/b2``, 4 threads). Their DEFs have the sums of the layouts of runs ``record-a2`` and ``record-b2`` (SHA-256 ``1f31fb003cd9...`` for both). openroad read every view back, and all 72 checks passed (36 for each stepping). The clone of run ``release-1.1`` built both sets again from its own databases with the same netlist, LEF, SPEF and Liberty files, byte for byte, and the same 72 checks passed (`release-1.1 <release-1.1.rst>`_). The B ECO changed nothing on A2, so the two sets share their netlist, LEF and SPEF byte for byte; their Liberty files differ in the transition index, which ends at the 0.75 ns limit in B2, and their SDC and reports in the B constraints. An earlier set, from the A2 of run ``clean-a2``, showed the setup path from the tag table to ``u_tag.entry[9]`` violated at -0.005 ns; the A2 of this release takes out the chain of buffers that detoured that path round the tag table (``a2-trials``).
 
 .. list-table:: Worst slack by group, slow corner for setup, fast corner for hold (ns), release 1.1 views
    :header-rows: 1
@@ -103,25 +103,25 @@ Release 1.1 views (A2 and B2)
      - ``link_clk`` hold
      - ``hclk`` hold
    * - A2, func
-     - -0.005
+     - 0.183
      - 0.319
-     - 0.082
+     - 0.064
      - 0.100
      - 0.104
    * - B2, func (60 ps)
-     - -0.005
+     - 0.183
      - 0.319
-     - 0.062
+     - 0.044
      - 0.080
      - 0.084
    * - A2 and B2, shift
-     - 20.499
-     - 0.241
+     - 20.488
+     - 0.237
      -
      -
      -
 
-The router's timer reads the worst ``core_clk`` setup path of A2, from the tag table's ``A_DOUT[9]`` to ``u_tag.entry[9]``, at -0.005 ns, where the sign-off reads +0.003 ns on the same path (runs ``clean-a2`` and ``clean-b2``). Here the views are 8 ps more pessimistic than the sign-off, as they were 0.107 ns more pessimistic on A's worst path, and their setup report shows the path as violated. The path is internal, so no Liberty arc carries it. The worst slew in the views is 0.719 ns at ``_052634_/A1`` (the sign-off reads 0.730 ns at ``remap24436/A1``), and the worst load is 63 fF at the tag table's ``A_DOUT[9]`` against its 64 fF limit: the last fix's clone of that output's buffer, a larger buffer, adds its input there.
+No report of either set, setup, hold or limits, in either mode at any of the three corners, holds a violated path or pin. The router's timer reads A2's worst ``core_clk`` setup path, from ``u_tx0.flushed[0]`` to ``g_seq[1].u_tile.u_core.execute_value_1[31]``, at +0.183 ns, where the sign-off reads +0.229 ns on the same path (run ``record-a2``): 0.046 ns more pessimistic, as it was 0.107 ns on A's worst path, so the Liberty arcs err on the safe side. The path from ``A_DOUT[9]`` to ``u_tag.entry[9]`` reads +0.509 ns when the router's timer reads it alone on the views' slow SPEF, against +0.524 ns in the sign-off. The worst slew in the views is 0.730 ns at ``_058309_/B2`` (the sign-off reads 0.731 ns at the same pin), and the worst load 45 fF at ``g_seq[1].u_tile.u_imem.u_macro/A_DOUT[50]`` against 64 fF.
 
 Not checked
 -----------

@@ -1,6 +1,8 @@
 Clean sign-off of all four steppings
 ====================================
 
+This run judged release 1.1's earlier A2, whose setup margin was 3 ps. Release 1.1 was declared later from run ``release-1.1`` on a new A2 (`release-1.1 <release-1.1.rst>`_).
+
 Run ``clean-1.1`` is one ``make signoff THREADS=7 SIGNOFF_ARGS=--record`` in a fresh clone of commit ``c590f10`` with an empty build folder. It rebuilt A, B, A2 and B2 from the RTL to GDS at the layout's pinned 8 threads, then ran the whole sign-off of each with its project checks, A and B side by side (runs ``clean-a`` and ``clean-b``) and then A2 and B2 (runs ``clean-a2`` and ``clean-b2``).
 
 Layouts

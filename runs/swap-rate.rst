@@ -142,17 +142,17 @@ Release 1.1 (A2 and B2) overlaps two swaps in the DMA and gives it every second 
      - four-state
      - 1,875 swaps, 4.3755
      - 588 swaps, 4.1165: the run fails
-   * - clean-a2 and clean-b2, ``bench`` check
+   * - release-1.1-a2 and release-1.1-b2, ``bench`` check
      - patched RTL
      - Verilator, as the sign-off builds it
      - 1,875 swaps, 4.3755
      - 1,143 swaps, 8.002
-   * - clean-a2 and clean-b2, ``gatesim`` check
+   * - release-1.1-a2 and release-1.1-b2, ``gatesim`` check
      - synthesized and final netlists of A2 and of B2, from three random starts and from all ones
      - Verilator, cells from Liberty, no delays
      - 1,875 in each of the 16 workload runs, 4.3755
      - 1,143 in each, 8.002
-   * - clean-a2 and clean-b2, ``check-power``
+   * - release-1.1-a2 and release-1.1-b2, ``check-power``
      - final netlist of each stepping
      - four-state, the power check's netlist run
      - 4.3755
