@@ -135,7 +135,8 @@ power-sources: build/repaired/$(TOP).def
 
 # Late change after release 1.0: the patches in eco/ applied, in name order, to a copy of the RTL,
 # testbench and tests, which the release's own files never see
-ECO_PATCHES ?= $(sort $(wildcard eco/*.patch))
+RELEASE_11_PATCHES := eco/10-contended-window.patch eco/20-swap-overlap.patch eco/30-store-grant-bound.patch
+ECO_PATCHES ?= $(RELEASE_11_PATCHES)
 ECO_DIR ?= build/eco
 ECO_TREE := $(ECO_DIR)/src
 ECO_DESIGN := $(ECO_DIR)/design.json
@@ -147,6 +148,22 @@ eco-tree:
 # Synthesis of the patched copy, with its own stamps
 eco-synth: eco-tree
 	$(MAKE) --no-print-directory synth DESIGN_JSON=$(ECO_DESIGN) SYNTH_DIR=$(ECO_SYNTH_DIR) STAMPS=$(ECO_DIR)/stamps
+
+# Release 2.0 sources: the release 1.1 copy with the later patches of eco/ on top, in a copy of their own
+R20_PATCHES := $(RELEASE_11_PATCHES) $(sort $(filter-out $(RELEASE_11_PATCHES),$(wildcard eco/*.patch)))
+R20_DIR ?= build/r20
+R20_TREE := $(R20_DIR)/src
+R20_DESIGN := $(R20_DIR)/design.json
+R20_SYNTH_DIR := $(R20_DIR)/synth
+
+r20-tree:
+	$(PYTHON) flow/eco_tree.py --tree $(R20_TREE) --design $(R20_DESIGN) $(R20_PATCHES)
+
+r20-synth: r20-tree
+	$(MAKE) --no-print-directory synth DESIGN_JSON=$(R20_DESIGN) SYNTH_DIR=$(R20_SYNTH_DIR) STAMPS=$(R20_DIR)/stamps
+
+r20-bench: r20-tree
+	$(MAKE) --no-print-directory bench DESIGN_JSON=$(R20_DESIGN) BENCH_DIR=$(R20_DIR)/bench
 
 # Plan of the A2 change: the repaired A netlist against the patched copy's synthesis, redone when the
 # content of its inputs changes
@@ -301,5 +318,5 @@ model:
 clean:
 	rm -rf build/synth build/synth-* build/flow build/placed build/final build/repaired build/b build/views build/equivalence build/bench build/model
 
-PHONY_ECO := check-b2-same check-b2-same-bad eco-plan eco-frozen-check eco-frozen-update early-eco equivalence-a2 equivalence-b2 check-all-a2 check-all-b2 signoff-a2 signoff-b2
+PHONY_ECO := r20-tree r20-synth r20-bench check-b2-same check-b2-same-bad eco-plan eco-frozen-check eco-frozen-update early-eco equivalence-a2 equivalence-b2 check-all-a2 check-all-b2 signoff-a2 signoff-b2
 .PHONY: $(PHONY_ECO) layout-sums layout-compare eco-tree eco-synth all synth floorplan place cts route final repair b-eco check-all-b floorplan-check early ci signoff signoff-a signoff-b model clean flow-inputs picture placement-picture power-sources FORCE

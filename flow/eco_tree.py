@@ -11,12 +11,14 @@ run from the checkout's root.
 """
 
 import argparse
+import fcntl
 import filecmp
 import json
 import os
 import shutil
 import subprocess
 import sys
+import tempfile
 
 COPIED = ["rtl", "tb", "tests", "design.json"]
 
@@ -53,32 +55,41 @@ def main():
     parser.add_argument("patches", nargs="*", help="patches for patch -p1, applied in the order given")
     args = parser.parse_args()
 
-    fresh = args.tree.rstrip("/") + ".new"
-    shutil.rmtree(fresh, ignore_errors=True)
-    os.makedirs(fresh)
-    for item in COPIED:
-        if os.path.isdir(item):
-            shutil.copytree(item, os.path.join(fresh, item))
-        else:
-            shutil.copy2(item, os.path.join(fresh, item))
+    # Build in a folder of this call's own and mirror under a lock on the tree, so that two calls at once
+    # neither share a scratch folder nor interleave their writes into the tree
+    parent = os.path.dirname(args.tree.rstrip("/")) or "."
+    os.makedirs(parent, exist_ok=True)
+    fresh = tempfile.mkdtemp(prefix=os.path.basename(args.tree.rstrip("/")) + ".new.", dir=parent)
+    try:
+        for item in COPIED:
+            if os.path.isdir(item):
+                shutil.copytree(item, os.path.join(fresh, item))
+            else:
+                shutil.copy2(item, os.path.join(fresh, item))
 
-    for patch in args.patches:
-        with open(patch, "rb") as stream:
-            result = subprocess.run(["patch", "-p1", "--forward", "--no-backup-if-mismatch", "-d", fresh],
-                                    stdin=stream, capture_output=True, text=True)
-        if result.returncode != 0:
-            sys.stderr.write(result.stdout + result.stderr)
-            sys.exit(f"eco_tree: {patch} does not apply to this checkout")
-        print(f"eco_tree: applied {patch}")
+        for patch in args.patches:
+            with open(patch, "rb") as stream:
+                result = subprocess.run(["patch", "-p1", "--forward", "--no-backup-if-mismatch", "-d", fresh],
+                                        stdin=stream, capture_output=True, text=True)
+            if result.returncode != 0:
+                sys.stderr.write(result.stdout + result.stderr)
+                sys.exit(f"eco_tree: {patch} does not apply to this checkout")
+            print(f"eco_tree: applied {patch}")
 
-    changed = mirror(fresh, args.tree)
-    shutil.rmtree(fresh)
-    print(f"eco_tree: {args.tree} holds {len(args.patches)} patches, {changed} files renewed")
+        with open(args.tree.rstrip("/") + ".lock", "w") as lock:
+            fcntl.flock(lock, fcntl.LOCK_EX)
+            changed = mirror(fresh, args.tree)
+            print(f"eco_tree: {args.tree} holds {len(args.patches)} patches, {changed} files renewed")
+            write_design(args.tree, args.design)
+    finally:
+        shutil.rmtree(fresh, ignore_errors=True)
 
+
+def write_design(tree, design_file):
     # Point the copied description at the copy; the spec, flow and constraints stay the checkout's
-    with open(os.path.join(args.tree, "design.json")) as stream:
+    with open(os.path.join(tree, "design.json")) as stream:
         design = json.load(stream)
-    prefix = args.tree.rstrip("/") + "/"
+    prefix = tree.rstrip("/") + "/"
     design["files"] = [prefix + path for path in design["files"]]
     design["inc"] = [prefix + path for path in design["inc"]]
     bench = design["bench"]
@@ -87,10 +98,10 @@ def main():
     if design.get("model"):
         design["model"] = prefix + design["model"]
     text = json.dumps(design, indent=2) + "\n"
-    if not os.path.exists(args.design) or open(args.design).read() != text:
-        with open(args.design, "w") as stream:
+    if not os.path.exists(design_file) or open(design_file).read() != text:
+        with open(design_file, "w") as stream:
             stream.write(text)
-        print(f"eco_tree: wrote {args.design}")
+        print(f"eco_tree: wrote {design_file}")
 
 
 if __name__ == "__main__":
