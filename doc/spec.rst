@@ -255,6 +255,14 @@ The RV32E pipeline has six stages. Branches are predicted not taken.
    * - writeback
      - register file write
 
+Each word of the instruction memory holds two instructions, and the memory keeps its output while ``MEN`` is low, so the last word read stays on ``DOUT``. The tile reads the memory only when it must:
+
+* the held word is not valid,
+* the fetch address is the second instruction of its word (``PC[2]`` set), or
+* execute holds a valid branch or jump, taken or not.
+
+The read is decided from registers alone. The stall and branch signals settle about 0.9 ns before the edge, and ``MEN`` needs 0.84 to 1.26 ns of setup on a macro clocked early, so a decision from the next fetch address would miss. The next address still drives the address pins in every cycle. Straight-line code therefore reads in every second cycle, and a stalled fetch on the first instruction of a word reads nothing. Every fetch read sets the held word's valid bit. Any other access to the instruction memory clears it, because it changes or may change ``DOUT``: an AHB read or write while the tile is halted. A halt and a reset clear it too. The held word needs no data register, only its valid bit, and no instruction, load or swap takes a cycle more or less than before.
+
 A shared-target access puts a request into the tile's two-entry crossbar input buffer. Loads hold the pipeline in the memory stage until their response arrives, and stores are posted. Requests from one initiator leave in order, and a target serves them in order. The register file is 15 x 32 flip-flops with a clock gate on each register.
 
 Firmware waits for work with a load from its event register, which stalls until an enabled event is pending. While it stalls, the gate of the pipeline and register file is closed. The event register, the command and completion FIFOs, the cycle counter and the scratch's port B have their own gates, opened by their own traffic, so a command, an event, a swap or an AHB access to a waiting tile is never lost. The pipeline's gate opens when an enabled event is pending or AHB accesses the tile.
