@@ -75,16 +75,16 @@ $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/1_2_yosys.v
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/1_2_yosys.v
 	$(FLOW_MAKE) finish
 
-build/placed/$(TOP).def: $(FLOW_RESULTS)/3_place.odb tools/export_layout.tcl
-	@mkdir -p build/placed
-	LAYOUT_DB=$(FLOW_RESULTS)/3_place.odb LAYOUT_DEF=build/placed/$(TOP).def LAYOUT_NETLIST=build/placed/$(TOP).v \
-	$(LAYPNR) -exit -no_splash -threads $(LAYOUT_THREADS) -log build/placed/export.log tools/export_layout.tcl
+$(PLACED_DIR)/$(TOP).def: $(FLOW_RESULTS)/3_place.odb tools/export_layout.tcl
+	@mkdir -p $(PLACED_DIR)
+	LAYOUT_DB=$(FLOW_RESULTS)/3_place.odb LAYOUT_DEF=$(PLACED_DIR)/$(TOP).def LAYOUT_NETLIST=$(PLACED_DIR)/$(TOP).v \
+	$(LAYPNR) -exit -no_splash -threads $(LAYOUT_THREADS) -log $(PLACED_DIR)/export.log tools/export_layout.tcl
 
-build/final/$(TOP).def: $(FLOW_RESULTS)/6_final.odb tools/export_layout.tcl
-	@mkdir -p build/final
-	LAYOUT_DB=$(FLOW_RESULTS)/6_final.odb LAYOUT_DEF=build/final/$(TOP).def LAYOUT_NETLIST=build/final/$(TOP).v \
-	$(LAYPNR) -exit -no_splash -threads $(LAYOUT_THREADS) -log build/final/export.log tools/export_layout.tcl
-	cp $(FLOW_RESULTS)/6_final.gds build/final/$(TOP).gds
+$(FINAL_DIR)/$(TOP).def: $(FLOW_RESULTS)/6_final.odb tools/export_layout.tcl
+	@mkdir -p $(FINAL_DIR)
+	LAYOUT_DB=$(FLOW_RESULTS)/6_final.odb LAYOUT_DEF=$(FINAL_DIR)/$(TOP).def LAYOUT_NETLIST=$(FINAL_DIR)/$(TOP).v \
+	$(LAYPNR) -exit -no_splash -threads $(LAYOUT_THREADS) -log $(FINAL_DIR)/export.log tools/export_layout.tcl
+	cp $(FLOW_RESULTS)/6_final.gds $(FINAL_DIR)/$(TOP).gds
 
 # Equivalence of the placed netlist with the RTL, scan held off
 # The RTL and the synthesis hints may be another design's (the patched copy's for A2): they have names of
@@ -144,11 +144,11 @@ $(REPAIR_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_fi
 $(REPAIR_RESULTS)/6_final.odb: $(REPAIR_RESULTS)/6_1_fill.odb
 	$(FLOW_MAKE) FLOW_VARIANT=repair do-6_report do-gds
 
-build/repaired/$(TOP).def: $(REPAIR_RESULTS)/6_final.odb tools/export_layout.tcl
-	@mkdir -p build/repaired
-	LAYOUT_DB=$(REPAIR_RESULTS)/6_final.odb LAYOUT_DEF=build/repaired/$(TOP).def LAYOUT_NETLIST=build/repaired/$(TOP).v \
-	$(LAYPNR) -exit -no_splash -threads $(LAYOUT_THREADS) -log build/repaired/export.log tools/export_layout.tcl
-	cp $(REPAIR_RESULTS)/6_final.gds build/repaired/$(TOP).gds
+$(REPAIRED_DIR)/$(TOP).def: $(REPAIR_RESULTS)/6_final.odb tools/export_layout.tcl
+	@mkdir -p $(REPAIRED_DIR)
+	LAYOUT_DB=$(REPAIR_RESULTS)/6_final.odb LAYOUT_DEF=$(REPAIRED_DIR)/$(TOP).def LAYOUT_NETLIST=$(REPAIRED_DIR)/$(TOP).v \
+	$(LAYPNR) -exit -no_splash -threads $(LAYOUT_THREADS) -log $(REPAIRED_DIR)/export.log tools/export_layout.tcl
+	cp $(REPAIR_RESULTS)/6_final.gds $(REPAIRED_DIR)/$(TOP).gds
 
 
 # B stepping ECO on a copy of the routed A layout, as a flow variant of its own
@@ -164,14 +164,17 @@ $(B_RESULTS)/6_1_fill.odb: $(REPAIR_RESULTS)/6_final.odb $(STAMPS)/b_eco.sha
 $(B_RESULTS)/6_final.odb: $(B_RESULTS)/6_1_fill.odb
 	$(FLOW_MAKE) FLOW_VARIANT=b_eco do-6_report do-gds
 
-build/b/$(TOP).def: $(B_RESULTS)/6_final.odb tools/export_layout.tcl
-	@mkdir -p build/b
-	LAYOUT_DB=$(B_RESULTS)/6_final.odb LAYOUT_DEF=build/b/$(TOP).def LAYOUT_NETLIST=build/b/$(TOP).v \
-	$(LAYPNR) -exit -no_splash -threads $(LAYOUT_THREADS) -log build/b/export.log tools/export_layout.tcl
-	cp $(B_RESULTS)/6_final.gds build/b/$(TOP).gds
+$(B_DIR)/$(TOP).def: $(B_RESULTS)/6_final.odb tools/export_layout.tcl
+	@mkdir -p $(B_DIR)
+	LAYOUT_DB=$(B_RESULTS)/6_final.odb LAYOUT_DEF=$(B_DIR)/$(TOP).def LAYOUT_NETLIST=$(B_DIR)/$(TOP).v \
+	$(LAYPNR) -exit -no_splash -threads $(LAYOUT_THREADS) -log $(B_DIR)/export.log tools/export_layout.tcl
+	cp $(B_RESULTS)/6_final.gds $(B_DIR)/$(TOP).gds
 
 # The merged GDS of each layout comes with its export
-build/repaired/$(TOP).gds build/b/$(TOP).gds: build/%/$(TOP).gds: build/%/$(TOP).def
+$(REPAIRED_DIR)/$(TOP).gds: $(REPAIRED_DIR)/$(TOP).def
+	test -f $@
+
+$(B_DIR)/$(TOP).gds: $(B_DIR)/$(TOP).def
 	test -f $@
 
 # B netlist against the A netlist, register by register in every mode, macros compared at their pins
