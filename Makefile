@@ -40,6 +40,12 @@ FLOW_RESULTS := $(FLOW_WORK)/results/$(PLATFORM)/$(TOP)/base
 STAMPS := build/stamps
 STAMP := sh flow/content_stamp.sh
 
+# Layouts exported from the flow: placed, routed, repaired, and the B stepping's ECO
+PLACED_DIR ?= build/placed
+FINAL_DIR ?= build/final
+REPAIRED_DIR ?= build/repaired
+B_DIR ?= build/b
+
 include tools/tools.mk
 include tools/checks.mk
 include tools/views.mk
@@ -86,21 +92,21 @@ synth: $(SYNTH_DIR)/$(TOP).v
 
 floorplan: flow-floorplan
 
-place: flow-place build/placed/$(TOP).def
+place: flow-place $(PLACED_DIR)/$(TOP).def
 
 cts: flow-cts
 
 route: flow-route
 
-final: flow-final build/final/$(TOP).def
+final: flow-final $(FINAL_DIR)/$(TOP).def
 
-repair: final build/repaired/$(TOP).def
+repair: final $(REPAIRED_DIR)/$(TOP).def
 
-b-eco: repair build/b/$(TOP).def
+b-eco: repair $(B_DIR)/$(TOP).def
 
 # Floorplan and scan targets of the placed design
-floorplan-check: build/placed/$(TOP).def
-	PLACED_DEF=build/placed/$(TOP).def SYNTH_NETLIST=$(SYNTH_DIR)/$(TOP).v FLOW_CONFIG=$(FLOW_CONFIG) \
+floorplan-check: $(PLACED_DIR)/$(TOP).def
+	PLACED_DEF=$(PLACED_DIR)/$(TOP).def SYNTH_NETLIST=$(SYNTH_DIR)/$(TOP).v FLOW_CONFIG=$(FLOW_CONFIG) \
 	  openroad -exit -no_init -no_splash checks/floorplan_check.tcl
 
 # Sign-off on the placed layout: constraints, then macros and supplies
@@ -289,13 +295,92 @@ signoff-b2:
 	  $(MAKE) --no-print-directory check-all-b2 || status=1; \
 	  exit $$status
 
-# Every stepping from a clean build: A and B, then A2 and B2, each pair's sign-offs side by side
+# Release 2.0: A3, a new implementation of the release 2.0 sources with settings of its own, and B3, the B
+# stepping's ECO script, unchanged, on the routed A3. Their layouts and stages keep folders of their own.
+A3_CONFIG := flow/config_a3.mk
+A3_FLOORPLAN_INPUTS = $(A3_CONFIG) $(FLOORPLAN_INPUTS) $(wildcard flow/regions.tcl flow/macros_a3.tcl)
+A3_CTS_INPUTS = $(CTS_INPUTS) $(wildcard flow/clock_tree_a3.tcl flow/post_cts_a3.tcl flow/clock_report_a3.tcl)
+A3_FLOW = FLOW_CONFIG=$(A3_CONFIG) FLOW_WORK=$(CURDIR)/build/flow-a3 DESIGN_JSON=$(R20_DESIGN) \
+	SYNTH_DIR=$(R20_SYNTH_DIR) STAMPS=$(R20_DIR)/stamps PLACED_DIR=build/a3-placed FINAL_DIR=build/a3-final \
+	REPAIRED_DIR=build/a3 B_DIR=build/b3 FLOORPLAN_INPUTS="$(A3_FLOORPLAN_INPUTS)" CTS_INPUTS="$(A3_CTS_INPUTS)"
+
+a3-place: r20-synth
+	$(MAKE) --no-print-directory place $(A3_FLOW)
+
+a3-cts: r20-synth
+	$(MAKE) --no-print-directory cts $(A3_FLOW)
+
+a3: r20-synth
+	$(MAKE) --no-print-directory repair $(A3_FLOW)
+
+b3: a3
+	$(MAKE) --no-print-directory b-eco $(A3_FLOW)
+
+a3-floorplan-check:
+	$(MAKE) --no-print-directory floorplan-check $(A3_FLOW)
+
+equivalence-a3:
+	$(MAKE) --no-print-directory r20-synth
+	$(MAKE) --no-print-directory equivalence $(A3_FLOW) EQUIVALENCE_LAYOUT=a3 EQUIVALENCE_DIR=build/equivalence-a3
+
+equivalence-b3:
+	$(MAKE) --no-print-directory equivalence-b $(A3_FLOW) EQUIVALENCE_B_START=a3 EQUIVALENCE_B_LAYOUT=b3 \
+	  EQUIVALENCE_B_DIR=build/equivalence-b3
+
+# Stand-in for the frozen check on B3 while the B ECO leaves A3 unchanged, as for B2
+B3_SAME_DEF ?= build/b3/$(TOP).def
+check-b3-same:
+	$(PYTHON) checks/same_layout.py build/a3/$(TOP).def $(B3_SAME_DEF)
+
+check-b3-same-bad:
+	@mkdir -p build/checks-b3/cases
+	$(PYTHON) tests/cases/move_first_cell.py build/b3/$(TOP).def build/checks-b3/cases/moved.def
+	tests/cases/expect_failure.sh build/checks-b3/cases/same_layout.log "same layout" \
+	  $(MAKE) --no-print-directory check-b3-same B3_SAME_DEF=build/checks-b3/cases/moved.def
+
+A3_CHECKS = DESIGN_JSON=$(R20_DESIGN) CHECK_LAYOUT=a3 CHECK_WORK=build/checks-a3 RESET_DOMAINS_NETLIST=build/a3/$(TOP).v \
+	EM_CURRENTS="VDD=build/signoff/$(TOP)_a3/ir/VDD.current.csv VSS=build/signoff/$(TOP)_a3/ir/VSS.current.csv"
+B3_CHECKS = DESIGN_JSON=$(R20_DESIGN) CHECK_LAYOUT=b3 CHECK_WORK=build/checks-b3 RESET_DOMAINS_NETLIST=build/b3/$(TOP).v \
+	EM_CURRENTS="VDD=build/signoff/$(TOP)_b3/ir/VDD.current.csv VSS=build/signoff/$(TOP)_b3/ir/VSS.current.csv"
+
+check-all-a3:
+	$(MAKE) --no-print-directory check-all $(A3_CHECKS)
+
+check-all-b3:
+	$(MAKE) --no-print-directory check-all $(B3_CHECKS)
+
+SIGNOFF_CONFIG_A3 := signoff/$(TOP)_a3.toml
+SIGNOFF_CONFIG_B3 := signoff/$(TOP)_b3.toml
+SIGNOFF_ARGS_A3 ?= $(SIGNOFF_ARGS)
+SIGNOFF_ARGS_B3 ?= $(SIGNOFF_ARGS)
+signoff-a3:
+	status=0; \
+	  $(MAKE) --no-print-directory equivalence-a3 || status=1; \
+	  $(SIGNOFF) run $(SIGNOFF_CONFIG_A3) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS_A3) || status=1; \
+	  $(MAKE) --no-print-directory check-all-a3 || status=1; \
+	  exit $$status
+
+# The byte comparison stands in only while B3's DEF equals A3's; otherwise the frozen check judges B3
+signoff-b3:
+	status=0; \
+	  $(MAKE) --no-print-directory equivalence-b3 || status=1; \
+	  if cmp -s build/a3/$(TOP).def build/b3/$(TOP).def; then \
+	    $(MAKE) --no-print-directory check-b3-same check-b3-same-bad || status=1; \
+	  else echo "signoff-b3: B3 differs from A3, so the frozen check judges it"; fi; \
+	  $(SIGNOFF) run $(SIGNOFF_CONFIG_B3) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS_B3) || status=1; \
+	  $(MAKE) --no-print-directory check-all-b3 || status=1; \
+	  exit $$status
+
+# Every stepping from a clean build: A and B, A2 and B2, then A3 and B3, each pair's sign-offs side by side
 signoff:
 	rm -rf build/synth build/flow build/placed build/final build/repaired build/b $(ECO_DIR) build/a2 build/b2
+	rm -rf $(R20_DIR) build/flow-a3 build/a3-placed build/a3-final build/a3 build/b3
 	$(MAKE) --no-print-directory repair b-eco
 	$(MAKE) --no-print-directory b2
+	$(MAKE) --no-print-directory b3
 	$(MAKE) --no-print-directory -k -j2 signoff-a signoff-b
 	$(MAKE) --no-print-directory -k -j2 signoff-a2 signoff-b2
+	$(MAKE) --no-print-directory -k -j2 signoff-a3 signoff-b3
 
 # Layout sums, and a comparison of rebuilt GDS with released copies by an XOR of their contents.
 # The GDS writer puts the write time into the file, so a rebuilt GDS is compared by content, not by its sum.
@@ -318,5 +403,5 @@ model:
 clean:
 	rm -rf build/synth build/synth-* build/flow build/placed build/final build/repaired build/b build/views build/equivalence build/bench build/model
 
-PHONY_ECO := r20-tree r20-synth r20-bench check-b2-same check-b2-same-bad eco-plan eco-frozen-check eco-frozen-update early-eco equivalence-a2 equivalence-b2 check-all-a2 check-all-b2 signoff-a2 signoff-b2
+PHONY_ECO := a3-place a3-cts a3 b3 a3-floorplan-check equivalence-a3 equivalence-b3 check-b3-same check-b3-same-bad check-all-a3 check-all-b3 signoff-a3 signoff-b3 r20-tree r20-synth r20-bench check-b2-same check-b2-same-bad eco-plan eco-frozen-check eco-frozen-update early-eco equivalence-a2 equivalence-b2 check-all-a2 check-all-b2 signoff-a2 signoff-b2
 .PHONY: $(PHONY_ECO) layout-sums layout-compare eco-tree eco-synth all synth floorplan place cts route final repair b-eco check-all-b floorplan-check early ci signoff signoff-a signoff-b model clean flow-inputs picture placement-picture power-sources FORCE
