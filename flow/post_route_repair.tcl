@@ -13,7 +13,11 @@ set slew_target [expr {[info exists ::env(REPAIR_SLEW_TARGET)] ? $::env(REPAIR_S
 
 # Read the corner parasitics
 # SPEF files named in REPAIR_SPEF_SLOW and REPAIR_SPEF_FAST are read in place of the first extraction.
+# REPAIR_KIT_VIAS gives the cut layers the technology LEF's resistance first, as the sign-off extracts them.
 source [file join [file dirname [info script]] corner_parasitics.tcl]
+if {[info exists ::env(REPAIR_KIT_VIAS)] && $::env(REPAIR_KIT_VIAS)} {
+  set_kit_via_resistance $::env(TECH_LEF)
+}
 set routed_spef [expr {[info exists ::env(REPAIR_SPEF_SLOW)] ? [list $::env(REPAIR_SPEF_SLOW) $::env(REPAIR_SPEF_FAST)] : {}}]
 
 # Report slack, hold margin, delay cells and slew
