@@ -184,3 +184,44 @@ dma-check:
 	done; exit $$failed
 
 .PHONY: dma-check
+
+# Instruction fetch rule of one sequencer tile, at unit level, one line per case: results, cycle counts
+# and instruction memory reads against the release 2.0 rule. FETCH_ROOT takes the tile's sources from a
+# patched copy; on the release 1.1 copy (FETCH_ROOT=build/eco/src) only the read checks must fail.
+FETCH_ROOT ?= $(R20_TREE)
+FETCH_BENCH ?= tests/fetch/fetch_check_tb.sv
+FETCH_WORK ?= build/fetch
+FETCH_THREADS ?= 2
+FETCH_LOG ?= $(FETCH_WORK)/$(subst /,-,$(FETCH_ROOT)).log
+FETCH_FILES = $(addprefix $(FETCH_ROOT)/rtl/,masbaton_pkg.sv clock_gate.sv sram_1p_256x64.sv sram_2p_256x32.sv \
+	seq_decoder.sv seq_alu.sv seq_regfile.sv seq_core.sv seq_fifo.sv seq_local_regs.sv seq_tile.sv) $(FETCH_BENCH)
+fetch-check:
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) r20-tree
+	@mkdir -p $(FETCH_WORK)
+	@for file in $(FETCH_FILES); do test -f $$file || { echo "fetch-check: missing $$file"; exit 1; }; done
+	@echo "fetch-check: sources in $(FETCH_ROOT), log in $(FETCH_LOG)"
+	@timeout 600 $(POPPY) sim --threads $(FETCH_THREADS) +define+FUNCTIONAL --top fetch_check_tb $(FETCH_FILES) \
+	  $(CHECK_MODELS) > $(FETCH_LOG) 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL) ' $(FETCH_LOG); \
+	echo "$$(grep -c '^PASS ' $(FETCH_LOG)) passed, $$(grep -c '^FAIL ' $(FETCH_LOG)) failed"; \
+	if [ $$status != 0 ] || ! grep -q '^fetch_check: PASS' $(FETCH_LOG); then \
+	  echo "fetch-check: FAIL, simulator exit $$status, see $(FETCH_LOG)"; exit 1; fi; \
+	echo "fetch-check: PASS"
+
+# The bench must fail on a copy of release 2.0 in which only a reset clears the held word. FETCH_MUTANT
+# names the sed script for seq_core.sv, and FETCH_CAUGHT the case that must fail. The bench cannot catch
+# tests/cases/fetch_hold_no_access_clear.sed, because the tile reaches its instruction memory over AHB only
+# while halted, and the halt has cleared the held word before.
+FETCH_MUTANT ?= tests/cases/fetch_hold_never_cleared.sed
+FETCH_CAUGHT ?= write_held_word
+FETCH_BAD_ROOT := build/fetch-bad/src
+fetch-check-bad:
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) r20-tree
+	rm -rf $(FETCH_BAD_ROOT) && mkdir -p $(FETCH_BAD_ROOT) && cp -r $(R20_TREE)/rtl $(FETCH_BAD_ROOT)/rtl
+	sed -f $(FETCH_MUTANT) $(R20_TREE)/rtl/seq_core.sv > $(FETCH_BAD_ROOT)/rtl/seq_core.sv
+	@if cmp -s $(R20_TREE)/rtl/seq_core.sv $(FETCH_BAD_ROOT)/rtl/seq_core.sv; then \
+	  echo "fetch-check-bad: $(FETCH_MUTANT) changes nothing in seq_core.sv"; exit 1; fi
+	tests/cases/expect_failure.sh $(FETCH_WORK)/bad.log "$(FETCH_CAUGHT)" \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) fetch-check FETCH_ROOT=$(FETCH_BAD_ROOT)
+
+.PHONY: fetch-check fetch-check-bad
