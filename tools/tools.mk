@@ -119,7 +119,7 @@ bench:
 	  print("\n".join(d["bench"]["plusargs"] or [""]))' > $(BENCH_DIR)/runs.txt
 	@failed=0; run=0; while read -r plusargs; do \
 	  run=$$((run + 1)); echo "bench: run $$run '$$plusargs'"; \
-	  $(POPPY) sim +define+FUNCTIONAL -f $(BENCH_DIR)/files.f $(CHECK_MODELS) --top $(BENCH_TOP) \
+	  $(POPPY) sim --threads $(THREADS) +define+FUNCTIONAL -f $(BENCH_DIR)/files.f $(CHECK_MODELS) --top $(BENCH_TOP) \
 	    $$plusargs +period_ns=$(CORE_PERIOD) > $(BENCH_DIR)/run$$run.log 2>&1 || failed=1; \
 	  tail -3 $(BENCH_DIR)/run$$run.log; \
 	done < $(BENCH_DIR)/runs.txt; exit $$failed
