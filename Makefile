@@ -139,6 +139,30 @@ power-sources: build/repaired/$(TOP).def
 	LAYOUT_DEF=build/repaired/$(TOP).def SOURCES_FILE=$(CURDIR)/signoff/power_sources.toml \
 	  openroad -exit -no_init -no_splash flow/power_sources.tcl
 
+# Power breakdown of the A2 sign-off's workload power by kind, unit and register, with the estimates of the
+# release 2.0 changes; it reads the sign-off's power and activity folders and the A2 netlist and DEF
+POWER_BREAKDOWN_SIGNOFF ?= build/signoff/$(TOP)_a2
+POWER_BREAKDOWN_POWER ?= $(POWER_BREAKDOWN_SIGNOFF)/power
+POWER_BREAKDOWN_LAYOUT ?= build/a2
+POWER_BREAKDOWN_DIR ?= build/power-breakdown
+POWER_BREAKDOWN_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	$(foreach macro,$(MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_typ_1p20V_25C.lib)
+power-breakdown:
+	@mkdir -p $(POWER_BREAKDOWN_DIR)
+	$(PYTHON) checks/power_breakdown.py --power $(POWER_BREAKDOWN_POWER) \
+	  --activity $(POWER_BREAKDOWN_SIGNOFF)/activity/activity.tcl --report $(POWER_BREAKDOWN_SIGNOFF)/report.json \
+	  --netlist $(POWER_BREAKDOWN_LAYOUT)/$(TOP).v --def $(POWER_BREAKDOWN_LAYOUT)/$(TOP).def \
+	  $(addprefix --liberty ,$(POWER_BREAKDOWN_LIBS)) --output $(POWER_BREAKDOWN_DIR)/power_breakdown.rst
+
+# Its bad input is instances.tsv cut after 100,000 lines, so that instances of the netlist are missing from it
+power-breakdown-bad:
+	@mkdir -p $(POWER_BREAKDOWN_DIR)/bad
+	head -n 100000 $(POWER_BREAKDOWN_SIGNOFF)/power/instances.tsv > $(POWER_BREAKDOWN_DIR)/bad/instances.tsv
+	cp $(POWER_BREAKDOWN_SIGNOFF)/power/clocks.log $(POWER_BREAKDOWN_DIR)/bad/
+	tests/cases/expect_failure.sh $(POWER_BREAKDOWN_DIR)/bad/power_breakdown.log instances \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) power-breakdown POWER_BREAKDOWN_POWER=$(POWER_BREAKDOWN_DIR)/bad \
+	  POWER_BREAKDOWN_DIR=$(POWER_BREAKDOWN_DIR)/bad
+
 # Late change after release 1.0: the patches in eco/ applied, in name order, to a copy of the RTL,
 # testbench and tests, which the release's own files never see
 RELEASE_11_PATCHES := eco/10-contended-window.patch eco/20-swap-overlap.patch eco/30-store-grant-bound.patch
@@ -403,5 +427,5 @@ model:
 clean:
 	rm -rf build/synth build/synth-* build/flow build/placed build/final build/repaired build/b build/views build/equivalence build/bench build/model
 
-PHONY_ECO := a3-place a3-cts a3 b3 a3-floorplan-check equivalence-a3 equivalence-b3 check-b3-same check-b3-same-bad check-all-a3 check-all-b3 signoff-a3 signoff-b3 r20-tree r20-synth r20-bench check-b2-same check-b2-same-bad eco-plan eco-frozen-check eco-frozen-update early-eco equivalence-a2 equivalence-b2 check-all-a2 check-all-b2 signoff-a2 signoff-b2
+PHONY_ECO := power-breakdown power-breakdown-bad a3-place a3-cts a3 b3 a3-floorplan-check equivalence-a3 equivalence-b3 check-b3-same check-b3-same-bad check-all-a3 check-all-b3 signoff-a3 signoff-b3 r20-tree r20-synth r20-bench check-b2-same check-b2-same-bad eco-plan eco-frozen-check eco-frozen-update early-eco equivalence-a2 equivalence-b2 check-all-a2 check-all-b2 signoff-a2 signoff-b2
 .PHONY: $(PHONY_ECO) layout-sums layout-compare eco-tree eco-synth all synth floorplan place cts route final repair b-eco check-all-b floorplan-check early ci signoff signoff-a signoff-b model clean flow-inputs picture placement-picture power-sources FORCE
