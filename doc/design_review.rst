@@ -159,3 +159,30 @@ The plan of the late change to the swap DMA (release 1.1) was reviewed against t
      - low
      - The saturation bench times each swap from its own promotion. A data-checking unit bench checks every store word and area against a reference model, with every kind of swap, loads of slots that an earlier swap in flight saves, resets in mid-swap and the arbiters' bounds.
      - ``make dma-check`` (fails on that mutant and on a store arbiter mutant that the sign-off's draw left alive)
+
+The plan of release 2.0, a new implementation of the release 1.1 function with its power cut by 15%, was reviewed against the requirements, the plan with its release 2.0 part, and the released design's specification, power and clock records, fetch RTL and limits, before its RTL was written. It gave R27 to R29. One statement of the plan was corrected after the review: it first said that the finer register gates were never built, but synthesis infers them for register banks with a shared load enable, so the register-gate work starts from a measured breakdown.
+
+.. list-table:: Review findings, release 2.0
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R27
+     - A fetch read decided from the next fetch address puts the late stall and branch signals on the instruction memory's ``MEN``. ``memory_stall`` lies on A2's worst path (from ``u_tx0.flushed[0]`` through the tile's wait logic, +0.229 ns) and settles about 0.9 ns before the edge; comparing the next address with the held word's adds about 1.0 ns, and ``MEN`` needs 0.84 to 1.26 ns of setup on a macro clocked 0.29 ns early, so straight-line code misses by 0.9 to 1.4 ns.
+     - high
+     - The read is decided from registers alone: the held word's valid bit, the fetch address on the word's second instruction, and a valid branch or jump in execute. The next address goes only to the address pins.
+     - the locked bench, ``make fetch-check`` (every read checked against the rule, and its bad input), and the sign-off's setup on ``A_MEN`` of each instruction memory
+   * - R28
+     - The frame buffers' core-side registers lie up to 2.5 mm of route from the ``core_clk`` pin. At about 0.4 ns per mm of repeated wire, plus a unit gate, a register gate and a leaf buffer, the tree takes 1.7 to 1.9 ns before fanout, so an insertion aim of 1.5 ns cannot be met.
+     - medium
+     - The insertion delay is set from a trial tree on the release 2.0 floorplan, at most 2.0 ns at the slow corner, with no delay cells and at most 0.3 ns of skew, and the SRAM lead is stated as a window.
+     - the trial clock trees and the project's clock report of A3
+   * - R29
+     - The B ECO on A mended four nets only because A's repair extracted vias at a tenth of the technology LEF's resistance. A3 repairs with the sign-off's extraction and with hold margin above 60 ps, as A2's last fix did, and B2 shows the result: no change, and the sign-off's frozen check stops on a layout equal to its start.
+     - low
+     - B3 carries B2's two ``tool:`` rows while its layout equals A3's, and a byte comparison of the two DEFs, seen to fail on one moved cell, stands in.
+     - B3's sign-off and ``make check-b3-same`` with its bad input
