@@ -121,6 +121,13 @@ early-eco: eco-synth
 	$(SIGNOFF) run $(SIGNOFF_CONFIG_A2) -j $(THREADS) --early $(ECO_SYNTH_DIR)/$(TOP).v
 	$(SIGNOFF) run $(SIGNOFF_CONFIG_B2) -j $(THREADS) --early $(ECO_SYNTH_DIR)/$(TOP).v
 
+# Release 2.0 copy: its bench, the fetch rule's unit bench and its bad input, and A3 and B3 on its netlist
+early-r20: r20-synth
+	$(MAKE) --no-print-directory fetch-check fetch-check-bad
+	$(SIGNOFF) run $(SIGNOFF_CONFIG_A3) -j $(THREADS) --only lock,design,bench --out build/signoff/bench-a3
+	$(SIGNOFF) run $(SIGNOFF_CONFIG_A3) -j $(THREADS) --early $(R20_SYNTH_DIR)/$(TOP).v
+	$(SIGNOFF) run $(SIGNOFF_CONFIG_B3) -j $(THREADS) --early $(R20_SYNTH_DIR)/$(TOP).v
+
 # Layout picture for the README, from the latest layout
 LAYOUT_FOR_PICTURE ?= build/placed/$(TOP).def
 LAYOUT_PICTURE ?= doc/layout.png
@@ -241,6 +248,8 @@ ci:
 	$(MAKE) --no-print-directory floorplan-check
 	@echo "ci: the patched copy of the late change, its bench and the constraints of A2 and B2 on its netlist"
 	$(MAKE) --no-print-directory early-eco
+	@echo "ci: the release 2.0 copy, its bench and unit bench, and the constraints of A3 and B3 on its netlist"
+	$(MAKE) --no-print-directory early-r20
 
 # Project checks on the B layout, with the B sign-off's current files
 check-all-b:
@@ -427,5 +436,5 @@ model:
 clean:
 	rm -rf build/synth build/synth-* build/flow build/placed build/final build/repaired build/b build/views build/equivalence build/bench build/model
 
-PHONY_ECO := power-breakdown power-breakdown-bad a3-place a3-cts a3 b3 a3-floorplan-check equivalence-a3 equivalence-b3 check-b3-same check-b3-same-bad check-all-a3 check-all-b3 signoff-a3 signoff-b3 r20-tree r20-synth r20-bench check-b2-same check-b2-same-bad eco-plan eco-frozen-check eco-frozen-update early-eco equivalence-a2 equivalence-b2 check-all-a2 check-all-b2 signoff-a2 signoff-b2
+PHONY_ECO := early-r20 power-breakdown power-breakdown-bad a3-place a3-cts a3 b3 a3-floorplan-check equivalence-a3 equivalence-b3 check-b3-same check-b3-same-bad check-all-a3 check-all-b3 signoff-a3 signoff-b3 r20-tree r20-synth r20-bench check-b2-same check-b2-same-bad eco-plan eco-frozen-check eco-frozen-update early-eco equivalence-a2 equivalence-b2 check-all-a2 check-all-b2 signoff-a2 signoff-b2
 .PHONY: $(PHONY_ECO) layout-sums layout-compare eco-tree eco-synth all synth floorplan place cts route final repair b-eco check-all-b floorplan-check early ci signoff signoff-a signoff-b model clean flow-inputs picture placement-picture power-sources FORCE
