@@ -377,6 +377,8 @@ Clock gating, idle power and scan
 
 Each unit has one clock gate (``sg13g2_slgcp_1`` behind ``clock_gate``, with its test enable on ``scan_en``) at the first level of its clock tree, so an idle unit stops its whole subtree. Register banks with enables get finer gates below it. Only the synchronizers, the gates' enable registers and the tiles' cycle counters stay on the ungated trunk, about 6% of the clock load.
 
+Below the unit gates, register groups that hold their value in most cycles have gates of their own, again ``clock_gate`` instances with the test enable on ``scan_en``. They are the 15 registers of each tile's register file and the tile's AHB answer register, the crossbar's input-buffer entries, target payload registers and response data registers, the DMA's save, load, low-save and swap-count registers and its residency table, the context store's response registers, and the host's descriptor and command skid registers. A gate's enable is its group's own load condition, taken from registers, and the gate also opens while the reset is asserted. The gates change no register's value in any cycle. They are instantiated in the RTL rather than left to synthesis, because synthesis infers a register gate only where the register's clear comes from a timed signal or a reset port, and every core-domain clear passes through a reset synchronizer's test bypass.
+
 Idle standard-cell power must be at most 15% of full load, with every tile waiting on its event register, no frames, and the clock tree's own switching included.
 
 An SRAM clock pin hangs on its unit's gated branch right after the gate, shallower than the unit's flops. The SRAMs are thereby clocked 0.2 to 0.4 ns before the flops that drive and capture them at the slow corner. This skew adds hold margin at the SRAM inputs, which the B stepping tightens, and setup room on the read path. It is built into the first clock tree, because the tree is frozen for the B ECO. The tree is built to the sign-off's 150 ps clock-pin slew at the typical corner.
