@@ -160,7 +160,7 @@ The plan of the late change to the swap DMA (release 1.1) was reviewed against t
      - The saturation bench times each swap from its own promotion. A data-checking unit bench checks every store word and area against a reference model, with every kind of swap, loads of slots that an earlier swap in flight saves, resets in mid-swap and the arbiters' bounds.
      - ``make dma-check`` (fails on that mutant and on a store arbiter mutant that the sign-off's draw left alive)
 
-The plan of release 2.0, a new implementation of the release 1.1 function with its power cut by 15%, was reviewed against the requirements, the plan with its release 2.0 part, and the released design's specification, power and clock records, fetch RTL and limits, before its RTL was written. It gave R27 to R29. One statement of the plan was corrected after the review: it first said that the finer register gates were never built, but synthesis infers them for register banks with a shared load enable, so the register-gate work starts from a measured breakdown.
+The plan of release 2.0, a new implementation of the release 1.1 function with its power cut by 15%, was reviewed against the requirements, the plan with its release 2.0 part, and the released design's specification, power and clock records, fetch RTL and limits, before its RTL was written. It gave R27 to R29. One statement of the plan was corrected after the review: it first said that the finer register gates were never built, but synthesis infers them for register banks with a shared load enable, so the register-gate work starts from a measured breakdown. The breakdown then showed that synthesis had inferred gates for 216 register bits only, because it keeps the multiplexer of every register whose clear passes through a reset synchronizer's test bypass, so the release 2.0 register gates are instantiated in the RTL (`register-gates <../runs/register-gates.rst>`_).
 
 .. list-table:: Review findings, release 2.0
    :header-rows: 1
