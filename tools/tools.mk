@@ -62,6 +62,9 @@ flow-place: $(FLOW_RESULTS)/1_2_yosys.v flow-inputs
 flow-cts: $(FLOW_RESULTS)/1_2_yosys.v flow-inputs
 	$(FLOW_MAKE) cts
 
+flow-grt: $(FLOW_RESULTS)/1_2_yosys.v flow-inputs
+	$(FLOW_MAKE) grt
+
 flow-route: $(FLOW_RESULTS)/1_2_yosys.v flow-inputs
 	$(FLOW_MAKE) route
 
@@ -124,7 +127,7 @@ bench:
 	  tail -3 $(BENCH_DIR)/run$$run.log; \
 	done < $(BENCH_DIR)/runs.txt; exit $$failed
 
-.PHONY: cell-counts flow-floorplan flow-place flow-cts flow-route flow-final equivalence bench
+.PHONY: cell-counts flow-floorplan flow-place flow-cts flow-grt flow-route flow-final equivalence bench
 
 # Post-route repair of the last slew and hold misses, as a flow variant of its own
 REPAIR_RESULTS := $(FLOW_WORK)/results/$(PLATFORM)/$(TOP)/repair
