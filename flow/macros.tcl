@@ -116,8 +116,9 @@ for { set tile 0 } { $tile < $tiles } { incr tile } {
 }
 
 # Centre the hub row, store banks either side of the tag table, pins north; 80 um channels leave
-# 60 um of rows between the halos, enough to meet a TopMetal1 strap of each net
-set hub_channel 80.0
+# 60 um of rows between the halos, enough to meet a TopMetal1 strap of each net. HUB_CHANNEL sets
+# another width, for a layout whose routes across the row need more tracks.
+set hub_channel [expr { [info exists ::env(HUB_CHANNEL)] ? double($::env(HUB_CHANNEL)) : 80.0 }]
 set hub_row [list $sram(bank,0) $sram(tag,0) $sram(bank,1)]
 set hub_width [expr { 2 * $hub_channel }]
 foreach inst $hub_row {
