@@ -331,17 +331,23 @@ signoff-b2:
 # Release 2.0: A3, a new implementation of the release 2.0 sources with settings of its own, and B3, the B
 # stepping's ECO script, unchanged, on the routed A3. Their layouts and stages keep folders of their own.
 A3_CONFIG := flow/config_a3.mk
-A3_FLOORPLAN_INPUTS = $(A3_CONFIG) $(FLOORPLAN_INPUTS) $(wildcard flow/regions.tcl flow/macros_a3.tcl)
-A3_CTS_INPUTS = $(CTS_INPUTS) $(wildcard flow/clock_tree_a3.tcl flow/post_cts_a3.tcl flow/clock_report_a3.tcl)
+A3_FLOORPLAN_INPUTS = $(A3_CONFIG) $(FLOORPLAN_INPUTS)
+A3_PLACE_INPUTS = $(PLACE_INPUTS) flow/regions.tcl
+A3_CTS_INPUTS = $(CTS_INPUTS) flow/clock_tree_a3.tcl flow/clock_queries_a3.tcl flow/post_cts_a3.tcl flow/corner_parasitics.tcl
+A3_ROUTE_INPUTS = $(ROUTE_INPUTS) flow/global_route_a3.tcl
 A3_FLOW = FLOW_CONFIG=$(A3_CONFIG) FLOW_WORK=$(CURDIR)/build/flow-a3 DESIGN_JSON=$(R20_DESIGN) \
 	SYNTH_DIR=$(R20_SYNTH_DIR) STAMPS=$(R20_DIR)/stamps PLACED_DIR=build/a3-placed FINAL_DIR=build/a3-final \
-	REPAIRED_DIR=build/a3 B_DIR=build/b3 FLOORPLAN_INPUTS="$(A3_FLOORPLAN_INPUTS)" CTS_INPUTS="$(A3_CTS_INPUTS)"
+	REPAIRED_DIR=build/a3 B_DIR=build/b3 FLOORPLAN_INPUTS="$(A3_FLOORPLAN_INPUTS)" \
+	PLACE_INPUTS="$(A3_PLACE_INPUTS)" CTS_INPUTS="$(A3_CTS_INPUTS)" ROUTE_INPUTS="$(A3_ROUTE_INPUTS)"
 
 a3-place: r20-synth
 	$(MAKE) --no-print-directory place $(A3_FLOW)
 
 a3-cts: r20-synth
 	$(MAKE) --no-print-directory cts $(A3_FLOW)
+
+a3-grt: r20-synth
+	$(MAKE) --no-print-directory flow-grt $(A3_FLOW)
 
 a3: r20-synth
 	$(MAKE) --no-print-directory repair $(A3_FLOW)
@@ -436,5 +442,5 @@ model:
 clean:
 	rm -rf build/synth build/synth-* build/flow build/placed build/final build/repaired build/b build/views build/equivalence build/bench build/model
 
-PHONY_ECO := early-r20 power-breakdown power-breakdown-bad a3-place a3-cts a3 b3 a3-floorplan-check equivalence-a3 equivalence-b3 check-b3-same check-b3-same-bad check-all-a3 check-all-b3 signoff-a3 signoff-b3 r20-tree r20-synth r20-bench check-b2-same check-b2-same-bad eco-plan eco-frozen-check eco-frozen-update early-eco equivalence-a2 equivalence-b2 check-all-a2 check-all-b2 signoff-a2 signoff-b2
+PHONY_ECO := a3-grt early-r20 power-breakdown power-breakdown-bad a3-place a3-cts a3 b3 a3-floorplan-check equivalence-a3 equivalence-b3 check-b3-same check-b3-same-bad check-all-a3 check-all-b3 signoff-a3 signoff-b3 r20-tree r20-synth r20-bench check-b2-same check-b2-same-bad eco-plan eco-frozen-check eco-frozen-update early-eco equivalence-a2 equivalence-b2 check-all-a2 check-all-b2 signoff-a2 signoff-b2
 .PHONY: $(PHONY_ECO) layout-sums layout-compare eco-tree eco-synth all synth floorplan place cts route final repair b-eco check-all-b floorplan-check early ci signoff signoff-a signoff-b model clean flow-inputs picture placement-picture power-sources FORCE
