@@ -401,6 +401,32 @@ Scan is full, with eight chains. No chain crosses a clock domain, so no lockup l
      - hclk
      - ``scan_in[7]``, ``scan_out[7]``
 
+Power plan of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The workload power is the sign-off's figure at the typical corner, with the extracted parasitics and the activity of the workload run's steady window. Release 1.1 draws 94.04 mW (A2, run ``release-1.1-a2``), and release 2.0 must draw at most 80 mW on the same bench, firmware and window. Idle standard-cell power stays at most 15% of full load.
+
+.. list-table:: Workload power of release 1.1 by kind, run ``release-1.1-a2`` (``make power-breakdown``)
+   :header-rows: 1
+
+   * - Kind
+     - mW
+     - Share
+   * - clock tree
+     - 17.70
+     - 18.8%
+   * - sequential cells
+     - 35.61
+     - 37.9%
+   * - combinational cells
+     - 10.30
+     - 11.0%
+   * - SRAMs (instruction memories 20.89)
+     - 30.43
+     - 32.4%
+
+Three causes stand out. Every tile read its instruction memory in every cycle that it ran. Synthesis gated only 216 register bits, so the register files and the crossbar's, DMA's and host's data registers saw every clock edge of their unit while they held their value in 95% or more of the edges. The ``core_clk`` tree took 2.6 to 2.75 ns with delay cells in its branches. Release 2.0 removes them with the fetch rule (see Sequencer), the register gates above and a new clock tree. The breakdown estimated 8.99 mW for the fetch, 17.51 mW for the register gates and 0.72 mW for the shorter tree. At netlist level, without the layout's parasitics and clock tree, the fetch cut the tiles' reads to 59% of the window's cycles and the gated groups fell from 27.15 to 2.72 mW.
+
 Floorplan
 ---------
 
