@@ -359,6 +359,15 @@ With its default draw the sign-off's mutant check catches 26 of the 30 mutants d
 
 In release 1.1 the sign-off draws its mutants from the patched copy (``make eco-tree``), whose bench adds the contended window and the store banks' grant bound. Its draw over all modules catches 27 of the 30 mutants (90%, bar 85%) and its control draw 19 of 20 (95%, bar 70%), in the A2 sign-off of run ``record-a2``. Mutant 29 of that draw, tile 2 left out of the masked candidates of store bank 0's arbiter, is caught by the grant bound of the ``contention`` test. The survivors are 17, 21 and 25 of the first draw and 111 of the control draw, of the same kinds as 16, 21, 25 and 111 above: a clock-gate enable held on, the completion FIFO's read pointer not reset, ``A_REN`` high during instruction memory writes, and a term of the transmit link-side gate enable inverted.
 
+Release 2.0 unit benches
+------------------------
+
+The release 2.0 changes touch no port, register or cycle count, so the locked bench of release 1.1 runs them unchanged (``make r20-bench``) and gives the same figures and logs cycle for cycle. Two checks of their own stand beside it.
+
+``make fetch-check`` runs ``tests/fetch/fetch_check_tb.sv`` on one tile with the kit's SRAM models, from the release 2.0 copy in ``build/r20/src`` (``FETCH_ROOT`` takes another). It loads hand-encoded programs over the tile's AHB port while the tile is halted, starts it, and checks the results, the cycle of every marker, load and halt against the six-stage pipeline, and the exact list of cycles in which the instruction memory's ``MEN`` is high against the fetch rule (Masbaton-SEQ specification, Sequencer). Its seven cases are straight code with a rerun, taken and not-taken branches and jumps within and across words, AHB writes to the held word and the next one, an AHB read while halted, a reset in mid-run, stalls on both halves of a word, and a stop and restart by ``TILE_CTRL``. On the release 1.1 copy, which reads in every cycle, every case passes its result and cycle checks and fails its read check. ``make fetch-check-bad`` runs it on a copy in which only a reset clears the held word's valid bit, and requires the ``write_held_word`` case to fail.
+
+The register gates change no register's value in any cycle. The equivalence checker proves the gated netlist equal to the fetch change's netlist register by register, and the locked bench, ``make fetch-check``, ``make dma-check`` and the reset checks give the same results as before the gates (``register-gates`` run record).
+
 Known misses and weaknesses
 ---------------------------
 
@@ -374,4 +383,5 @@ Known misses and weaknesses
 * ``jump_over_illegal`` squashes only words that decode as illegal. A squashed load or store whose address would fault is not tested directly.
 * A later test of a run starts at another phase of the three clocks than it does alone, so its random traffic meets the block at other moments.
 * The scan ports are checked only for ``scan_out`` low in functional mode. ``test_mode`` is raised once, in the ``sram_hold`` test, with ``scan_en`` low, and only receive buffer 0 is shown to hold its words. The expected frame follows from ``MEN`` low and from the counts running on, which the specification implies but does not state.
+* The fetch rule's clear of the held word on an AHB access cannot be caught by any bench: the tile reaches its instruction memory over AHB only while halted, and the halt has cleared the bit already (mutant ``tests/cases/fetch_hold_no_access_clear.sed``, which ``make fetch-check`` passes). The fetch bench also reads a few of the core's internal signals for its per-cycle check, so a rename breaks its build.
 * The depth of the DMA's response queues is not visible at the ports. The read-data case checks only that no loaded word is lost or taken out of order.
