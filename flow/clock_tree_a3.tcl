@@ -6,6 +6,198 @@ source [file join [file dirname [info script]] corner_parasitics.tcl]
 set ::clock_root_margin 20
 set ::clock_group_cell sg13g2_buf_4
 set ::clock_branch_cell sg13g2_buf_2
+set ::clock_trunk_cell sg13g2_buf_16
+set ::clock_trunk_step 700
+set ::clock_trunk_least 250
+set ::clock_trunk_crossings 1
+set ::clock_trunk_exit 40
+set ::macro_halo 10
+
+# Return the place beside a clock's pin for its unit gates and group roots
+proc clock_root { port } {
+  return [inside_core [bterm_centre [[ord::get_db_block] findBTerm $port]] $::clock_root_margin]
+}
+
+# Return the macro rows as {bottom top gaps}, in microns with the halo, where gaps are the free
+# stretches of the core along the row
+proc macro_rows { } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if { [is_macro $inst] } {
+      set box [$inst getBBox]
+      lappend boxes [list [expr { [$box xMin] / double($dbu) - $::macro_halo }] [expr { [$box yMin] / double($dbu) - $::macro_halo }] \
+        [expr { [$box xMax] / double($dbu) + $::macro_halo }] [expr { [$box yMax] / double($dbu) + $::macro_halo }]]
+    }
+  }
+  set rows {}
+  foreach box [lsort -real -index 1 $boxes] {
+    lassign $box x1 y1 x2 y2
+    set last [lindex $rows end]
+    if { [llength $last] > 0 && $y1 < [lindex $last 1] } {
+      lset rows end 1 [expr { max([lindex $last 1], $y2) }]
+      lset rows end 2 [concat [lindex $last 2] [list [list $x1 $x2]]]
+    } else {
+      lappend rows [list $y1 $y2 [list [list $x1 $x2]]]
+    }
+  }
+  set result {}
+  foreach row $rows {
+    lassign $row bottom top spans
+    set gaps {}
+    set x [expr { [$core xMin] / double($dbu) }]
+    foreach span [lsort -real -index 0 $spans] {
+      if { [lindex $span 0] > $x } {
+        lappend gaps [list $x [lindex $span 0]]
+      }
+      set x [expr { max($x, [lindex $span 1]) }]
+    }
+    if { [$core xMax] / double($dbu) > $x } {
+      lappend gaps [list $x [expr { [$core xMax] / double($dbu) }]]
+    }
+    lappend result [list $bottom $top $gaps]
+  }
+  return $result
+}
+
+# Return the corners of a path between two points that crosses each macro row through the gap
+# that lengthens it least, and moves a point inside a row out to its nearer edge
+proc trunk_path { start target { crossings 99 } } {
+  lassign $start x y
+  lassign $target target_x target_y
+  foreach row $::macro_rows {
+    lassign $row bottom top
+    if { $target_y > $bottom && $target_y < $top } {
+      set target_y [expr { $target_y - $bottom < $top - $target_y ? $bottom - 2.0 : $top + 2.0 }]
+    }
+  }
+  set down [expr { $target_y < $y }]
+  set rows [expr { $down ? [lsort -real -decreasing -index 0 $::macro_rows] : [lsort -real -index 0 $::macro_rows] }]
+  set points [list [list $x $y]]
+  foreach row $rows {
+    lassign $row bottom top gaps
+    if { $bottom < min($y, $target_y) || $top > max($y, $target_y) } {
+      continue
+    }
+    set near [expr { $down ? $top : $bottom }]
+    set far [expr { $down ? $bottom : $top }]
+    set best ""
+    foreach gap $gaps {
+      lassign $gap left right
+      set margin [expr { min(20.0, ($right - $left) / 2.0) }]
+      foreach want [list $x $target_x] {
+        set through [expr { min(max($want, $left + $margin), $right - $margin) }]
+        set cost [expr { abs($x - $through) + abs($through - $target_x) }]
+        if { $best == "" || $cost < [lindex $best 0] } {
+          set best [list $cost $through]
+        }
+      }
+    }
+    set through [lindex $best 1]
+    lappend points [list $x $near] [list $through $near] [list $through $far]
+    set x $through
+    set y $far
+    if { [incr crossings -1] == 0 } {
+      return [concat $points [list [list $x [expr { $down ? $far - $::clock_trunk_exit : $far + $::clock_trunk_exit }]]]]
+    }
+  }
+  lappend points [list $x $target_y] [list $target_x $target_y]
+  return $points
+}
+
+proc inside_row { y } {
+  foreach row $::macro_rows {
+    if { $y > [lindex $row 0] && $y < [lindex $row 1] } {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Move a clock net's loads behind a buffer at a target and feed that buffer through a chain of
+# trunk buffers along the path, one every trunk step and none inside a macro row. Return the net
+# of the loads, on which the tree builder then builds the tree.
+proc build_trunk { net start target } {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::clock_trunk_cell]
+  set base [string map {\\ {} [ _ ] _ . _ / _} [$net getName]]_trunk
+  set crossings $::clock_trunk_crossings
+  if { [string match *_branch [$net getName]] } {
+    set crossings 99
+  }
+  set points [trunk_path $start $target $crossings]
+  set stops {}
+  set run 0.0
+  foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+    lassign $from x1 y1
+    lassign $to x2 y2
+    set length [expr { abs($x2 - $x1) + abs($y2 - $y1) }]
+    for { set along 0.0 } { $along < $length } { set along [expr { $along + 5.0 }] } {
+      set share [expr { $along / $length }]
+      set x [expr { $x1 + $share * ($x2 - $x1) }]
+      set y [expr { $y1 + $share * ($y2 - $y1) }]
+      if { [llength $stops] == 0 || ($run >= $::clock_trunk_step && ![inside_row $y]) } {
+        lappend stops [list $x $y]
+        set run 0.0
+      }
+      set run [expr { $run + 5.0 }]
+    }
+  }
+  lappend stops [lindex $points end]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend loads $iterm
+    }
+  }
+  set feed $net
+  set index 0
+  foreach stop $stops {
+    set buffer [odb::dbInst_create $block $master ${base}_$index]
+    put_at $buffer $stop
+    [$buffer findITerm A] connect $feed
+    set feed [odb::dbNet_create $block ${base}_$index]
+    $feed setSigType CLOCK
+    [$buffer findITerm X] connect $feed
+    lappend ::clock_trunk_cells [$buffer getName]
+    incr index
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $feed
+  }
+  return $feed
+}
+
+# Return the place of a clock load: a macro's clock pin, or the cell
+proc load_location { iterm } {
+  set inst [$iterm getInst]
+  return [expr { [is_macro $inst] ? [pin_location $iterm] : [inst_centre $inst] }]
+}
+
+# Feed a clock net's loads through a trunk where their middle lies far from the driver. Return the
+# net on which the tree builder then builds.
+proc feed_clock_net { net start } {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lassign [load_location $iterm] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if { [llength $xs] == 0 } {
+    return $net
+  }
+  set target [list [expr { [tcl::mathop::+ {*}$xs] / [llength $xs] }] [expr { [tcl::mathop::+ {*}$ys] / [llength $ys] }]]
+  if { abs([lindex $target 0] - [lindex $start 0]) + abs([lindex $target 1] - [lindex $start 1]) > $::clock_trunk_least } {
+    return [build_trunk $net $start $target]
+  }
+  return $net
+}
 
 # Give the vias the technology LEF's resistance before the tree builder estimates its wires
 set_kit_via_resistance $::env(TECH_LEF)
@@ -52,8 +244,13 @@ foreach inst [$block getInsts] {
 set unit_gates 0
 foreach gate $gates {
   if { [parent_gate $gate] == "" } {
-    set port [$block findBTerm [clock_port [[$gate findITerm CLK] getNet]]]
-    put_at $gate [inside_core [bterm_centre $port] $::clock_root_margin]
+    # Take the gate out of its unit's bound, or legalizing pulls it back to its registers
+    set region [$gate getRegion]
+    if { $region != "NULL" } {
+      $region removeInst $gate
+    }
+    set port [clock_port [[$gate findITerm CLK] getNet]]
+    put_at $gate [clock_root $port]
     incr unit_gates
   } else {
     set sinks [clock_sinks [[$gate findITerm GCLK] getNet]]
@@ -94,7 +291,7 @@ foreach net $clock_nets {
     set flops $groups($group)
     if { $driver == "" } {
       set root [$net getName]_$group
-      set location [inside_core [bterm_centre [lindex [$net getBTerms] 0]] $::clock_root_margin]
+      set location [clock_root [[lindex [$net getBTerms] 0] getName]]
     } else {
       set root [$driver getName]_$group
       set location [pins_centre $flops]
@@ -135,6 +332,26 @@ foreach entry $::sram_clock_pins {
   lappend branches [list $sram $pin $gate_name [$buffer getName]]
 }
 set ::sram_clock_pins $branches
+
+# Feed every clock net whose loads lie far from its driver through a trunk of strong buffers across
+# the host strip and the instruction row, and the tree builder builds on from the trunk's end.
+# The builder's own top levels from the pin crowded the host strip. An SRAM branch takes its trunk
+# all the way, so that its SRAM keeps the lead over the flops behind the same gate.
+set ::macro_rows [macro_rows]
+set ::clock_trunk_cells {}
+set local_nets {}
+foreach net $clock_nets {
+  set driver [net_driver $net]
+  if { $driver == "" } {
+    set start [inside_core [bterm_centre [lindex [$net getBTerms] 0]] $::clock_root_margin]
+  } else {
+    set start [inst_centre $driver]
+  }
+  lappend local_nets [feed_clock_net $net $start]
+}
+set clock_nets $local_nets
+puts "Clock tree: [llength $::clock_trunk_cells] trunk buffers"
+
 global_connect
 detailed_placement
 
