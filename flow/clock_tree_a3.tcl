@@ -158,7 +158,7 @@ proc build_trunk { net start target } {
     set buffer [odb::dbInst_create $block $master ${base}_$index]
     put_at $buffer $stop
     [$buffer findITerm A] connect $feed
-    set feed [odb::dbNet_create $block ${base}_$index]
+    set feed [odb::dbNet_create $block ${base}_net_$index]
     $feed setSigType CLOCK
     [$buffer findITerm X] connect $feed
     lappend ::clock_trunk_cells [$buffer getName]
@@ -322,7 +322,7 @@ foreach entry $::sram_clock_pins {
   set gate [$block findInst $gate_name]
   set name [string map {\\ {} [ _ ] _ . _} ${sram}_$pin]
   set buffer [odb::dbInst_create $block $branch_master ${name}_branch]
-  set branch_net [odb::dbNet_create $block ${name}_branch]
+  set branch_net [odb::dbNet_create $block ${name}_branch_net]
   $branch_net setSigType CLOCK
   put_at $buffer [inst_centre $gate]
   [$buffer findITerm A] connect [[$gate findITerm CLK] getNet]
