@@ -11,6 +11,10 @@ set ::clock_trunk_step 700
 set ::clock_trunk_least 250
 set ::clock_trunk_crossings 1
 set ::clock_trunk_exit 40
+set ::clock_tap_fanout 8
+set ::clock_tap_cell sg13g2_buf_8
+set ::clock_tap_size 250
+set ::clock_group_size 350
 set ::macro_halo 10
 
 # Return the place beside a clock's pin for its unit gates and group roots
@@ -124,7 +128,7 @@ proc build_trunk { net start target } {
   set master [[ord::get_db] findMaster $::clock_trunk_cell]
   set base [string map {\\ {} [ _ ] _ . _ / _} [$net getName]]_trunk
   set crossings $::clock_trunk_crossings
-  if { [string match *_branch [$net getName]] } {
+  if { [is_branch_net $net] } {
     set crossings 99
   }
   set points [trunk_path $start $target $crossings]
@@ -169,6 +173,176 @@ proc build_trunk { net start target } {
     $iterm connect $feed
   }
   return $feed
+}
+
+# An SRAM branch net is driven by its branch buffer, or by the last buffer of its trunk
+proc is_branch_net { net } {
+  set driver [net_driver $net]
+  return [expr { $driver != "" && [regexp {_branch(_trunk_\d+)?$} [$driver getName]] }]
+}
+
+proc distance { first second } {
+  return [expr { abs([lindex $first 0] - [lindex $second 0]) + abs([lindex $first 1] - [lindex $second 1]) }]
+}
+
+proc points_centre { points } {
+  set xs [lmap point $points { lindex $point 0 }]
+  set ys [lmap point $points { lindex $point 1 }]
+  return [list [expr { [tcl::mathop::+ {*}$xs] / [llength $xs] }] [expr { [tcl::mathop::+ {*}$ys] / [llength $ys] }]]
+}
+
+# Split {item point} pairs at the median of their wider side until each part spans at most the
+# given size and holds at most the given count
+proc split_by_place { pairs size { most 1000000 } } {
+  set xs [lmap pair $pairs { lindex $pair 1 0 }]
+  set ys [lmap pair $pairs { lindex $pair 1 1 }]
+  set width [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
+  set height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  if { [llength $pairs] < 2 || (max($width, $height) <= $size && [llength $pairs] <= $most) } {
+    return [list $pairs]
+  }
+  set axis [expr { $width >= $height ? 0 : 1 }]
+  set sorted [lsort -real -index [list 1 $axis] $pairs]
+  set half [expr { [llength $sorted] / 2 }]
+  return [concat [split_by_place [lrange $sorted 0 [expr { $half - 1 }]] $size $most] \
+    [split_by_place [lrange $sorted $half end] $size $most]]
+}
+
+# Return the stops of a chain along a path, after its start: as many as the trunk step asks for,
+# spread evenly, each moved on past any macro row that it falls in, and one at the path's end
+proc chain_stops { points } {
+  set length 0.0
+  foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+    set length [expr { $length + [distance $from $to] }]
+  }
+  set count [expr { max(1, int(ceil($length / $::clock_trunk_step))) }]
+  set spacing [expr { $length / $count }]
+  set stops {}
+  set along 0.0
+  set next $spacing
+  foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+    lassign $from x1 y1
+    lassign $to x2 y2
+    set segment [distance $from $to]
+    for { set step 0.0 } { $step < $segment } { set step [expr { $step + 5.0 }] } {
+      set share [expr { $step / $segment }]
+      set y [expr { $y1 + $share * ($y2 - $y1) }]
+      if { $along + $step >= $next && $next < $length - 1.0 && ![inside_row $y] } {
+        lappend stops [list [expr { $x1 + $share * ($x2 - $x1) }] $y]
+        set next [expr { $along + $step + $spacing }]
+      }
+    }
+    set along [expr { $along + $segment }]
+  }
+  lappend stops [lindex $points end]
+  return $stops
+}
+
+# Feed a net from a chain of buffers at the given stops, the last of them of the given cell. Return
+# the net of the last buffer.
+proc build_chain { feed stops name { last_cell "" } } {
+  set block [ord::get_db_block]
+  set index 0
+  foreach stop $stops {
+    set cell [expr { $index == [llength $stops] - 1 && $last_cell != "" ? $last_cell : $::clock_trunk_cell }]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] ${name}_$index]
+    put_at $buffer $stop
+    [$buffer findITerm A] connect $feed
+    set feed [odb::dbNet_create $block ${name}_net_$index]
+    $feed setSigType CLOCK
+    [$buffer findITerm X] connect $feed
+    lappend ::clock_trunk_cells [$buffer getName]
+    incr index
+  }
+  return $feed
+}
+
+# Return 1 where a macro row lies wholly between two points
+proc crosses_row { start target } {
+  set low [expr { min([lindex $start 1], [lindex $target 1]) }]
+  set high [expr { max([lindex $start 1], [lindex $target 1]) }]
+  foreach row $::macro_rows {
+    if { [lindex $row 0] >= $low && [lindex $row 1] <= $high } {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Feed the gates and group buffers on a unit gate's net directly. The loads are split into taps of a
+# few cells close together, and the taps are bundled by the gap through which they cross the
+# instruction row. Each bundle has a trunk of its own from beside the gate to that gap, and from the
+# trunk's end each tap gets a chain of its own, ending in a tap buffer that drives the tap's cells.
+# The tree builder took four levels for these nets and led each unit through one gap only, so that
+# half the hub's gates were fed from the far side.
+proc feed_direct { net start } {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend loads [list $iterm [load_location $iterm]]
+    }
+  }
+  set base [string map {\\ {} [ _ ] _ . _ / _} [$net getName]]
+  foreach pair $loads {
+    [lindex $pair 0] disconnect
+  }
+  set taps [lmap part [split_by_place $loads $::clock_tap_size $::clock_tap_fanout] {
+    list $part [points_centre [lmap pair $part { lindex $pair 1 }]] }]
+
+  # Bundle the taps by the end of their way across the first row
+  set bundles [dict create]
+  foreach tap $taps {
+    set centre [lindex $tap 1]
+    if { [crosses_row $start $centre] } {
+      set end [lindex [trunk_path $start $centre 1] end]
+      set key [expr { int([lindex $end 0] / 300.0) }]
+    } else {
+      set key local
+    }
+    dict lappend bundles $key $tap
+  }
+  set bundle_index 0
+  dict for {key members} $bundles {
+    foreach group [split_by_place [lmap tap $members { list $tap [lindex $tap 1] }] 1e9 $::clock_tap_fanout] {
+      set group [lmap pair $group { lindex $pair 0 }]
+      # Start each bundle's trunk beside the gate, so that no buffer drives two trunks
+      set path [list $start]
+      set stops {}
+      if { $key != "local" } {
+        set path [trunk_path $start [points_centre [lmap tap $group { lindex $tap 1 }]] 1]
+        set stops [chain_stops $path]
+      }
+      set feed [build_chain $net [linsert $stops 0 $start] ${base}_trunk${bundle_index}]
+      set point [lindex $path end]
+      set tap_index 0
+      foreach tap $group {
+        lassign $tap members_of_tap centre
+        set tap_net [build_chain $feed [chain_stops [trunk_path $point $centre]] ${base}_tap${bundle_index}_$tap_index $::clock_tap_cell]
+        foreach pair $members_of_tap {
+          [lindex $pair 0] connect $tap_net
+        }
+        incr tap_index
+      }
+      incr bundle_index
+    }
+  }
+}
+
+# Return 1 for a unit gate's net whose loads are gates and group buffers alone
+proc is_distribution_net { net } {
+  set driver [net_driver $net]
+  if { $driver == "" || ![is_clock_gate $driver] || [parent_gate $driver] != "" } {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      set inst [$iterm getInst]
+      if { ![is_clock_gate $inst] && [lsearch -exact $::clock_groups [$inst getName]] < 0 } {
+        return 0
+      }
+    }
+  }
+  return 1
 }
 
 # Return the place of a clock load: a macro's clock pin, or the cell
@@ -288,28 +462,39 @@ foreach net $clock_nets {
   }
   set driver [net_driver $net]
   foreach group [lsort [array names groups]] {
-    set flops $groups($group)
+    # Split a gate's own flops into groups of a few hundred microns, each behind a buffer at its
+    # middle, because one group of the DMA's flops spread over 1,350 um and took 0.8 ns alone
     if { $driver == "" } {
-      set root [$net getName]_$group
-      set location [clock_root [[lindex [$net getBTerms] 0] getName]]
+      set parts [list $groups($group)]
     } else {
-      set root [$driver getName]_$group
-      set location [pins_centre $flops]
+      set pairs [lmap iterm $groups($group) { list $iterm [inst_centre [$iterm getInst]] }]
+      set parts [lmap part [split_by_place $pairs $::clock_group_size] { lmap pair $part { lindex $pair 0 } }]
     }
-    set root [string map {\\ {} [ _ ] _ . _} $root]
-    set buffer [odb::dbInst_create $block $buffer_master ${root}_root]
-    set group_net [odb::dbNet_create $block $root]
-    $group_net setSigType CLOCK
-    put_at $buffer $location
-    foreach iterm $flops {
-      $iterm disconnect
-      $iterm connect $group_net
+    set part_index 0
+    foreach flops $parts {
+      if { $driver == "" } {
+        set root [$net getName]_$group
+        set location [clock_root [[lindex [$net getBTerms] 0] getName]]
+      } else {
+        set root [$driver getName]_${group}_$part_index
+        set location [pins_centre $flops]
+      }
+      set root [string map {\\ {} [ _ ] _ . _} $root]
+      set buffer [odb::dbInst_create $block $buffer_master ${root}_root]
+      set group_net [odb::dbNet_create $block $root]
+      $group_net setSigType CLOCK
+      put_at $buffer $location
+      foreach iterm $flops {
+        $iterm disconnect
+        $iterm connect $group_net
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $group_net
+      lappend clock_nets $group_net
+      lappend ::clock_groups [$buffer getName]
+      puts "Clock tree: [llength $flops] flops of [$net getName] moved behind [$buffer getName], beside $gate_count gates"
+      incr part_index
     }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $group_net
-    lappend clock_nets $group_net
-    lappend ::clock_groups [$buffer getName]
-    puts "Clock tree: [llength $flops] flops of [$net getName] moved behind [$buffer getName], beside $gate_count gates"
   }
 }
 # Give each SRAM clock pin a branch buffer beside its gate. Until post_cts_a3.tcl moves it behind
@@ -340,6 +525,7 @@ set ::sram_clock_pins $branches
 set ::macro_rows [macro_rows]
 set ::clock_trunk_cells {}
 set local_nets {}
+set direct_nets 0
 foreach net $clock_nets {
   set driver [net_driver $net]
   if { $driver == "" } {
@@ -347,10 +533,15 @@ foreach net $clock_nets {
   } else {
     set start [inst_centre $driver]
   }
-  lappend local_nets [feed_clock_net $net $start]
+  if { [is_distribution_net $net] } {
+    feed_direct $net $start
+    incr direct_nets
+  } else {
+    lappend local_nets [feed_clock_net $net $start]
+  }
 }
 set clock_nets $local_nets
-puts "Clock tree: [llength $::clock_trunk_cells] trunk buffers"
+puts "Clock tree: [llength $::clock_trunk_cells] trunk and tap buffers, $direct_nets unit gates fed directly"
 
 global_connect
 detailed_placement

@@ -10,6 +10,10 @@ set ::clock_inserted 0
 # Balancing adds buf_1 cells one at a time, each about this much at the slow corner
 set ::clock_step 0.10
 
+# Groups are delayed to this much short of the latest group of their clock. It is spent from the
+# 0.3 ns of skew allowed and saves a balancing buffer in most chains.
+set ::clock_balance_slack 0.08
+
 # Estimate with the technology LEF's via resistance
 set_kit_via_resistance $::env(TECH_LEF)
 
@@ -54,9 +58,9 @@ foreach root $roots {
   }
 }
 
-# Delay the groups with buffers to the latest one of their clock, top down: a gate or group buffer
-# gets the delay that all groups below it still lack, ahead of its clock input, so that the
-# ungated groups, the units and their finer gates meet at one latency with few buffers
+# Delay the groups with buffers to the latest one of their clock, less the slack above, top down: a
+# gate or group buffer gets the delay that all groups below it still lack, ahead of its clock input,
+# so that the ungated groups, the units and their finer gates meet at one latency with few buffers
 set nodes {}
 foreach inst [$block getInsts] {
   if { [is_clock_gate $inst] || [lsearch -exact $::clock_groups [$inst getName]] >= 0 } {
@@ -121,12 +125,13 @@ foreach node [lsort -integer -index 0 $nodes] {
     continue
   }
   set port [clock_port [[root_input $inst] getNet]]
+  set aim [expr { $latest($port) - $::clock_balance_slack }]
   set before [latest_mean $groups]
   set after_gate 0
   if { [dict exists $branches_of [$inst getName]] } {
-    set after_gate [delay_after_gate $inst $groups [dict get $branches_of [$inst getName]] $latest($port)]
+    set after_gate [delay_after_gate $inst $groups [dict get $branches_of [$inst getName]] $aim]
   }
-  set added [delay_with_buffers [root_input $inst] $groups $latest($port)]
+  set added [delay_with_buffers [root_input $inst] $groups $aim]
   if { $added + $after_gate > 0 } {
     puts [format "Clock tree: %-60s %s level %d, latest group %.3f to %.3f ns with %d buffers after the gate and %d before" \
       [$inst getName] $port [expr { $depth + 1 }] $before [latest_mean $groups] $after_gate $added]

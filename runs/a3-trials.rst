@@ -168,3 +168,218 @@ What remains and what was not checked
 * Whether the trunk nets get the non-default rule that the builder gives its upper levels was not checked. The overflow that they save in the host strip may partly come from that rule.
 * The gating checks at the unit gates were read only among the worst path of each path group. In the final run the worst check at a gate is that of the finer gate ``u_xbar.g_tile_buffer[1].u_buffer.u_head_gate`` at +0.73 ns. The unit gates' slacks were not listed one by one.
 * Slew and capacitance after the global route's repair, the project's clock report (``flow/clock_report_a3.sh``), detailed routing and the sign-off were not run. Every figure is an estimate from the placement or from the global routes.
+
+Shorter core_clk insertion
+--------------------------
+
+These trials (``c1`` to ``c14``) take the latest core_clk register clock pin from 2.456 to 2.194 ns at the slow corner. That is short of the 2.0 ns aim, and every other aim of the clock tree is kept. Every trial ran the flow's tree step and global route (``do-cts``, then ``do-5_1_grt``) on a copy of r8's placement, which the clock scripts do not change, with ``NUM_CORES=8``. Figures are read as in the trials above. Tree cells, slews and tree power come from ``flow/clock_report_a3.sh`` on ``4_cts.odb``.
+
+Where the time went
+~~~~~~~~~~~~~~~~~~~
+
+Before balancing, r8's latest group was the DMA's 221 ungated flops at 2.225 ns. Traced in r8's ``4_cts.odb``, with arrivals after balancing, where the DMA's gate took no balancing buffer, and without the inverters that pass the falling edge::
+
+  u_dma.u_clock_gate.u_cell/CLK                  sg13g2_slgcp_1 (1405, 1408) at 0.235
+  _000851__trunk_0/A                             sg13g2_buf_16  (1470, 1412) at 0.513
+  _000851__trunk_1/A                             sg13g2_buf_16  (1032, 1283) at 0.737
+  clkbuf_0__000851__trunk_1/A                    sg13g2_inv_8   (1065,  660) at 0.935
+  clkbuf_2_2__f__000851__trunk_1/A               sg13g2_inv_8   (1673,  569) at 1.214
+  u_dma_u_clock_gate_u_cell_flops_root/A         sg13g2_buf_4   (1745,  758) at 1.485
+  u_dma.front_request[5]$_DFFE_PP0P_/CLK         sg13g2_sdfrbpq_1 (2099, 713) at 2.278
+
+Three causes were found.
+
+* Each unit's trunk crosses the instruction row through one gap, the west one for the DMA. From the trunk's end the tree builder took four levels to reach the DMA's seven finer gates and its group buffer (0.75 ns), and the gates in the east half of the hub were fed from x 1,030 um.
+* The DMA's ungated flops spread over 1,350 um behind one buffer at their middle, and their own tree took 0.79 ns.
+* Balancing aimed every group at 2.225 ns, but after the repair and with the functional constraints' derates the padded groups read up to 0.23 ns later. The latest pin of r8 (2.456 ns) is in tile 2's completion FIFO, whose gate has twelve balancing buffers ahead of it.
+
+Changes
+~~~~~~~
+
+**Direct feeds below the unit gates** (``c8``, ``c9``, ``c13``). A unit gate whose net drives finer gates and group buffers alone (10 nets) no longer gets a tree from the builder. Its loads are split into taps of at most eight cells within 250 um. The taps are bundled by the gap of the instruction row through which each one crosses, and each bundle gets its own trunk of ``sg13g2_buf_16`` cells, starting beside the gate, to the trunk's end below that gap. From there each tap gets its own chain, with stops spread evenly at most 700 um apart and outside the macro rows, ending in an ``sg13g2_buf_8`` that drives the tap's cells. Before balancing, the DMA's residency gate now receives the clock at 1.36 ns, against 1.44 ns in r8.
+
+**A gate's own flops in several groups** (``c2`` on). The flops on a gate's net that also drives finer gates are split at the median of their wider side until each group spans at most 350 um, each group behind a buffer at its middle. The DMA's ungated flops form eight groups, the latest at 1.84 ns before balancing, against 2.23 ns for r8's one group.
+
+**Balancing short of the latest group** (``c2`` on). Groups are delayed to 0.08 ns before the latest group of their clock, which saves about a tenth of the balancing buffers. With 0.16 ns (``c14``) the tag table's lead fell to 0.196 ns, so that value was not taken.
+
+**SRAM branches recognised by their buffer.** After r8 the trunk and SRAM branch nets were renamed apart from their buffers. The test for an SRAM branch compared the net's name, so the branches' trunks stopped below the instruction row again. The scripts as they stood then give r7's figures (``c7``). The test now looks at the net's driver.
+
+.. list-table:: Trials on r8's placement
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - core_clk least, mean, most (ns)
+     - core_clk skew (ns)
+     - SRAM lead (ns)
+     - Overflow (tracks)
+     - Result
+   * - ``c1``
+     - a tap and chain for every clock net whose loads lie far or spread over 300 um, with a buffer at each chain's head and the builder below each tap
+     - 2.567, 2.941, 3.131
+     - 0.564
+     - 0.216 to 0.347
+     -
+     - five levels where the builder had four; dropped
+   * - ``c2``
+     - a gate's own flops in groups of at most 400 um, balancing 0.08 ns short, ``sg13g2_buf_8`` as a gate's first trunk buffer
+     - 2.091, 2.213, 2.350
+     - 0.259
+     - 0.231 to 0.347
+     -
+     - the DMA's finer gates 0.2 ns later
+   * - ``c3``
+     - the builder given ``sg13g2_buf_4``, ``_8`` and ``_16`` alone
+     - 2.257, 2.358, 2.491
+     - 0.234
+     - 0.220 to 0.327
+     -
+     - dropped
+   * - ``c4``, ``c6``
+     - groups of at most 700 or 900 um
+     - 2.127, 2.221, 2.323; 2.080, 2.178, 2.272
+     - 0.197; 0.191
+     - 0.190 to 0.341; 0.240 to 0.334
+     - 4,031; 3,349
+     - overflow; dropped
+   * - ``c5``
+     - r8's scripts with balancing 0.08 ns short alone
+     - 2.099, 2.184, 2.323
+     - 0.224
+     - 0.234 to 0.333
+     - 2,672
+     -
+   * - ``c7``
+     - r8's scripts after the nets were renamed
+     - 2.184, 2.288, 2.430
+     - 0.246
+     - 0.174 to 0.333
+     - 3,456
+     - setup -0.83 ns after the tree's repair
+   * - ``c8``
+     - direct feeds below the unit gates, groups of at most 350 um, balancing 0.08 ns short
+     - 2.062, 2.177, 2.274
+     - 0.212
+     - 0.224 to 0.342
+     -
+     -
+   * - ``c9``
+     - chain stops spread evenly
+     - 2.053, 2.134, 2.225
+     - 0.172
+     - 0.224 to 0.339
+     - 2,475
+     -
+   * - ``c10``, ``c11``, ``c12``
+     - the builder's leaf clusters up to 100 um; a stop every 1,000 um; taps sharing a first stop
+     - 2.086 to 2.307; 2.028 to 2.272; 2.038 to 2.250
+     - 0.220; 0.244; 0.212
+     - 0.223; 0.186; 0.224 (least)
+     -
+     - dropped
+   * - ``c13``
+     - a trunk buffer beside the gate for each bundle, since one buffer driving both gaps' trunks took 0.34 ns with a 0.30 ns slew
+     - 2.017, 2.100, 2.194
+     - 0.177
+     - 0.224 to 0.334
+     - 2,559
+     - final
+   * - ``c14``
+     - balancing 0.16 ns short
+     - 1.915, 2.009, 2.167
+     - 0.252
+     - 0.196 to 0.337
+     -
+     - tag table lead; dropped
+
+The final scripts, run again, gave ``c13``'s ``4_cts.odb`` and ``5_1_grt.odb`` byte for byte.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+.. list-table:: A3 at the tree and the global route, slow corner
+   :header-rows: 1
+
+   * - Figure
+     - r8
+     - Final (``c13``)
+   * - core_clk insertion least, mean, most (ns)
+     - 2.188, 2.276, 2.456
+     - 2.017, 2.100, 2.194
+   * - link_clk insertion least, mean, most (ns)
+     - 1.587, 1.633, 1.697
+     - 1.354, 1.410, 1.465
+   * - hclk insertion least, mean, most (ns)
+     - 0.833, 0.859, 0.901
+     - 0.814, 0.865, 0.896
+   * - skew: core_clk, link_clk, hclk (ns)
+     - 0.268, 0.110, 0.068
+     - 0.177, 0.111, 0.082
+   * - SRAM lead (ns)
+     - 0.258 to 0.329
+     - 0.224 to 0.334
+   * - tree cells: buffers, inverters, gates, delay cells
+     - 1,358, 1,469, 159, 0
+     - 1,443, 1,482, 159, 0
+   * - trunk and tap buffers, cells added after the tree builder
+     - 159, 599
+     - 253, 587
+   * - worst register clock pin slew, typical corner (ps)
+     - 143.0, ``u_tag.u_table.u_macro/A_CLK``
+     - 146.5, ``u_tag.u_table.u_macro/A_CLK``
+   * - largest slew on a tree cell's pin (ns)
+     - 0.283
+     - 0.409, ``_000934__trunk0_0/A``
+   * - setup WNS and worst slack after the tree's repair (ns)
+     - 0.00, +0.42
+     - 0.00, +0.34
+   * - hold worst slack after the tree's repair (ns)
+     - +0.03
+     - +0.03
+   * - setup WNS and worst slack after the global route's repair (ns)
+     - 0.00, +0.32
+     - 0.00, +0.46
+   * - hold worst slack after the global route's repair (ns)
+     - +0.10
+     - +0.09
+   * - first route overflow: Metal2, Metal3, Metal4, Metal5 (tracks)
+     - 328, 1,692, 89, 606
+     - 341, 1,580, 91, 547
+   * - overflow in all, first route and after the repair
+     - 2,715, 2,454
+     - 2,559, 2,431
+   * - tightest area of the first route
+     - 105% at (1051, 634)
+     - 103% at (1051, 634)
+   * - cell area after the global route's repair (um2)
+     - 1,187,825
+     - 1,182,747
+   * - clock tree power, typical corner, every gate open (mW)
+     - 41.3
+     - 43.0
+
+What remains
+~~~~~~~~~~~~
+
+In ``c13`` the latest pins are groups that balancing delayed, such as ``u_ctrl``'s synchronizers, tile 0's register file and ``u_tag``, at 2.17 to 2.19 ns. They were aimed at 2.055 ns and came out about 0.13 ns later after the repair and with the derates. Before balancing, the latest groups are the context store's bank 0 response registers at 2.14 ns and the crossbar's finer gates at 2.03 to 2.08 ns. For the second entry of the crossbar's tile buffer 1 the way is 0.26 ns to the unit gate, 0.34 ns through the gate, which drives the first buffers of both bundles, 0.26 ns along the trunk to the east gap, 0.22 ns across the scratch row, 0.18 ns to the tap, 0.15 ns to the finer gate and 0.66 ns through the finer gate and its tree. The hub's loads lie under the middle instruction memory, so every way from the pin to them runs out to a gap at x 1,000 or 1,880 um and back, 1,400 to 1,600 um of Metal2 and Metal3 wire. At 0.2 to 0.3 ns for each 700 um stage, the hub's far groups cannot come in under about 2.0 ns before the derate with these layers. The aim therefore needs more than the clock scripts. Routing the trunks and chains on Metal4 and Metal5, which the global route's layer settings would have to allow for clock nets, and balancing the last 0.13 ns of drift after the repair rather than before it are the next steps. Neither was tried.
+
+Not checked
+~~~~~~~~~~~
+
+* Detailed routing, extraction and the sign-off were not run. Every figure is an estimate from the placement or from the global routes.
+* The trunk, chain and tap nets get no non-default rule, as in r8.
+* The tree cell pin slew at the slow corner rose to 0.409 ns at the context store's first trunk buffer, which its gate drives together with a second one. It stays inside the repair's 0.6 ns aim, but the B stepping's 0.75 ns was not timed.
+* The unit gates' gating checks were not listed one by one.
+* Clock tree power at workload and idle was not measured.
+* ``c1`` to ``c3``, ``c8``, ``c10`` to ``c12`` and ``c14`` were not routed globally.
+
+Commands
+~~~~~~~~
+
+Each trial, in its own work folder holding a copy of r8's ``3_place.odb`` and ``3_place.sdc``::
+
+  make -f $FLOW_HOME/Makefile DESIGN_CONFIG=CONFIG WORK_HOME=TRIAL NUM_CORES=8 do-cts
+  make -f $FLOW_HOME/Makefile DESIGN_CONFIG=CONFIG WORK_HOME=TRIAL NUM_CORES=8 do-5_1_grt
+  OPENROAD_EXE=LAYOUT_TOOL flow/clock_report_a3.sh TRIAL/results/ihp-sg13g2/masbaton_seq/base/4_cts.odb c13.rpt
+
+CONFIG is ``flow/config_a3.mk`` with its clock hooks pointing at the trial's copies of the scripts, and the Makefile also gets the layout tool and the netlist as in ``tools/tools.mk``. The paths were traced in ``4_cts.odb`` with the LEF's via resistance, placement estimates and the flow's constraints.
