@@ -225,3 +225,46 @@ fetch-check-bad:
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) fetch-check FETCH_ROOT=$(FETCH_BAD_ROOT)
 
 .PHONY: fetch-check fetch-check-bad
+
+# Swap residency table at unit level, behind its own clock gate, one line per case: every check's legal
+# against the swap request rules, on directed and random requests with resets between checks.
+# RESIDENCY_ROOT takes the sources from a patched copy, such as the release 1.1 copy in build/eco/src,
+# whose table has no gate.
+RESIDENCY_ROOT ?= $(R20_TREE)
+RESIDENCY_BENCH ?= tests/dma/residency_check_tb.sv
+RESIDENCY_WORK ?= build/residency
+RESIDENCY_THREADS ?= 2
+RESIDENCY_SEED ?= 1
+RESIDENCY_TIMEOUT ?= 300
+RESIDENCY_LOG ?= $(RESIDENCY_WORK)/$(subst /,-,$(RESIDENCY_ROOT)).log
+RESIDENCY_FILES = $(addprefix $(RESIDENCY_ROOT)/rtl/,masbaton_pkg.sv clock_gate.sv swap_residency.sv) $(RESIDENCY_BENCH)
+residency-check:
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) r20-tree
+	@mkdir -p $(RESIDENCY_WORK)
+	@for file in $(RESIDENCY_FILES); do test -f $$file || { echo "residency-check: missing $$file"; exit 1; }; done
+	@echo "residency-check: sources in $(RESIDENCY_ROOT), seed $(RESIDENCY_SEED), log in $(RESIDENCY_LOG)"
+	@timeout $(RESIDENCY_TIMEOUT) $(POPPY) sim --threads $(RESIDENCY_THREADS) +define+FUNCTIONAL --top residency_check_tb \
+	  $(RESIDENCY_FILES) $(CHECK_MODELS) +seed=$(RESIDENCY_SEED) > $(RESIDENCY_LOG) 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL) ' $(RESIDENCY_LOG); \
+	echo "$$(grep -c '^PASS ' $(RESIDENCY_LOG)) passed, $$(grep -c '^FAIL ' $(RESIDENCY_LOG)) failed"; \
+	if [ $$status = 124 ]; then echo "residency-check: FAIL, no end after $(RESIDENCY_TIMEOUT) s"; exit 1; fi; \
+	if [ $$status != 0 ] || ! grep -q '^residency_check: PASS' $(RESIDENCY_LOG); then \
+	  echo "residency-check: FAIL, simulator exit $$status, see $(RESIDENCY_LOG)"; exit 1; fi; \
+	echo "residency-check: PASS"
+
+# The bench must fail on a copy of release 2.0 whose resident bits load in every cycle that the gate
+# opens, which differs from the design only in a refused check. RESIDENCY_CAUGHT names the case that
+# must fail.
+RESIDENCY_MUTANT ?= tests/cases/residency_apply_stuck.sed
+RESIDENCY_CAUGHT ?= refused_save
+RESIDENCY_BAD_ROOT := build/residency-bad/src
+residency-check-bad:
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) r20-tree
+	rm -rf $(RESIDENCY_BAD_ROOT) && mkdir -p $(RESIDENCY_BAD_ROOT) && cp -r $(R20_TREE)/rtl $(RESIDENCY_BAD_ROOT)/rtl
+	sed -f $(RESIDENCY_MUTANT) $(R20_TREE)/rtl/swap_residency.sv > $(RESIDENCY_BAD_ROOT)/rtl/swap_residency.sv
+	@if cmp -s $(R20_TREE)/rtl/swap_residency.sv $(RESIDENCY_BAD_ROOT)/rtl/swap_residency.sv; then \
+	  echo "residency-check-bad: $(RESIDENCY_MUTANT) changes nothing in swap_residency.sv"; exit 1; fi
+	tests/cases/expect_failure.sh $(RESIDENCY_WORK)/bad.log "$(RESIDENCY_CAUGHT)" \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) residency-check RESIDENCY_ROOT=$(RESIDENCY_BAD_ROOT)
+
+.PHONY: residency-check residency-check-bad
