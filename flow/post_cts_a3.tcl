@@ -25,6 +25,36 @@ foreach entry $::sram_clock_pins {
   $input disconnect
   $input connect [[[$block findInst $gate_name] findITerm GCLK] getNet]
 }
+
+# Split every clock net that the tree builder left with more than eight loads, the library's fanout
+# limit, into groups of neighbouring loads behind a buffer each. The builder roots a tree on a trunk's
+# last buffer and may hang all its leaf buffers on it.
+set ::clock_fanout_limit 8
+set ::clock_split_cell sg13g2_buf_8
+set clock_nets [lmap net [$block getNets] { expr { [$net getSigType] == "CLOCK" ? $net : [continue] } }]
+foreach net $clock_nets {
+  set loads [lmap iterm [$net getITerms] { expr { [$iterm isInputSignal] ? $iterm : [continue] } }]
+  set count [llength $loads]
+  if { $count <= $::clock_fanout_limit } {
+    continue
+  }
+  set groups [expr { ($count + $::clock_fanout_limit - 1) / $::clock_fanout_limit }]
+  if { $groups > $::clock_fanout_limit } {
+    error "Clock tree: [$net getName] has $count loads, too many to split in one level"
+  }
+  set size [expr { ($count + $groups - 1) / $groups }]
+  set sorted [lmap entry [lsort -real -index 1 [lmap iterm $loads { list $iterm [lindex [pin_location $iterm] 0] }]] {
+    lindex $entry 0
+  }]
+  for { set first 0 } { $first < $count } { incr first $size } {
+    set part [lrange $sorted $first [expr { $first + $size - 1 }]]
+    incr ::clock_inserted
+    set name clock_split_$::clock_inserted
+    insert_buffer -load_pins [lmap iterm $part { pin_name $iterm }] -buffer_cell $::clock_split_cell \
+      -location [pins_centre $part] -buffer_name $name -net_name ${name}_net
+  }
+  puts "Clock tree: [$net getName] split from $count loads into $groups groups"
+}
 estimate_parasitics -placement
 
 # Find the roots of flop groups: a gate or group buffer whose net reaches flops alone
