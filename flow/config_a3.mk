@@ -71,6 +71,10 @@ export CAP_MARGIN        = 25
 # Every repair extracts or estimates with the technology LEF's 20 ohm per via, as the sign-off does
 export REPAIR_KIT_VIAS   = 1
 
+# The post-route repair also mends setup on the extracted wires, 0.1 ns inside the limit, because the
+# tree's groups meet within 0.3 ns of each other and the last paths inside a tile close after routing
+export REPAIR_SETUP_MARGIN = 0.1
+
 # Clock trees
 # Every unit gate stands beside its clock's pin and every finer gate at its loads, and the groups are
 # balanced with buffers alone, no delay cells. clock_tree_a3.tcl appends the list of nets to build on.

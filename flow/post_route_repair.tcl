@@ -84,6 +84,12 @@ global_route -start_incremental
 set before [placement_snapshot $block]
 set slew_margin [expr {100.0 * (1.0 - ($slew_target - 0.03) / $slew_limit)}]
 repair_design -slew_margin $slew_margin -match_cell_footprint
+
+# Repair setup on the extracted wires, where REPAIR_SETUP_MARGIN asks for it, with the cells on short
+# paths still keeping their size
+if {[info exists ::env(REPAIR_SETUP_MARGIN)]} {
+  repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN)
+}
 unset_dont_touch [dict keys $held]
 
 # Repair hold on the extracted wires
