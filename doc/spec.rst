@@ -401,6 +401,13 @@ Scan is full, with eight chains. No chain crosses a clock domain, so no lockup l
      - hclk
      - ``scan_in[7]``, ``scan_out[7]``
 
+Clock tree of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A3's tree has no delay cell. Every unit gate stands beside its clock's pin, so that an idle unit stops the long way to its registers too, and every finer gate stands at its loads. A net whose loads lie more than 250 um from its driver is fed by a trunk of ``sg13g2_buf_16`` cells that crosses each macro row through a gap, and the unit gates that drive finer gates feed them by chains of strong buffers grouped by the gap that they pass. A gate's own flops form groups no wider than 350 um. The groups of one clock are then balanced top down with buffers to within 0.08 ns of the latest, and a clock net left with more than eight loads is split behind buffers. Each SRAM's clock pin hangs on its gate through a branch of its own and leads the flops behind the same gate by 0.2 to 0.4 ns at the slow corner (aim 0.30 ns). The synchronizers, the unit gates' enable registers and the cycle counters stay on the ungated trunk, balanced with the rest.
+
+The ``core_clk`` pin lies at the north edge's centre and the frame buffers' core-side registers about 2.5 mm of route away at the south edge, so the tree was set from trial trees on A3's floorplan (Masbaton-SEQ design review, R28). The aim of at most 2.0 ns of insertion at the slow corner is not met: the latest register pin lies at 2.21 ns in the tree step's estimate, against 2.72 ns in release 1.0, because the hub's loads lie under the middle instruction memory and every way to them detours to a gap of the instruction row (`a3-trials <../runs/a3-trials.rst>`_). Skew among one clock's registers stays under 0.3 ns.
+
 Power plan of release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -586,6 +593,11 @@ The widths below are those of the built layout, the A layout of run ``signoff-5`
      -
 
 Every gap is at least 40 um wide, and every macro is at least 14 um from the core edge. The floorplan script puts a soft placement blockage in the channel between the frame rows and in every gap inside a row that is narrower than 250 um. In the built layout this blocks the 178 um gaps between the instruction memories as well as the hub row's 80 um gaps. The scratch and frame-buffer gaps hold logic. Over a macro only Metal5, which runs east to west, is free for signals, so every north-south route passes through these gaps. The receive lanes reach the receive strip through the 1,483 um of gaps in the frame rows, which hold about 3,090 tracks on each vertical layer for 272 lane inputs.
+
+Release 2.0 floorplan
+~~~~~~~~~~~~~~~~~~~~~
+
+A3 keeps the outline, the pins, the macro bands and the power grid's pitch of release 1.0, so that a chip keeps its floorplan. Two things change. The hub row's two channels are 200 um wide, in place of 80 um, because the nets that cross the row between the hub band and the frame band overflowed the narrower channels (2,683 tracks of global-route overflow in the row and 942 at its mouths on the release 1.0 floorplan, 13 and 43 on A3's). Placement bounds keep logic in its band: each tile's command and completion FIFOs at the top of its band beside the gap of the instruction row that its host bus uses, the tag unit over the table's pin edge, the host's port registers under their pins, and the registers that capture each bank's, scratch memory's and frame buffer's ``DOUT`` in a strip along that macro's pin edge. A bound is a box sized to its group at 60% fill, since the placer keeps every other cell out of it and the clock tree's buffers join no bound. ``flow/regions.tcl`` takes each bound's registers by name and adds the logic that feeds only them or that only they feed. On A3 no FIFO, tag or completion register lies outside its band, and the completion registers sit 9 to 17 um from the north edge, against 289 to 720 um in A2 (`a3-floorplan <../runs/a3-floorplan.rst>`_). The global route still overflows in tile 1's band and the south strip, where the host buses and the frame buses cross the tile bands, and detailed routing clears it.
 
 Pins
 ~~~~

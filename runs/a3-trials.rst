@@ -383,3 +383,70 @@ Each trial, in its own work folder holding a copy of r8's ``3_place.odb`` and ``
   OPENROAD_EXE=LAYOUT_TOOL flow/clock_report_a3.sh TRIAL/results/ihp-sg13g2/masbaton_seq/base/4_cts.odb c13.rpt
 
 CONFIG is ``flow/config_a3.mk`` with its clock hooks pointing at the trial's copies of the scripts, and the Makefile also gets the layout tool and the netlist as in ``tools/tools.mk``. The paths were traced in ``4_cts.odb`` with the LEF's via resistance, placement estimates and the flow's constraints.
+
+Routed trials
+-------------
+
+The routed trials ran ``make a3 b3`` (the flow to the post-route repair, then the B ECO) and the sign-off's checks that judge a routed layout's timing and power: ``signoff run signoff/masbaton_seq_a3.toml --only parasitics,electrical,slack,power``. The first ran in the working tree with a whole sign-off of A3 and B3; the others ran in clean clones of the commit named, at 8 layout threads, so each repeats. Detailed routing ended with no violation in every trial, although the global route left 2,400 to 2,700 tracks of overflow against the adjusted capacity, all of it on edges that still had free tracks (tile 1's band and the south strip). Insertion is the clock tree step's estimate; slack, hold and power are the sign-off's (hold at 40 ps of uncertainty, power at the typical corner in the workload window).
+
+.. list-table:: Routed A3 trials
+   :header-rows: 1
+
+   * - Trial
+     - Scripts
+     - ``core_clk`` insertion (ns)
+     - Setup, hold (ns)
+     - Power (mW)
+     - Sign-off's findings
+   * - ``a3-route-1``
+     - r8
+     - 2.188, 2.276, 2.456
+     - not read
+     - not read
+     - a trunk buffer and its net shared one name, so the sign-off's netlist reader stopped the rtl, structure, equivalence, crossings, power, IR, gate-level and frozen checks; those nets had no parasitics; two trunk nets drove 17 leaf buffers (fanout limit 8); hold -0.029 ns at ``u_host.wake``'s scan input. DRC, LVS, routing, clocks, coverage and mutants passed
+   * - ``a3-route-2``
+     - r8, nets renamed (``fd22ba0``)
+     - 2.184, 2.288, 2.430
+     - +0.109, +0.083
+     - 65.16
+     - fanout 17 on the same two nets; the tag table's lead 0.17 ns
+   * - ``a3-route-3``
+     - ``c13``
+     - 2.017, 2.100, 2.194
+     - -0.035, not read
+     - not read
+     - setup inside tile 2 (``memory_address`` to ``writeback_data``); fanout 17
+   * - ``a3-route-4``
+     - ``c13``, nets over eight loads split, groups balanced to the latest
+     - 2.090, 2.189, 2.292
+     - -0.063, not read
+     - not read
+     - setup inside tile 2: the tile's flops hang on groups up to 0.22 ns apart after routing
+   * - ``a3-route-5``
+     - as 4, flop groups not split by width
+     - 2.036, 2.139, 2.333
+     - -0.022, +0.105
+     - 66.16
+     - setup inside tile 2
+   * - ``a3-route-6``
+     - ``fd22ba0`` with the fanout split
+     - 2.221, 2.289, 2.382
+     - setup met, +0.095
+     - 65.16
+     - recovery -0.024 ns from ``core_rst_n`` in shift mode
+   * - ``a3-route-7``
+     - ``b6c4316``: ``c13``, fanout split, the post-route repair mending setup 0.1 ns inside the limit
+     - 2.004, 2.103, 2.210
+     - +0.234, +0.054
+     - 66.94
+     - none: parasitics, electrical, slack and power pass; B3 differs from A3
+   * - ``a3-route-8``
+     - as 7, flop groups not split by width
+     - 1.980, 2.060, 2.199
+     - +0.291, +0.034
+     - 65.81
+     - none, but hold is 16 ps short of the aim of 50 ps over the uncertainty; B3 equals A3
+
+Trial 7 is A3's layout. The post-route repair had mended hold and slew on the extracted wires since release 1.0 but not setup, and the tree's groups, which may lie up to 0.3 ns apart, left paths inside a tile 0.02 to 0.06 ns short once routed. Trial 8 met setup with more margin but left hold 16 ps under the aim, so the width limit of the flop groups stays.
+
+The insertion aim of 2.0 ns is not met: the latest ``core_clk`` register pin lies at 2.21 ns in the tree step's estimate. The hub's loads lie under the middle instruction memory, so every clock path to them detours to a gap of the instruction row, and the finer gates and their local trees add 0.6 ns below the unit gates' trunks. The trials above left the global-route overflow in tile 1's band and the south strip, which the channels of the hub row do not reach; it is listed with the insertion as open.
