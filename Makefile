@@ -121,9 +121,10 @@ early-eco: eco-synth
 	$(SIGNOFF) run $(SIGNOFF_CONFIG_A2) -j $(THREADS) --early $(ECO_SYNTH_DIR)/$(TOP).v
 	$(SIGNOFF) run $(SIGNOFF_CONFIG_B2) -j $(THREADS) --early $(ECO_SYNTH_DIR)/$(TOP).v
 
-# Release 2.0 copy: its bench, the fetch rule's unit bench and its bad input, and A3 and B3 on its netlist
+# Release 2.0 copy: its bench, the unit benches of the fetch rule and the residency table with their bad
+# inputs, and A3 and B3 on its netlist
 early-r20: r20-synth
-	$(MAKE) --no-print-directory fetch-check fetch-check-bad
+	$(MAKE) --no-print-directory fetch-check fetch-check-bad residency-check residency-check-bad
 	$(SIGNOFF) run $(SIGNOFF_CONFIG_A3) -j $(THREADS) --only lock,design,bench --out build/signoff/bench-a3
 	$(SIGNOFF) run $(SIGNOFF_CONFIG_A3) -j $(THREADS) --early $(R20_SYNTH_DIR)/$(TOP).v
 	$(SIGNOFF) run $(SIGNOFF_CONFIG_B3) -j $(THREADS) --early $(R20_SYNTH_DIR)/$(TOP).v
