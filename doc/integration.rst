@@ -325,3 +325,54 @@ A2 is not A with a few cells changed. Its functional ECO routed every signal net
 B2's GDS, netlist, SPEF and LEF are A2's, since the B ECO changed no cell, and B2's Liberty differs from A2's only by the 0.75 ns transition limit that its tables are indexed to. The chip's hold checks at the block's edge use the B2 Liberty and 60 ps of uncertainty for the B stepping, as for B. The sign-off command cannot run its frozen check on a layout equal to its start, so B2 is not signed off by it; its layout is A2's byte for byte and every other check of the B limits passes (``runs/release-1.1.rst``).
 
 The two timers read setup differently. The sign-off's timer, on the sign-off's own extraction, reads A2's worst ``core_clk`` setup path (``u_tx0.flushed[0]`` to ``g_seq[1].u_tile.u_core.execute_value_1[31]``) at +0.229 ns. The router's timer, which writes the views, reads the same path at +0.183 ns, 0.046 ns more pessimistic, as it reads A's worst path 0.107 ns more pessimistic. The path from the tag table to ``u_tag.entry[9]``, which set release 1.1's first A2 at +0.003 ns, now reads +0.524 ns (sign-off) and +0.509 ns (router's timer on the views' parasitics). The sign-off's timer is the one that signs off. The views' setup and hold reports of A2 and B2 show no violated path at any corner in either mode, so a chip that times the block from its Liberty is on the safe side of the sign-off for setup.
+
+Release 2.0 by stepping
+-----------------------
+
+Release 2.0 is a new implementation of the release 1.1 function, built from synthesis, with the workload power cut from 94.04 to 66.94 mW. A3 is its A stepping and B3 the B ECO on the routed A3. The ports, their behaviour, the registers seen over AHB, the cycle counts and the firmware are release 1.1's, and so are the outline, the pin positions and order, the macro bands and the power grid's pitch. The macros keep their bands, but the hub row's channels are 200 um wide, so the store banks stand further from the tag table than in release 1.x.
+
+.. list-table:: Release 1.1 against release 2.0, runs release-1.1-a2 (A2), release-1.1-b2 (B2), a3-route-7 (A3) and b3-route-7 (B3)
+   :header-rows: 1
+
+   * - Item
+     - A2
+     - B2
+     - A3
+     - B3
+   * - start of the stepping
+     - A's routed database, functional ECO
+     - A2's routed database, B ECO (it found nothing to mend)
+     - the release 2.0 RTL, the whole flow
+     - A3's routed database, B ECO (11 cells added)
+   * - placed cells
+     - 70,152
+     - 70,152
+     - 71,606
+     - 71,617
+   * - worst setup slack, slow corner, sign-off's timer
+     - +0.229 ns
+     - +0.229 ns
+     - +0.234 ns
+     - +0.234 ns
+   * - worst hold slack, fast corner
+     - +0.061 ns at 40 ps
+     - +0.041 ns at 60 ps
+     - +0.054 ns at 40 ps
+     - +0.033 ns at 60 ps
+   * - mean ``core_clk`` arrival at the registers, slow corner
+     - 2.887 ns
+     - as A2
+     - 2.139 ns
+     - as A3
+   * - port skew at the ``core_clk`` port registers, slow corner (sign-off)
+     - 0.298 ns
+     - as A2
+     - 0.153 ns
+     - as A3
+   * - workload power, static drop
+     - 94.04 mW, 1.10 mV
+     - 94.04 mW, 1.10 mV
+     - 66.94 mW, 2.37 mV
+     - 66.94 mW, 2.37 mV
+
+A chip moving from 1.1 to 2.0 keeps its floorplan, pin connections, supply straps and firmware, and takes the A3 or B3 views in place of A2 or B2. It checks again three things. The clock arrivals at the port registers: ``core_clk`` now reaches the registers about 0.75 ns earlier at the slow corner, and the port budgets are measured from that mean arrival, so the chip's own paths to and from the host, frame and AHB ports are timed again with the new views. The Liberty views: every timing arc and pin capacitance comes from a new layout, since nothing of A2's netlist, routes or SPEF carries over. The power: the workload figure falls by 27.10 mW, while the static drop rises from 1.10 to 2.37 mV (0.20% of the supply) with the new cell placement, within the 3% that the chip shares out between the levels.

@@ -232,3 +232,39 @@ Each row is one run of the flow on the full design (three tiles, 13 macros). Set
      - none
      - 0 (main rules), LVS clean
      - 1,179,378
+   * - `a3-floorplan t17 <a3-floorplan.rst>`_
+     - release 1.1 RTL synthesized anew, A3's floorplan, release 1.0's tree scripts
+     - global route
+     - +0.47 (global-route estimate)
+     - 0.00
+     -
+     - 1,271 tracks, 906 after repair
+     -
+     - 1,153,430
+   * - `a3-trial c13 <a3-trials.rst>`_
+     - release 2.0 RTL, A3's tree scripts on the ``t17`` placement
+     - global route
+     - +0.46 (global-route estimate)
+     - 0.00
+     - +0.09
+     - 2,559 tracks
+     -
+     - 1,182,747
+   * - `a3-route-1 <a3-trials.rst>`_
+     - release 2.0 RTL, scripts of trial r8
+     - routed and repaired; sign-off stopped by a cell and a net of one name
+     - +0.053 (router)
+     - 0.00
+     - +0.059 (router, fast)
+     - 2,715 tracks
+     - 0
+     - not read
+   * - `a3-route-7, b3-route-7 <signoff-a3.rst>`_
+     - release 2.0 RTL, ``b6c4316`` in a clean clone
+     - A3 and B3 whole sign-offs with ``--record``: SIGNOFF PASS; project checks below
+     - +0.234 (sign-off)
+     - 0.00
+     - +0.054, +0.033 (fast, 60 ps for B3)
+     - 2,608 tracks at global route
+     - 0 (main rules), LVS clean
+     - 1,198,522, 1,198,609

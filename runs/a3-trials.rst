@@ -387,7 +387,7 @@ CONFIG is ``flow/config_a3.mk`` with its clock hooks pointing at the trial's cop
 Routed trials
 -------------
 
-The routed trials ran ``make a3 b3`` (the flow to the post-route repair, then the B ECO) and the sign-off's checks that judge a routed layout's timing and power: ``signoff run signoff/masbaton_seq_a3.toml --only parasitics,electrical,slack,power``. The first ran in the working tree with a whole sign-off of A3 and B3; the others ran in clean clones of the commit named, at 8 layout threads, so each repeats. Detailed routing ended with no violation in every trial, although the global route left 2,400 to 2,700 tracks of overflow against the adjusted capacity, all of it on edges that still had free tracks (tile 1's band and the south strip). Insertion is the clock tree step's estimate; slack, hold and power are the sign-off's (hold at 40 ps of uncertainty, power at the typical corner in the workload window).
+The routed trials ran ``make a3 b3`` (the flow to the post-route repair, then the B ECO) and the sign-off's checks that judge a routed layout's timing and power: ``signoff run signoff/masbaton_seq_a3.toml --only parasitics,electrical,slack,power``. The first ran in the working tree with a whole sign-off of A3 and B3; the others ran in clones of the repository with the scripts named, at 8 layout threads. Detailed routing ended with no violation in every trial, although the global route left 2,600 to 2,700 tracks of overflow against the adjusted capacity, most of it in tile 1's band and the south strip. Insertion is the clock tree step's estimate; slack, hold and power are the sign-off's (hold at 40 ps of uncertainty, power at the typical corner in the workload window).
 
 .. list-table:: Routed A3 trials
    :header-rows: 1

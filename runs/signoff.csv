@@ -39,6 +39,26 @@ masbaton_seq_a2,setup_slack_ns,0.228953
 masbaton_seq_a2,synth_cells,51271
 masbaton_seq_a2,timed_endpoints,61288
 masbaton_seq_a2,wire_length_um,6.11806e+06
+masbaton_seq_a3,bench_idle_end_ns,273849
+masbaton_seq_a3,bench_idle_start_ns,220719
+masbaton_seq_a3,bench_shared_load_extra_cycles,5
+masbaton_seq_a3,bench_swap_rate_contended_msps,8.002
+masbaton_seq_a3,bench_swap_rate_msps,4.3755
+masbaton_seq_a3,bench_window_end_ns,567419
+masbaton_seq_a3,bench_window_start_ns,138899
+masbaton_seq_a3,cell_area_um2,1.19852e+06
+masbaton_seq_a3,core_area_um2,4.17177e+06
+masbaton_seq_a3,die_area_um2,4.23787e+06
+masbaton_seq_a3,excepted_endpoints,21076
+masbaton_seq_a3,exceptions,28
+masbaton_seq_a3,hold_slack_ns,0.053589
+masbaton_seq_a3,max_delays_ns,7
+masbaton_seq_a3,period_ns,7.142
+masbaton_seq_a3,power_mw,66.9403
+masbaton_seq_a3,setup_slack_ns,0.234459
+masbaton_seq_a3,synth_cells,51592
+masbaton_seq_a3,timed_endpoints,61460
+masbaton_seq_a3,wire_length_um,6.07578e+06
 masbaton_seq_b,bench_idle_end_ns,273849
 masbaton_seq_b,bench_idle_start_ns,220719
 masbaton_seq_b,bench_shared_load_extra_cycles,5
@@ -79,3 +99,24 @@ masbaton_seq_b2,setup_slack_ns,0.228953
 masbaton_seq_b2,synth_cells,51271
 masbaton_seq_b2,timed_endpoints,61288
 masbaton_seq_b2,wire_length_um,6.11806e+06
+masbaton_seq_b3,bench_idle_end_ns,273849
+masbaton_seq_b3,bench_idle_start_ns,220719
+masbaton_seq_b3,bench_shared_load_extra_cycles,5
+masbaton_seq_b3,bench_swap_rate_contended_msps,8.002
+masbaton_seq_b3,bench_swap_rate_msps,4.3755
+masbaton_seq_b3,bench_window_end_ns,567419
+masbaton_seq_b3,bench_window_start_ns,138899
+masbaton_seq_b3,cell_area_um2,1.19861e+06
+masbaton_seq_b3,core_area_um2,4.17177e+06
+masbaton_seq_b3,die_area_um2,4.23787e+06
+masbaton_seq_b3,eco_changed_cells_pct,0.0153618
+masbaton_seq_b3,excepted_endpoints,21076
+masbaton_seq_b3,exceptions,28
+masbaton_seq_b3,hold_slack_ns,0.032826
+masbaton_seq_b3,max_delays_ns,7
+masbaton_seq_b3,period_ns,7.142
+masbaton_seq_b3,power_mw,66.9408
+masbaton_seq_b3,setup_slack_ns,0.234459
+masbaton_seq_b3,synth_cells,51592
+masbaton_seq_b3,timed_endpoints,61460
+masbaton_seq_b3,wire_length_um,6.07606e+06
