@@ -404,9 +404,9 @@ Scan is full, with eight chains. No chain crosses a clock domain, so no lockup l
 Clock tree of release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A3's tree has no delay cell. Every unit gate stands beside its clock's pin, so that an idle unit stops the long way to its registers too, and every finer gate stands at its loads. A net whose loads lie more than 250 um from its driver is fed by a trunk of ``sg13g2_buf_16`` cells that crosses each macro row through a gap, and the unit gates that drive finer gates feed them by chains of strong buffers grouped by the gap that they pass. A gate's own flops form groups no wider than 350 um. The groups of one clock are then balanced top down with buffers to within 0.08 ns of the latest, and a clock net left with more than eight loads is split behind buffers. Each SRAM's clock pin hangs on its gate through a branch of its own and leads the flops behind the same gate by 0.2 to 0.4 ns at the slow corner (aim 0.30 ns). The synchronizers, the unit gates' enable registers and the cycle counters stay on the ungated trunk, balanced with the rest.
+A3's tree has no delay cell. Every unit gate stands beside its clock's pin, so that an idle unit stops the long way to its registers too, and every finer gate stands at its loads. A net whose loads lie more than 250 um from its driver is fed by a trunk of ``sg13g2_buf_16`` cells that crosses each macro row through a gap, and the unit gates that drive finer gates feed them by chains of strong buffers grouped by the gap that they pass. A gate's own flops form groups no wider than 350 um. The groups of one clock are then balanced top down with buffers to within 0.08 ns of the latest, and a clock net left with more than eight loads is split behind buffers. Each SRAM's clock pin hangs on its gate through a branch of its own and leads the flops behind the same gate at the slow corner by an aim of 0.30 ns, inside a window of 0.18 to 0.36 ns once routed (A3, run ``a3-route-7``). The synchronizers, the unit gates' enable registers and the cycle counters stay on the ungated trunk, balanced with the rest.
 
-The ``core_clk`` pin lies at the north edge's centre and the frame buffers' core-side registers about 2.5 mm of route away at the south edge, so the tree was set from trial trees on A3's floorplan (Masbaton-SEQ design review, R28). The aim of at most 2.0 ns of insertion at the slow corner is not met: the latest register pin lies at 2.21 ns in the tree step's estimate, against 2.72 ns in release 1.0, because the hub's loads lie under the middle instruction memory and every way to them detours to a gap of the instruction row (`a3-trials <../runs/a3-trials.rst>`_). Skew among one clock's registers stays under 0.3 ns.
+The ``core_clk`` pin lies at the north edge's centre and the frame buffers' core-side registers about 2.5 mm of route away at the south edge, so the tree was set from trial trees on A3's floorplan (Masbaton-SEQ design review, R28). The aim of at most 2.0 ns of insertion at the slow corner is not met. On the routed A3 with extracted wires the ``core_clk`` registers lie at 2.000 to 2.299 ns (mean 2.139), against 2.637 to 3.274 ns in A2, because the hub's loads lie under the middle instruction memory and every way to them detours to a gap of the instruction row (`a3-trials <../runs/a3-trials.rst>`_). Skew among one clock's registers is 0.299 ns on ``core_clk``, 0.152 ns on ``link_clk`` and 0.066 ns on ``hclk``, and the worst register clock-pin slew at the typical corner is 126.7 ps.
 
 Power plan of release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -432,7 +432,29 @@ The workload power is the sign-off's figure at the typical corner, with the extr
      - 30.43
      - 32.4%
 
-Three causes stand out. Every tile read its instruction memory in every cycle that it ran. Synthesis gated only 216 register bits, so the register files and the crossbar's, DMA's and host's data registers saw every clock edge of their unit while they held their value in 95% or more of the edges. The ``core_clk`` tree took 2.6 to 2.75 ns with delay cells in its branches. Release 2.0 removes them with the fetch rule (see Sequencer), the register gates above and a new clock tree. The breakdown estimated 8.99 mW for the fetch, 17.51 mW for the register gates and 0.72 mW for the shorter tree. At netlist level, without the layout's parasitics and clock tree, the fetch cut the tiles' reads to 59% of the window's cycles and the gated groups fell from 27.15 to 2.72 mW.
+Three causes stand out. Every tile read its instruction memory in every cycle that it ran. Synthesis gated only 216 register bits, so the register files and the crossbar's, DMA's and host's data registers saw every clock edge of their unit while they held their value in 95% or more of the edges. The ``core_clk`` tree took 2.6 to 2.75 ns with delay cells in its branches. Release 2.0 removes them with the fetch rule (see Sequencer), the register gates above and a new clock tree. The breakdown estimated 8.99 mW for the fetch, 17.51 mW for the register gates and 0.72 mW for the shorter tree. At netlist level, without the layout's parasitics and clock tree, the fetch cut the tiles' reads to 59% of the window's cycles and the gated groups fell from 27.15 to 2.72 mW. On the routed A3 the sign-off reads 66.94 mW, 28.8% below release 1.1.
+
+.. list-table:: Workload power by kind, A2 (run ``release-1.1-a2``) and A3 (run ``a3-route-7``), mW
+   :header-rows: 1
+
+   * - Kind
+     - A2
+     - A3
+   * - clock tree
+     - 17.70
+     - 16.83
+   * - sequential cells
+     - 35.61
+     - 19.01
+   * - combinational cells
+     - 10.30
+     - 9.11
+   * - SRAMs
+     - 30.43
+     - 22.00
+   * - total
+     - 94.04
+     - 66.94
 
 Floorplan
 ---------
