@@ -127,10 +127,10 @@ Project checks
   FAIL VDD Via1: worst 26.9 uA of 14.4 uA allowed (186.5%) at (1442.68, 1425.06), ... 6.7% if read per cut
   FAIL VSS Via1: worst 24.7 uA of 14.4 uA allowed (170.7%) at (1017.68, 1262.52), ... 6.2% if read per cut
 
-The idle share was 10.91% in A2, with 5.684 mW idle against 52.085 mW at full load. The register gates took 16.8 mW of sequential power out of full load, as planned, but the idle clock power rose from 2.151 to 3.638 mW. In idle only the ungated groups and the gates' own clock pins run, and in A3 each unit's ungated group has a trunk of its own from the pin and is balanced up to the latest group with buffers, where A2 had one trunk shared by gated and ungated loads. The design review had bounded the share at 15% as long as full-load power fell by no more than 13.6 mW beyond what the trunk saves; here it fell by 16.6 mW and the trunk grew.
+The idle share was 10.91% in A2, with 5.684 mW idle against 52.085 mW at full load. The register gates took 16.8 mW of sequential power out of full load, as planned, but the idle clock power rose from 2.151 to 3.638 mW. An estimate of A3's idle power by cell, on placement parasitics and the idle activity, puts about 3.9 mW in the trunks and leaf trees of the ungated groups and 0.54 mW in the balancing buffers: each unit's ungated group (its synchronizers, the gates' enable registers, the tiles' cycle counters) has a trunk of strong buffers of its own from the pin and is balanced up to the latest group, where A2 had one tree shared by gated and ungated loads up to the unit gates beside the units. The design review had bounded the share at 15% as long as full-load power fell by no more than 13.6 mW beyond what the trunk saves; here it fell by 16.6 mW and the trunk grew.
 
 The via stacks that fail join the Metal5 straps to the Metal1 rails beside the ``core_clk`` pin, where the unit gates, the group roots and the trunks' first buffers stand together, and at the west gap of the instruction row, which the trunks cross. Read per cut, as the sign-off's IR analysis counts vias, they carry 6.7% and 6.2% of the limit; the project reads the technology LEF's via current density per um2 of cut (`grid-cuts <grid-cuts.rst>`_), and by that reading they fail. Both misses stand in ``signoff/pending`` (rows ``check-power-a3`` and ``check-em-a3``).
 
 ``make equivalence-a3`` proved the routed A3 netlist equal to the release 2.0 RTL, and ``make equivalence-b3`` the B3 netlist equal to A3's, register by register (the equivalence checker: EQUIVALENT in both).
 
-Hand-off views of A3 and B3 were not built in this run.
+``make views-a3 views-b3`` then built the hand-off views of both steppings in the same clone (GDS, LEF, netlist, SPEF and Liberty at three corners, SDC by mode). openroad read every view back, and all 72 checks passed (36 for each stepping); no setup, hold or limits report of the views holds a violated path. The views' own timer reads A3's worst hold at the fast corner at +0.063 ns on ``core_clk``, and its worst setup at the slow corner at +0.165 ns.
