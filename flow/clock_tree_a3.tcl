@@ -7,6 +7,7 @@ set ::clock_root_margin 20
 set ::clock_group_cell sg13g2_buf_4
 set ::clock_branch_cell sg13g2_buf_2
 set ::clock_trunk_cell sg13g2_buf_16
+set ::clock_ungated_trunk_cell sg13g2_buf_4
 set ::clock_trunk_step 700
 set ::clock_trunk_least 250
 set ::clock_trunk_crossings 1
@@ -123,9 +124,9 @@ proc inside_row { y } {
 # Move a clock net's loads behind a buffer at a target and feed that buffer through a chain of
 # trunk buffers along the path, one every trunk step and none inside a macro row. Return the net
 # of the loads, on which the tree builder then builds the tree.
-proc build_trunk { net start target } {
+proc build_trunk { net start target { cell "" } } {
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $::clock_trunk_cell]
+  set master [[ord::get_db] findMaster [expr { $cell == "" ? $::clock_trunk_cell : $cell }]]
   set base [string map {\\ {} [ _ ] _ . _ / _} [$net getName]]_trunk
   set crossings $::clock_trunk_crossings
   if { [is_branch_net $net] } {
@@ -353,7 +354,7 @@ proc load_location { iterm } {
 
 # Feed a clock net's loads through a trunk where their middle lies far from the driver. Return the
 # net on which the tree builder then builds.
-proc feed_clock_net { net start } {
+proc feed_clock_net { net start { cell "" } } {
   set xs {}
   set ys {}
   foreach iterm [$net getITerms] {
@@ -368,9 +369,18 @@ proc feed_clock_net { net start } {
   }
   set target [list [expr { [tcl::mathop::+ {*}$xs] / [llength $xs] }] [expr { [tcl::mathop::+ {*}$ys] / [llength $ys] }]]
   if { abs([lindex $target 0] - [lindex $start 0]) + abs([lindex $target 1] - [lindex $start 1]) > $::clock_trunk_least } {
-    return [build_trunk $net $start $target]
+    return [build_trunk $net $start $target $cell]
   }
   return $net
+}
+
+# Tell whether a net is an ungated group's, behind a group root that a clock port drives
+proc is_ungated_net { net } {
+  set driver [net_driver $net]
+  if { $driver == "" || [lsearch -exact $::clock_groups [$driver getName]] < 0 } {
+    return 0
+  }
+  return [expr { [llength [[[$driver findITerm A] getNet] getBTerms]] > 0 }]
 }
 
 # Give the vias the technology LEF's resistance before the tree builder estimates its wires
@@ -520,6 +530,7 @@ set ::sram_clock_pins $branches
 
 # Feed every clock net whose loads lie far from its driver through a trunk of strong buffers across
 # the host strip and the instruction row, and the tree builder builds on from the trunk's end.
+# The ungated groups' trunks run in idle too and carry few loads, so they take smaller buffers.
 # The builder's own top levels from the pin crowded the host strip. An SRAM branch takes its trunk
 # all the way, so that its SRAM keeps the lead over the flops behind the same gate.
 set ::macro_rows [macro_rows]
@@ -536,6 +547,8 @@ foreach net $clock_nets {
   if { [is_distribution_net $net] } {
     feed_direct $net $start
     incr direct_nets
+  } elseif { [is_ungated_net $net] } {
+    lappend local_nets [feed_clock_net $net $start $::clock_ungated_trunk_cell]
   } else {
     lappend local_nets [feed_clock_net $net $start]
   }

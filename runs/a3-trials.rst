@@ -447,6 +447,13 @@ The routed trials ran ``make a3 b3`` (the flow to the post-route repair, then th
      - 65.81
      - none, but hold is 16 ps short of the aim of 50 ps over the uncertainty; B3 equals A3
 
-Trial 7 is A3's layout. The post-route repair had mended hold and slew on the extracted wires since release 1.0 but not setup, and the tree's groups, which may lie up to 0.3 ns apart, left paths inside a tile 0.02 to 0.06 ns short once routed. Trial 8 met setup with more margin but left hold 16 ps under the aim, so the width limit of the flop groups stays.
+   * - ``a3-route-9``
+     - as 7, the ungated groups' trunks of ``sg13g2_buf_4`` in place of ``sg13g2_buf_16``
+     - 1.988, 2.078, 2.168
+     - +0.157, +0.076
+     - 66.07
+     - none; of the project's checks, the grid's worst via stack falls from 186.5% to 153.8% of the current density read per um2 of cut (VDD, beside the pin) and from 170.7% to 144.4% (VSS, the instruction row's west gap), still over the limit; idle share 18.13% (idle 6.280 mW, of it 2.836 in the clock tree, against 3.638 in trial 7), still over 15%
+
+Trial 7 is the A3 that was signed off (`signoff-a3 <signoff-a3.rst>`_). Trial 9 came after that sign-off and its scripts are committed, but only the checks named above ran on it. The post-route repair had mended hold and slew on the extracted wires since release 1.0 but not setup, and the tree's groups, which may lie up to 0.3 ns apart, left paths inside a tile 0.02 to 0.06 ns short once routed. Trial 8 met setup with more margin but left hold 16 ps under the aim, so the width limit of the flop groups stays.
 
 The insertion aim of 2.0 ns is not met: the latest ``core_clk`` register pin lies at 2.21 ns in the tree step's estimate. The hub's loads lie under the middle instruction memory, so every clock path to them detours to a gap of the instruction row, and the finer gates and their local trees add 0.6 ns below the unit gates' trunks. The trials above left the global-route overflow in tile 1's band and the south strip, which the channels of the hub row do not reach; it is listed with the insertion as open.

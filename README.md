@@ -8,7 +8,7 @@ The routed A2 layout of run `release-1.1-a2`: instruction memories along the nor
 
 ## Status
 
-- **Release 2.0**, not declared. A3 and B3, built in a clean clone of commit `b6c4316`, end SIGNOFF PASS with `--record` (runs `a3-route-7` and `b3-route-7`, [runs/signoff-a3.rst](runs/signoff-a3.rst)), with a workload power of 66.94 mW against at most 80, but the project's checks fail on both: the idle share is 19.95% against at most 15%, and grid vias under the clock buffers exceed the current density read per um2 of cut. The clean `make signoff` of all six steppings that declares the release has not run.
+- **Release 2.0**, not declared. A3 and B3, built in a clean clone of commit `b6c4316`, end SIGNOFF PASS with `--record` (runs `a3-route-7` and `b3-route-7`, [runs/signoff-a3.rst](runs/signoff-a3.rst)), with a workload power of 66.94 mW against at most 80, but the project's checks fail on both: the idle share is 19.95% against at most 15%, and grid vias under the clock buffers exceed the current density read per um2 of cut. The committed A3 scripts are those of the later trial `a3-route-9` (idle share 18.13%, vias 153.8%), on which only the timing, power and IR checks and the project's power and grid checks ran ([runs/a3-trials.rst](runs/a3-trials.rst)). The clean `make signoff` of all six steppings that declares the release has not run.
 - **Release 1.1**, commit `e36862d`, runs `release-1.1-a`, `-b`, `-a2` and `-b2` of one clean `make signoff` ([runs/release-1.1.rst](runs/release-1.1.rst)). It keeps the swap rate under store traffic. A2 is signed off: SIGNOFF PASS with `--release`, nothing pending. B2 is not signed off by the sign-off command: it ends SIGNOFF OPEN on its frozen check alone (two `tool:` rows), its layout is A2's byte for byte (`make check-b2-same`), and every other check of the B limits passes. A and B rebuilt with release 1.0's DEF sums and passed again with `--release`.
 - **Release 1.0**, commit `a886e56`, runs `release-a` and `release-b` ([runs/release-1.0.rst](runs/release-1.0.rst)): A and B signed off, SIGNOFF PASS with `--release`.
 
@@ -50,8 +50,8 @@ The contended window is release 1.1's test, which A's and B's bench does not hol
 - The A flow's post-route repair extracts with a lower via resistance than the sign-off; the B ECO mends the four nets over 0.75 ns ([runs/signoff-b1.rst](runs/signoff-b1.rst)).
 - `rx_ready` falls at the third link edge after `core_rst_n`, not in the same cycle (Masbaton-SEQ design review, finding R14).
 - The built floorplan departs from the plan for the tag table's logic and the host's completion registers (the Masbaton-SEQ specification, Floorplan).
-- Release 2.0 is not declared: A3 and B3 miss the idle share (19.95%) and the grid's via current density, and the clean `make signoff` of all six steppings has not run ([runs/signoff-a3.rst](runs/signoff-a3.rst)).
-- A3's `core_clk` insertion is 2.30 ns at the slow corner against the plan's aim of at most 2.0 ns, and global routing leaves about 2,600 tracks of overflow in tile 1's band and the south strip, which detailed routing clears ([runs/a3-trials.rst](runs/a3-trials.rst)).
+- Release 2.0 is not declared: A3 and B3 miss the idle share (19.95% signed off, 18.13% in the later trial) and the grid's via current density, and the clean `make signoff` of all six steppings has not run ([runs/signoff-a3.rst](runs/signoff-a3.rst)).
+- A3's `core_clk` insertion is 2.30 ns at the slow corner (2.17 ns in the later trial's estimate) against the plan's aim of at most 2.0 ns, and global routing leaves about 2,600 tracks of overflow in tile 1's band and the south strip, which detailed routing clears ([runs/a3-trials.rst](runs/a3-trials.rst)).
 - The mutant of the residency table that a refused swap updates (survivor 13 of the release 2.0 draw) survives the top-level bench; `make residency-check` catches it at unit level.
 - Duplicated code is left: the target staging in `frame_rx` and `frame_tx`, the two round-robin arbiters, and the repair and ECO make rules ([runs/release-1.1.rst](runs/release-1.1.rst)).
 
