@@ -432,7 +432,7 @@ The workload power is the sign-off's figure at the typical corner, with the extr
      - 30.43
      - 32.4%
 
-Three causes stand out. Every tile read its instruction memory in every cycle that it ran. Synthesis gated only 216 register bits, so the register files and the crossbar's, DMA's and host's data registers saw every clock edge of their unit while they held their value in 95% or more of the edges. The ``core_clk`` tree took 2.6 to 2.75 ns with delay cells in its branches. Release 2.0 removes them with the fetch rule (see Sequencer), the register gates above and a new clock tree. The breakdown estimated 8.99 mW for the fetch, 17.51 mW for the register gates and 0.72 mW for the shorter tree. At netlist level, without the layout's parasitics and clock tree, the fetch cut the tiles' reads to 59% of the window's cycles and the gated groups fell from 27.15 to 2.72 mW. On the routed A3 the sign-off reads 66.94 mW, 28.8% below release 1.1.
+Three causes stand out. Every tile read its instruction memory in every cycle that it ran. Synthesis gated only 216 register bits, so the register files and the crossbar's, DMA's and host's data registers saw every clock edge of their unit while they held their value in 95% or more of the edges. The ``core_clk`` tree took 2.6 to 2.75 ns with delay cells in its branches. Release 2.0 removes them with the fetch rule (see Sequencer), the register gates above and a new clock tree. None of these touches the swap protocol, the DMA's schedule or the residency rules, so the protocol models of release 1.1 stand unchanged (Masbaton-SEQ protocol model). The breakdown estimated 8.99 mW for the fetch, 17.51 mW for the register gates and 0.72 mW for the shorter tree. At netlist level, without the layout's parasitics and clock tree, the fetch cut the tiles' reads to 59% of the window's cycles and the gated groups fell from 27.15 to 2.72 mW. On the routed A3 the sign-off reads 66.94 mW, 28.8% below release 1.1.
 
 .. list-table:: Workload power by kind, A2 (run ``release-1.1-a2``) and A3 (run ``a3-route-7``), mW
    :header-rows: 1
