@@ -196,13 +196,13 @@ Every crossing path is bounded with ``set_max_delay -ignore_clock_latency`` of 7
 
 A reset clears only the flops of its own domain. Each domain's reset state reaches the other domains as data, through two-flop synchronizers, so no running flop and no port sees a clear that is asynchronous to its own clock. A receiving side closes its ports on a clock edge of its own and then flushes its end of the crossing.
 
-Each frame buffer has a reset handshake between its two sides, made of two pairs of flops that are raised and dropped in turn: ``core_alive`` and ``link_ready`` carry a core reset to the link side, and ``link_alive`` and ``core_ready`` carry a link reset to the core side. A flop stays low until the other side has been seen to react, so even the shortest reset is seen, both ends of every ring are flushed, and neither side uses the other's counts before both have flushed. While the rings are not usable, each side clears its ring state on its own clock, and the link side closes ``rx_ready`` one edge before it clears. A usable flag is registered once more behind the handshake, so a count that changed together with a handshake flop has passed its own synchronizer before it is used.
+Each frame buffer has a reset handshake between its two sides, made of two pairs of flops that are raised and dropped in turn: ``core_alive`` and ``link_ready`` carry a core reset to the link side, and ``link_alive`` and ``core_ready`` carry a link reset to the core side. A flop stays low until the other side has been seen to react, so even the shortest reset is seen, both ends of every ring are flushed, and neither side uses the other's counts before both have flushed. While the rings are not usable, each side clears its ring state on its own clock, and the link side closes ``rx_ready`` one edge before it clears. Each side's usable flag rises one edge after the handshake flop that it follows has crossed, so a count that changed together with that flop has passed its own synchronizer before it is used. In the other direction a reset clears a side's published counts together with its handshake flops, and a count and a flop cross in separate synchronizers whose first stages can take the change one edge apart. Each side therefore stops trusting a count one edge before the count's change can reach its use. The core side drops its usable flag as the other side's flop arrives low, and registers each received count once more. The link side keeps its usable flag on the third stage, starts a transmit frame only on a count that was pending on the edge before as well, and writes into a receive ring's free room only once the room has held for three edges.
 
 The AHB bridge's request and acknowledge synchronizers are cleared only by their own side's reset and come out of it high, so each side waits until it has seen the other's flop low before it starts a transfer. No reset clears an SRAM except the tag table, which is cleared after a core reset.
 
 A reset of the core domain alone returns the tiles, the DMA, the store, the tag unit, the crossbar and the host ports to their reset state, and the tiles are halted. ``cmd_ready`` and ``cpl_valid`` stay low until the core domain leaves reset. Every frame ring is flushed, and ``rx_ready`` falls by the third ``link_clk`` edge after ``core_rst_n`` is asserted. Words taken before that belong to the frame in progress. The receive side discards the rest of a frame in progress up to its ``rx_last``. The transmit side finishes a frame that it has already started, from the buffer and with ``tx_last`` on its final word, and flushes the ring only then. The AHB slave answers ERROR for core-domain addresses while the core domain is in reset, and an access in flight when the reset arrives ends with ERROR and is dropped. After the release the tag table is cleared in 256 cycles.
 
-A reset of the link domain alone resets the link side of the four frame paths and flushes every ring. A frame crossing a port at that moment is cut, which is the only case in which the block cuts or merges a frame at a port. The core side then sees every ring empty and sets each ring's ``FLUSHED`` flag, which raises the ``flush`` event at the tile that the ring's PHY is mapped to. Until the firmware clears the flag, the ring ignores the count writes of a frame that the firmware took before the flush, so the emptied ring stays consistent. The tiles, the host ports and the AHB slave run on.
+A reset of the link domain alone resets the link side of the four frame paths and flushes every ring. A frame crossing a port at that moment is cut, which is the only case in which the block cuts or merges a frame at a port. The core side sets each ring's ``FLUSHED`` flag as soon as it sees the reset, which raises the ``flush`` event at the tile that the ring's PHY is mapped to, and the rings read empty (receive) or full (transmit) until the flush has crossed back. Until the firmware clears the flag, the ring ignores the count writes of a frame that the firmware took before the flush, so the emptied ring stays consistent. The tiles, the host ports and the AHB slave run on.
 
 A reset of the hclk domain alone resets the AHB slave and its end of the bridge. Because both ends of the handshake are reset by either reset, the core domain neither runs a phantom access nor repeats the last one, and an access in the first hclk cycle after the release is served normally. The core and link domains run on.
 
