@@ -268,3 +268,72 @@ residency-check-bad:
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) residency-check RESIDENCY_ROOT=$(RESIDENCY_BAD_ROOT)
 
 .PHONY: residency-check residency-check-bad
+
+# Frame rings across resets, one line per case: a receive ring that a link reset flagged, at the
+# block's ports with firmware in tile 0, once per FRAME_SEQUENCERS value, and the transmit path
+# across a core reset at unit level. FRAME_ROOT takes the sources from a patched copy, by default
+# the release 1.1 copy; FRAME_BENCHES runs rx, tx or both.
+FRAME_ROOT ?= $(ECO_TREE)
+FRAME_BENCHES ?= rx tx
+FRAME_SEQUENCERS ?= 2 3 4
+FRAME_WORK ?= build/frame
+FRAME_THREADS ?= 2
+FRAME_TIMEOUT ?= 300
+FRAME_LOG = $(FRAME_WORK)/$(subst /,-,$(FRAME_ROOT))
+FRAME_RX_FILES = tb/ref_model.sv tb/ahb_master.sv tb/frame_lanes.sv tests/frame/rx_flush_check_tb.sv
+FRAME_TX_FILES = $(addprefix $(FRAME_ROOT)/rtl/,masbaton_pkg.sv sync_2ff.sv reset_sync.sv clock_gate.sv \
+	sram_2p_256x32.sv round_robin_arbiter.sv gray_publisher.sv gray_receiver.sv ring_handshake.sv frame_tx.sv) \
+	tests/frame/tx_reset_check_tb.sv
+FRAME_RUNS = $(if $(filter rx,$(FRAME_BENCHES)),$(foreach sequencers,$(FRAME_SEQUENCERS),rx_flush_check:$(sequencers))) \
+	$(if $(filter tx,$(FRAME_BENCHES)),tx_reset_check:-)
+FRAME_TREE = $(if $(filter $(ECO_TREE),$(FRAME_ROOT)),eco-tree,$(if $(filter $(R20_TREE),$(FRAME_ROOT)),r20-tree))
+frame-check:
+	@$(if $(FRAME_TREE),$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(FRAME_TREE))
+	@mkdir -p $(FRAME_WORK)
+	@test -n "$(strip $(FRAME_RUNS))" || { echo "frame-check: no bench in FRAME_BENCHES=$(FRAME_BENCHES)"; exit 1; }
+	@for file in $(FRAME_ROOT)/design.json $(FRAME_RX_FILES) $(FRAME_TX_FILES); do \
+	  test -f $$file || { echo "frame-check: missing $$file"; exit 1; }; done
+	@echo "frame-check: sources in $(FRAME_ROOT), logs in $(FRAME_WORK)"
+	@design=$$($(PYTHON) -c 'import json; print(" ".join("$(FRAME_ROOT)/" + name for name in json.load(open("$(FRAME_ROOT)/design.json"))["files"]))') \
+	  || { echo "frame-check: cannot read the file list of $(FRAME_ROOT)/design.json"; exit 1; }; \
+	failed=0; passed_cases=0; failed_cases=0; \
+	for run in $(FRAME_RUNS); do \
+	  bench=$${run%%:*}; sequencers=$${run#*:}; \
+	  if [ $$bench = rx_flush_check ]; then \
+	    log=$(FRAME_LOG)-rx$$sequencers.log; files="$$design $(FRAME_RX_FILES)"; parameter="-G SEQUENCERS=$$sequencers"; \
+	    echo "$$bench at $$sequencers sequencers, log in $$log"; \
+	  else \
+	    log=$(FRAME_LOG)-tx.log; files="$(FRAME_TX_FILES)"; parameter=""; \
+	    echo "$$bench, log in $$log"; \
+	  fi; \
+	  timeout $(FRAME_TIMEOUT) $(POPPY) sim --threads $(FRAME_THREADS) +define+FUNCTIONAL $$parameter --top $${bench}_tb \
+	    $$files $(CHECK_MODELS) > $$log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL) ' $$log; \
+	  passed_cases=$$((passed_cases + $$(grep -c '^PASS ' $$log))); \
+	  failed_cases=$$((failed_cases + $$(grep -c '^FAIL ' $$log))); \
+	  if [ $$status = 124 ]; then echo "$$bench: FAIL, no end after $(FRAME_TIMEOUT) s"; failed=1; \
+	  elif [ $$status != 0 ] || ! grep -q "^$$bench: PASS" $$log; then \
+	    echo "$$bench: FAIL, simulator exit $$status, see $$log"; failed=1; \
+	  else echo "$$bench: PASS"; fi; \
+	done; \
+	echo "$$passed_cases passed, $$failed_cases failed"; \
+	if [ $$failed != 0 ]; then echo "frame-check: FAIL"; exit 1; fi; \
+	echo "frame-check: PASS"
+
+# Each bench must fail on the release 1.1 sources without the frame ring mend. FRAME_CAUGHT_RX and
+# FRAME_CAUGHT_TX name the case that must fail in each.
+FRAME_MEND ?= eco/35-frame-ring-reset.patch
+FRAME_CAUGHT_RX ?= flagged_empty
+FRAME_CAUGHT_TX ?= skewed_idle_phy
+FRAME_BAD_DIR := build/frame-bad
+FRAME_BAD_PATCHES = $(filter-out $(FRAME_MEND),$(RELEASE_11_PATCHES))
+frame-check-bad:
+	@test $(words $(FRAME_BAD_PATCHES)) -lt $(words $(RELEASE_11_PATCHES)) \
+	  || { echo "frame-check-bad: $(FRAME_MEND) is not a release 1.1 patch"; exit 1; }
+	$(PYTHON) flow/eco_tree.py --tree $(FRAME_BAD_DIR)/src --design $(FRAME_BAD_DIR)/design.json $(FRAME_BAD_PATCHES)
+	tests/cases/expect_failure.sh $(FRAME_WORK)/bad-rx.log "$(FRAME_CAUGHT_RX)" \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) frame-check FRAME_ROOT=$(FRAME_BAD_DIR)/src FRAME_BENCHES=rx
+	tests/cases/expect_failure.sh $(FRAME_WORK)/bad-tx.log "$(FRAME_CAUGHT_TX)" \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) frame-check FRAME_ROOT=$(FRAME_BAD_DIR)/src FRAME_BENCHES=tx
+
+.PHONY: frame-check frame-check-bad
