@@ -50,7 +50,6 @@ include tools/tools.mk
 include tools/checks.mk
 include tools/views.mk
 include tools/eco.mk
-include tools/eco_plan.mk
 
 # Content stamps
 # A stamp's date moves only when the content behind it changes, so a stage is redone when its inputs
@@ -115,16 +114,19 @@ early: build/placed/$(TOP).def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG_B) -j $(THREADS) --early build/placed/$(TOP).def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --only macros,grid -D layout=placed --out build/signoff/placed
 
-# Sign-off of the patched copy's bench, and of A2 and B2 on its synthesized netlist
+# Sign-off of the patched copy's bench, its frame ring benches with their bad input, and A2 and B2 on its
+# synthesized netlist
 early-eco: eco-synth
+	$(MAKE) --no-print-directory frame-check frame-check-bad
 	$(SIGNOFF) run $(SIGNOFF_CONFIG_A2) -j $(THREADS) --only lock,design,bench --out build/signoff/bench-a2
 	$(SIGNOFF) run $(SIGNOFF_CONFIG_A2) -j $(THREADS) --early $(ECO_SYNTH_DIR)/$(TOP).v
 	$(SIGNOFF) run $(SIGNOFF_CONFIG_B2) -j $(THREADS) --early $(ECO_SYNTH_DIR)/$(TOP).v
 
 # Release 2.0 copy: its bench, the unit benches of the fetch rule and the residency table with their bad
-# inputs, and A3 and B3 on its netlist
+# inputs, the frame ring benches, and A3 and B3 on its netlist
 early-r20: r20-synth
 	$(MAKE) --no-print-directory fetch-check fetch-check-bad residency-check residency-check-bad
+	$(MAKE) --no-print-directory frame-check FRAME_ROOT=$(R20_TREE)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG_A3) -j $(THREADS) --only lock,design,bench --out build/signoff/bench-a3
 	$(SIGNOFF) run $(SIGNOFF_CONFIG_A3) -j $(THREADS) --early $(R20_SYNTH_DIR)/$(TOP).v
 	$(SIGNOFF) run $(SIGNOFF_CONFIG_B3) -j $(THREADS) --early $(R20_SYNTH_DIR)/$(TOP).v
@@ -204,34 +206,22 @@ r20-synth: r20-tree
 r20-bench: r20-tree
 	$(MAKE) --no-print-directory bench DESIGN_JSON=$(R20_DESIGN) BENCH_DIR=$(R20_DIR)/bench
 
-# Plan of the A2 change: the repaired A netlist against the patched copy's synthesis, redone when the
-# content of its inputs changes
-ECO_PLAN_DIR := $(ECO_DIR)/plan
-ECO_PLAN_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-	$(foreach macro,$(MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
-ECO_FROZEN := signoff/$(TOP)_a2.frozen.toml
+# Release 1.1: A2, a new implementation of the release 1.1 sources with A's settings, and B2, the B
+# stepping's ECO script, unchanged, on the routed A2. Their layouts and stages keep folders of their own.
+A2_FLOW = FLOW_WORK=$(CURDIR)/build/flow-a2 DESIGN_JSON=$(ECO_DESIGN) SYNTH_DIR=$(ECO_SYNTH_DIR) STAMPS=$(ECO_DIR)/stamps \
+	PLACED_DIR=build/a2-placed FINAL_DIR=build/a2-final REPAIRED_DIR=build/a2 B_DIR=build/b2
 
-eco-plan: eco-synth build/repaired/$(TOP).def
-	@if $(STAMP) $(ECO_DIR)/stamps/plan.sha flow/eco_plan.py $(ECO_SYNTH_DIR)/$(TOP).v build/repaired/$(TOP).v \
-	    build/repaired/$(TOP).def | grep -q changed || [ ! -f $(ECO_PLAN_DIR)/plan.tcl ]; then \
-	  echo "eco-plan: planning into $(ECO_PLAN_DIR)"; \
-	  rm -f $(ECO_PLAN_DIR)/plan.tcl; \
-	  $(PYTHON) flow/eco_plan.py --placed build/repaired/$(TOP).v --def build/repaired/$(TOP).def \
-	    --new $(ECO_SYNTH_DIR)/$(TOP).v $(addprefix --lib ,$(ECO_PLAN_LIBS)) --out $(ECO_PLAN_DIR) \
-	    --netlist $(ECO_PLAN_DIR)/a2_expected.v > $(ECO_DIR)/plan.log 2>&1 || { rm -f $(ECO_DIR)/stamps/plan.sha; \
-	    tail -20 $(ECO_DIR)/plan.log; exit 1; }; \
-	  tail -3 $(ECO_DIR)/plan.log; \
-	else echo "eco-plan: $(ECO_PLAN_DIR)/plan.tcl is up to date"; fi
-	$(PYTHON) flow/eco_frozen.py --plan $(ECO_PLAN_DIR)/plan.json --except-list $(ECO_PLAN_DIR)/frozen_except.txt \
-	  --out $(ECO_PLAN_DIR)/frozen.toml
+a2-place: eco-synth
+	$(MAKE) --no-print-directory place $(A2_FLOW)
 
-# The committed frozen table of A2 must be the one that the plan gives
-eco-frozen-check:
-	cmp $(ECO_PLAN_DIR)/frozen.toml $(ECO_FROZEN) \
-	  || { echo "eco-frozen-check: $(ECO_FROZEN) differs from the plan's; run make eco-frozen-update"; exit 1; }
+a2: eco-synth
+	$(MAKE) --no-print-directory repair $(A2_FLOW)
 
-eco-frozen-update:
-	cp $(ECO_PLAN_DIR)/frozen.toml $(ECO_FROZEN)
+b2: a2
+	$(MAKE) --no-print-directory b-eco $(A2_FLOW)
+
+a2-floorplan-check:
+	$(MAKE) --no-print-directory floorplan-check $(A2_FLOW)
 
 # Checks of every landing
 ci:
@@ -289,15 +279,15 @@ B2_CHECKS = DESIGN_JSON=$(ECO_DESIGN) CHECK_LAYOUT=b2 CHECK_WORK=build/checks-b2
 
 equivalence-a2:
 	$(MAKE) --no-print-directory eco-synth
-	$(MAKE) --no-print-directory equivalence EQUIVALENCE_DESIGN=$(ECO_DESIGN) EQUIVALENCE_SYNTH_DIR=$(ECO_SYNTH_DIR) \
-	  EQUIVALENCE_LAYOUT=a2 EQUIVALENCE_DIR=build/equivalence-a2
+	$(MAKE) --no-print-directory equivalence $(A2_FLOW) EQUIVALENCE_LAYOUT=a2 EQUIVALENCE_DIR=build/equivalence-a2
 
 equivalence-b2:
-	$(MAKE) --no-print-directory equivalence-b EQUIVALENCE_B_START=a2 EQUIVALENCE_B_LAYOUT=b2 EQUIVALENCE_B_DIR=build/equivalence-b2
+	$(MAKE) --no-print-directory equivalence-b $(A2_FLOW) EQUIVALENCE_B_START=a2 EQUIVALENCE_B_LAYOUT=b2 \
+	  EQUIVALENCE_B_DIR=build/equivalence-b2
 
 # Stand-in for the sign-off's frozen check on B2 while the B ECO leaves A2 unchanged: that check stops
-# when the start DEF's content equals the judged DEF's (signoff/pending); this one compares them byte for
-# byte, and its bad input is B2's DEF with one cell moved
+# when the start DEF's content equals the judged DEF's; this one compares them byte for byte, and its bad
+# input is B2's DEF with one cell moved
 B2_SAME_DEF ?= build/b2/$(TOP).def
 check-b2-same:
 	$(PYTHON) checks/same_layout.py build/a2/$(TOP).def $(B2_SAME_DEF)
@@ -316,16 +306,18 @@ check-all-b2:
 
 signoff-a2:
 	status=0; \
-	  $(MAKE) --no-print-directory eco-frozen-check || status=1; \
 	  $(MAKE) --no-print-directory equivalence-a2 || status=1; \
 	  $(SIGNOFF) run $(SIGNOFF_CONFIG_A2) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS_A2) || status=1; \
 	  $(MAKE) --no-print-directory check-all-a2 || status=1; \
 	  exit $$status
 
+# The byte comparison stands in only while B2's DEF equals A2's; otherwise the frozen check judges B2
 signoff-b2:
 	status=0; \
 	  $(MAKE) --no-print-directory equivalence-b2 || status=1; \
-	  $(MAKE) --no-print-directory check-b2-same check-b2-same-bad || status=1; \
+	  if cmp -s build/a2/$(TOP).def build/b2/$(TOP).def; then \
+	    $(MAKE) --no-print-directory check-b2-same check-b2-same-bad || status=1; \
+	  else echo "signoff-b2: B2 differs from A2, so the frozen check judges it"; fi; \
 	  $(SIGNOFF) run $(SIGNOFF_CONFIG_B2) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS_B2) || status=1; \
 	  $(MAKE) --no-print-directory check-all-b2 || status=1; \
 	  exit $$status
@@ -414,7 +406,8 @@ signoff-b3:
 
 # Every stepping from a clean build: A and B, A2 and B2, then A3 and B3, each pair's sign-offs side by side
 signoff:
-	rm -rf build/synth build/flow build/placed build/final build/repaired build/b $(ECO_DIR) build/a2 build/b2
+	rm -rf build/synth build/flow build/placed build/final build/repaired build/b
+	rm -rf $(ECO_DIR) build/flow-a2 build/a2-placed build/a2-final build/a2 build/b2
 	rm -rf $(R20_DIR) build/flow-a3 build/a3-placed build/a3-final build/a3 build/b3
 	$(MAKE) --no-print-directory repair b-eco
 	$(MAKE) --no-print-directory b2
@@ -444,5 +437,5 @@ model:
 clean:
 	rm -rf build/synth build/synth-* build/flow build/placed build/final build/repaired build/b build/views build/equivalence build/bench build/model
 
-PHONY_ECO := a3-grt early-r20 power-breakdown power-breakdown-bad a3-place a3-cts a3 b3 a3-floorplan-check equivalence-a3 equivalence-b3 check-b3-same check-b3-same-bad check-all-a3 check-all-b3 signoff-a3 signoff-b3 r20-tree r20-synth r20-bench check-b2-same check-b2-same-bad eco-plan eco-frozen-check eco-frozen-update early-eco equivalence-a2 equivalence-b2 check-all-a2 check-all-b2 signoff-a2 signoff-b2
+PHONY_ECO := a3-grt early-r20 power-breakdown power-breakdown-bad a3-place a3-cts a3 b3 a3-floorplan-check equivalence-a3 equivalence-b3 check-b3-same check-b3-same-bad check-all-a3 check-all-b3 signoff-a3 signoff-b3 r20-tree r20-synth r20-bench check-b2-same check-b2-same-bad a2-place a2 b2 a2-floorplan-check early-eco equivalence-a2 equivalence-b2 check-all-a2 check-all-b2 signoff-a2 signoff-b2
 .PHONY: $(PHONY_ECO) layout-sums layout-compare eco-tree eco-synth all synth floorplan place cts route final repair b-eco check-all-b floorplan-check early ci signoff signoff-a signoff-b model clean flow-inputs picture placement-picture power-sources FORCE
