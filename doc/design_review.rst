@@ -147,8 +147,8 @@ The plan of the late change to the swap DMA (release 1.1) was reviewed against t
    * - R24
      - The specification gave a tile that asks alone one swap every 32 cycles, but a unit run with one tile asking again at once gave 36.97: release at cycle 427, swap-done 429, taken 430, checked 431, promoted 432, reads from 433 and writes to 464. The interface's "at most 17 cycles" was beaten by the measured 17.01.
      - low
-     - The documents give the lone tile's measured rate (38 cycles in release 1.1, 37 in release 1.0) and the measured rates under saturation.
-     - the one-tile rows of ``make dma-saturation``
+     - The documents give the lone tile's rate as the tile sees it, one swap every 40 cycles in release 1.1 (32 of port B, 6 of hand-off in the DMA and 2 in the tile), and the measured rates under saturation.
+     - the one-tile rows of ``make dma-saturation``, which give the DMA's 38 cycles with the request presented to it directly
    * - R25
      - The schedule table put a swap's four writes on a bank before its four reads, but each row's read follows its own write (bank 0 at cycles 5 and 6, 9 and 10, 13 and 14, 17 and 18).
      - low

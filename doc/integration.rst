@@ -191,9 +191,9 @@ Each tile's firmware asks the swap DMA for one context swap per command. The rat
    * - without store traffic, requests from different tiles
      - one swap every 32 cycles, 4.375 M swaps/s, the whole demand of three tiles at 96 cycles per command
      - one swap every 17 cycles, 8.24 M swaps/s
-   * - one tile asking alone, again at once
-     - one swap every 37 cycles
-     - one swap every 38 cycles
+   * - one tile asking alone, writing ``SWAP_REQ`` again at once
+     - not measured as a tile sees it
+     - one swap every 40 cycles: 32 of port B, 6 of hand-off in the DMA and 2 in the tile
    * - every tile storing to the store as fast as the tiles' hold rule lets it (unit-level saturation runs)
      - 36.6 to 37.3 cycles per swap, 3.75 to 3.82 M swaps/s, so the tiles wait
      - 17.0 cycles per swap, 8.23 M swaps/s

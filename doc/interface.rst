@@ -8,7 +8,7 @@ Throughout, ``S`` is the number of sequencer tiles (the ``SEQUENCERS`` parameter
 Ports
 -----
 
-Every port is registered at the pins. Each valid/ready port has a two-entry skid buffer behind it, so its ready output comes from a register, held low by its domain's reset, and follows the state behind it one cycle late. A transfer takes place on a rising clock edge at which valid and ready are both high. The logic behind an idle input port is clock-gated, so its ready output (``cmd_ready``, ``rx_ready``) can stay low until valid has been offered for one cycle. A source must therefore never wait for ready before it raises valid.
+Every port is registered at the pins. Each valid/ready port has a two-entry skid buffer behind it, so its ready output comes from a register, held low by its domain's reset, and follows the state behind it one cycle late. A transfer takes place on a rising clock edge at which valid and ready are both high. An output that raises valid holds valid, data and last until the transfer, unless its domain's reset cuts it. The logic behind an idle input port is clock-gated, so its ready output (``cmd_ready``, ``rx_ready``) can stay low until valid has been offered for one cycle. A source must therefore never wait for ready before it raises valid.
 
 .. list-table:: Ports
    :header-rows: 1
@@ -94,7 +94,7 @@ PHY ``p`` uses bit ``p`` of each one-bit vector and bits ``32p+31`` to ``32p`` o
 Host command port
 -----------------
 
-A command descriptor is two 64-bit words, sent as two transfers on ``cmd``. Bits 1:0 of the first word are the port field, which names the tile that receives the descriptor. The other bits of both words are passed to the firmware unchanged.
+A command descriptor is two 64-bit words, sent as two transfers on ``cmd``. Bits 1:0 of the first word are the port field, which names the tile that receives the descriptor. Both words, the port field included, are passed to the firmware unchanged.
 
 Each tile has a command FIFO of two descriptors. A descriptor whose tile FIFO is full waits in the skid buffer, and ``cmd_ready`` stays low until that FIFO has room, so the descriptors behind it wait too (head-of-line blocking). A descriptor whose port field is S or more is discarded after its second word and sets ``HOST_STATUS.bad_port``.
 
@@ -141,12 +141,16 @@ A published count crosses to the other clock as a Gray code that steps by one co
 
 Firmware can return a receive read count beyond the write count that the core side has received so far, for example when it drops a frame after reading only its header. The core side then treats the ring as empty until the received count has passed the returned one: ``WR_COUNT`` reads the same as ``RD_COUNT``, and the ring's ``RX_PENDING`` and ``FRAME_STATUS`` bits read 0. A ring is judged in this way whenever ``(received write count - RD_COUNT) mod 128`` exceeds 64, so a frame is never presented twice.
 
-A reset of the link domain flushes every ring while the firmware may be in the middle of a frame. The core side therefore sets the ring's ``FLUSHED`` flag. While it is set, ``RD_COUNT`` writes to a receive ring and ``WR_COUNT`` writes to a transmit ring are ignored, a receive ring reads empty, and the tiles that the rings' PHYs are mapped to see the ``flush`` event. Firmware abandons the frame it was working on and then writes 1 to ``FLUSHED``, after which the ring is used from counts 0 as usual. While the flag is set, both counts of the ring read 0 until new frames arrive. Writing 1 to a clear flag does nothing. The flags are set only when the link domain resets while the core domain runs, so a power-on reset or a core reset leaves them clear.
+A reset of the link domain flushes every ring while the firmware may be in the middle of a frame. The core side therefore sets every ring's ``FLUSHED`` flag as soon as it sees the link reset, before the flush has crossed back. Each frame buffer sets the flags of its own rings, so the receive and transmit flags of one PHY can rise some cycles apart. While a flag is set, ``RD_COUNT`` writes to a receive ring and ``WR_COUNT`` writes to a transmit ring are ignored, and the tiles that the rings' PHYs are mapped to see the ``flush`` event. Firmware abandons the frame it was working on and then writes 1 to ``FLUSHED``, after which the ring is used from counts 0 as usual. Writing 1 to a clear flag does nothing.
+
+While the flag is set, a receive ring reads empty with both counts 0. Frames that arrive meanwhile are presented after the flag is cleared. In release 1.0 such a frame is shown while the flag is set, and shown again once it is cleared. Until the flush has crossed back, a transmit ring reads full (``RD_COUNT`` = ``WR_COUNT`` + 64) and ignores ``WR_COUNT`` writes, as after a core reset, even once the flag is cleared. After that it reads 0 and 0.
+
+The flags are set only when the link domain resets while the core domain runs, so a power-on reset or a core reset leaves them clear. A link reset sets the flags only if the core side has seen the link domain out of reset since the last reset of either domain. Before that the rings hold nothing.
 
 Firmware address space
 ----------------------
 
-Each tile runs RV32E firmware from its own instruction memory of 512 instructions. The instruction fetched at byte address ``a`` is instruction ``a[10:2]``. Higher address bits of the PC are ignored. Data addresses are decoded on bits 15:0, and bits 31:16 are ignored.
+Each tile runs RV32E firmware from its own instruction memory of 512 instructions. The instruction fetched at byte address ``a`` is instruction ``a[10:2]``. The PC keeps bits 10:0 only, so firmware keeps its jump and branch targets below ``0x800``. Data addresses are decoded on bits 15:0, and bits 31:16 are ignored.
 
 .. list-table:: Tile data address map
    :header-rows: 1
@@ -179,7 +183,7 @@ Each tile runs RV32E firmware from its own instruction memory of 512 instruction
      - context store, 64 slots of 64 bytes
      - word
 
-Any other address, an access to an unused offset inside a region, a misaligned access, or a byte or halfword access outside the scratch memory halts the tile with a bus-error cause. Loads and stores at ``0x2000`` and above travel through the crossbar (shared targets). A load from a shared target returns its data to the tile's response register within 5 core cycles of the request's arbitration when there is no contention. Stores to shared targets are posted. Requests from one tile leave in program order and each target serves them in order, so a load after a store to the same target address returns the stored data.
+Any other address, an access to an unused offset inside a region, or a byte or halfword access outside the scratch memory halts the tile with a bus-error cause. A misaligned access halts it with cause 3, ahead of a bus error. Loads and stores at ``0x2000`` and above travel through the crossbar (shared targets). A load from a shared target returns its data to the tile's response register within 5 core cycles of the request's arbitration when there is no contention. Stores to shared targets are posted. Requests from one tile leave in program order and each target serves them in order, so a load after a store to the same target address returns the stored data.
 
 The context areas are scratch words 0 to 15 (area 0, bytes ``0x00`` to ``0x3F``) and words 16 to 31 (area 1, bytes ``0x40`` to ``0x7F``).
 
@@ -236,7 +240,7 @@ Each tile has its own ``TAG_CMD`` and ``TAG_RESULT`` at these offsets. See the t
 Tile local registers
 ~~~~~~~~~~~~~~~~~~~~
 
-Offsets from ``0x1000``. All are word registers. Writes to read-only registers are ignored.
+Offsets from ``0x1000``. All are word registers. Writes to read-only registers are ignored. Loads of write-only registers return 0 and have no effect.
 
 .. list-table:: Tile local registers
    :header-rows: 1
@@ -321,9 +325,9 @@ Offsets from ``0x1000``. All are word registers. Writes to read-only registers a
 Sequencer tiles
 ---------------
 
-The pipeline implements RV32E (registers x0 to x15) without extensions. x1 to x15 are 0 after a core reset. ``FENCE`` executes as a no-operation. The tile halts, with the cause recorded in ``TILE_STATUS``, on ``ECALL`` or ``EBREAK``, on an illegal instruction (any opcode outside RV32I, any use of x16 to x31, any CSR instruction), on a misaligned load or store, and on a bus error. The instruction that halts the tile has no effect, and ``TILE_PC`` holds its address.
+The pipeline implements RV32E (registers x0 to x15) without extensions. x1 to x15 are 0 after a core reset. ``FENCE`` executes as a no-operation. The tile halts, with the cause recorded in ``TILE_STATUS``, on ``ECALL`` or ``EBREAK``, on an illegal instruction (every encoding that RV32I does not define, ``WFI``, ``MRET`` and ``FENCE.I`` included, any use of x16 to x31, any CSR instruction), on a misaligned load or store, and on a bus error. The instruction that halts the tile has no effect, and ``TILE_PC`` holds its address.
 
-A tile is halted after reset. It is started by writing ``TILE_CTRL.run`` = 1 over AHB, and then fetches from address 0. Writing ``run`` = 0 halts it once the instructions already past the fetch stage have completed. The instruction and scratch memories can be accessed over AHB only while the tile is halted.
+A tile is halted after reset. It is started by writing ``TILE_CTRL.run`` = 1 over AHB, and then fetches from address 0. Writing ``run`` = 0 halts it once the instructions already past the fetch stage have completed. An instruction that is waiting (a load of ``EVENT_WAIT`` or ``SWAP_SYNC``, or a write of ``SWAP_REQ`` or ``CPL_HI``) is abandoned, has no effect, and ``TILE_PC`` holds its address. A swap that the tile has already requested still completes. The instruction and scratch memories can be accessed over AHB only while the tile is halted.
 
 Firmware waits for work with a load from ``EVENT_WAIT``. A command, a frame, a finished swap, a finished tag operation and an AHB doorbell each wake it if enabled. Events that arrive while a tile waits are never lost, and an AHB access to a waiting tile is served.
 
@@ -332,7 +336,7 @@ Context swaps
 
 A tile asks for a swap with one write to ``SWAP_REQ``. The request names a context area of the tile, an outgoing slot to save the area into, an incoming slot to load the area from, or both. The request is passed to the DMA only when the tile's crossbar input buffer is empty, so every store that the tile issued before the request reaches the store first. Until the DMA has taken the request, the tile holds every later load and store to a shared target, so the buffer drains and the request cannot wait for ever. A tile has at most one swap busy.
 
-The DMA serves waiting requests round-robin over the tiles. It runs the swaps of two different tiles at once, one saving its area while the other loads, so it completes one swap every 17 core cycles while requests from different tiles are waiting, and one every 32 cycles for a tile that asks alone. A tile that asks alone and again at once gets one swap every 38 cycles (37 in release 1.0). With every tile storing to the store between its requests, the DMA completes one swap every 17.0 cycles on average (unit-level saturation runs), 8.2 M swaps/s at 140 MHz. Release 1.0 ran one swap at a time: one every 32 cycles without contention, and one every 36.6 to 37.3 cycles under that store traffic. It keeps a residency table of the 64 slots. When it takes a request it checks:
+The DMA serves waiting requests round-robin over the tiles. It runs the swaps of two different tiles at once, one saving its area while the other loads, so it completes one swap every 17 core cycles while requests from different tiles are waiting. A tile that asks alone and writes ``SWAP_REQ`` again at once gets one swap every 40 core cycles: 32 cycles of port B, 6 of hand-off in the DMA and 2 in the tile. With every tile storing to the store between its requests, the DMA completes one swap every 17.0 cycles on average (unit-level saturation runs), 8.2 M swaps/s at 140 MHz. Release 1.0 ran one swap at a time: one every 32 cycles without contention, and one every 36.6 to 37.3 cycles under that store traffic. It keeps a residency table of the 64 slots. When it takes a request it checks:
 
 * ``out_slot`` must not be resident, or must be the slot that is resident in this same tile and area.
 * ``in_slot`` must not be resident once the save has been applied, so ``in_slot`` = ``out_slot`` is allowed.
@@ -374,12 +378,12 @@ A tile writes its ``TAG_CMD`` to post an operation. This clears its ``done`` and
      - never
      - never
 
-Probing is linear from the home bucket until the key or an empty bucket is found, over at most 256 buckets. Delete shifts the following entries of the chain back, so the table has no tombstones and any 256 keys fit. An operation's result and ``tag_done`` come 4 core cycles after it starts, plus one for each bucket visited after the first. A delete then moves the chain's later entries back, one core cycle for each entry moved and one more, and the next operation of any tile starts after that (``TAG_STATUS`` bit 1 stays set meanwhile). A miss and a full insert report slot 0. A ``TAG_CMD`` write with ``op`` 0 is ignored, and a read of ``TAG_CMD`` returns 0. After a core reset the table is cleared in 256 core cycles. Operations posted during the clear wait, and ``TAG_RESULT.busy`` reads 1 until they are done. Two tiles posting operations on the same key are executed in the round-robin order, and each gets the outcome of its own operation against the table as the previous one left it.
+Probing is linear from the home bucket until the key or an empty bucket is found, over at most 256 buckets. Delete shifts the following entries of the chain back, so the table has no tombstones and any 256 keys fit. An operation's result and ``tag_done`` come 4 core cycles after it starts, plus one for each bucket visited after the first. After its result, a delete reads each later bucket of the chain up to the first empty one, one core cycle each. It takes one more cycle for each entry that it moves back, and one to clear the last hole. The next operation of any tile starts after that (``TAG_STATUS`` bit 1 stays set meanwhile). A delete at the head of a chain whose n later entries all move takes about 2n + 2 cycles after its result. A miss and a full insert report slot 0. A ``TAG_CMD`` write with ``op`` 0 is ignored, and a read of ``TAG_CMD`` returns 0. After a core reset the table is cleared in 256 core cycles. Operations posted during the clear wait, and ``TAG_RESULT.busy`` reads 1 until they are done. Two tiles posting operations on the same key are executed in the round-robin order, and each gets the outcome of its own operation against the table as the previous one left it.
 
 AHB registers
 -------------
 
-The slave accepts 32-bit transfers (``hsize`` = 2) aligned to a word. It serves one transfer at a time. ``hreadyout`` stays low while the transfer is carried to the core domain and back, which takes a few cycles of each clock. ``htrans`` IDLE and BUSY get a zero-wait OKAY. Bursts are served as a sequence of single transfers. Every error is the standard two-cycle ERROR response, and an erroring write has no effect.
+The slave accepts 32-bit transfers (``hsize`` = 2) aligned to a word. It serves one transfer at a time. ``hreadyout`` stays low while the transfer is carried to the core domain and back, which takes a few cycles of each clock. ``htrans`` IDLE and BUSY get a zero-wait OKAY. Bursts are served as a sequence of single transfers. A write to a read-only register gets OKAY and is ignored, and a read of ``DOORBELL`` returns 0. Every error is the standard two-cycle ERROR response, and an erroring write has no effect.
 
 An ERROR is returned for: an unmapped address, a transfer of another size or a misaligned one, an access to a tile number of S or more, an instruction or scratch memory access while the tile is running, any core-domain address while the core domain is in reset, and a transfer that was in flight when the core domain was reset (it is dropped).
 
@@ -401,7 +405,7 @@ An ERROR is returned for: an unmapped address, a transfer of another size or a m
    * - ``0x1000t + 0xC00``
      - ``TILE_CTRL``
      - read, write
-     - 0 ``run``. Reset 0.
+     - 0 ``run``. Reset 0. A halt by a fault clears ``run``.
    * - ``0x1000t + 0xC04``
      - ``TILE_STATUS``
      - read
@@ -409,7 +413,7 @@ An ERROR is returned for: an unmapped address, a transfer of another size or a m
    * - ``0x1000t + 0xC08``
      - ``TILE_PC``
      - read
-     - address of the halting instruction, or of the next instruction while running
+     - address of the halting instruction, or of the next instruction while running. Reads 0 after reset.
    * - ``0x1000t + 0xC0C``
      - ``DOORBELL``
      - write
@@ -484,9 +488,9 @@ Each clock domain has its own asynchronous active-low reset. ``core_rst_n`` and 
    * - Reset
      - Effect
    * - ``core_rst_n``
-     - Tiles halt and lose their state, FIFOs empty, the DMA, tag table (cleared again), store and crossbar restart, and every frame ring is flushed. A receive frame in progress on the link side is discarded up to its ``rx_last``. A transmit frame whose header the link side has read is finished from the buffer, and the ring is flushed after it. Until that flush has crossed back, a transmit ring reads full to the core side (``RD_COUNT`` = ``WR_COUNT`` + 64), writes to its ``WR_COUNT`` are ignored, and its ``FRAME_STATUS`` bit reads 0. The AHB slave answers ERROR for core-domain addresses while ``AHB_STATUS`` bit 0 is set, which lasts up to four ``hclk`` cycles after the core domain leaves reset. A transfer in flight whose acknowledge had not yet reached the AHB side ends with ERROR.
+     - Tiles halt and lose their state, FIFOs empty, the DMA, tag table (cleared again), store and crossbar restart, and every frame ring is flushed. A receive frame in progress on the link side is discarded up to its ``rx_last``. The link side can read a header until it learns of the reset, by the third ``link_clk`` edge after ``core_rst_n`` falls (the fourth, if late). A frame whose header it has read leaves whole, after the reset if need be, and the ring is flushed after it. Until that flush has crossed back, a transmit ring reads full to the core side (``RD_COUNT`` = ``WR_COUNT`` + 64), writes to its ``WR_COUNT`` are ignored, and its ``FRAME_STATUS`` bit reads 0. The AHB slave answers ERROR for core-domain addresses while ``AHB_STATUS`` bit 0 is set, which lasts up to four ``hclk`` cycles after the core domain leaves reset. A transfer in flight whose acknowledge had not yet reached the AHB side ends with ERROR.
    * - ``link_rst_n``
-     - Link-side state and every frame ring are flushed. A frame on ``tx`` is cut. Receive words are refused until the link side is out of reset. The core side sees every ring empty (counts equal) once the flush has crossed, sets every ring's ``FLUSHED`` flag and raises the ``flush`` event, as the frame rings section describes.
+     - Link-side state and every frame ring are flushed. A frame on ``tx`` is cut. Receive words are refused until the link side is out of reset. The core side sets every ring's ``FLUSHED`` flag as soon as it sees the link reset and raises the ``flush`` event. Until the flush has crossed back, a transmit ring reads full and ignores ``WR_COUNT`` writes, as the frame rings section describes.
    * - ``hresetn``
      - The AHB slave and its side of the bridge restart. A transfer in flight is dropped on the AHB side. The core side still completes an access that it had started (a write lands), but sends no answer, and later transfers are unaffected.
 

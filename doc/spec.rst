@@ -204,7 +204,7 @@ A reset of the core domain alone returns the tiles, the DMA, the store, the tag 
 
 A reset of the link domain alone resets the link side of the four frame paths and flushes every ring. A frame crossing a port at that moment is cut, which is the only case in which the block cuts or merges a frame at a port. The core side sets each ring's ``FLUSHED`` flag as soon as it sees the reset, which raises the ``flush`` event at the tile that the ring's PHY is mapped to, and the rings read empty (receive) or full (transmit) until the flush has crossed back. Until the firmware clears the flag, the ring ignores the count writes of a frame that the firmware took before the flush, so the emptied ring stays consistent. The tiles, the host ports and the AHB slave run on.
 
-A reset of the hclk domain alone resets the AHB slave and its end of the bridge. Because both ends of the handshake are reset by either reset, the core domain neither runs a phantom access nor repeats the last one, and an access in the first hclk cycle after the release is served normally. The core and link domains run on.
+A reset of the hclk domain alone resets the AHB slave and its end of the bridge, and the request falls. The core side sees the request fall, finishes an access that it had started without acknowledging it, and then waits for a new request, so it runs no phantom access. The slave's acknowledge synchronizer comes out of reset high, so the slave raises its next request only after it has seen the acknowledge of the cut access fall, and no access is repeated. An access in the first hclk cycle after the release is served normally. The core and link domains run on.
 
 .. list-table:: Modes
    :header-rows: 1
@@ -279,18 +279,18 @@ Without contention a shared load takes the cycles below, counting the execute cy
 
    * - Cycle
      - Action
-   * - 0
-     - the execute stage writes the request into the input buffer
    * - 1
-     - arbitration and grant, payload into the target's request register
+     - the memory stage writes the request into the input buffer
    * - 2
-     - the request register drives the SRAM (or selects a result register)
+     - arbitration and grant, payload into the target's request register
    * - 3
-     - the SRAM reads, and DOUT is registered in the target's response register
+     - the request register drives the SRAM (or selects a result register)
    * - 4
-     - the response mux loads the initiator's response register
+     - the SRAM reads, and DOUT is registered in the target's response register
+   * - 5
+     - the response mux loads the initiator's response register at the end of the cycle
 
-The data is therefore in the initiator's response register within 5 core cycles. An assertion in the crossbar checks that no uncontended load takes longer.
+The data is therefore in the initiator's response register within 5 core cycles of the request's arbitration, and a shared load holds the pipeline 5 cycles longer than a scratch load. An assertion in the crossbar checks that no uncontended load takes longer.
 
 Context swap
 ~~~~~~~~~~~~
@@ -319,7 +319,7 @@ The DMA runs two swaps at once, on two different tiles. The front swap saves its
      - 16 writes that load swap n + 1's incoming area
      - swap n + 1's last reads, then the next swap's
 
-A swap holds its tile's port B for 32 cycles. Without contention, and with requests from different tiles, the DMA completes one swap every 17 cycles (8.24 M swaps/s at 140 MHz), so three tiles that each ask once per 96 cycles use 53% of its rate. A tile that asks alone and asks again at once gets one swap every 38 cycles: the 32 cycles of port B and 6 of hand-off (the move to the back, swap-done, taking the request, the residency check and the promotion). Release 1.0 gave it one every 37.
+A swap holds its tile's port B for 32 cycles. Without contention, and with requests from different tiles, the DMA completes one swap every 17 cycles (8.24 M swaps/s at 140 MHz), so three tiles that each ask once per 96 cycles use 53% of its rate. A tile that asks alone and writes ``SWAP_REQ`` again at once gets one swap every 40 cycles: the 32 cycles of port B, 6 of hand-off in the DMA (the move to the back, swap-done, taking the request, the residency check and the promotion) and 2 in the tile. The waiting ``SWAP_REQ`` write completes one cycle after swap-done, and its request passes the tile's request registers before the DMA takes it, 4 cycles after swap-done.
 
 Each store bank takes the DMA's accesses through the DMA's in-order input buffer of that bank. A save word that is ready goes first, so a later swap's save write can enter ahead of an earlier swap's last reads. That order is harmless, because the earlier swap's incoming slot is resident, and a save into it is refused. The store reads belong to the oldest swap that still has reads to issue, and each read waits for the save write of its own row in its own swap, so a swap that saves and loads one slot reads what it saved. Because a swap's reads start only after every read of the swaps before it, and those followed their own writes, a swap that loads a slot which an earlier, overlapped swap saves reads the saved words. At most two reads per bank are outstanding, counting the load words that wait for port B, one in the DMA and one in the crossbar's response register. A read's credit returns when port B takes its word, or with its response for a discarded word, and both can return in one cycle. An assertion holds the count equal to the reads in flight and the words waiting. A swap with only an outgoing slot still reads each of its four rows of each bank, and discards the words. Its last read on each bank returns only after its writes there, so it finishes after its writes have been granted.
 
@@ -352,7 +352,7 @@ The residency rules and this schedule, with its tables and the bank buffers, are
 Tag lookup
 ~~~~~~~~~~
 
-The key is tag[15:0] and port[1:0], the result a slot[5:0], and the hash folds the key into a home bucket among 256. Probing is linear until an empty bucket, and delete moves the following entries of the chain back, so there are no tombstones and any 64 keys fit. Probe and insert take 4 cycles plus one for each bucket after the first. Delete takes the same plus one cycle for each entry that it moves back, because the single-port table cannot read the next bucket in the cycle in which it writes the previous one. With the 64 keys that the 64 slots need, the worst probe passes a chain of all 64 and ends on the 65th bucket, 4 + 64 = 68 cycles.
+The key is tag[15:0] and port[1:0], the result a slot[5:0], and the hash folds the key into a home bucket among 256. Probing is linear until an empty bucket, and delete moves the following entries of the chain back, so there are no tombstones and any 64 keys fit. Probe and insert take 4 cycles plus one for each bucket after the first. After its result, a delete reads each later bucket of the chain up to the first empty one, one cycle each, takes one more cycle for each entry that it moves back, because the single-port table cannot read the next bucket in the cycle in which it writes the previous one, and one to clear the last hole. The next operation starts after that, so a delete at the head of a chain whose n later entries all move takes about 2n + 2 cycles after its result. With the 64 keys that the 64 slots need, the worst probe passes a chain of all 64 and ends on the 65th bucket, 4 + 64 = 68 cycles.
 
 Operations are posted. A tile writes its command register, the unit executes the tiles' commands one at a time in round-robin order, and the tile loads its result register (done bit, outcome and slot) within the 5-cycle load latency. Completion also raises an event. After a core reset the table is cleared in 256 cycles. A command written during the clear waits in its register, and the result register reads busy.
 

@@ -160,7 +160,7 @@ Release 1.1 (A2 and B2) overlaps two swaps in the DMA and gives it every second 
 
 A2 and B2 have one netlist: the B ECO changed nothing on A2 (`signoff-b2 <signoff-b2.rst>`_), so the B2 rows repeat the A2 netlist's figures under the B stepping's sign-off.
 
-The DMA's rate under saturating store traffic comes from the unit-level run on the patched copy, ``make dma-saturation DMA_ROOT=build/eco/src DMA_LIMIT=28``: 17.01 cycles per swap (8.23 M swaps/s at 140 MHz) in every row, with and without the tiles' hold rule and with one, two or three storing tiles, against 32.00 to 44.05 for release 1.0 in the table above. With ``DMA_LIMIT=28`` a hold-rule row above 28 cycles per swap fails, and the same target fails on the release 1.0 RTL. A tile that asks alone and asks again at once gets one swap every 38 cycles (37 in release 1.0), since a swap still holds its tile's port B for 32 cycles; the workload's tiles ask in turn, so this case does not bind.
+The DMA's rate under saturating store traffic comes from the unit-level run on the patched copy, ``make dma-saturation DMA_ROOT=build/eco/src DMA_LIMIT=28``: 17.01 cycles per swap (8.23 M swaps/s at 140 MHz) in every row, with and without the tiles' hold rule and with one, two or three storing tiles, against 32.00 to 44.05 for release 1.0 in the table above. With ``DMA_LIMIT=28`` a hold-rule row above 28 cycles per swap fails, and the same target fails on the release 1.0 RTL. With one tile whose request is presented to the DMA again at once, the unit run completes one swap every 38 cycles (37 in release 1.0), since a swap still holds its tile's port B for 32 cycles. A tile that writes ``SWAP_REQ`` again at once sees one every 40 cycles, because its waiting write completes one cycle after swap-done and its request passes the tile's request registers before the DMA takes it; that figure is derived from the RTL's cycles, not measured by this record's runs. The workload's tiles ask in turn, so this case does not bind.
 
 .. list-table:: Swap rate by release, at 140 MHz
    :header-rows: 1
