@@ -269,45 +269,61 @@ residency-check-bad:
 
 .PHONY: residency-check residency-check-bad
 
-# Frame rings across resets, one line per case: a receive ring that a link reset flagged, at the
-# block's ports with firmware in tile 0, once per FRAME_SEQUENCERS value, and the transmit path
-# across a core reset at unit level. FRAME_ROOT takes the sources from a patched copy, by default
-# the release 1.1 copy; FRAME_BENCHES runs rx, tx or both.
+# Frame rings across resets, one line per case. rx: a receive ring that a link reset flagged, at the
+# block's ports with firmware in tile 0, once per FRAME_SEQUENCERS value. tx: the transmit path across
+# a core reset. rx-core and rx-link: a receive ring across a core or a link reset, and tx-link: a
+# transmit ring's counts across a link reset, each with the handshake flops crossing 2 ns behind the
+# counts and with them. All but rx run at unit level. FRAME_ROOT takes the sources from a patched copy,
+# by default the release 1.1 copy; FRAME_BENCHES picks the benches.
 FRAME_ROOT ?= $(ECO_TREE)
-FRAME_BENCHES ?= rx tx
+FRAME_BENCHES ?= rx tx rx-core rx-link tx-link
 FRAME_SEQUENCERS ?= 2 3 4
 FRAME_WORK ?= build/frame
 FRAME_THREADS ?= 2
 FRAME_TIMEOUT ?= 300
 FRAME_LOG = $(FRAME_WORK)/$(subst /,-,$(FRAME_ROOT))
 FRAME_RX_FILES = tb/ref_model.sv tb/ahb_master.sv tb/frame_lanes.sv tests/frame/rx_flush_check_tb.sv
-FRAME_TX_FILES = $(addprefix $(FRAME_ROOT)/rtl/,masbaton_pkg.sv sync_2ff.sv reset_sync.sv clock_gate.sv \
-	sram_2p_256x32.sv round_robin_arbiter.sv gray_publisher.sv gray_receiver.sv ring_handshake.sv frame_tx.sv) \
-	tests/frame/tx_reset_check_tb.sv
+FRAME_UNIT_FILES = $(addprefix $(FRAME_ROOT)/rtl/,masbaton_pkg.sv sync_2ff.sv reset_sync.sv clock_gate.sv \
+	sram_2p_256x32.sv round_robin_arbiter.sv gray_publisher.sv gray_receiver.sv ring_handshake.sv)
+FRAME_TX_FILES = $(FRAME_UNIT_FILES) $(FRAME_ROOT)/rtl/frame_tx.sv tests/frame/tx_reset_check_tb.sv
+FRAME_RX_RESET_FILES = $(FRAME_UNIT_FILES) $(addprefix $(FRAME_ROOT)/rtl/,skid_buffer.sv frame_rx.sv) \
+	tests/frame/rx_reset_check_tb.sv
+FRAME_TX_FLUSH_FILES = $(FRAME_UNIT_FILES) $(FRAME_ROOT)/rtl/frame_tx.sv tests/frame/tx_flush_check_tb.sv
 FRAME_RUNS = $(if $(filter rx,$(FRAME_BENCHES)),$(foreach sequencers,$(FRAME_SEQUENCERS),rx_flush_check:$(sequencers))) \
-	$(if $(filter tx,$(FRAME_BENCHES)),tx_reset_check:-)
+	$(if $(filter tx,$(FRAME_BENCHES)),tx_reset_check:-) \
+	$(if $(filter rx-core,$(FRAME_BENCHES)),rx_reset_check:core) \
+	$(if $(filter rx-link,$(FRAME_BENCHES)),rx_reset_check:link) \
+	$(if $(filter tx-link,$(FRAME_BENCHES)),tx_flush_check:-)
 FRAME_TREE = $(if $(filter $(ECO_TREE),$(FRAME_ROOT)),eco-tree,$(if $(filter $(R20_TREE),$(FRAME_ROOT)),r20-tree))
 frame-check:
 	@$(if $(FRAME_TREE),$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(FRAME_TREE))
 	@mkdir -p $(FRAME_WORK)
 	@test -n "$(strip $(FRAME_RUNS))" || { echo "frame-check: no bench in FRAME_BENCHES=$(FRAME_BENCHES)"; exit 1; }
-	@for file in $(FRAME_ROOT)/design.json $(FRAME_RX_FILES) $(FRAME_TX_FILES); do \
+	@for file in $(FRAME_ROOT)/design.json $(FRAME_RX_FILES) $(FRAME_TX_FILES) $(FRAME_RX_RESET_FILES) \
+	  $(FRAME_TX_FLUSH_FILES); do \
 	  test -f $$file || { echo "frame-check: missing $$file"; exit 1; }; done
 	@echo "frame-check: sources in $(FRAME_ROOT), logs in $(FRAME_WORK)"
 	@design=$$($(PYTHON) -c 'import json; print(" ".join("$(FRAME_ROOT)/" + name for name in json.load(open("$(FRAME_ROOT)/design.json"))["files"]))') \
 	  || { echo "frame-check: cannot read the file list of $(FRAME_ROOT)/design.json"; exit 1; }; \
 	failed=0; passed_cases=0; failed_cases=0; \
 	for run in $(FRAME_RUNS); do \
-	  bench=$${run%%:*}; sequencers=$${run#*:}; \
-	  if [ $$bench = rx_flush_check ]; then \
-	    log=$(FRAME_LOG)-rx$$sequencers.log; files="$$design $(FRAME_RX_FILES)"; parameter="-G SEQUENCERS=$$sequencers"; \
-	    echo "$$bench at $$sequencers sequencers, log in $$log"; \
-	  else \
-	    log=$(FRAME_LOG)-tx.log; files="$(FRAME_TX_FILES)"; parameter=""; \
-	    echo "$$bench, log in $$log"; \
-	  fi; \
+	  bench=$${run%%:*}; setting=$${run#*:}; parameter=""; plusargs=""; \
+	  case $$bench in \
+	    rx_flush_check) \
+	      log=$(FRAME_LOG)-rx$$setting.log; files="$$design $(FRAME_RX_FILES)"; parameter="-G SEQUENCERS=$$setting"; \
+	      echo "$$bench at $$setting sequencers, log in $$log";; \
+	    rx_reset_check) \
+	      log=$(FRAME_LOG)-rx-$$setting.log; files="$(FRAME_RX_RESET_FILES)"; plusargs="+reset=$$setting"; \
+	      echo "$$bench across a $$setting reset, log in $$log";; \
+	    tx_flush_check) \
+	      log=$(FRAME_LOG)-tx-link.log; files="$(FRAME_TX_FLUSH_FILES)"; \
+	      echo "$$bench, log in $$log";; \
+	    *) \
+	      log=$(FRAME_LOG)-tx.log; files="$(FRAME_TX_FILES)"; \
+	      echo "$$bench, log in $$log";; \
+	  esac; \
 	  timeout $(FRAME_TIMEOUT) $(POPPY) sim --threads $(FRAME_THREADS) +define+FUNCTIONAL $$parameter --top $${bench}_tb \
-	    $$files $(CHECK_MODELS) > $$log 2>&1; status=$$?; \
+	    $$files $(CHECK_MODELS) $$plusargs > $$log 2>&1; status=$$?; \
 	  grep -E '^(PASS|FAIL) ' $$log; \
 	  passed_cases=$$((passed_cases + $$(grep -c '^PASS ' $$log))); \
 	  failed_cases=$$((failed_cases + $$(grep -c '^FAIL ' $$log))); \
@@ -320,11 +336,16 @@ frame-check:
 	if [ $$failed != 0 ]; then echo "frame-check: FAIL"; exit 1; fi; \
 	echo "frame-check: PASS"
 
-# Each bench must fail on the release 1.1 sources without the frame ring mend. FRAME_CAUGHT_RX and
-# FRAME_CAUGHT_TX name the case that must fail in each.
+# Each bench must fail on the release 1.1 sources without the frame ring mend. FRAME_CAUGHT_RX,
+# FRAME_CAUGHT_TX, FRAME_CAUGHT_RX_CORE, FRAME_CAUGHT_RX_LINK and FRAME_CAUGHT_TX_LINK name the case
+# that must fail in each. There the aligned variants of rx-core, rx-link and tx-link fail as well,
+# because that copy acts on a received count off its second stage and drops its usable flag on the third.
 FRAME_MEND ?= eco/35-frame-ring-reset.patch
 FRAME_CAUGHT_RX ?= flagged_empty
 FRAME_CAUGHT_TX ?= skewed_idle_phy
+FRAME_CAUGHT_RX_CORE ?= skewed_written_room
+FRAME_CAUGHT_RX_LINK ?= skewed_received_counts
+FRAME_CAUGHT_TX_LINK ?= skewed_returned_counts
 FRAME_BAD_DIR := build/frame-bad
 FRAME_BAD_PATCHES = $(filter-out $(FRAME_MEND),$(RELEASE_11_PATCHES))
 frame-check-bad:
@@ -335,5 +356,11 @@ frame-check-bad:
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) frame-check FRAME_ROOT=$(FRAME_BAD_DIR)/src FRAME_BENCHES=rx
 	tests/cases/expect_failure.sh $(FRAME_WORK)/bad-tx.log "$(FRAME_CAUGHT_TX)" \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) frame-check FRAME_ROOT=$(FRAME_BAD_DIR)/src FRAME_BENCHES=tx
+	tests/cases/expect_failure.sh $(FRAME_WORK)/bad-rx-core.log "$(FRAME_CAUGHT_RX_CORE)" \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) frame-check FRAME_ROOT=$(FRAME_BAD_DIR)/src FRAME_BENCHES=rx-core
+	tests/cases/expect_failure.sh $(FRAME_WORK)/bad-rx-link.log "$(FRAME_CAUGHT_RX_LINK)" \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) frame-check FRAME_ROOT=$(FRAME_BAD_DIR)/src FRAME_BENCHES=rx-link
+	tests/cases/expect_failure.sh $(FRAME_WORK)/bad-tx-link.log "$(FRAME_CAUGHT_TX_LINK)" \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) frame-check FRAME_ROOT=$(FRAME_BAD_DIR)/src FRAME_BENCHES=tx-link
 
 .PHONY: frame-check frame-check-bad
