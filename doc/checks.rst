@@ -144,10 +144,10 @@ The B layout
 
    make check-all-b
 
-B2 against A2
--------------
+A B stepping equal to its A
+---------------------------
 
-The sign-off's ``frozen`` check judges a stepping against the layout that its ECO starts from, but it stops when the start DEF's content equals the judged DEF's ("frozen.start is the final layout itself"), whatever folder holds it. The B ECO changed nothing on A2, so B2's DEF is A2's, and the check and the ECO-share goal, which counts what the check finds, stand in ``signoff/pending`` with reasons that start with ``tool:``. ``checks/same_layout.py`` stands in for them: it compares the two DEFs byte for byte, passes when they are equal, since then every item that ``[frozen]`` names is unchanged and no cell is added, removed, resized or moved, and fails when they differ, naming the DEF sections that differ. A DEF that differs is for the sign-off's own check to judge. ``make check-b2-same`` runs it on ``build/a2`` and ``build/b2``, and ``make signoff-b2`` runs it with its bad input.
+The sign-off's ``frozen`` check judges a stepping against the layout that its ECO starts from, but it stops when the start DEF's content equals the judged DEF's ("frozen.start is the final layout itself"), whatever folder holds it. When the B ECO changes nothing, the check and the ECO-share goal, which counts what the check finds, therefore cannot judge the B stepping. ``checks/same_layout.py`` stands in for them in that case: it compares the two DEFs byte for byte, passes when they are equal, since then every item that ``[frozen]`` names is unchanged and no cell is added, removed, resized or moved, and fails when they differ, naming the DEF sections that differ. A DEF that differs is for the sign-off's own check to judge. ``make check-b2-same`` and ``make check-b3-same`` run it on ``build/a2`` and ``build/b2``, or on ``build/a3`` and ``build/b3``, and ``make signoff-b2`` and ``make signoff-b3`` run it with its bad input only while the two DEFs are equal. Release 1.1's first B2 was such a case. The B ECO now adds cells on A2 and on A3, so the sign-off's own check judges B2 and B3.
 
 .. code-block:: sh
 

@@ -122,8 +122,8 @@ The plan of the late change to the swap DMA (release 1.1) was reviewed against t
    * - R19
      - The requirements define B as a timing ECO on the A database with the RTL, macro placement, pins and clock tree frozen, and cells only added, resized or moved. The same functional change made on the B database would change the logic, add clock-tree sinks and remove cells.
      - high
-     - A2 is the functional ECO on the A layout, with its removed cells and new flops listed as exceptions of its frozen check. B2 is the B stepping's timing ECO run on A2, frozen against A2 with the B stepping's keep list.
-     - the frozen checks of A2 and B2, and the equivalence of B2 with A2
+     - A2 is a new implementation of the release 1.1 sources with A's flow and settings. B2 is the B stepping's timing ECO run on A2, frozen against A2 with the B stepping's keep list.
+     - the frozen check of B2, and the equivalence of B2 with A2
    * - R20
      - CI places only the release 1.0 RTL, so an early sign-off of A2 and B2 on that layout would pass a new unconstrained flop and fail an exception that matches only new logic.
      - medium
