@@ -368,6 +368,32 @@ The release 2.0 changes touch no port, register or cycle count, so the locked be
 
 The register gates change no register's value in any cycle. The equivalence checker proves the gated netlist equal to the fetch change's netlist register by register, and the locked bench, ``make fetch-check``, ``make dma-check`` and the reset checks give the same results as before the gates (``register-gates`` run record).
 
+Frame ring benches
+------------------
+
+``make frame-check`` runs five benches of the frame rings across resets, on the release 1.1 copy (``FRAME_ROOT`` takes the release 2.0 copy, as CI does). ``tests/frame/rx_flush_check_tb.sv`` drives the block at its ports for each of PHYs 0 to 3 and at 2, 3 and 4 sequencers. Tile 0's hand-encoded firmware reads a receive ring after a frame, after a link reset with a new frame arriving while ``FLUSHED`` is set, after clearing the flag and after returning the frame, and the bench requires the ring to read empty while flagged and the frame to be presented exactly once. Four unit benches take the four counts that a reset clears, each across a reset with the handshake flop's way to the other side delayed 2 ns (skewed) and without (aligned). The skewed variants first check that the count's synchronizer does take the change one edge before the flop's.
+
+.. list-table:: Unit benches of the frame rings
+   :header-rows: 1
+
+   * - Bench
+     - Count and reset
+     - Rule checked
+   * - ``tx_reset_check_tb``
+     - transmit write count, core reset
+     - no frame leaves that firmware did not publish, a started frame leaves whole, a frame published afterwards leaves normally
+   * - ``rx_reset_check_tb``, ``+reset=core``
+     - receive read count, core reset
+     - no word is written beyond the room of the last returned count, and the cut frame is discarded
+   * - ``rx_reset_check_tb``, ``+reset=link``
+     - receive write count, link reset
+     - ``WR_COUNT`` never shows words that were not received, ``ring_pending`` never rises, and the ring is flagged
+   * - ``tx_flush_check_tb``
+     - transmit read count, link reset
+     - ``RD_COUNT`` reads the returned count or ``WR_COUNT`` + 64 until the flush has crossed back, and ``WR_COUNT`` writes are ignored then
+
+``make frame-check-bad`` builds the release 1.1 sources without ``eco/35-frame-ring-reset.patch`` and requires ``flagged_empty``, ``skewed_idle_phy``, ``skewed_written_room``, ``skewed_received_counts`` and ``skewed_returned_counts`` to fail.
+
 Known misses and weaknesses
 ---------------------------
 
@@ -375,7 +401,7 @@ Known misses and weaknesses
 * After a link reset the firmware may be copying a frame whose rings are flushed under it. ``FLUSHED`` now turns away its late ``WR_COUNT`` write, and ``flush_link`` checks that no stale frame leaves. The ``reset_link`` and ``reset_edges`` tests still accept unexpected transmit frames for 20 us after the release and only report how many they saw (none in run ``signoff-4``), so they would not catch a stale frame on their own.
 * The load latency of shared targets is bounded, not measured. A tag result load without contention may take at most 6 cycles more than a local register load, which allows one cycle between the execute stage and arbitration. The crossbar's assertion gives the exact check. Tag operation times are not checked.
 * Round-robin order in the crossbar, the DMA and the tag unit is not checked directly, only that every request is served. The transmit read port is checked only through the bound on gaps inside a frame. The latency from a published count to ``tx_valid`` and the wake-up latency of a waiting tile are not checked, because the interface specification gives neither of them. ``DMA_STATUS`` and ``TAG_STATUS`` are checked for their idle values and for reserved bits only.
-* A write to a read-only AHB register is not sent, because the specification does not say whether it is ignored or answered with ERROR.
+* A write to a read-only AHB register is not sent. The interface specification gives it OKAY and no effect, and a read of ``DOORBELL`` 0, but no test checks either.
 * ``hreadyout`` high and ``hresp`` low during ``hresetn`` are checked as AHB-Lite asks, although the interface specification does not state it.
 * In the ``reset_host`` test the testbench cannot tell whether a write in flight landed, only that the write after the release wins and that nothing else changed.
 * The workload echoes only frame headers. Payload is checked in the other runs, where the interpreter copies whole frames.
@@ -385,3 +411,6 @@ Known misses and weaknesses
 * The scan ports are checked only for ``scan_out`` low in functional mode. ``test_mode`` is raised once, in the ``sram_hold`` test, with ``scan_en`` low, and only receive buffer 0 is shown to hold its words. The expected frame follows from ``MEN`` low and from the counts running on, which the specification implies but does not state.
 * The fetch rule's clear of the held word on an AHB access cannot be caught by any bench: the tile reaches its instruction memory over AHB only while halted, and the halt has cleared the bit already (mutant ``tests/cases/fetch_hold_no_access_clear.sed``, which ``make fetch-check`` passes). The fetch bench also reads a few of the core's internal signals for its per-cycle check, so a rename breaks its build.
 * The depth of the DMA's response queues is not visible at the ports. The read-data case checks only that no loaded word is lost or taken out of order.
+* The frame ring benches force nets inside ``frame_tx``, ``frame_rx`` and ``ring_handshake``, so a rename breaks their build, and they cover the rings of ``u_rx0`` and ``u_tx0`` only. No bench checks that ``rx_ready`` falls by the third ``link_clk`` edge after a core reset while the ring is not stalled. After a core reset a receive ring is flushed, so a word written over in the window is never read back, and only the unit bench's watch of the buffer's write port shows it.
+* A frame ring's guard against a count cleared by a reset has one edge of margin over the handshake flop's synchronizer, which holds while the crossings meet their 7.0 ns bound in the layout.
+* The interface specification's statements on halts of waiting instructions, ``TILE_PC`` after reset, the port field, a fault's clear of ``run``, the PC's width, encodings outside RV32I, loads of write-only registers and stalled outputs describe the design as built, and no test was added for them.
