@@ -44,6 +44,10 @@ module rx_reset_check_tb;
   localparam int RESET_INDEX   = 6;
   localparam int LINK_RESET_EDGES = 16;
 
+  // Link edges of the link reset under a stopped core_clk, and of the link side's run after it
+  localparam int STOPPED_RESET_EDGES = 4;
+  localparam int STOPPED_RUN_EDGES   = 60;
+
   // Ring registers, from a ring's WR_COUNT
   localparam int WR_COUNT = 'h0;
   localparam int RD_COUNT = 'h4;
@@ -54,6 +58,7 @@ module rx_reset_check_tb;
   logic link_clk   = 1'b0;
   logic core_rst_n = 1'b1;
   logic link_rst_n = 1'b1;
+  logic core_clock_running = 1'b1;
 
   initial begin
     #0.5;
@@ -63,7 +68,7 @@ module rx_reset_check_tb;
 
   initial begin
     #0.9;
-    forever #(CORE_PERIOD / 2.0) core_clk = ~core_clk;
+    forever #(CORE_PERIOD / 2.0) core_clk = ~core_clk & core_clock_running;
   end
 
   initial begin
@@ -184,6 +189,28 @@ module rx_reset_check_tb;
   int link_closed_edge = 0;
 
   always @(negedge dut.u_handshake.link_usable) link_closed_edge = link_edges;
+
+  // Count core edges and the ring's events
+  int core_edges = 0;
+  int pending_rises = 0;
+
+  always @(posedge core_clk) core_edges++;
+  always @(posedge ring_pending[RING]) pending_rises++;
+
+  // Note the first rise of rx_ready once armed, with the flag and the link side's read count
+  bit         ready_armed = 1'b0;
+  int         ready_edge = -1;
+  logic       ready_flag;
+  logic [6:0] ready_count;
+
+  always @(posedge rx_ready[RING]) begin
+    if (ready_armed && ready_edge < 0) begin
+      ready_edge = link_edges;
+      #0.1;
+      ready_flag = ring_flushed[RING];
+      ready_count = dut.read_count[RING];
+    end
+  end
 
   // Case bookkeeping
   string case_name;
@@ -640,6 +667,147 @@ module rx_reset_check_tb;
     skew_link_handshake(1'b0);
   endtask
 
+  // Link reset that the core side cannot sample while it lasts, because core_clk is stopped
+  task automatic run_stopped_variant();
+    logic [31:0] write_count;
+    logic [31:0] read_count;
+    logic [31:0] flags;
+    logic [31:0] word;
+    int          reset_edge;
+    int          restart_edge;
+    int          restart_core_edge;
+    int          flagged_core_edge;
+    int          ready_during;
+    int          taken_before;
+    int          writes_before;
+    int          rises_before;
+    int          edges;
+    int          wrong;
+    buffer_write write;
+
+    // Take two frames and return RD_COUNT at a nonzero count
+    open_case("stopped_ring_round");
+    reset_both();
+    go_round();
+    close_case($sformatf("WR_COUNT and RD_COUNT at %0d before the stop", ROUND_COUNT));
+
+    // Stop core_clk low once the returned count has crossed, then pulse the link reset and let the
+    // link side run
+    open_case("stopped_link_reset");
+    repeat (40) @(posedge core_clk);
+    @(negedge core_clk);
+    core_clock_running = 1'b0;
+    $display("rx_reset_check: core_clk stopped at %0.1f ns", $realtime);
+    @(posedge link_clk);
+    #2.0;
+    link_rst_n = 1'b0;
+    reset_edge = link_edges;
+    taken_before = lane_taken[RING];
+    writes_before = ring_writes.size();
+    ready_edge = -1;
+    ready_armed = 1'b1;
+
+    // Offer the next frame from the reset on, as a PHY may
+    send_frame(RING, NEW_LENGTH, NEW_PAYLOAD);
+    repeat (STOPPED_RESET_EDGES) @(posedge link_clk);
+    #2.67;
+    link_rst_n = 1'b1;
+    $display("rx_reset_check: link reset released after %0d link edges, link side runs on for %0d",
+             STOPPED_RESET_EDGES, STOPPED_RUN_EDGES);
+    ready_during = 0;
+    repeat (STOPPED_RUN_EDGES) begin
+      @(posedge link_clk);
+      #0.1;
+      if (rx_ready[RING] === 1'b1) ready_during++;
+    end
+    check(ready_during == 0 && ready_edge < 0,
+          $sformatf("rx_ready high on %0d link edges with core_clk stopped, first on link edge %0d of the reset",
+                    ready_during, ready_edge - reset_edge));
+    check(lane_taken[RING] == taken_before && ring_writes.size() == writes_before,
+          $sformatf("PHY %0d delivered %0d words and port A wrote %0d with core_clk stopped", RING,
+                    lane_taken[RING] - taken_before, ring_writes.size() - writes_before));
+    close_case($sformatf("rx_ready low over %0d link edges with core_clk stopped and a frame offered",
+                         STOPPED_RESET_EDGES + STOPPED_RUN_EDGES));
+
+    // Start core_clk again and wait for both sides to count the rings usable
+    open_case("stopped_flushed_ring");
+    restart_edge = link_edges;
+    restart_core_edge = core_edges;
+    core_clock_running = 1'b1;
+    $display("rx_reset_check: core_clk started again at %0.1f ns", $realtime);
+    flagged_core_edge = -1;
+    for (int i = 0; i < POLL_LIMIT && flagged_core_edge < 0; i++) begin
+      @(posedge core_clk);
+      #0.1;
+      if (ring_flushed[RING] === 1'b1) flagged_core_edge = core_edges - restart_core_edge;
+    end
+    check(flagged_core_edge > 0, "ring_flushed did not rise once core_clk ran again");
+    wait_usable(edges);
+    check(edges < USABLE_LIMIT, "the rings are not usable again after the link reset");
+    wait_lane(RING);
+    repeat (20) @(posedge link_clk);
+
+    // Require rx_ready to wait for both flushes, and the ring to read empty while flagged
+    if (ready_edge < 0) check(1'b0, "rx_ready did not rise once core_clk ran again");
+    else if (ready_edge <= restart_edge)
+      check(1'b0, $sformatf("rx_ready rose with core_clk stopped, with ring_flushed %b and a read count of %0d on the link side",
+                            ready_flag, ready_count));
+    else
+      check(ready_flag === 1'b1 && ready_count === 7'd0,
+            $sformatf("rx_ready rose on link edge %0d after the restart with ring_flushed %b and a read count of %0d on the link side",
+                      ready_edge - restart_edge, ready_flag, ready_count));
+    read_register(RING, FLUSHED, flags);
+    read_counts(RING, write_count, read_count);
+    check(flags === 32'd1 && ring_flushed[RING] === 1'b1,
+          $sformatf("FLUSHED reads %0d and ring_flushed is %b after a link reset seen late", flags, ring_flushed[RING]));
+    check(write_count === 32'd0 && read_count === 32'd0 && ring_pending[RING] === 1'b0,
+          $sformatf("WR_COUNT %0d, RD_COUNT %0d and ring_pending %b with the new frame taken, expected 0, 0 and 0",
+                    write_count, read_count, ring_pending[RING]));
+    close_case($sformatf("ring_flushed rose on core edge %0d after the restart, rx_ready on link edge %0d, %s",
+                         flagged_core_edge, ready_edge - restart_edge, "FLUSHED 1 and counts 0 with the frame taken"));
+    ready_armed = 1'b0;
+
+    // Clear the flag and take the frame from counts 0
+    open_case("stopped_new_frame");
+    rises_before = pending_rises;
+    write_register(RING, FLUSHED, 32'd1);
+    read_register(RING, FLUSHED, flags);
+    check(flags === 32'd0 && ring_flushed[RING] === 1'b0,
+          $sformatf("FLUSHED reads %0d and ring_flushed is %b after firmware cleared it", flags, ring_flushed[RING]));
+    wait_write_count(RING, NEW_LENGTH + 1, write_count);
+    read_counts(RING, write_count, read_count);
+    check(write_count === 32'(NEW_LENGTH + 1) && read_count === 32'd0 && ring_pending[RING] === 1'b1,
+          $sformatf("WR_COUNT %0d, RD_COUNT %0d and ring_pending %b after the flag was cleared, expected %0d, 0 and 1",
+                    write_count, read_count, ring_pending[RING], NEW_LENGTH + 1));
+    read_word(RING, 0, word);
+    check(word === 32'(NEW_LENGTH), $sformatf("header %h at ring word 0, expected length %0d", word, NEW_LENGTH));
+    wrong = 0;
+    for (int i = 0; i < NEW_LENGTH; i++) begin
+      read_word(RING, 1 + i, word);
+      if (word !== NEW_PAYLOAD + 32'(i)) wrong++;
+    end
+    check(wrong == 0, $sformatf("%0d payload words of the new frame read wrong", wrong));
+    check(ring_writes.size() - writes_before == NEW_LENGTH + 1,
+          $sformatf("%0d words written since the link reset for a frame of %0d words",
+                    ring_writes.size() - writes_before, NEW_LENGTH));
+    for (int i = writes_before; i < ring_writes.size(); i++) begin
+      write = ring_writes[i];
+      check(write.address[5:0] == 6'((i - writes_before + 1) % (NEW_LENGTH + 1)),
+            $sformatf("port A wrote ring word %0d as write %0d of the new frame, expected ring word %0d",
+                      write.address[5:0], i - writes_before, (i - writes_before + 1) % (NEW_LENGTH + 1)));
+    end
+    write_register(RING, RD_COUNT, 32'(NEW_LENGTH + 1));
+    repeat (20) @(posedge core_clk);
+    read_counts(RING, write_count, read_count);
+    check(write_count === 32'(NEW_LENGTH + 1) && read_count === 32'(NEW_LENGTH + 1) && ring_pending[RING] === 1'b0,
+          $sformatf("WR_COUNT %0d, RD_COUNT %0d and ring_pending %b after the return", write_count, read_count,
+                    ring_pending[RING]));
+    check(pending_rises - rises_before == 1,
+          $sformatf("ring_pending rose %0d times for one frame", pending_rises - rises_before));
+    close_case($sformatf("a frame of %0d words at counts 0 to %0d, presented once after the flag was cleared",
+                         NEW_LENGTH, NEW_LENGTH + 1));
+  endtask
+
   initial begin
     #400000;
     $fatal(1, "rx_reset_check: FAIL, watchdog at %0t", $realtime);
@@ -659,6 +827,10 @@ module rx_reset_check_tb;
       run_link_variant("skewed", 1'b1);
       run_link_variant("aligned", 1'b0);
       expected += 6;
+    end
+    if (which == "stopped") begin
+      run_stopped_variant();
+      expected += 4;
     end
     $display("rx_reset_check: %0d passed, %0d failed", cases_passed, cases_failed);
     if (expected > 0 && cases_failed == 0 && cases_passed == expected)
