@@ -273,10 +273,11 @@ residency-check-bad:
 # block's ports with firmware in tile 0, once per FRAME_SEQUENCERS value. tx: the transmit path across
 # a core reset. rx-core and rx-link: a receive ring across a core or a link reset, and tx-link: a
 # transmit ring's counts across a link reset, each with the handshake flops crossing 2 ns behind the
-# counts and with them. All but rx run at unit level. FRAME_ROOT takes the sources from a patched copy,
-# by default the release 1.1 copy; FRAME_BENCHES picks the benches.
+# counts and with them. rx-stopped: a receive ring across a link reset while core_clk is stopped.
+# All but rx run at unit level. FRAME_ROOT takes the sources from a patched copy, by default the
+# release 1.1 copy; FRAME_BENCHES picks the benches.
 FRAME_ROOT ?= $(ECO_TREE)
-FRAME_BENCHES ?= rx tx rx-core rx-link tx-link
+FRAME_BENCHES ?= rx tx rx-core rx-link rx-stopped tx-link
 FRAME_SEQUENCERS ?= 2 3 4
 FRAME_WORK ?= build/frame
 FRAME_THREADS ?= 2
@@ -293,6 +294,7 @@ FRAME_RUNS = $(if $(filter rx,$(FRAME_BENCHES)),$(foreach sequencers,$(FRAME_SEQ
 	$(if $(filter tx,$(FRAME_BENCHES)),tx_reset_check:-) \
 	$(if $(filter rx-core,$(FRAME_BENCHES)),rx_reset_check:core) \
 	$(if $(filter rx-link,$(FRAME_BENCHES)),rx_reset_check:link) \
+	$(if $(filter rx-stopped,$(FRAME_BENCHES)),rx_reset_check:stopped) \
 	$(if $(filter tx-link,$(FRAME_BENCHES)),tx_flush_check:-)
 FRAME_TREE = $(if $(filter $(ECO_TREE),$(FRAME_ROOT)),eco-tree,$(if $(filter $(R20_TREE),$(FRAME_ROOT)),r20-tree))
 frame-check:
@@ -314,7 +316,9 @@ frame-check:
 	      echo "$$bench at $$setting sequencers, log in $$log";; \
 	    rx_reset_check) \
 	      log=$(FRAME_LOG)-rx-$$setting.log; files="$(FRAME_RX_RESET_FILES)"; plusargs="+reset=$$setting"; \
-	      echo "$$bench across a $$setting reset, log in $$log";; \
+	      if [ $$setting = stopped ]; then what="a link reset under a stopped core_clk"; \
+	      else what="a $$setting reset"; fi; \
+	      echo "$$bench across $$what, log in $$log";; \
 	    tx_flush_check) \
 	      log=$(FRAME_LOG)-tx-link.log; files="$(FRAME_TX_FLUSH_FILES)"; \
 	      echo "$$bench, log in $$log";; \
@@ -340,6 +344,7 @@ frame-check:
 # FRAME_CAUGHT_TX, FRAME_CAUGHT_RX_CORE, FRAME_CAUGHT_RX_LINK and FRAME_CAUGHT_TX_LINK name the case
 # that must fail in each. There the aligned variants of rx-core, rx-link and tx-link fail as well,
 # because that copy acts on a received count off its second stage and drops its usable flag on the third.
+# The rule ends with frame-stopped-bad.
 FRAME_MEND ?= eco/35-frame-ring-reset.patch
 FRAME_CAUGHT_RX ?= flagged_empty
 FRAME_CAUGHT_TX ?= skewed_idle_phy
@@ -362,5 +367,24 @@ frame-check-bad:
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) frame-check FRAME_ROOT=$(FRAME_BAD_DIR)/src FRAME_BENCHES=rx-link
 	tests/cases/expect_failure.sh $(FRAME_WORK)/bad-tx-link.log "$(FRAME_CAUGHT_TX_LINK)" \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) frame-check FRAME_ROOT=$(FRAME_BAD_DIR)/src FRAME_BENCHES=tx-link
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) frame-stopped-bad
 
-.PHONY: frame-check frame-check-bad
+# The rx-stopped bench must fail on a copy of the release 1.1 sources whose link side counts the core
+# side alive on its first edge out of reset, without waiting to see core_ready low. The core side then
+# misses a link reset that falls while core_clk is stopped. FRAME_CAUGHT_STOPPED names the case that
+# must fail.
+FRAME_STOPPED_MUTANT ?= tests/cases/handshake_alive_stuck.sed
+FRAME_CAUGHT_STOPPED ?= stopped_flushed_ring
+FRAME_STOPPED_BAD_ROOT := build/frame-stopped-bad/src
+frame-stopped-bad:
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-tree
+	rm -rf $(FRAME_STOPPED_BAD_ROOT) && mkdir -p $(FRAME_STOPPED_BAD_ROOT) \
+	  && cp -r $(ECO_TREE)/rtl $(ECO_TREE)/design.json $(FRAME_STOPPED_BAD_ROOT)/
+	sed -f $(FRAME_STOPPED_MUTANT) $(ECO_TREE)/rtl/ring_handshake.sv > $(FRAME_STOPPED_BAD_ROOT)/rtl/ring_handshake.sv
+	@if cmp -s $(ECO_TREE)/rtl/ring_handshake.sv $(FRAME_STOPPED_BAD_ROOT)/rtl/ring_handshake.sv; then \
+	  echo "frame-stopped-bad: $(FRAME_STOPPED_MUTANT) changes nothing in ring_handshake.sv"; exit 1; fi
+	tests/cases/expect_failure.sh $(FRAME_WORK)/bad-rx-stopped.log "$(FRAME_CAUGHT_STOPPED)" \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) frame-check FRAME_ROOT=$(FRAME_STOPPED_BAD_ROOT) \
+	  FRAME_BENCHES=rx-stopped
+
+.PHONY: frame-check frame-check-bad frame-stopped-bad
