@@ -357,7 +357,7 @@ With its default draw the sign-off's mutant check catches 26 of the 30 mutants d
      - ``A_REN`` high during writes to tile 2's instruction memory
      - The SRAM then writes through to its output, but every use of that output follows a new read.
 
-In release 1.1 the sign-off draws its mutants from the patched copy (``make eco-tree``), whose bench adds the contended window and the store banks' grant bound. Its draw over all modules catches 27 of the 30 mutants (90%, bar 85%) and its control draw 19 of 20 (95%, bar 70%), in the A2 sign-off of run ``record-a2``. Mutant 29 of that draw, tile 2 left out of the masked candidates of store bank 0's arbiter, is caught by the grant bound of the ``contention`` test. The survivors are 17, 21 and 25 of the first draw and 111 of the control draw, of the same kinds as 16, 21, 25 and 111 above: a clock-gate enable held on, the completion FIFO's read pointer not reset, ``A_REN`` high during instruction memory writes, and a term of the transmit link-side gate enable inverted.
+In release 1.1 the sign-off draws its mutants from the patched copy (``make eco-tree``), whose bench adds the contended window and the store banks' grant bound. In the A2 sign-off of run ``frame-rings-a2`` its draw over all modules catches 26 of the 30 mutants (86.7%, bar 85%) and its control draw 20 of 20 (100%, bar 70%). The survivors are 17, 21 and 25, of the same kinds as 16, 21 and 25 above (the link-side clock gate of ``u_tx0`` always enabled, the completion FIFO's read pointer not reset, ``A_REN`` high during instruction memory writes), and 29, ``link_alive`` of ``u_rx0``'s handshake set without waiting to see ``core_ready`` low. The locked bench never stops a clock, so the core side always samples a link reset and mutant 29 changes nothing at its ports there. ``make frame-check`` catches it with a link reset while ``core_clk`` is stopped, and ``make frame-stopped-bad`` repeats that on the mutant. An earlier draw of release 1.1 left mutant 29 as tile 2 missing from the masked candidates of store bank 0's arbiter, which the grant bound of the ``contention`` test catches.
 
 Release 2.0 unit benches
 ------------------------
@@ -371,7 +371,7 @@ The register gates change no register's value in any cycle. The equivalence chec
 Frame ring benches
 ------------------
 
-``make frame-check`` runs five benches of the frame rings across resets, on the release 1.1 copy (``FRAME_ROOT`` takes the release 2.0 copy, as CI does). ``tests/frame/rx_flush_check_tb.sv`` drives the block at its ports for each of PHYs 0 to 3 and at 2, 3 and 4 sequencers. Tile 0's hand-encoded firmware reads a receive ring after a frame, after a link reset with a new frame arriving while ``FLUSHED`` is set, after clearing the flag and after returning the frame, and the bench requires the ring to read empty while flagged and the frame to be presented exactly once. Four unit benches take the four counts that a reset clears, each across a reset with the handshake flop's way to the other side delayed 2 ns (skewed) and without (aligned). The skewed variants first check that the count's synchronizer does take the change one edge before the flop's.
+``make frame-check`` runs the frame ring benches across resets, on the release 1.1 copy (``FRAME_ROOT`` takes the release 2.0 copy, as CI does). ``tests/frame/rx_flush_check_tb.sv`` drives the block at its ports for each of PHYs 0 to 3 and at 2, 3 and 4 sequencers. Tile 0's hand-encoded firmware reads a receive ring after a frame, after a link reset with a new frame arriving while ``FLUSHED`` is set, after clearing the flag and after returning the frame, and the bench requires the ring to read empty while flagged and the frame to be presented exactly once. Four unit benches take the four counts that a reset clears, each across a reset with the handshake flop's way to the other side delayed 2 ns (skewed) and without (aligned). The skewed variants first check that the count's synchronizer does take the change one edge before the flop's.
 
 .. list-table:: Unit benches of the frame rings
    :header-rows: 1
@@ -392,7 +392,9 @@ Frame ring benches
      - transmit read count, link reset
      - ``RD_COUNT`` reads the returned count or ``WR_COUNT`` + 64 until the flush has crossed back, and ``WR_COUNT`` writes are ignored then
 
-``make frame-check-bad`` builds the release 1.1 sources without ``eco/35-frame-ring-reset.patch`` and requires ``flagged_empty``, ``skewed_idle_phy``, ``skewed_written_room``, ``skewed_received_counts`` and ``skewed_returned_counts`` to fail.
+``rx_reset_check_tb`` with ``+reset=stopped`` stops ``core_clk``, pulses ``link_rst_n`` and lets the link side run on, and then requires ``rx_ready`` to stay low until ``core_clk`` runs again and the ring to be flagged and read empty once it does, because each side's flush is acknowledged through the other side's clock.
+
+``make frame-check-bad`` builds the release 1.1 sources without ``eco/35-frame-ring-reset.patch`` and requires ``flagged_empty``, ``skewed_idle_phy``, ``skewed_written_room``, ``skewed_received_counts`` and ``skewed_returned_counts`` to fail, and ``make frame-stopped-bad`` requires ``stopped_flushed_ring`` to fail on a copy whose handshake sets ``link_alive`` without waiting for ``core_ready`` low.
 
 Known misses and weaknesses
 ---------------------------
@@ -411,6 +413,6 @@ Known misses and weaknesses
 * The scan ports are checked only for ``scan_out`` low in functional mode. ``test_mode`` is raised once, in the ``sram_hold`` test, with ``scan_en`` low, and only receive buffer 0 is shown to hold its words. The expected frame follows from ``MEN`` low and from the counts running on, which the specification implies but does not state.
 * The fetch rule's clear of the held word on an AHB access cannot be caught by any bench: the tile reaches its instruction memory over AHB only while halted, and the halt has cleared the bit already (mutant ``tests/cases/fetch_hold_no_access_clear.sed``, which ``make fetch-check`` passes). The fetch bench also reads a few of the core's internal signals for its per-cycle check, so a rename breaks its build.
 * The depth of the DMA's response queues is not visible at the ports. The read-data case checks only that no loaded word is lost or taken out of order.
-* The frame ring benches force nets inside ``frame_tx``, ``frame_rx`` and ``ring_handshake``, so a rename breaks their build, and they cover the rings of ``u_rx0`` and ``u_tx0`` only. No bench checks that ``rx_ready`` falls by the third ``link_clk`` edge after a core reset while the ring is not stalled. After a core reset a receive ring is flushed, so a word written over in the window is never read back, and only the unit bench's watch of the buffer's write port shows it.
+* The frame ring benches force nets inside ``frame_tx``, ``frame_rx`` and ``ring_handshake``, so a rename breaks their build, and they cover the rings of ``u_rx0`` and ``u_tx0`` only. The stopped-clock case runs on the receive path alone, so the same handshake fault in a transmit path is not caught. No bench checks that ``rx_ready`` falls by the third ``link_clk`` edge after a core reset while the ring is not stalled. After a core reset a receive ring is flushed, so a word written over in the window is never read back, and only the unit bench's watch of the buffer's write port shows it.
 * A frame ring's guard against a count cleared by a reset has one edge of margin over the handshake flop's synchronizer, which holds while the crossings meet their 7.0 ns bound in the layout.
 * The interface specification's statements on halts of waiting instructions, ``TILE_PC`` after reset, the port field, a fault's clear of ``run``, the PC's width, encodings outside RV32I, loads of write-only registers and stalled outputs describe the design as built, and no test was added for them.
