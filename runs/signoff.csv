@@ -25,20 +25,19 @@ masbaton_seq_a2,bench_swap_rate_contended_msps,8.002
 masbaton_seq_a2,bench_swap_rate_msps,4.3755
 masbaton_seq_a2,bench_window_end_ns,567419
 masbaton_seq_a2,bench_window_start_ns,138899
-masbaton_seq_a2,cell_area_um2,1.17938e+06
+masbaton_seq_a2,cell_area_um2,1.16257e+06
 masbaton_seq_a2,core_area_um2,4.17177e+06
 masbaton_seq_a2,die_area_um2,4.23787e+06
-masbaton_seq_a2,eco_changed_cells_pct,3.64608
-masbaton_seq_a2,excepted_endpoints,20904
+masbaton_seq_a2,excepted_endpoints,21176
 masbaton_seq_a2,exceptions,28
-masbaton_seq_a2,hold_slack_ns,0.060528
+masbaton_seq_a2,hold_slack_ns,0.077014
 masbaton_seq_a2,max_delays_ns,7
 masbaton_seq_a2,period_ns,7.142
-masbaton_seq_a2,power_mw,94.0403
-masbaton_seq_a2,setup_slack_ns,0.228953
-masbaton_seq_a2,synth_cells,51271
-masbaton_seq_a2,timed_endpoints,61288
-masbaton_seq_a2,wire_length_um,6.11806e+06
+masbaton_seq_a2,power_mw,92.5626
+masbaton_seq_a2,setup_slack_ns,0.308558
+masbaton_seq_a2,synth_cells,51454
+masbaton_seq_a2,timed_endpoints,62104
+masbaton_seq_a2,wire_length_um,5.49851e+06
 masbaton_seq_a3,bench_idle_end_ns,273849
 masbaton_seq_a3,bench_idle_start_ns,220719
 masbaton_seq_a3,bench_shared_load_extra_cycles,5
@@ -46,19 +45,19 @@ masbaton_seq_a3,bench_swap_rate_contended_msps,8.002
 masbaton_seq_a3,bench_swap_rate_msps,4.3755
 masbaton_seq_a3,bench_window_end_ns,567419
 masbaton_seq_a3,bench_window_start_ns,138899
-masbaton_seq_a3,cell_area_um2,1.19852e+06
+masbaton_seq_a3,cell_area_um2,1.19624e+06
 masbaton_seq_a3,core_area_um2,4.17177e+06
 masbaton_seq_a3,die_area_um2,4.23787e+06
-masbaton_seq_a3,excepted_endpoints,21076
+masbaton_seq_a3,excepted_endpoints,21348
 masbaton_seq_a3,exceptions,28
-masbaton_seq_a3,hold_slack_ns,0.053589
+masbaton_seq_a3,hold_slack_ns,0.095246
 masbaton_seq_a3,max_delays_ns,7
 masbaton_seq_a3,period_ns,7.142
-masbaton_seq_a3,power_mw,66.9403
-masbaton_seq_a3,setup_slack_ns,0.234459
-masbaton_seq_a3,synth_cells,51592
-masbaton_seq_a3,timed_endpoints,61460
-masbaton_seq_a3,wire_length_um,6.07578e+06
+masbaton_seq_a3,power_mw,66.982
+masbaton_seq_a3,setup_slack_ns,0.21203
+masbaton_seq_a3,synth_cells,51594
+masbaton_seq_a3,timed_endpoints,62264
+masbaton_seq_a3,wire_length_um,6.11068e+06
 masbaton_seq_b,bench_idle_end_ns,273849
 masbaton_seq_b,bench_idle_start_ns,220719
 masbaton_seq_b,bench_shared_load_extra_cycles,5
@@ -86,19 +85,20 @@ masbaton_seq_b2,bench_swap_rate_contended_msps,8.002
 masbaton_seq_b2,bench_swap_rate_msps,4.3755
 masbaton_seq_b2,bench_window_end_ns,567419
 masbaton_seq_b2,bench_window_start_ns,138899
-masbaton_seq_b2,cell_area_um2,1.17938e+06
+masbaton_seq_b2,cell_area_um2,1.16283e+06
 masbaton_seq_b2,core_area_um2,4.17177e+06
 masbaton_seq_b2,die_area_um2,4.23787e+06
-masbaton_seq_b2,excepted_endpoints,20904
+masbaton_seq_b2,eco_changed_cells_pct,0.0320877
+masbaton_seq_b2,excepted_endpoints,21176
 masbaton_seq_b2,exceptions,28
-masbaton_seq_b2,hold_slack_ns,0.040528
+masbaton_seq_b2,hold_slack_ns,0.05617
 masbaton_seq_b2,max_delays_ns,7
 masbaton_seq_b2,period_ns,7.142
-masbaton_seq_b2,power_mw,94.0403
-masbaton_seq_b2,setup_slack_ns,0.228953
-masbaton_seq_b2,synth_cells,51271
-masbaton_seq_b2,timed_endpoints,61288
-masbaton_seq_b2,wire_length_um,6.11806e+06
+masbaton_seq_b2,power_mw,92.5664
+masbaton_seq_b2,setup_slack_ns,0.312129
+masbaton_seq_b2,synth_cells,51454
+masbaton_seq_b2,timed_endpoints,62104
+masbaton_seq_b2,wire_length_um,5.49177e+06
 masbaton_seq_b3,bench_idle_end_ns,273849
 masbaton_seq_b3,bench_idle_start_ns,220719
 masbaton_seq_b3,bench_shared_load_extra_cycles,5
@@ -106,17 +106,16 @@ masbaton_seq_b3,bench_swap_rate_contended_msps,8.002
 masbaton_seq_b3,bench_swap_rate_msps,4.3755
 masbaton_seq_b3,bench_window_end_ns,567419
 masbaton_seq_b3,bench_window_start_ns,138899
-masbaton_seq_b3,cell_area_um2,1.19861e+06
+masbaton_seq_b3,cell_area_um2,1.19624e+06
 masbaton_seq_b3,core_area_um2,4.17177e+06
 masbaton_seq_b3,die_area_um2,4.23787e+06
-masbaton_seq_b3,eco_changed_cells_pct,0.0153618
-masbaton_seq_b3,excepted_endpoints,21076
+masbaton_seq_b3,excepted_endpoints,21348
 masbaton_seq_b3,exceptions,28
-masbaton_seq_b3,hold_slack_ns,0.032826
+masbaton_seq_b3,hold_slack_ns,0.075246
 masbaton_seq_b3,max_delays_ns,7
 masbaton_seq_b3,period_ns,7.142
-masbaton_seq_b3,power_mw,66.9408
-masbaton_seq_b3,setup_slack_ns,0.234459
-masbaton_seq_b3,synth_cells,51592
-masbaton_seq_b3,timed_endpoints,61460
-masbaton_seq_b3,wire_length_um,6.07606e+06
+masbaton_seq_b3,power_mw,66.982
+masbaton_seq_b3,setup_slack_ns,0.21203
+masbaton_seq_b3,synth_cells,51594
+masbaton_seq_b3,timed_endpoints,62264
+masbaton_seq_b3,wire_length_um,6.11068e+06
