@@ -247,9 +247,9 @@ A chip that meets the A budgets meets the B budgets, because the ports, their bu
 Release 1.1 by stepping
 -----------------------
 
-Release 1.1 carries one functional change, the swap DMA's overlapped schedule and the store banks' two-level arbiters, into both steppings: A2 is the functional ECO on the routed A database, and B2 is the B ECO run on A2. The pins, pin order, outline, macros, supply straps and LEF are those of release 1.0, and so are the ports' behaviour, the registers seen over AHB and the firmware. What differs is the layout inside the outline, the timing views and the swap rate under store traffic. ``make views`` builds the A2 and B2 sets into ``build/views/a2`` and ``build/views/b2``.
+Release 1.1 carries two functional changes into both steppings: the swap DMA's overlapped schedule with the store banks' two-level arbiters, and the frame rings' guards across resets. A2 is a new implementation of the release 1.1 sources with A's flow and settings, and B2 is the B ECO run on A2. The pins, pin order, outline, macros, supply straps and LEF are those of release 1.0, and so are the registers seen over AHB and the firmware. The ports behave as in release 1.0 except where a frame ring meets a reset: a receive ring flagged by a link reset reads empty and shows a frame that arrived meanwhile once, after the flag is cleared, and neither side acts on a count that a reset of the other side has cleared (Masbaton-SEQ interface specification, Frame rings, and Masbaton-SEQ specification, Clocks, resets and modes). Release 1.0 can show such a frame twice, and can send four stale words of an old frame after a core reset. What differs besides is the layout inside the outline, the timing views and the swap rate under store traffic. ``make views`` builds the A2 and B2 sets into ``build/views/a2`` and ``build/views/b2``.
 
-.. list-table:: Release 1.0 against release 1.1, runs release-1.1-a (A), release-1.1-b (B), release-1.1-a2 (A2) and release-1.1-b2 (B2)
+.. list-table:: Release 1.0 against release 1.1, runs frame-rings-a (A), frame-rings-b (B), frame-rings-a2 (A2) and frame-rings-b2 (B2)
    :header-rows: 1
 
    * - Item
@@ -259,79 +259,77 @@ Release 1.1 carries one functional change, the swap DMA's overlapped schedule an
      - B2
    * - start of the stepping
      - RTL freeze
-     - A's routed database, functional ECO
+     - the release 1.1 RTL, the whole flow with A's settings
      - A's routed database, B ECO
-     - A2's routed database, B ECO (it found nothing to mend)
+     - A2's routed database, B ECO (22 cells added, 0.032%)
    * - placed cells, registers
      - 68,112, 9,750
-     - 70,152, 9,866 (2,254 cells added, 230 removed, 3.65% of A)
+     - 68,562, 10,002
      - 68,129, 9,750
-     - 70,152, 9,866: A2's layout, byte for byte
-   * - signal nets routed differently from A's
-     - reference
-     - 30,276
-     - 69
-     - as A2
+     - 68,584, 10,002
    * - worst setup slack, slow corner, sign-off's timer
      - +0.381 ns
-     - +0.229 ns
+     - +0.309 ns
      - +0.380 ns
-     - +0.229 ns
-   * - worst setup slack, slow corner, the views' reports (router's timer)
+     - +0.312 ns
+   * - worst ``core_clk`` setup slack, slow corner, the views' reports (router's timer)
      - +0.274 ns
-     - +0.183 ns
+     - +0.264 ns
      - +0.273 ns
-     - +0.183 ns
+     - +0.268 ns
    * - worst hold slack, fast corner
      - +0.086 ns at 40 ps
-     - +0.061 ns at 40 ps
+     - +0.077 ns at 40 ps
      - +0.066 ns at 60 ps
-     - +0.041 ns at 60 ps
+     - +0.056 ns at 60 ps
    * - worst slew, slow corner
      - 0.803 ns
-     - 0.731 ns
+     - 0.758 ns
      - 0.702 ns
-     - 0.731 ns
+     - 0.701 ns
    * - mean ``core_clk`` arrival at the registers, slow, typical, fast
      - 2.586, 1.618, 1.066 ns
-     - 2.750, 1.725, 1.140 ns
+     - 2.335, 1.467, 0.986 ns
+     - as A
+     - 2.337, 1.468, 0.986 ns
+   * - mean ``link_clk`` arrival at the registers, slow, typical, fast
+     - 1.821, 1.155, 0.779 ns
+     - 1.627, 1.037, 0.704 ns
      - as A
      - as A2
    * - ``core_clk`` port registers' spread about that mean, slow corner
      - 0.14 ns
-     - 0.30 ns
+     - 0.11 ns
      - as A
-     - as A2
+     - 0.11 ns
    * - workload power, static drop
      - 92.16 mW, 0.96 mV
-     - 94.04 mW, 1.10 mV
+     - 92.56 mW, 1.10 mV
      - 92.16 mW, 0.95 mV
-     - 94.04 mW, 1.10 mV
+     - 92.57 mW, 1.10 mV
    * - idle share of full load
      - 11.03%
-     - 10.91%
+     - 12.61%
      - 11.03%
-     - 10.91%
+     - 12.61%
    * - swap rate, contended window of the workload
      - 4.1165 M swaps/s
      - 8.002 M swaps/s
      - 4.1165 M swaps/s (the same RTL as A)
      - 8.002 M swaps/s
 
-A chip moving from 1.0 to 1.1 keeps its floorplan, pin connections, supply straps and firmware. It takes the A2 or B2 views in place of A or B, and checks again the ``core_clk`` ports, whose registers are now clocked 0.16 ns later at the slow corner (0.11 ns typical, 0.07 ns fast) and spread up to 0.30 ns about their mean, within the sign-off's port-skew limit of 0.5 ns. The ``link_clk`` and ``hclk`` arrivals differ from A's by at most 4 ps. The port budgets of these notes are unchanged for 1.1.
+A chip moving from 1.0 to 1.1 keeps its floorplan, pin connections, supply straps and firmware. It takes the A2 or B2 views in place of A or B, and checks again the ``core_clk`` and ``link_clk`` ports. Their registers are now clocked earlier: ``core_clk`` by 0.25 ns at the slow corner (0.15 ns typical, 0.08 ns fast), and ``link_clk`` by 0.19 ns (0.12 ns typical, 0.08 ns fast). The ``hclk`` arrival differs from A's by 1 ps. Every port register lies within 0.12 ns of its clock's mean, against the sign-off's port-skew limit of 0.5 ns. The port budgets of these notes are unchanged for 1.1.
 
-A2 is not A with a few cells changed. Its functional ECO routed every signal net of the block again, and 30,276 of A2's nets came out with other wires than in A (the sign-off's count of nets routed differently), besides the 2,254 new cells. No part of A's SPEF, routes or timing views carries over to A2 or B2: take every view of the stepping being built.
+A2 is a new layout of the same outline. Every standard cell and every signal wire inside the outline is placed and routed anew, so no part of A's SPEF, routes or timing views carries over to A2 or B2: take every view of the stepping being built. B2 is A2 with the B ECO's 22 cells and 183 nets routed again, and has views of its own. The chip's hold checks at the block's edge use the B2 Liberty and 60 ps of uncertainty for the B stepping, as for B.
 
-B2's GDS, netlist, SPEF and LEF are A2's, since the B ECO changed no cell, and B2's Liberty differs from A2's only by the 0.75 ns transition limit that its tables are indexed to. The chip's hold checks at the block's edge use the B2 Liberty and 60 ps of uncertainty for the B stepping, as for B. The sign-off command cannot run its frozen check on a layout equal to its start, so B2 is not signed off by it; its layout is A2's byte for byte and every other check of the B limits passes (``runs/release-1.1.rst``).
-
-The two timers read setup differently. The sign-off's timer, on the sign-off's own extraction, reads A2's worst ``core_clk`` setup path (``u_tx0.flushed[0]`` to ``g_seq[1].u_tile.u_core.execute_value_1[31]``) at +0.229 ns. The router's timer, which writes the views, reads the same path at +0.183 ns, 0.046 ns more pessimistic, as it reads A's worst path 0.107 ns more pessimistic. The path from the tag table to ``u_tag.entry[9]``, which set release 1.1's first A2 at +0.003 ns, now reads +0.524 ns (sign-off) and +0.509 ns (router's timer on the views' parasitics). The sign-off's timer is the one that signs off. The views' setup and hold reports of A2 and B2 show no violated path at any corner in either mode, so a chip that times the block from its Liberty is on the safe side of the sign-off for setup.
+The two timers read setup differently. The sign-off's timer, on the sign-off's own extraction, reads A2's worst setup path at +0.309 ns. The router's timer, which writes the views, reads A2's worst ``core_clk`` path at +0.264 ns, 0.045 ns more pessimistic, as it reads A's 0.107 ns more pessimistic. The sign-off's timer is the one that signs off. The views' setup and hold reports of A2 and B2 show no violated path at any corner in either mode, so a chip that times the block from its Liberty is on the safe side of the sign-off for setup.
 
 Release 2.0 by stepping
 -----------------------
 
-Release 2.0 is a new implementation of the release 1.1 function, built from synthesis, with the workload power cut from 94.04 to 66.94 mW. A3 is its A stepping and B3 the B ECO on the routed A3. The ports, their behaviour, the registers seen over AHB, the cycle counts and the firmware are release 1.1's, and so are the outline, the pin positions and order, the macro bands and the power grid's pitch. The macros keep their bands, but the hub row's channels are 200 um wide, so the store banks stand further from the tag table than in release 1.x.
+Release 2.0 is a new implementation of the release 1.1 function, built from synthesis, with the workload power cut from 92.56 to 66.98 mW. A3 is its A stepping and B3 the B ECO on the routed A3. The ports, their behaviour, the registers seen over AHB, the cycle counts and the firmware are release 1.1's, and so are the outline, the pin positions and order, the macro bands and the power grid's pitch. The macros keep their bands, but the hub row's channels are 200 um wide, so the store banks stand further from the tag table than in release 1.x. Release 2.0 is not signed off (README, Status).
 
-.. list-table:: Release 1.1 against release 2.0, runs release-1.1-a2 (A2), release-1.1-b2 (B2), a3-route-7 (A3) and b3-route-7 (B3)
+.. list-table:: Release 1.1 against release 2.0, runs frame-rings-a2 (A2), frame-rings-b2 (B2), frame-rings-a3 (A3) and frame-rings-b3 (B3)
    :header-rows: 1
 
    * - Item
@@ -340,39 +338,39 @@ Release 2.0 is a new implementation of the release 1.1 function, built from synt
      - A3
      - B3
    * - start of the stepping
-     - A's routed database, functional ECO
-     - A2's routed database, B ECO (it found nothing to mend)
-     - the release 2.0 RTL, the whole flow
-     - A3's routed database, B ECO (11 cells added)
+     - the release 1.1 RTL, the whole flow with A's settings
+     - A2's routed database, B ECO (22 cells added)
+     - the release 2.0 RTL, the whole flow with A3's settings
+     - A3's routed database, B ECO (it found nothing to mend)
    * - placed cells
-     - 70,152
-     - 70,152
-     - 71,606
-     - 71,617
+     - 68,562
+     - 68,584
+     - 70,532
+     - 70,532: A3's layout, byte for byte
    * - worst setup slack, slow corner, sign-off's timer
-     - +0.229 ns
-     - +0.229 ns
-     - +0.234 ns
-     - +0.234 ns
+     - +0.309 ns
+     - +0.312 ns
+     - +0.212 ns
+     - +0.212 ns
    * - worst hold slack, fast corner
-     - +0.061 ns at 40 ps
-     - +0.041 ns at 60 ps
-     - +0.054 ns at 40 ps
-     - +0.033 ns at 60 ps
+     - +0.077 ns at 40 ps
+     - +0.056 ns at 60 ps
+     - +0.095 ns at 40 ps
+     - +0.075 ns at 60 ps
    * - mean ``core_clk`` arrival at the registers, slow corner
-     - 2.887 ns
-     - as A2
-     - 2.139 ns
+     - 2.335 ns
+     - 2.337 ns
+     - 2.025 ns
      - as A3
    * - port skew at the ``core_clk`` port registers, slow corner (sign-off)
-     - 0.298 ns
-     - as A2
-     - 0.153 ns
+     - 0.113 ns
+     - 0.112 ns
+     - 0.159 ns
      - as A3
    * - workload power, static drop
-     - 94.04 mW, 1.10 mV
-     - 94.04 mW, 1.10 mV
-     - 66.94 mW, 2.37 mV
-     - 66.94 mW, 2.37 mV
+     - 92.56 mW, 1.10 mV
+     - 92.57 mW, 1.10 mV
+     - 66.98 mW, 2.10 mV
+     - 66.98 mW, 2.10 mV
 
-A chip moving from 1.1 to 2.0 keeps its floorplan, pin connections, supply straps and firmware, and takes the A3 or B3 views in place of A2 or B2. It checks again three things. The clock arrivals at the port registers: ``core_clk`` now reaches the registers about 0.75 ns earlier at the slow corner, and the port budgets are measured from that mean arrival, so the chip's own paths to and from the host, frame and AHB ports are timed again with the new views. The Liberty views: every timing arc and pin capacitance comes from a new layout, since nothing of A2's netlist, routes or SPEF carries over. The power: the workload figure falls by 27.10 mW, while the static drop rises from 1.10 to 2.37 mV (0.20% of the supply) with the new cell placement, within the 3% that the chip shares out between the levels.
+A chip moving from 1.1 to 2.0 keeps its floorplan, pin connections, supply straps and firmware, and takes the A3 or B3 views in place of A2 or B2. It checks again three things. The clock arrivals at the port registers: ``core_clk`` now reaches the registers about 0.31 ns earlier at the slow corner, and the port budgets are measured from that mean arrival, so the chip's own paths to and from the host, frame and AHB ports are timed again with the new views. The Liberty views: every timing arc and pin capacitance comes from a new layout, since nothing of A2's netlist, routes or SPEF carries over. The power: the workload figure falls by 25.58 mW, while the static drop rises from 1.10 to 2.10 mV (0.18% of the supply) with the new cell placement, within the 3% that the chip shares out between the levels. B3's views are A3's, since the B ECO changed no cell, apart from the Liberty's 0.75 ns transition limit.

@@ -4,55 +4,55 @@ Masbaton-SEQ is the protocol sequencer array of an eight-PHY 3 Gb/s SAS/SATA I/O
 
 <img src="doc/layout-a2.png" alt="Routed A2 layout" width="560">
 
-The routed A2 layout of run `release-1.1-a2`: instruction memories along the north edge, the tiles' logic and scratch memories below them, the hub row with the two store banks and the tag table, and the frame buffers above the PHY pins on the south edge.
+The routed A2 layout of run `frame-rings-a2`: instruction memories along the north edge, the tiles' logic and scratch memories below them, the hub row with the two store banks and the tag table, and the frame buffers above the PHY pins on the south edge.
 
 ## Status
 
-- **Release 2.0**, not declared. A3 and B3, built in a clean clone of commit `b6c4316`, end SIGNOFF PASS with `--record` (runs `a3-route-7` and `b3-route-7`, [runs/signoff-a3.rst](runs/signoff-a3.rst)), with a workload power of 66.94 mW against at most 80, but the project's checks fail on both: the idle share is 19.95% against at most 15%, and grid vias under the clock buffers exceed the current density read per um2 of cut. The committed A3 scripts are those of the later trial `a3-route-9` (idle share 18.13%, vias 153.8%), on which only the timing, power and IR checks and the project's power and grid checks ran ([runs/a3-trials.rst](runs/a3-trials.rst)). The clean `make signoff` of all six steppings that declares the release has not run.
-- **Release 1.1**, commit `e36862d`, runs `release-1.1-a`, `-b`, `-a2` and `-b2` of one clean `make signoff` ([runs/release-1.1.rst](runs/release-1.1.rst)). It keeps the swap rate under store traffic. A2 is signed off: SIGNOFF PASS with `--release`, nothing pending. B2 is not signed off by the sign-off command: it ends SIGNOFF OPEN on its frozen check alone (two `tool:` rows), its layout is A2's byte for byte (`make check-b2-same`), and every other check of the B limits passes. A and B rebuilt with release 1.0's DEF sums and passed again with `--release`.
-- **Release 1.0**, commit `a886e56`, runs `release-a` and `release-b` ([runs/release-1.0.rst](runs/release-1.0.rst)): A and B signed off, SIGNOFF PASS with `--release`.
+- **Release 2.0**, not declared. A3 and B3 are built from the release 2.0 sources with the frame ring mend. In run `frame-rings` both end SIGNOFF FAIL on the mutant check alone (25 of 30 caught, bar 26), with a workload power of 66.98 mW against at most 80, and the project's checks fail on both: the idle share is 20.06% against at most 15%, and grid vias under the clock buffers exceed the current density read per um2 of cut ([runs/signoff-frame-rings.rst](runs/signoff-frame-rings.rst)). B3's layout is A3's byte for byte, so its frozen check cannot run (two `tool:` rows).
+- **Release 1.1**, with the frame ring mend, runs `frame-rings-a`, `-b`, `-a2` and `-b2` of one clean `make signoff` of commit `2c86944` ([runs/signoff-frame-rings.rst](runs/signoff-frame-rings.rst)): A2, now a new implementation with A's flow, and B2, the B ECO on it, SIGNOFF PASS with `--record`, project checks passed. Release 1.1 as first declared (commit `e36862d`, A2 a functional ECO on A) had the frame ring faults ([runs/frame-ring-reset.rst](runs/frame-ring-reset.rst)); its ECO scripts stay in the tree, outside the build, and run at that commit.
+- **Release 1.0**, commit `a886e56`, runs `release-a` and `release-b` ([runs/release-1.0.rst](runs/release-1.0.rst)): A and B signed off, SIGNOFF PASS with `--release`, and again in run `frame-rings` with the same DEF sums and figures. Release 1.0 keeps the frame ring faults.
 
 ## Targets
 
-The specification's targets against the sign-off's figures and the project's checks in runs `release-1.1-a`, `release-1.1-b`, `release-1.1-a2`, `release-1.1-b2`, `a3-route-7` and `b3-route-7`. Setup is at the slow corner and hold at the fast corner.
+The specification's targets against the sign-off's figures and the project's checks in runs `frame-rings-a`, `-b`, `-a2`, `-b2`, `-a3` and `-b3`. Setup is at the slow corner and hold at the fast corner.
 
 | Target | Limit | A | B | A2 | B2 | A3 | B3 |
 |---|---|---|---|---|---|---|---|
-| Setup slack, func and shift | met, 0.2 ns uncertainty | +0.381, +0.855 ns | +0.380, +0.855 ns | +0.229, +0.289 ns | +0.229, +0.289 ns | +0.234, +0.502 ns | +0.234, +0.502 ns |
-| Hold slack | met, 40 ps (A, A2, A3) or 60 ps (B, B2, B3) uncertainty | +0.086 ns | +0.066 ns | +0.061 ns | +0.041 ns | +0.054 ns | +0.033 ns |
-| Maximum transition | 1.0 ns (A, A2, A3), 0.75 ns (B, B2, B3) | 0.803 ns | 0.702 ns | 0.731 ns | 0.731 ns | 0.792 ns | 0.703 ns |
-| Workload power | at most 80 mW (A3, B3) | 92.16 mW | 92.16 mW | 94.04 mW | 94.04 mW | 66.94 mW | 66.94 mW |
-| Static IR drop | 3% per rail | 0.08% | 0.08% | 0.09% | 0.09% | 0.20% | 0.20% |
-| Grid current density | within the technology LEF | worst via 63.5% | 63.5% | 84.8% | 84.8% | worst via 186.5%, not met (read per um2 of cut; 6.7% per cut) | the same |
+| Setup slack, func and shift | met, 0.2 ns uncertainty | +0.381, +0.855 ns | +0.380, +0.855 ns | +0.309, +1.041 ns | +0.312, +1.041 ns | +0.212, +1.044 ns | +0.212, +1.044 ns |
+| Hold slack | met, 40 ps (A, A2, A3) or 60 ps (B, B2, B3) uncertainty | +0.086 ns | +0.066 ns | +0.077 ns | +0.056 ns | +0.095 ns | +0.075 ns |
+| Maximum transition | 1.0 ns (A, A2, A3), 0.75 ns (B, B2, B3) | 0.803 ns | 0.702 ns | 0.758 ns | 0.701 ns | 0.742 ns | 0.742 ns |
+| Workload power | at most 80 mW (A3, B3) | 92.16 mW | 92.16 mW | 92.56 mW | 92.57 mW | 66.98 mW | 66.98 mW |
+| Static IR drop | 3% per rail | 0.08% | 0.08% | 0.09% | 0.09% | 0.18% | 0.18% |
+| Grid current density | within the technology LEF | worst via 63.5% | 63.5% | 73.8% | 73.8% | worst via 171.6%, not met (read per um2 of cut; 6.2% per cut) | the same |
 | Swap rate, first window | at least 4.375 M swaps/s | 4.3755 | 4.3755 | 4.3755 | 4.3755 | 4.3755 | 4.3755 |
 | Swap rate, contended window | at least 4.375 M swaps/s | 4.1165, not met (release 1.0 RTL, [contended-1.0](runs/contended-1.0.rst)) | the same RTL | 8.002 | 8.002 | 8.002 | 8.002 |
-| Idle standard-cell power | at most 15% of full load | 11.03% | 11.03% | 10.91% | 10.91% | 19.95%, not met | 19.95%, not met |
+| Idle standard-cell power | at most 15% of full load | 11.03% | 11.03% | 12.61% | 12.61% | 20.06%, not met | 20.06%, not met |
 | Die area | 4,237,500 to 4,238,200 um2 | 4,237,868.68 um2 | the same | the same | the same | the same | the same |
-| Hold buffers | under 10% of cell area | 1.64% | 1.64% | 1.95% | 1.95% | 1.31% | 1.31% |
-| ECO share | at most 4% of the start's cells | | 0.025% | 3.65% | 0% (byte comparison; not counted by the sign-off) | | 0.015% |
-| Netlist proved equal | to its reference | RTL | A | patched RTL | A2 | release 2.0 RTL | A3 |
-| Frozen items | unchanged against the start | | pass | pass | not run by the sign-off (`tool:`); DEF equal to A2's | | pass |
-| Coverage, lines and branches | 90% | 99.7%, 99.3% | the same bench | 99.8%, 99.5% | the same bench | 99.8%, 97.5% | the same bench |
-| Mutants caught | 85% (all), 70% (control) | 86.7%, 95% | the same bench | 90%, 95% | the same bench | 86.7%, 100% | the same bench |
+| Hold buffers | under 10% of cell area | 1.64% | 1.64% | 1.28% | 1.29% | 1.36% | 1.36% |
+| ECO share | at most 4% of the start's cells | | 0.025% | | 0.032% | | 0% (byte comparison; not counted by the sign-off) |
+| Netlist proved equal | to its reference | RTL | A | release 1.1 RTL | A2 | release 2.0 RTL | A3 |
+| Frozen items | unchanged against the start | | pass | | pass | | not run by the sign-off (`tool:`); DEF equal to A3's |
+| Coverage, lines and branches | 90% | 99.7%, 99.3% | the same bench | 99.8%, 99.6% | the same bench | 99.8%, 97.6% | the same bench |
+| Mutants caught | 85% (all), 70% (control) | 86.7%, 95% | the same bench | 86.7%, 100% | the same bench | 83.3%, 100%, not met | the same bench |
 | Scan chains, reset domains | 8 chains shifted end to end; no foreign reset clears a live flop | pass | pass | pass | pass | pass | pass |
 | DRC (main rules), LVS | clean | 0, clean | 0, clean | 0, clean | 0, clean | 0, clean | 0, clean |
-| `core_clk` insertion, skew | at most 2.0 ns and 0.3 ns (release 2.0 plan) | 2.59 ns (tree step) | as A | 3.27, 0.64 ns | as A2 | 2.30, 0.30 ns, not met | as A3 |
+| `core_clk` mean insertion, skew | at most 2.0 ns and 0.3 ns (release 2.0 plan) | 2.59 ns (tree step) | as A | 2.34, 0.27 ns | as A2 | 2.02, 0.26 ns, not met | as A3 |
 
 The contended window is release 1.1's test, which A's and B's bench does not hold: release 1.0 meets 4.375 M swaps/s only with firmware that does not store to the context store while it swaps.
 
 ## Gaps
 
-- B2's frozen check and ECO-share goal do not run on a layout equal to its start; `make check-b2-same` stands in ([runs/signoff-b2.rst](runs/signoff-b2.rst)).
+- B3's frozen check and ECO-share goal do not run on a layout equal to its start; `make check-b3-same` stands in ([Masbaton-SEQ checks](doc/checks.rst)).
 - The top-level bench checks the store banks' grant bound among tiles only; a tile's turns behind the DMA are checked at unit level (`make dma-check`) ([runs/store-arbiter-mutant.rst](runs/store-arbiter-mutant.rst)).
-- Four mutants survive each release's draw (Masbaton-SEQ verification, Mutants).
+- Four mutants survive release 1.1's draw and five release 2.0's, below the bar; two of them, the residency table's and the ring handshake's, are caught only by unit benches (`make residency-check`, `make frame-check`) (Masbaton-SEQ verification, Mutants).
 - The kit's extra DRC rules (over 10,000 cells) and density rules are not run; the block carries no metal fill ([runs/release-1.0.rst](runs/release-1.0.rst)).
 - Via current density is read per um2 of cut, the stricter reading of the technology LEF ([runs/grid-cuts.rst](runs/grid-cuts.rst)).
 - The A flow's post-route repair extracts with a lower via resistance than the sign-off; the B ECO mends the four nets over 0.75 ns ([runs/signoff-b1.rst](runs/signoff-b1.rst)).
 - `rx_ready` falls at the third link edge after `core_rst_n`, not in the same cycle (Masbaton-SEQ design review, finding R14).
 - The built floorplan departs from the plan for the tag table's logic and the host's completion registers (the Masbaton-SEQ specification, Floorplan).
-- Release 2.0 is not declared: A3 and B3 miss the idle share (19.95% signed off, 18.13% in the later trial) and the grid's via current density, and the clean `make signoff` of all six steppings has not run ([runs/signoff-a3.rst](runs/signoff-a3.rst)).
-- A3's `core_clk` insertion is 2.30 ns at the slow corner (2.17 ns in the later trial's estimate) against the plan's aim of at most 2.0 ns, and global routing leaves about 2,600 tracks of overflow in tile 1's band and the south strip, which detailed routing clears ([runs/a3-trials.rst](runs/a3-trials.rst)).
-- The mutant of the residency table that a refused swap updates (survivor 13 of the release 2.0 draw) survives the top-level bench; `make residency-check` catches it at unit level.
+- Release 2.0 is not declared: A3 and B3 miss the mutant bar, the idle share (20.06%) and the grid's via current density ([runs/signoff-frame-rings.rst](runs/signoff-frame-rings.rst)).
+- A3's mean `core_clk` insertion is 2.02 ns at the slow corner against the plan's aim of at most 2.0 ns, and global routing leaves about 2,600 tracks of overflow in tile 1's band and the south strip, which detailed routing clears ([runs/a3-trials.rst](runs/a3-trials.rst)).
+- The frame ring benches force nets inside the frame paths and cover the rings of `u_rx0` and `u_tx0` only ([runs/frame-ring-reset.rst](runs/frame-ring-reset.rst)).
 - Duplicated code is left: the target staging in `frame_rx` and `frame_tx`, the two round-robin arbiters, and the repair and ECO make rules ([runs/release-1.1.rst](runs/release-1.1.rst)).
 
 ## Building
@@ -64,12 +64,13 @@ You need the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD-flow-scripts in `$FLOW_HOME
 | `make ci` | the test command: lock, design and bench checks, synthesis, placement, equivalence of the placed netlist, the early sign-offs, and the release 1.1 and 2.0 copies' benches and unit benches |
 | `make signoff` | A, B, A2, B2, A3 and B3 from a clean build, each with its whole sign-off and project checks; `SIGNOFF_ARGS` (or `SIGNOFF_ARGS_A`, `_B`, `_A2`, `_B2`, `_A3`, `_B3`) takes `--record` or `--release` |
 | `make repair`, `make b-eco` | the A layout in `build/repaired`, and the B ECO on it in `build/b` |
-| `make eco-tree`, `make a2`, `make b2` | the release 1.1 sources (`eco/*.patch` on a copy), the A2 functional ECO on the A database, and the B ECO on A2 |
+| `make eco-tree`, `make a2`, `make b2` | the release 1.1 sources (`eco/*.patch` on a copy), A2 from them through the whole flow with A's settings, and the B ECO on A2 |
 | `make r20-tree`, `make a3`, `make b3` | the release 2.0 sources (`eco/*.patch` on a copy), A3 from them through the whole flow, and the B ECO on A3 |
 | `make fetch-check`, `make residency-check` | the unit benches of the fetch rule and the residency table, each with a bad input (`-bad`) |
+| `make frame-check`, `make frame-check-bad` | the frame ring benches across resets, and their run on the release 1.1 sources without the frame ring patch |
 | `make power-breakdown` | A2's workload power by kind, unit and register |
 | `make signoff-a`, `-b`, `-a2`, `-b2`, `-a3`, `-b3` | one stepping's equivalence, whole sign-off and project checks |
-| `make check-b2-same` | B2's DEF against A2's byte for byte, where the sign-off's frozen check cannot run |
+| `make check-b2-same`, `make check-b3-same` | a B stepping's DEF against its A's byte for byte, where the B ECO changed nothing and the sign-off's frozen check cannot run |
 | `make views` | the hand-off views of every stepping in `build/views` |
 | `make layout-sums`, `make picture` | the layouts' DEF sums, and the layout picture |
 
