@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow on the full design (three tiles, 13 macros). Setup figures are at the slow corner (1.08 V, 125 C) with the specification's 5% derates and uncertainty; before the clock tree they use ideal clocks. Hold before the clock tree is not meaningful and is left out. A record of each run that decided something is linked from the first column. Records up to run ``signoff-4`` call the post-route repair stage the ECO stage (``make eco``, ``build/eco``). ``runs/signoff.csv`` holds the main figures of the latest whole sign-off of each stepping (rows ``masbaton_seq``, ``masbaton_seq_b``, ``masbaton_seq_a2`` and ``masbaton_seq_b2``), written by the sign-off command's ``--record``; the sign-off's record check compares later runs with it. The swap-rate measurement is in `swap-rate <swap-rate.rst>`_, and the hand-off views and their timing and power reports in `handoff <handoff.rst>`_.
+Each row is one run of the flow on the full design (three tiles, 13 macros). Setup figures are at the slow corner (1.08 V, 125 C) with the specification's 5% derates and uncertainty; before the clock tree they use ideal clocks. Hold before the clock tree is not meaningful and is left out. A record of each run that decided something is linked from the first column. Records up to run ``signoff-4`` call the post-route repair stage the ECO stage (``make eco``, ``build/eco``). ``runs/signoff.csv`` holds the main figures of the latest whole sign-off of each stepping (rows ``masbaton_seq``, ``masbaton_seq_b``, ``masbaton_seq_a2``, ``masbaton_seq_b2``, ``masbaton_seq_a3`` and ``masbaton_seq_b3``), written by the sign-off command's ``--record``; the sign-off's record check compares later runs with it. The swap-rate measurement is in `swap-rate <swap-rate.rst>`_, and the hand-off views and their timing and power reports in `handoff <handoff.rst>`_.
 
 .. list-table:: Runs
    :header-rows: 1
@@ -268,3 +268,21 @@ Each row is one run of the flow on the full design (three tiles, 13 macros). Set
      - 2,608 tracks at global route
      - 0 (main rules), LVS clean
      - 1,198,522, 1,198,609
+   * - `a2-new <frame-ring-reset.rst>`_
+     - release 1.1 RTL with the frame ring mend, A's flow, a trial in ``build/a2new``
+     - routed and repaired; sign-off's parasitics, electrical and slack checks
+     - +0.309 (sign-off)
+     - 0.00
+     - +0.077 (fast)
+     - 148 tracks at global route
+     - 0
+     - not read
+   * - `frame-rings <signoff-frame-rings.rst>`_
+     - all six steppings, ``2c86944`` in a clean clone
+     - whole sign-offs: A, B (``--release``), A2, B2 (``--record``) SIGNOFF PASS; A3, B3 SIGNOFF FAIL on mutants
+     - +0.381, +0.380, +0.309, +0.312, +0.212, +0.212 (sign-off)
+     - 0.00
+     - +0.086, +0.066, +0.077, +0.056, +0.095, +0.075 (fast; 60 ps for B steppings)
+     - 148 tracks at global route (A2)
+     - 0 (main rules), LVS clean
+     - A2 1,162,575, B2 1,162,827, A3 1,196,238
