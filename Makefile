@@ -176,7 +176,7 @@ power-breakdown-bad:
 # Late change after release 1.0: the patches in eco/ applied, in name order, to a copy of the RTL,
 # testbench and tests, which the release's own files never see
 RELEASE_11_PATCHES := eco/10-contended-window.patch eco/20-swap-overlap.patch eco/30-store-grant-bound.patch \
-	eco/35-frame-ring-reset.patch
+	eco/35-frame-ring-reset.patch eco/36-link-reset-stopped-core.patch
 ECO_PATCHES ?= $(RELEASE_11_PATCHES)
 ECO_DIR ?= build/eco
 ECO_TREE := $(ECO_DIR)/src
