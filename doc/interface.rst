@@ -145,7 +145,7 @@ A reset of the link domain flushes every ring while the firmware may be in the m
 
 While the flag is set, a receive ring reads empty with both counts 0. Frames that arrive meanwhile are presented after the flag is cleared. In release 1.0 such a frame is shown while the flag is set, and shown again once it is cleared. Until the flush has crossed back, a transmit ring reads full (``RD_COUNT`` = ``WR_COUNT`` + 64) and ignores ``WR_COUNT`` writes, as after a core reset, even once the flag is cleared. After that it reads 0 and 0.
 
-The flags are set only when the link domain resets while the core domain runs, so a power-on reset or a core reset leaves them clear. A link reset sets the flags only if the core side has seen the link domain out of reset since the last reset of either domain. Before that the rings hold nothing.
+The flags are set only when the link domain resets while the core domain is out of reset, so a power-on reset or a core reset leaves them clear. A link reset during which ``core_clk`` is stopped sets them once ``core_clk`` runs again, and ``rx_ready`` stays low until then. A link reset sets the flags only if the core side has seen the link domain out of reset since the last reset of either domain. Before that the rings hold nothing.
 
 Firmware address space
 ----------------------
