@@ -57,6 +57,14 @@ Tests
 
 With the mend all five pass, 74 cases on each copy. Without it, the transmit write count fails only when skewed, which is why a zero-delay simulation of the whole block did not show it, but the three counts that were used as they left their synchronizers fail aligned too. Scratch copies each lacking one part of the mend (room trusted after two edges, no ``write_seen`` or no ``read_seen`` register on the core side) each failed only their skewed variant. After a core reset the receive ring is flushed, so the word written over in the first of those cases is never read back, and only the bench's watch of port A shows it.
 
+The first sign-off of all six steppings with the mend (run ``frame-rings``) drew a new mutant from the edited ``ring_handshake.sv``: ``link_alive`` of ``u_rx0`` set without waiting to see ``core_ready`` low. Only a link reset that the core side cannot sample while it lasts shows it, and the locked bench never stops a clock, so it survived every draw and put A3 and B3 at 25 of 30 caught, one under the bar. ``rx_reset_check_tb`` gained ``+reset=stopped`` (``make frame-stopped-bad`` runs it on the mutant), and ``eco/36-link-reset-stopped-core.patch`` adds ``link_reset_stopped_core`` to the release copies' top-level bench, so that the sign-off's own mutant check sees it:
+
+.. code-block:: text
+
+   865665.6 ns error: rx_ready 0x21 with core_clk stopped after a link reset
+   ... FRAME_STATUS 0x00000000 ... expected 0xffff0000
+   BENCH FAIL (58 errors)
+
 Layout
 ------
 
