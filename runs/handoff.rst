@@ -127,3 +127,49 @@ Not checked
 -----------
 
 The GDS is copied, not compared with the LEF. The Liberty files were read only by openroad. No Liberty is written for scan shift. The 18 port bits without arcs in the functional Liberty are ``scan_en`` and ``test_mode``, which the mode holds by case analysis, the eight ``scan_out``, which that case analysis holds at 0, and the bits of ``hburst``, ``hprot`` and ``htrans[0]``, which the block never reads. The router's timer leaves the bounds between the three clocks out of the Liberty models, since they are exceptions with ``-to``.
+
+Views of the steppings with the frame ring mend
+-----------------------------------------------
+
+``make views-a2 views-b2 views-a3 views-b3`` built the four sets in the working tree at commit ``4b4f27c``, from layouts whose DEF sums equal those of run ``frame-rings``. openroad read every view back, and all 144 checks passed (36 for each stepping). No setup, hold or limits report of any corner or mode shows a violated path. The router's timer reads each stepping's worst ``core_clk`` setup path more pessimistically than the sign-off: 0.045 ns on A2 and 0.101 ns on A3.
+
+.. list-table:: Worst setup slack by group, func mode, slow corner, and worst core_clk hold, fast corner (ns)
+   :header-rows: 1
+
+   * - Stepping
+     - ``core_clk``
+     - ``link_clk``
+     - ``hclk``
+     - asynchronous (recovery)
+     - port to port bounds
+     - ``core_clk`` hold
+   * - A2
+     - 0.264
+     - 4.215
+     - 3.161
+     - 1.685
+     - 3.804
+     - 0.077
+   * - B2
+     - 0.268
+     - 4.215
+     - 3.161
+     - 1.675
+     - 3.805
+     - 0.057
+   * - A3
+     - 0.111
+     - 3.894
+     - 3.110
+     - 1.611
+     - 3.949
+     - 0.094
+   * - B3
+     - 0.111
+     - 3.894
+     - 3.110
+     - 1.611
+     - 3.949
+     - 0.074
+
+The views were not built again in the clone of run ``frame-rings``.
