@@ -131,7 +131,7 @@ The GDS is copied, not compared with the LEF. The Liberty files were read only b
 Views of the steppings with the frame ring mend
 -----------------------------------------------
 
-``make views-a2 views-b2 views-a3 views-b3`` built the four sets in the working tree at commit ``4b4f27c``, from layouts whose DEF sums equal those of run ``frame-rings``. openroad read every view back, and all 144 checks passed (36 for each stepping). No setup, hold or limits report of any corner or mode shows a violated path. The router's timer reads each stepping's worst ``core_clk`` setup path more pessimistically than the sign-off: 0.045 ns on A2 and 0.101 ns on A3.
+``make views-a2 views-b2 views-a3 views-b3`` built the four sets in the working tree, from the layouts of ``make b2 b3``, whose DEF sums equal those of run ``frame-rings``. openroad read every view back, and all 144 checks passed (36 for each stepping). No setup, hold or limits report of any corner or mode shows a violated path. The router's timer reads each stepping's worst ``core_clk`` setup path more pessimistically than the sign-off: 0.045 ns on A2 and 0.101 ns on A3.
 
 .. list-table:: Worst setup slack by group, func mode, slow corner, and worst core_clk hold, fast corner (ns)
    :header-rows: 1
