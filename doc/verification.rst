@@ -357,7 +357,7 @@ With its default draw the sign-off's mutant check catches 26 of the 30 mutants d
      - ``A_REN`` high during writes to tile 2's instruction memory
      - The SRAM then writes through to its output, but every use of that output follows a new read.
 
-In release 1.1 the sign-off draws its mutants from the patched copy (``make eco-tree``), whose bench adds the contended window and the store banks' grant bound. In the A2 sign-off of run ``frame-rings-a2`` its draw over all modules catches 26 of the 30 mutants (86.7%, bar 85%) and its control draw 20 of 20 (100%, bar 70%). The survivors are 17, 21 and 25, of the same kinds as 16, 21 and 25 above (the link-side clock gate of ``u_tx0`` always enabled, the completion FIFO's read pointer not reset, ``A_REN`` high during instruction memory writes), and 29, ``link_alive`` of ``u_rx0``'s handshake set without waiting to see ``core_ready`` low. The locked bench never stops a clock, so the core side always samples a link reset and mutant 29 changes nothing at its ports there. ``eco/36-link-reset-stopped-core.patch`` therefore adds the test ``link_reset_stopped_core`` to the release copies' bench, in the run ``reset_link,flush_link``: with two frames through every ring it stops ``core_clk``, pulses ``link_rst_n``, requires ``rx_ready`` low and no word taken, and once ``core_clk`` runs again requires every ring flagged and empty and each held frame presented once after the flags are cleared. On a copy with mutant 29 that run fails. ``make frame-check`` catches the mutant at unit level too, and ``make frame-stopped-bad`` repeats that. An earlier draw of release 1.1 left mutant 29 as tile 2 missing from the masked candidates of store bank 0's arbiter, which the grant bound of the ``contention`` test catches.
+In release 1.1 the sign-off draws its mutants from the patched copy (``make eco-tree``), whose bench adds the contended window and the store banks' grant bound. In the A2 sign-off of run ``frame-rings-2-a2`` its draw over all modules catches 27 of the 30 mutants (90%, bar 85%) and its control draw 20 of 20 (100%, bar 70%), and release 2.0's draw (run ``frame-rings-2-a3``) 26 of 30 and 20 of 20, with survivor 13 of that draw caught by ``make residency-check``. The survivors are 17, 21 and 25, of the same kinds as 16, 21 and 25 above (the link-side clock gate of ``u_tx0`` always enabled, the completion FIFO's read pointer not reset, ``A_REN`` high during instruction memory writes), and, in the earlier run ``frame-rings``, 29: ``link_alive`` of ``u_rx0``'s handshake set without waiting to see ``core_ready`` low. The locked bench never stops a clock, so the core side always samples a link reset and mutant 29 changes nothing at its ports there. ``eco/36-link-reset-stopped-core.patch`` therefore adds the test ``link_reset_stopped_core`` to the release copies' bench, in the run ``reset_link,flush_link``: with two frames through every ring it stops ``core_clk``, pulses ``link_rst_n``, requires ``rx_ready`` low and no word taken, and once ``core_clk`` runs again requires every ring flagged and empty and each held frame presented once after the flags are cleared. On a copy with mutant 29 that run fails, and run ``frame-rings-2`` catches it. ``make frame-check`` catches the mutant at unit level too, and ``make frame-stopped-bad`` repeats that. An earlier draw of release 1.1 left mutant 29 as tile 2 missing from the masked candidates of store bank 0's arbiter, which the grant bound of the ``contention`` test catches.
 
 Release 2.0 unit benches
 ------------------------

@@ -286,3 +286,12 @@ Each row is one run of the flow on the full design (three tiles, 13 macros). Set
      - 148 tracks at global route (A2)
      - 0 (main rules), LVS clean
      - A2 1,162,575, B2 1,162,827, A3 1,196,238
+   * - `frame-rings-2 <signoff-frame-rings.rst>`_
+     - all six steppings, ``007ac51`` in a clean clone, with the stopped-clock test in the release copies' bench
+     - whole sign-offs with ``--release``: A, B, A2, B2, A3 SIGNOFF PASS; B3 (``--record``) SIGNOFF OPEN on its frozen check (``tool:``)
+     - as ``frame-rings``
+     - 0.00
+     - as ``frame-rings``
+     - as ``frame-rings``
+     - 0 (main rules), LVS clean
+     - as ``frame-rings``

@@ -4,17 +4,17 @@ Masbaton-SEQ is the protocol sequencer array of an eight-PHY 3 Gb/s SAS/SATA I/O
 
 <img src="doc/layout-a2.png" alt="Routed A2 layout" width="560">
 
-The routed A2 layout of run `frame-rings-a2`: instruction memories along the north edge, the tiles' logic and scratch memories below them, the hub row with the two store banks and the tag table, and the frame buffers above the PHY pins on the south edge.
+The routed A2 layout of run `frame-rings-2-a2`: instruction memories along the north edge, the tiles' logic and scratch memories below them, the hub row with the two store banks and the tag table, and the frame buffers above the PHY pins on the south edge.
 
 ## Status
 
-- **Release 2.0**, not declared. A3 and B3 are built from the release 2.0 sources with the frame ring mend. In run `frame-rings` both end SIGNOFF FAIL on the mutant check alone (25 of 30 caught, bar 26), with a workload power of 66.98 mW against at most 80, and the project's checks fail on both: the idle share is 20.06% against at most 15%, and grid vias under the clock buffers exceed the current density read per um2 of cut ([runs/signoff-frame-rings.rst](runs/signoff-frame-rings.rst)). B3's layout is A3's byte for byte, so its frozen check cannot run (two `tool:` rows).
-- **Release 1.1**, with the frame ring mend, runs `frame-rings-a`, `-b`, `-a2` and `-b2` of one clean `make signoff` of commit `2c86944` ([runs/signoff-frame-rings.rst](runs/signoff-frame-rings.rst)): A2, now a new implementation with A's flow, and B2, the B ECO on it, SIGNOFF PASS with `--record`, project checks passed. Release 1.1 as first declared (commit `e36862d`, A2 a functional ECO on A) had the frame ring faults ([runs/frame-ring-reset.rst](runs/frame-ring-reset.rst)); its ECO scripts stay in the tree, outside the build, and run at that commit.
-- **Release 1.0**, commit `a886e56`, runs `release-a` and `release-b` ([runs/release-1.0.rst](runs/release-1.0.rst)): A and B signed off, SIGNOFF PASS with `--release`, and again in run `frame-rings` with the same DEF sums and figures. Release 1.0 keeps the frame ring faults.
+- **Release 1.1**, commit `007ac51`, runs `frame-rings-2-a`, `-b`, `-a2` and `-b2` of one clean `make signoff` ([runs/signoff-frame-rings.rst](runs/signoff-frame-rings.rst)): A2, a new implementation of the release 1.1 sources with the frame ring mend, and B2, the B ECO on it, are signed off, SIGNOFF PASS with `--release`, nothing pending, project checks passed. Release 1.1 as first declared (commit `e36862d`, A2 a functional ECO on A) had the frame ring faults ([runs/frame-ring-reset.rst](runs/frame-ring-reset.rst)); the scripts of that ECO stay in the tree outside the build, and run at that commit.
+- **Release 2.0**, not declared. In the same run A3 is SIGNOFF PASS with `--release`, with a workload power of 66.98 mW against at most 80, and B3, whose layout is A3's byte for byte, SIGNOFF OPEN on its frozen check alone (two `tool:` rows). The project's checks fail on both: the idle share is 20.06% against at most 15%, and grid vias under the clock buffers exceed the current density read per um2 of cut.
+- **Release 1.0**, commit `a886e56`, runs `release-a` and `release-b` ([runs/release-1.0.rst](runs/release-1.0.rst)): A and B signed off, SIGNOFF PASS with `--release`, and again in run `frame-rings-2` with the same DEF sums and figures. Release 1.0 keeps the frame ring faults.
 
 ## Targets
 
-The specification's targets against the sign-off's figures and the project's checks in runs `frame-rings-a`, `-b`, `-a2`, `-b2`, `-a3` and `-b3`. Setup is at the slow corner and hold at the fast corner.
+The specification's targets against the sign-off's figures and the project's checks in runs `frame-rings-2-a`, `-b`, `-a2`, `-b2`, `-a3` and `-b3`. Setup is at the slow corner and hold at the fast corner.
 
 | Target | Limit | A | B | A2 | B2 | A3 | B3 |
 |---|---|---|---|---|---|---|---|
@@ -33,7 +33,7 @@ The specification's targets against the sign-off's figures and the project's che
 | Netlist proved equal | to its reference | RTL | A | release 1.1 RTL | A2 | release 2.0 RTL | A3 |
 | Frozen items | unchanged against the start | | pass | | pass | | not run by the sign-off (`tool:`); DEF equal to A3's |
 | Coverage, lines and branches | 90% | 99.7%, 99.3% | the same bench | 99.8%, 99.6% | the same bench | 99.8%, 97.6% | the same bench |
-| Mutants caught | 85% (all), 70% (control) | 86.7%, 95% | the same bench | 86.7%, 100% | the same bench | 83.3%, 100%, not met | the same bench |
+| Mutants caught | 85% (all), 70% (control) | 86.7%, 95% | the same bench | 90%, 100% | the same bench | 86.7%, 100% | the same bench |
 | Scan chains, reset domains | 8 chains shifted end to end; no foreign reset clears a live flop | pass | pass | pass | pass | pass | pass |
 | DRC (main rules), LVS | clean | 0, clean | 0, clean | 0, clean | 0, clean | 0, clean | 0, clean |
 | `core_clk` mean insertion, skew | at most 2.0 ns and 0.3 ns (release 2.0 plan) | 2.59 ns (tree step) | as A | 2.34, 0.27 ns | as A2 | 2.02, 0.26 ns, not met | as A3 |
@@ -44,13 +44,13 @@ The contended window is release 1.1's test, which A's and B's bench does not hol
 
 - B3's frozen check and ECO-share goal do not run on a layout equal to its start; `make check-b3-same` stands in ([Masbaton-SEQ checks](doc/checks.rst)).
 - The top-level bench checks the store banks' grant bound among tiles only; a tile's turns behind the DMA are checked at unit level (`make dma-check`) ([runs/store-arbiter-mutant.rst](runs/store-arbiter-mutant.rst)).
-- Four mutants survive release 1.1's draw and five release 2.0's, below the bar; two of them, the residency table's and the ring handshake's, are caught only by unit benches (`make residency-check`, `make frame-check`) (Masbaton-SEQ verification, Mutants).
+- Three mutants survive release 1.1's draw and four release 2.0's; the residency table's is caught only by `make residency-check` (Masbaton-SEQ verification, Mutants).
 - The kit's extra DRC rules (over 10,000 cells) and density rules are not run; the block carries no metal fill ([runs/release-1.0.rst](runs/release-1.0.rst)).
 - Via current density is read per um2 of cut, the stricter reading of the technology LEF ([runs/grid-cuts.rst](runs/grid-cuts.rst)).
 - The A flow's post-route repair extracts with a lower via resistance than the sign-off; the B ECO mends the four nets over 0.75 ns ([runs/signoff-b1.rst](runs/signoff-b1.rst)).
 - `rx_ready` falls at the third link edge after `core_rst_n`, not in the same cycle (Masbaton-SEQ design review, finding R14).
 - The built floorplan departs from the plan for the tag table's logic and the host's completion registers (the Masbaton-SEQ specification, Floorplan).
-- Release 2.0 is not declared: A3 and B3 miss the mutant bar, the idle share (20.06%) and the grid's via current density ([runs/signoff-frame-rings.rst](runs/signoff-frame-rings.rst)).
+- Release 2.0 is not declared: A3 and B3 miss the idle share (20.06%) and the grid's via current density ([runs/signoff-frame-rings.rst](runs/signoff-frame-rings.rst)).
 - A3's mean `core_clk` insertion is 2.02 ns at the slow corner against the plan's aim of at most 2.0 ns, and global routing leaves about 2,600 tracks of overflow in tile 1's band and the south strip, which detailed routing clears ([runs/a3-trials.rst](runs/a3-trials.rst)).
 - The frame ring benches force nets inside the frame paths and cover the rings of `u_rx0` and `u_tx0` only ([runs/frame-ring-reset.rst](runs/frame-ring-reset.rst)).
 - Duplicated code is left: the target staging in `frame_rx` and `frame_tx`, the two round-robin arbiters, and the repair and ECO make rules ([runs/release-1.1.rst](runs/release-1.1.rst)).
