@@ -35,7 +35,7 @@ The plan was reviewed before any design work, against the requirements and the p
    * - R5
      - After an odd number of transfers both AHB toggles were 1, so a reset of the hclk domain alone made the core see request and acknowledge unequal and run a phantom access. A reset of the core domain alone replayed the last access. An extra synchronizer on ``hresetn`` lost a transfer in the first cycle after reset.
      - high
-     - A four-phase handshake whose flops at both ends are reset by either reset, ERROR for an access in flight when the core domain resets, and ``hresetn`` taken directly.
+     - A four-phase handshake whose ends are each cleared only by their own reset, with synchronizers that come out of reset high, ERROR for an access in flight when the core domain resets, and ``hresetn`` taken directly.
      - ``test=reset_host`` and ``test=reset_core`` (each reset alone in mid-transfer, and an access in the first cycle after it)
    * - R6
      - A tile posted a store to slot 5 and then asked for a swap that loads slot 5. The DMA's read could win the bank ahead of the store, and the loaded context missed the update.
@@ -45,7 +45,7 @@ The plan was reviewed before any design work, against the requirements and the p
    * - R7
      - After a core reset ``rx_ready`` stayed high for 2 or 3 link cycles, a flushed writer published the second half of a frame as a new frame, and a transmit frame stopped without ``tx_last``. After a link reset a stale read pointer made a ring read as over-full.
      - medium
-     - Ring flops reset asynchronously by either reset, the receive side discards up to ``rx_last``, the transmit side finishes a started frame, and stale pointers are ignored after a flush.
+     - Each side's ring flops cleared by its own reset and the other end flushed through the ring's reset handshake, the receive side discards up to ``rx_last``, the transmit side finishes a started frame, and stale pointers are ignored after a flush.
      - ``test=reset_core`` and ``test=reset_link`` (each reset alone in mid-frame, in both directions)
    * - R8
      - The plan gave 0.85 ns and 0.34 ns of SRAM input hold. The kit's 256x64 needs 1.05 ns on data and masks at the slow corner (1.22 ns, and 1.38 ns on the address, at 0.6 ns of clock slew) and 0.41 ns at the fast corner. With the SRAM clocked 0.2 ns early, 0.33 ns of clock-to-output and 0.1 ns of wire, a store-bank input is 0.45 ns short in B. About 980 nets need a delay cell, and with a 20 ps margin in A the B stepping would reopen about 2.7% of the instances. The two-port clock-to-output is up to 5.57 ns, and ``MEN``, ``WEN`` and ``REN`` setup is positive.
