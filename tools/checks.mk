@@ -388,3 +388,58 @@ frame-stopped-bad:
 	  FRAME_BENCHES=rx-stopped
 
 .PHONY: frame-check frame-check-bad frame-stopped-bad
+
+# tag_done at the block's ports: tests/tag/tag_event_check_tb.sv takes each tile through every outcome
+# of a tag operation posted by a plain TAG_CMD store, with nothing else for the tag unit to do, and
+# requires tag_done to be raised, to clear on a write of 1, to stay clear, and the result to be the
+# operation's. TAG_EVENT_DESIGN picks the sources by their design description: the checkout's
+# (release 1.0) by default, or $(ECO_DESIGN) or $(R20_DESIGN) for the patched copies. TAG_EVENT_LOOKUP
+# puts another file in place of the description's tag_lookup.sv.
+TAG_EVENT_DESIGN ?= $(DESIGN_JSON)
+TAG_EVENT_BENCH ?= tests/tag/tag_event_check_tb.sv
+TAG_EVENT_LOOKUP ?=
+TAG_EVENT_WORK ?= build/tag-event
+TAG_EVENT_THREADS ?= 2
+TAG_EVENT_TIMEOUT ?= 300
+TAG_EVENT_LOG ?= $(TAG_EVENT_WORK)/$(subst /,-,$(TAG_EVENT_DESIGN)).log
+TAG_EVENT_TREE = $(if $(filter $(ECO_DESIGN),$(TAG_EVENT_DESIGN)),eco-tree,$(if $(filter $(R20_DESIGN),$(TAG_EVENT_DESIGN)),r20-tree))
+tag-event-check:
+	@$(if $(TAG_EVENT_TREE),$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(TAG_EVENT_TREE))
+	@mkdir -p $(TAG_EVENT_WORK)
+	@files=$$($(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TAG_EVENT_DESIGN)) \
+	  || { echo "tag-event-check: cannot read the file list of $(TAG_EVENT_DESIGN)"; exit 1; }; \
+	if [ -n "$(TAG_EVENT_LOOKUP)" ]; then \
+	  files=$$(for file in $$files; do case $$file in *rtl/tag_lookup.sv) echo $(TAG_EVENT_LOOKUP);; *) echo $$file;; esac; done); fi; \
+	for file in $$files tb/ahb_master.sv $(TAG_EVENT_BENCH); do \
+	  test -f $$file || { echo "tag-event-check: missing $$file"; exit 1; }; done; \
+	echo "tag-event-check: sources of $(TAG_EVENT_DESIGN)$(if $(TAG_EVENT_LOOKUP), with $(TAG_EVENT_LOOKUP) for tag_lookup.sv), log in $(TAG_EVENT_LOG)"; \
+	timeout $(TAG_EVENT_TIMEOUT) $(POPPY) sim --threads $(TAG_EVENT_THREADS) +define+FUNCTIONAL --top tag_event_check_tb \
+	  $$files tb/ahb_master.sv $(TAG_EVENT_BENCH) $(CHECK_MODELS) > $(TAG_EVENT_LOG) 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL) ' $(TAG_EVENT_LOG); \
+	echo "$$(grep -c '^PASS ' $(TAG_EVENT_LOG)) passed, $$(grep -c '^FAIL ' $(TAG_EVENT_LOG)) failed"; \
+	if [ $$status = 124 ]; then echo "tag-event-check: FAIL, no end after $(TAG_EVENT_TIMEOUT) s"; exit 1; fi; \
+	if [ $$status != 0 ] || ! grep -q '^tag_event_check: PASS' $(TAG_EVENT_LOG); then \
+	  echo "tag-event-check: FAIL, simulator exit $$status, see $(TAG_EVENT_LOG)"; exit 1; fi; \
+	echo "tag-event-check: PASS"
+
+# The bench must fail on the sources of every release with a tag unit whose clock gate stays open for
+# tag_done, or for a table access, only when both are up (TAG_EVENT_MUTANT, a sed script for
+# tag_lookup.sv). TAG_EVENT_CAUGHT names the case that must fail.
+TAG_EVENT_MUTANT ?= tests/cases/tag_gate_done_and_select.sed
+TAG_EVENT_CAUGHT ?= probe_miss_tile0
+TAG_EVENT_BAD_DIR := build/tag-event-bad
+tag-event-check-bad:
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-tree r20-tree
+	@mkdir -p $(TAG_EVENT_BAD_DIR)
+	@for design in $(DESIGN_JSON) $(ECO_DESIGN) $(R20_DESIGN); do \
+	  name=$$(echo $$design | tr / -); bad=$(TAG_EVENT_BAD_DIR)/$$name-tag_lookup.sv; \
+	  source=$$($(PYTHON) -c 'import json, sys; print(" ".join(name for name in json.load(open(sys.argv[1]))["files"] if name.endswith("rtl/tag_lookup.sv")))' $$design); \
+	  test -f "$$source" || { echo "tag-event-check-bad: no single tag_lookup.sv in $$design"; exit 1; }; \
+	  sed -f $(TAG_EVENT_MUTANT) $$source > $$bad; \
+	  if cmp -s $$source $$bad; then echo "tag-event-check-bad: $(TAG_EVENT_MUTANT) changes nothing in $$source"; exit 1; fi; \
+	  tests/cases/expect_failure.sh $(TAG_EVENT_BAD_DIR)/$$name.log "$(TAG_EVENT_CAUGHT)" \
+	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) tag-event-check TAG_EVENT_DESIGN=$$design \
+	    TAG_EVENT_LOOKUP=$$bad TAG_EVENT_WORK=$(TAG_EVENT_BAD_DIR) || exit 1; \
+	done
+
+.PHONY: tag-event-check tag-event-check-bad
