@@ -437,7 +437,7 @@ tag-event-check-bad:
 	  test -f "$$source" || { echo "tag-event-check-bad: no single tag_lookup.sv in $$design"; exit 1; }; \
 	  sed -f $(TAG_EVENT_MUTANT) $$source > $$bad; \
 	  if cmp -s $$source $$bad; then echo "tag-event-check-bad: $(TAG_EVENT_MUTANT) changes nothing in $$source"; exit 1; fi; \
-	  tests/cases/expect_failure.sh $(TAG_EVENT_BAD_DIR)/$$name.log "$(TAG_EVENT_CAUGHT)" \
+	  tests/cases/expect_failure.sh $(TAG_EVENT_BAD_DIR)/$$name.check.log "$(TAG_EVENT_CAUGHT)" \
 	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) tag-event-check TAG_EVENT_DESIGN=$$design \
 	    TAG_EVENT_LOOKUP=$$bad TAG_EVENT_WORK=$(TAG_EVENT_BAD_DIR) || exit 1; \
 	done
