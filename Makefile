@@ -114,19 +114,21 @@ early: build/placed/$(TOP).def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG_B) -j $(THREADS) --early build/placed/$(TOP).def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --only macros,grid -D layout=placed --out build/signoff/placed
 
-# Sign-off of the patched copy's bench, its frame ring benches with their bad input, and A2 and B2 on its
-# synthesized netlist
+# Sign-off of the patched copy's bench, its frame ring benches with their bad input, the tag event bench,
+# and A2 and B2 on its synthesized netlist
 early-eco: eco-synth
 	$(MAKE) --no-print-directory frame-check frame-check-bad
+	$(MAKE) --no-print-directory tag-event-check TAG_EVENT_DESIGN=$(ECO_DESIGN)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG_A2) -j $(THREADS) --only lock,design,bench --out build/signoff/bench-a2
 	$(SIGNOFF) run $(SIGNOFF_CONFIG_A2) -j $(THREADS) --early $(ECO_SYNTH_DIR)/$(TOP).v
 	$(SIGNOFF) run $(SIGNOFF_CONFIG_B2) -j $(THREADS) --early $(ECO_SYNTH_DIR)/$(TOP).v
 
 # Release 2.0 copy: its bench, the unit benches of the fetch rule and the residency table with their bad
-# inputs, the frame ring benches, and A3 and B3 on its netlist
+# inputs, the frame ring benches, the tag event bench, and A3 and B3 on its netlist
 early-r20: r20-synth
 	$(MAKE) --no-print-directory fetch-check fetch-check-bad residency-check residency-check-bad
 	$(MAKE) --no-print-directory frame-check FRAME_ROOT=$(R20_TREE)
+	$(MAKE) --no-print-directory tag-event-check TAG_EVENT_DESIGN=$(R20_DESIGN)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG_A3) -j $(THREADS) --only lock,design,bench --out build/signoff/bench-a3
 	$(SIGNOFF) run $(SIGNOFF_CONFIG_A3) -j $(THREADS) --early $(R20_SYNTH_DIR)/$(TOP).v
 	$(SIGNOFF) run $(SIGNOFF_CONFIG_B3) -j $(THREADS) --early $(R20_SYNTH_DIR)/$(TOP).v
@@ -229,6 +231,8 @@ ci:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 	@echo "ci: synthesis and placement"
 	$(MAKE) --no-print-directory place
+	@echo "ci: tag_done at the block's ports, and the tag unit mutant that the bench must catch"
+	$(MAKE) --no-print-directory tag-event-check tag-event-check-bad
 	@echo "ci: reset domains of the synthesized netlist"
 	$(MAKE) --no-print-directory check-reset-domains
 	$(MAKE) --no-print-directory check-reset-domains-bad

@@ -26,7 +26,7 @@ The plan was reviewed before any design work, against the requirements and the p
      - A probe whose key sat one bucket past home compared in cycle 5 and returned in cycle 6, a miss over an 8-bucket window returned in cycle 12, and a load after reset waited 256 cycles for the clear, all beyond the 5-cycle load limit. Tags 0x0000, 0x0101 and so on to 0x0808 fold to one bucket, so the ninth insert failed with 9 of 64 slots in use.
      - high
      - Posted commands with a result register for each tile that a load reads within 5 cycles, a done event, probing until an empty bucket, and delete that moves the following entries back.
-     - ``test=tag`` (colliding keys up to 64 entries, delete in mid-chain, a command during the clear) and the crossbar's latency assertion
+     - ``test=tag`` (colliding keys up to 64 entries, delete in mid-chain, a command during the clear), the crossbar's latency assertion, and ``make tag-event-check`` (the done event of every outcome on every tile, raised, cleared and kept clear)
    * - R4
      - A tile waiting on its event register closed its gate over the scratch, the command FIFO and the event register. A command accepted for that tile, a frame event or a swap was lost, and the tile never woke.
      - high

@@ -396,6 +396,13 @@ Frame ring benches
 
 ``make frame-check-bad`` builds the release 1.1 sources without ``eco/35-frame-ring-reset.patch`` and requires ``flagged_empty``, ``skewed_idle_phy``, ``skewed_written_room``, ``skewed_received_counts`` and ``skewed_returned_counts`` to fail, and ``make frame-stopped-bad`` requires ``stopped_flushed_ring`` to fail on a copy whose handshake sets ``link_alive`` without waiting for ``core_ready`` low.
 
+Tag event bench
+---------------
+
+``make tag-event-check`` runs ``tests/tag/tag_event_check_tb.sv`` at the block's ports, on the checkout's sources (release 1.0) or, with ``TAG_EVENT_DESIGN``, on a patched copy's; CI runs it on all three releases. The bench loads a small hand-encoded firmware into each tile in turn, leaves it six tag commands in the tile's scratch and steps it by doorbells. Only the doorbell wakes the firmware's ``EVENT_WAIT``, so ``tag_done`` shows in ``EVENT_STATUS`` without waking the tile. For each command the firmware writes 1 to ``tag_done``, posts the command by a plain ``TAG_CMD`` store, clears ``tag_done`` again on the next doorbell, and reads ``TAG_RESULT`` on the third. Between the doorbells the bench reads the tile's ``EVENT_STATUS`` over AHB, which is no traffic to the tag unit. The commands give each outcome of the interface specification's tag operations table for a key that is present and one that is not: an insert, a duplicate insert, a probe hit, a probe miss, a delete hit and a delete miss, each tile on its own key and port from an empty table. An insert into a full table, which also writes no bucket, is not among them. Each case requires ``tag_done`` to be raised within 300 core cycles, to read 0 after the clear and 20 cycles later (over AHB and in the firmware), the result to be the operation's, and no event from the result read. The cases cover three tiles, the built configuration, with the tag unit otherwise idle.
+
+The locked bench's ``interp`` firmware reads ``TAG_RESULT`` in a loop until it is done, so tag unit traffic always follows a result there, and no test cleared ``tag_done``. ``make tag-event-check-bad`` applies ``tests/cases/tag_gate_done_and_select.sed`` to ``tag_lookup.sv`` of each release: the tag unit's clock gate then stays open for ``tag_done``, or for a table access, only when both are up. An outcome that writes no bucket then leaves ``tag_done`` high until the unit's next request, and ``EVENT_STATUS.tag_done`` cannot be cleared. The rule requires ``probe_miss_tile0`` to fail; the duplicate insert, probe hit, probe miss and delete miss of every tile fail, 12 of the 21 cases, on each release (``tag-event`` run record).
+
 Known misses and weaknesses
 ---------------------------
 
@@ -413,6 +420,7 @@ Known misses and weaknesses
 * The scan ports are checked only for ``scan_out`` low in functional mode. ``test_mode`` is raised once, in the ``sram_hold`` test, with ``scan_en`` low, and only receive buffer 0 is shown to hold its words. The expected frame follows from ``MEN`` low and from the counts running on, which the specification implies but does not state.
 * The fetch rule's clear of the held word on an AHB access cannot be caught by any bench: the tile reaches its instruction memory over AHB only while halted, and the halt has cleared the bit already (mutant ``tests/cases/fetch_hold_no_access_clear.sed``, which ``make fetch-check`` passes). The fetch bench also reads a few of the core's internal signals for its per-cycle check, so a rename breaks its build.
 * The depth of the DMA's response queues is not visible at the ports. The read-data case checks only that no loaded word is lost or taken out of order.
+* No bench can catch the tag unit's clock gate losing the table access term of its enable (probe ``tests/cases/tag_gate_no_select.sed``, which ``make tag-event-check`` and all twelve runs of the locked bench pass in the four-state simulator, ``tag-event`` run record). An access with nothing else for the unit to do is always a write: the clear's last bucket, or a delete's last hole. Its SRAM write is then held to the next edge that the gate lets through, which comes with the unit's next request, and that request cannot read the table before the write is done. Only the supply current shows the difference.
 * The frame ring benches force nets inside ``frame_tx``, ``frame_rx`` and ``ring_handshake``, so a rename breaks their build, and they cover the rings of ``u_rx0`` and ``u_tx0`` only. The stopped-clock case runs on the receive path alone, so the same handshake fault in a transmit path is not caught. No bench checks that ``rx_ready`` falls by the third ``link_clk`` edge after a core reset while the ring is not stalled. After a core reset a receive ring is flushed, so a word written over in the window is never read back, and only the unit bench's watch of the buffer's write port shows it.
 * A frame ring's guard against a count cleared by a reset has one edge of margin over the handshake flop's synchronizer, which holds while the crossings meet their 7.0 ns bound in the layout.
 * The interface specification's statements on halts of waiting instructions, ``TILE_PC`` after reset, the port field, a fault's clear of ``run``, the PC's width, encodings outside RV32I, loads of write-only registers and stalled outputs describe the design as built, and no test was added for them.

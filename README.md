@@ -45,6 +45,7 @@ The contended window is release 1.1's test, which A's and B's bench does not hol
 - B3's frozen check and ECO-share goal do not run on a layout equal to its start; `make check-b3-same` stands in ([Masbaton-SEQ checks](doc/checks.rst)).
 - The top-level bench checks the store banks' grant bound among tiles only; a tile's turns behind the DMA are checked at unit level (`make dma-check`) ([runs/store-arbiter-mutant.rst](runs/store-arbiter-mutant.rst)).
 - Three mutants survive release 1.1's draw and four release 2.0's; the residency table's is caught only by `make residency-check` (Masbaton-SEQ verification, Mutants).
+- The table access term of the tag unit's clock gate enable has no test that can fail: without it a write is only held to the next opened edge, before any read ([runs/tag-event.rst](runs/tag-event.rst)).
 - The kit's extra DRC rules (over 10,000 cells) and density rules are not run; the block carries no metal fill ([runs/release-1.0.rst](runs/release-1.0.rst)).
 - Via current density is read per um2 of cut, the stricter reading of the technology LEF ([runs/grid-cuts.rst](runs/grid-cuts.rst)).
 - The A flow's post-route repair extracts with a lower via resistance than the sign-off; the B ECO mends the four nets over 0.75 ns ([runs/signoff-b1.rst](runs/signoff-b1.rst)).
@@ -61,13 +62,14 @@ You need the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD-flow-scripts in `$FLOW_HOME
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design and bench checks, synthesis, placement, equivalence of the placed netlist, the early sign-offs, and the release 1.1 and 2.0 copies' benches and unit benches |
+| `make ci` | the test command: lock, design and bench checks, the tag event bench with its bad input, synthesis, placement, equivalence of the placed netlist, the early sign-offs, and the release 1.1 and 2.0 copies' benches and unit benches |
 | `make signoff` | A, B, A2, B2, A3 and B3 from a clean build, each with its whole sign-off and project checks; `SIGNOFF_ARGS` (or `SIGNOFF_ARGS_A`, `_B`, `_A2`, `_B2`, `_A3`, `_B3`) takes `--record` or `--release` |
 | `make repair`, `make b-eco` | the A layout in `build/repaired`, and the B ECO on it in `build/b` |
 | `make eco-tree`, `make a2`, `make b2` | the release 1.1 sources (`eco/*.patch` on a copy), A2 from them through the whole flow with A's settings, and the B ECO on A2 |
 | `make r20-tree`, `make a3`, `make b3` | the release 2.0 sources (`eco/*.patch` on a copy), A3 from them through the whole flow, and the B ECO on A3 |
 | `make fetch-check`, `make residency-check` | the unit benches of the fetch rule and the residency table, each with a bad input (`-bad`) |
 | `make frame-check`, `make frame-check-bad` | the frame ring benches across resets, and their run on the release 1.1 sources without the frame ring patch |
+| `make tag-event-check`, `make tag-event-check-bad` | the tag event bench at the block's ports (`TAG_EVENT_DESIGN` picks a release's sources), and its run on each release with a tag unit mutant |
 | `make power-breakdown` | A2's workload power by kind, unit and register |
 | `make signoff-a`, `-b`, `-a2`, `-b2`, `-a3`, `-b3` | one stepping's equivalence, whole sign-off and project checks |
 | `make check-b2-same`, `make check-b3-same` | a B stepping's DEF against its A's byte for byte, where the B ECO changed nothing and the sign-off's frozen check cannot run |
