@@ -401,7 +401,7 @@ Tag event bench
 
 ``make tag-event-check`` runs ``tests/tag/tag_event_check_tb.sv`` at the block's ports, on the checkout's sources (release 1.0) or, with ``TAG_EVENT_DESIGN``, on a patched copy's; CI runs it on all three releases. The bench loads a small hand-encoded firmware into each tile in turn, leaves it six tag commands in the tile's scratch and steps it by doorbells. Only the doorbell wakes the firmware's ``EVENT_WAIT``, so ``tag_done`` shows in ``EVENT_STATUS`` without waking the tile. For each command the firmware writes 1 to ``tag_done``, posts the command by a plain ``TAG_CMD`` store, clears ``tag_done`` again on the next doorbell, and reads ``TAG_RESULT`` on the third. Between the doorbells the bench reads the tile's ``EVENT_STATUS`` over AHB, which is no traffic to the tag unit. The commands give each outcome of the interface specification's tag operations table for a key that is present and one that is not: an insert, a duplicate insert, a probe hit, a probe miss, a delete hit and a delete miss, each tile on its own key and port from an empty table. An insert into a full table, which also writes no bucket, is not among them. Each case requires ``tag_done`` to be raised within 300 core cycles, to read 0 after the clear and 20 cycles later (over AHB and in the firmware), the result to be the operation's, and no event from the result read. The cases cover three tiles, the built configuration, with the tag unit otherwise idle.
 
-The locked bench's ``interp`` firmware reads ``TAG_RESULT`` in a loop until it is done, so tag unit traffic always follows a result there, and no test cleared ``tag_done``. ``make tag-event-check-bad`` applies ``tests/cases/tag_gate_done_and_select.sed`` to ``tag_lookup.sv`` of each release: the tag unit's clock gate then stays open for ``tag_done``, or for a table access, only when both are up. An outcome that writes no bucket then leaves ``tag_done`` high until the unit's next request, and ``EVENT_STATUS.tag_done`` cannot be cleared. The rule requires ``probe_miss_tile0`` to fail; the duplicate insert, probe hit, probe miss and delete miss of every tile fail, 12 of the 21 cases, on each release (``tag-event`` run record).
+The locked bench's ``interp`` firmware reads ``TAG_RESULT`` in a loop until it is done, so tag unit traffic always follows a result there, and none of its tests clears ``tag_done``; it passes all twelve runs in the four-state simulator with the mutant below. ``make tag-event-check-bad`` applies ``tests/cases/tag_gate_done_and_select.sed`` to ``tag_lookup.sv`` of each release: the tag unit's clock gate then stays open for ``tag_done``, or for a table access, only when both are up. An outcome that writes no bucket then leaves ``tag_done`` high until the unit's next request, and ``EVENT_STATUS.tag_done`` cannot be cleared. The rule requires ``probe_miss_tile0`` to fail; the duplicate insert, probe hit, probe miss and delete miss of every tile fail, 12 of the 21 cases, on each release (``tag-event`` run record).
 
 Known misses and weaknesses
 ---------------------------

@@ -13,7 +13,7 @@ The fault
    assign has_work = request.valid | read_valid | response_valid | clearing | active | (|pending)
                    | (|done_event) | memory_select;
 
-With the last ``|`` made ``&`` (``tests/cases/tag_gate_done_and_select.sed``) every test of CI passed. An outcome that writes no bucket (a duplicate insert, a probe, a delete miss, a full insert) leaves the unit with nothing but ``done_event`` to do after its report, so the gate closes with ``done_event`` high. ``tag_done`` then stays up until the unit's next request, and ``EVENT_STATUS.tag_done`` is set again in every cycle, so a write of 1 cannot clear it. The locked bench's firmware reads ``TAG_RESULT`` in a loop until it is done, so a request always follows the report there and closes the window, and no test cleared ``tag_done``.
+With the last ``|`` made ``&`` (``tests/cases/tag_gate_done_and_select.sed``) the locked bench and every check of CI but the new bench pass. An outcome that writes no bucket (a duplicate insert, a probe, a delete miss, a full insert) leaves the unit with nothing but ``done_event`` to do after its report, so the gate closes with ``done_event`` high. ``tag_done`` then stays up until the unit's next request, and ``EVENT_STATUS.tag_done`` is set again in every cycle, so a write of 1 cannot clear it. The locked bench's firmware reads ``TAG_RESULT`` in a loop until it is done, so a request always follows the report there and closes the window, and none of its tests clears ``tag_done``.
 
 The bench
 ---------
@@ -38,6 +38,8 @@ Results
    * - release 2.0 (``build/r20``)
      - 21 of 21 pass
      - 12 of 21 fail: rule passes
+
+All twelve runs of the locked bench end with ``BENCH PASS`` with the mutant's ``tag_lookup.sv`` in place of the checkout's, started by hand as for the probe below.
 
 On the built design ``tag_done`` reads set 18 to 20 core cycles after the doorbell that starts the post, as the bench polls it. On the mutant the insert and delete hit of each tile pass, since a bucket write keeps the gate open for the cycle that drops ``done_event``; the other four outcomes fail. Excerpt, release 1.0 with the mutant:
 
